@@ -1,0 +1,58 @@
+# =============================================================================
+# Makefile : build, verification and sign-off of the Cuero-LZD slice
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+DESIGN      := cuero_lzd
+BUILD       := build
+BLOCK       := $(BUILD)/$(DESIGN)
+SIGNOFF     := signoff/$(DESIGN).toml
+THREADS     ?= 8
+PYTHON      ?= python3
+
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+BENCH_FILES := $(sort $(wildcard tb/*.sv tb/macros/*.sv))
+
+.PHONY: all model-test cases lint bench mutants coverage ci early signoff clean
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Reference model and test cases
+# -----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# The committed cases are generated; this rebuilds them in place
+cases:
+	$(PYTHON) model/make_cases.py
+
+# -----------------------------------------------------------------------------
+# RTL checks and bench under sign-off
+# -----------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
+	  $(RTL_FILES) tb/macros/*.sv
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF) --only coverage --out $(BUILD)/signoff/coverage
+
+# -----------------------------------------------------------------------------
+# Implementation stages
+# -----------------------------------------------------------------------------
+
+-include flow/synth.mk
+-include flow/layout.mk
+
+clean:
+	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff

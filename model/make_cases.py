@@ -1,0 +1,472 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# make_cases.py : writes the testbench input cases
+# ==============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cuero_model as model
+from cuero_model import Command, BlockStreams, encode_command
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+SEED      = 0x4C5A
+
+
+# ==============================================================================
+# Job builder
+# ==============================================================================
+
+class JobBuilder:
+    """Writes blocks command by command and keeps the plain output alongside."""
+
+    def __init__(self):
+        self.output = bytearray()
+        self.blocks = []
+        self.last_offset = 1
+        self.delta = False
+
+    def begin(self, delta=False, last=False, header=None):
+        if header is None:
+            header = (model.HEADER_DELTA if delta else 0) | (model.HEADER_LAST if last else 0)
+        self.delta = bool(header & model.HEADER_DELTA)
+        self.blocks.append([bytearray(), bytearray([header]), []])
+
+    def command(self, literals=b"", match=0, offset=None, run_width=None, match_width=None):
+        block = self.blocks[-1]
+        for byte in literals:
+            if self.delta:
+                source = len(self.output) - self.last_offset
+                block[0].append((byte - (self.output[source] if source >= 0 else 0)) & 0xFF)
+            else:
+                block[0].append(byte)
+            self.output.append(byte)
+        if offset is not None:
+            block[2].append(offset)
+            self.last_offset = offset
+        if match:
+            assert 0 < self.last_offset <= len(self.output), "match before its source"
+            for _ in range(match):
+                self.output.append(self.output[len(self.output) - self.last_offset])
+        block[1] += encode_command(Command(len(literals), match, offset), run_width, match_width)
+
+    def raw(self, literals=b"", commands=b"", offsets=()):
+        block = self.blocks[-1]
+        block[0] += literals
+        block[1] += commands
+        block[2] += list(offsets)
+
+    def streams(self):
+        return [BlockStreams(bytes(lit), bytes(cmd), list(ofs)) for lit, cmd, ofs in self.blocks]
+
+    @property
+    def position(self):
+        return len(self.output)
+
+
+def random_bytes(rng, count):
+    return bytes(rng.randrange(256) for _ in range(count))
+
+
+# ==============================================================================
+# Case writer
+# ==============================================================================
+
+def hex_lines(beats, width):
+    keep_digits = width // 4
+    data_digits = width * 2
+    return [f"{beat.last:01x}{beat.keep:0{keep_digits}x}{int.from_bytes(beat.data, 'little'):0{data_digits}x}"
+            for beat in beats]
+
+
+def write_case(name, blocks, expected, error=0, position=None, out_limit=0, empty_tail=False,
+               junk=None, mutate=None):
+    """Packs, decodes and checks one case, then writes its files."""
+    beats = model.pack_job(blocks, empty_tail, junk)
+    if mutate:
+        mutate(beats)
+    result = model.decode_job(beats["lit"], beats["cmd"], beats["ofs"], out_limit)
+
+    # check against the source data
+    if position is None:
+        position = len(expected)
+    assert result.error == error, f"{name}: error {result.error} at {result.position}, expected {error}"
+    assert result.position == (position if error else 0), f"{name}: position {result.position}, expected {position}"
+    assert result.output == bytes(expected[:position]), f"{name}: output differs from the source data"
+    if not error:
+        assert len(result.output) == len(expected), f"{name}: output length"
+
+    flags = 1 if all(block.fits_buffers() for block in blocks) else 0
+    meta = [len(beats["lit"]), len(beats["cmd"]), len(beats["ofs"]), len(result.output),
+            result.error, result.position if error else 0, out_limit, flags]
+
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+    files = {
+        "lit.hex":  hex_lines(beats["lit"], model.LIT_BEAT_BYTES),
+        "cmd.hex":  hex_lines(beats["cmd"], model.CMD_BEAT_BYTES),
+        "ofs.hex":  hex_lines(beats["ofs"], model.OFS_BEAT_BYTES),
+        # an empty job still gets one line so that $readmemh has a word to read
+        "out.hex":  [f"{byte:02x}" for byte in result.output] or ["00"],
+        "meta.hex": [f"{word:08x}" for word in meta],
+    }
+    for file_name, lines in files.items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    print(f"{name:18s} lit {meta[0]:6d}  cmd {meta[1]:6d}  ofs {meta[2]:5d}  out {meta[3]:7d}  "
+          f"error {meta[4]} at {meta[5]}  limit {out_limit}  serial {flags}")
+    return result
+
+
+# ==============================================================================
+# Small cases
+# ==============================================================================
+
+def case_empty(rng):
+    job = JobBuilder()
+    job.begin(last=True)
+    write_case("empty", job.streams(), job.output)
+
+
+def case_lastempty(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 37), 12, 20)
+    job.command(random_bytes(rng, 3), 5)
+    job.begin()
+    job.command(random_bytes(rng, 9), 30, 45)
+    job.begin(last=True)
+    write_case("lastempty", job.streams(), job.output)
+
+
+def case_outlimit(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 40), 20, 17)
+    job.command(random_bytes(rng, 5), 30, 44)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 6), 50, 90)
+    job.command(random_bytes(rng, 2), 25)
+    streams = job.streams()
+    write_case("outlimit_exact", streams, job.output, out_limit=len(job.output))
+    limit = 160
+    write_case("outlimit", streams, job.output, error=model.ERROR_OUTPUT_LIMIT, position=151, out_limit=limit)
+
+
+def case_latency(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 300))
+
+    # lone far matches, each the only command of its block
+    job.begin()
+    job.command(b"", 8, 200)
+    job.begin()
+    job.command(b"", 12, 250)
+    job.begin()
+    job.command(b"", 5)
+    job.begin()
+    job.command(b"", 16, 300)
+    job.begin(last=True)
+    job.command(b"", 11, 96)
+    ends = [(command.position + command.match) % 16 for command in
+            model.decode_job(*model.pack_job(job.streams()).values()).commands[1:]]
+    assert 0 in ends and any(ends), ends
+    write_case("latency", job.streams(), job.output)
+
+
+def case_near(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 64))
+
+    # replication at every offset below LANES and at LANES
+    for offset in range(1, model.LANES + 1):
+        job.command(random_bytes(rng, offset % 5), 33 + offset, offset)
+
+    # both sides of the near boundary
+    job.begin()
+    for offset in (63, 64, 65, 80):
+        job.command(random_bytes(rng, 3), 30, offset)
+        job.command(b"", 17)
+        job.command(random_bytes(rng, 1), 4)
+
+    # matches right after the bytes that they read
+    job.command(random_bytes(rng, 5), 5, 5)
+    job.command(random_bytes(rng, 16), 16, 16)
+    job.command(b"", 7, 100)
+    job.command(b"", 9, 7)
+    job.command(b"", 9, 9)
+    job.command(b"", 3, 3)
+    job.command(random_bytes(rng, 10))
+    job.command(b"", 10, 10)
+    job.command(b"", 40, 65)
+    job.command(b"", 20, 64)
+    job.begin(last=True)
+    job.command(b"", 24, 66)
+    job.command(random_bytes(rng, 2), 3, 2)
+    job.command(b"", 16, 1)
+    write_case("near", job.streams(), job.output)
+
+
+def case_delta(rng):
+    job = JobBuilder()
+
+    # delta sources before the job start read zero
+    job.begin(delta=True)
+    job.command(random_bytes(rng, 32))
+    job.command(b"", 0, 300)
+    job.command(random_bytes(rng, 64), 10, 20)
+
+    # plain history up to position 10,000 with last offset 1,000
+    job.begin()
+    job.command(random_bytes(rng, 1200 - job.position))
+    job.command(random_bytes(rng, 300), 10000 - 1500, 1000)
+    assert job.position == 10000 and job.last_offset == 1000
+
+    # new far offset on commands with a literal run
+    job.begin(delta=True)
+    job.command(random_bytes(rng, 3), 5, 5000)
+    assert job.blocks[-1][1][1] == 0xB3
+    job.command(random_bytes(rng, 9), 12, 7001)
+    job.command(random_bytes(rng, 14), 3, 30)
+    job.command(random_bytes(rng, 20), 8, 2500)
+    job.command(b"", 0, 12)
+    job.command(random_bytes(rng, 40), 6)
+    job.command(random_bytes(rng, 33), 4, 3)
+    job.command(random_bytes(rng, 17), 16, 64)
+    job.command(random_bytes(rng, 21), 5, 65)
+    job.command(random_bytes(rng, 19))
+
+    # escapes at every extension length, minimal and not
+    job.begin()
+    for run in (7, 7 + 127, 7 + 128):
+        job.command(random_bytes(rng, run), 4, 300)
+    for match in (17, 17 + 127, 17 + 128, 17 + 16383, 17 + 16384):
+        job.command(random_bytes(rng, 2), match, 1234)
+    job.command(random_bytes(rng, 8), 17, 999, run_width=2, match_width=3)
+    job.command(random_bytes(rng, 10), 18, None, run_width=3, match_width=2)
+
+    # maximum run and match
+    job.begin(delta=True, last=True)
+    job.command(b"", 0, 4000)
+    job.command(random_bytes(rng, model.MAX_LENGTH), model.MAX_LENGTH, model.MAX_OFFSET)
+    assert len(job.blocks[-1][1]) == 1 + 1 + 7
+    write_case("delta", job.streams(), job.output)
+
+
+def case_bankhold(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 2048))
+    job.begin()
+    job.command(random_bytes(rng, 2048))
+
+    # every chunk reads a line in bank 0 and the next in bank 1
+    job.begin()
+    held_start = job.position
+    for index in range(400):
+        source = 256 * (index % 16) + 8
+        job.command(b"", 16, job.position - source)
+    held_end = job.position
+
+    # far reads of the lines written meanwhile, newest first
+    job.begin(last=True)
+    for offset in (65, 80, 96, 128, 200, 256, 512, 1024):
+        job.command(b"", 32, offset)
+    job.command(b"", held_end - held_start, job.position - held_start)
+    write_case("bankhold", job.streams(), job.output)
+
+
+def case_partial(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 50))
+    tails = [False]
+
+    # every literal, command and offset remainder at a block end
+    for residue in range(16):
+        job.begin()
+        job.command(random_bytes(rng, 16 * (1 + residue % 3) + residue), 4, 7 + residue)
+        for index in range(residue % 4):
+            job.command(b"", 3, 9 + index)
+        while len(job.blocks[-1][1]) % 8 != residue % 8:
+            job.command(b"", 3)
+        tails.append(residue % 3 == 0)
+
+    # no literals, no offsets, header alone
+    job.begin()
+    job.command(b"", 20)
+    tails.append(False)
+    job.begin()
+    tails.append(True)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 16), 16, 32)
+    tails.append(False)
+    blocks = job.streams()
+    assert {len(block.literals) % 16 for block in blocks} == set(range(16))
+    assert {len(block.commands) % 8 for block in blocks} == set(range(8))
+    assert {len(block.offsets) % 4 for block in blocks} == set(range(4))
+    write_case("partial", blocks, job.output, empty_tail=tails, junk=random.Random(SEED + 1))
+
+
+# ==============================================================================
+# Error cases
+# ==============================================================================
+
+def error_prefix(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 30), 10, 16)
+    job.command(random_bytes(rng, 4), 6)
+    return job
+
+
+def case_errors(rng):
+    # header
+    job = error_prefix(rng)
+    start = job.position
+    job.begin(header=0x06)
+    job.command(random_bytes(rng, 4))
+    write_case("err_header", job.streams(), job.output, model.ERROR_HEADER, start)
+
+    # literal count, too few and too many
+    job = error_prefix(rng)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 10))
+    failing = job.position
+    job.raw(literals=random_bytes(rng, 5), commands=encode_command(Command(10, 4)))
+    write_case("err_literal_few", job.streams(), job.output, model.ERROR_LITERAL_COUNT, failing)
+
+    job = error_prefix(rng)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 10), 4)
+    job.raw(literals=random_bytes(rng, 3))
+    write_case("err_literal_many", job.streams(), job.output, model.ERROR_LITERAL_COUNT, job.position)
+
+    # offset count, too few and too many
+    job = error_prefix(rng)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 2), 5, 11)
+    failing = job.position
+    job.raw(commands=encode_command(Command(0, 5, 0)))
+    write_case("err_offset_few", job.streams(), job.output, model.ERROR_OFFSET_COUNT, failing)
+
+    job = error_prefix(rng)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 2), 5, 11)
+    job.raw(offsets=[12])
+    write_case("err_offset_many", job.streams(), job.output, model.ERROR_OFFSET_COUNT, job.position)
+
+    # offset range: zero, and beyond the output position
+    job = error_prefix(rng)
+    job.begin(last=True)
+    failing = job.position
+    job.raw(literals=random_bytes(rng, 3), commands=encode_command(Command(3, 0, 0)), offsets=[0])
+    write_case("err_offset_zero", job.streams(), job.output, model.ERROR_OFFSET_RANGE, failing)
+
+    job = error_prefix(rng)
+    job.begin(last=True)
+    failing = job.position
+    job.raw(literals=random_bytes(rng, 2),
+            commands=encode_command(Command(2, 4, failing + 3)), offsets=[failing + 3])
+    write_case("err_offset_far", job.streams(), job.output, model.ERROR_OFFSET_RANGE, failing)
+
+    # truncated escape at the block end
+    job = error_prefix(rng)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 3), 4)
+    failing = job.position
+    job.raw(commands=bytes([0x0F, 0x85]))
+    write_case("err_truncated", job.streams(), job.output, model.ERROR_TRUNCATED, failing)
+
+    # length: four-byte extension, and a run beyond 65,535
+    job = error_prefix(rng)
+    job.begin(last=True)
+    failing = job.position
+    job.raw(literals=random_bytes(rng, 8), commands=bytes([0x70, 0x81, 0x80, 0x80, 0x00]))
+    write_case("err_length_varint", job.streams(), job.output, model.ERROR_LENGTH, failing)
+
+    job = error_prefix(rng)
+    job.begin(last=True)
+    failing = job.position
+    job.raw(literals=random_bytes(rng, 8), commands=bytes([0x7F]) + model.encode_varint(65529) + bytes([0x00]))
+    write_case("err_length_value", job.streams(), job.output, model.ERROR_LENGTH, failing)
+
+    # keep: a non-contiguous tkeep on the first beat of block 1 of each stream
+    for stream, keep in (("lit", 0x0F0F), ("cmd", 0x0D), ("ofs", 0x33)):
+        job = error_prefix(rng)
+        start = job.position
+        job.begin(last=True)
+        job.command(random_bytes(rng, 20), 8, 12)
+        job.command(random_bytes(rng, 4), 4, 40)
+        blocks = job.streams()
+
+        def corrupt(beats, stream=stream, keep=keep):
+            lines = beats[stream]
+            first = next(index for index, beat in enumerate(lines) if beat.last) + 1
+            lines[first].keep = keep
+            del lines[first + 1:]
+
+        write_case(f"err_keep_{stream}", blocks, job.output, model.ERROR_KEEP, start, mutate=corrupt)
+
+    # keep: an odd number of offset bytes, and a partial beat without tlast
+    job = error_prefix(rng)
+    start = job.position
+    job.begin(last=True)
+    job.command(random_bytes(rng, 20), 8, 12)
+    job.command(random_bytes(rng, 4), 4, 40)
+
+    def odd_offsets(beats):
+        beats["ofs"][-1].keep = 0x07
+
+    write_case("err_keep_odd", job.streams(), job.output, model.ERROR_KEEP, start, mutate=odd_offsets)
+
+    def early_partial(beats):
+        lines = beats["lit"]
+        first = next(index for index, beat in enumerate(lines) if beat.last) + 1
+        lines[first].keep = 0x00FF
+        del lines[first + 1:]
+
+    write_case("err_keep_partial", job.streams(), job.output, model.ERROR_KEEP, start, mutate=early_partial)
+
+
+# ==============================================================================
+# Workload
+# ==============================================================================
+
+def case_workload(rng):
+    import cuero_workload
+    corpus = cuero_workload.build_corpus()
+    job = model.encode(corpus, block_size=cuero_workload.BLOCK_SIZE)
+    write_case("workload", job.blocks, corpus)
+
+
+CASES = {
+    "empty":     case_empty,
+    "lastempty": case_lastempty,
+    "outlimit":  case_outlimit,
+    "latency":   case_latency,
+    "near":      case_near,
+    "delta":     case_delta,
+    "bankhold":  case_bankhold,
+    "partial":   case_partial,
+    "errors":    case_errors,
+    "workload":  case_workload,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench input cases.")
+    parser.add_argument("groups", nargs="*", default=list(CASES), help="case groups to write")
+    arguments = parser.parse_args()
+    for group in arguments.groups:
+        CASES[group](random.Random(f"{SEED}-{group}"))
+
+
+if __name__ == "__main__":
+    main()
