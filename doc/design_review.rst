@@ -1,0 +1,107 @@
+===========================
+Cuero-LZD Design Review
+===========================
+
+1 Findings
+==========
+
+The architecture plan from which the Cuero-LZD Specification is written was
+reviewed before any design work by reviewers who had no part in it, and it was
+then fixed. The reviewers worked concrete cases through the plan and reported
+only faults that they could show. No requirement was eased. Each finding is
+listed below with its failing case, its severity, the fix and the bench run or
+sign-off run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Job 1 stops on an offset error while the entropy stage presents a
+       command beat that it may not withdraw, and after ABORT and START job 2
+       takes that beat as its first header and ends DONE with wrong data.
+     - high
+     - The stream ports take beats only while a job runs, and software flushes
+       the entropy stage's queues before START after an error, an ABORT or a
+       core reset.
+     - ``+test=errors``, ``+test=abort``
+   * - R2
+     - With ``core_rst_n`` falling 0.3 ns into a cycle, the synchronous reset
+       reaches ``lit_tready`` two edges later, so two literal beats are
+       accepted during the reset and lost.
+     - high
+     - Asynchronous-clear synchronizers off the scan chains, with
+       ``test_mode`` selecting the reset port. Every ready and valid output
+       is gated by the asynchronously asserted reset under a written timing
+       exception. The end of reset is the second edge after release, and the
+       ring master sends nothing to a node in reset.
+     - ``+test=reset_core``, ``+test=reset_ring_fabric``
+   * - R3
+     - The last data beat of a job leaves as a partial line and the last
+       block arrives 30 cycles later with no commands, so no byte remains to
+       carry ``out_tlast``.
+     - medium
+     - A beat with ``out_tkeep`` all zero carries ``out_tlast``. DONE, the
+       error status and ABORT act only after the ``out_tlast`` handshake.
+     - ``+test=abort``
+   * - R4
+     - In a delta block with last offset 1,000 at position 10,000, command
+       0xB3 pops offset 5,000, and one 8-byte chunk needs lines 562 and 312,
+       which are both in the west wing.
+     - high
+     - A chunk has at most one far source.
+     - ``+test=delta``
+   * - R5
+     - Block 1 ends its offsets with a beat of one offset, and the buffer word
+       has no mark for its three invalid offsets, so the first pop of block 2
+       returns an invalid offset.
+     - medium
+     - The buffers store each stream packed densely, drop empty beats and
+       write a partial word at ``tlast``. A block FIFO per stream holds each
+       block's count for the decoder's end checks.
+     - ``+test=backpressure``, ``+test=errors``
+   * - R6
+     - A 6-byte far match at output position 4,099 on an idle slice merges in
+       cycle 11, but the packer releases its partial line only after a cycle
+       with no chunk, so with both spare stages used it reaches the port in
+       cycle 15.
+     - high
+     - Each chunk tells the packer whether the next chunk continues its line,
+       and the packer releases a partial line at once.
+     - ``+test=latency``, figure ``match_latency_cycles``
+   * - R7
+     - Reads that keep banks 0 and 1 busy hold lines 16 and 17 in a write
+       queue that writes any free bank first, so line 16 leaves the recent-line
+       buffer unwritten and a later far read returns the old row.
+     - medium
+     - The write queue drains strictly in order, a line leaves the recent-line
+       buffer only after it is written, and completed lines enter that buffer
+       at the merge edge.
+     - ``+test=history``
+   * - R8
+     - Literal runs of 0 to 4 and matches of 3 to 9 average 8.0 bytes per
+       command with 11% extra chunks, which gives 7.2 bytes per cycle against
+       the required 8.
+     - medium
+     - The specification states the workload mix, and the reference model
+       computes the rate of the chunk rules on it before the RTL. Below 9
+       bytes per cycle the planner joins the end of one command to the start
+       of the next.
+     - The model's rate of 9.87 bytes per cycle, and figure
+       ``bytes_per_cycle`` of ``+test=workload``
+   * - R9
+     - With ``scan_en`` and ``test_mode`` held at 1, OpenSTA passes no clock
+       edge through the ASAP7 clock gates, so about 4,700 core flops are
+       unclocked in the flow's shift timing and a chain hop between bank read
+       registers misses hold.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, so
+       shift paths get hold repair. Only sign-off's ``shift`` mode holds them
+       at 1.
+     - Sign-off hold in ``shift`` mode at FF, read in the first full
+       sign-off run

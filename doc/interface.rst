@@ -1,0 +1,521 @@
+===================================
+Cuero-LZD Interface Specification
+===================================
+
+1 Interfaces
+============
+
+The slice takes three AXI4-Stream inputs from the entropy stage and drives one
+AXI4-Stream output to the DMA write engine. It is configured and observed over
+the chip's register ring, and it raises one interrupt. The I/O fabric's bus
+passes through the slice in one register stage. All behaviour seen at these
+ports and in the registers is specified here. The design behind it is given in
+the Cuero-LZD Specification.
+
+2 Ports
+=======
+
+The ports are listed below. Edge names the side of the outline on which the
+pin is placed. Every stream, output and fabric port is registered at the
+boundary.
+
+==================  ===  =====  ============  ==================  ==================================================
+Name                Dir  Width  Clock         Edge                Description
+==================  ===  =====  ============  ==================  ==================================================
+``core_clk``        in   1                    north, centre       core clock, 850 MHz
+``core_rst_n``      in   1      async         north, centre       core reset, active low
+``lit_tdata``       in   128    ``core_clk``  north               literal bytes, byte 0 in bits 7:0
+``lit_tkeep``       in   16     ``core_clk``  north               valid bytes of the beat
+``lit_tlast``       in   1      ``core_clk``  north               last literal beat of a block
+``lit_tvalid``      in   1      ``core_clk``  north               literal beat valid
+``lit_tready``      out  1      ``core_clk``  north               literal beat taken
+``cmd_tdata``       in   64     ``core_clk``  north               command bytes, byte 0 in bits 7:0
+``cmd_tkeep``       in   8      ``core_clk``  north               valid bytes of the beat
+``cmd_tlast``       in   1      ``core_clk``  north               last command beat of a block
+``cmd_tvalid``      in   1      ``core_clk``  north               command beat valid
+``cmd_tready``      out  1      ``core_clk``  north               command beat taken
+``ofs_tdata``       in   64     ``core_clk``  north               four 16-bit offsets, little endian, first in
+                                                                  bits 15:0
+``ofs_tkeep``       in   8      ``core_clk``  north               valid bytes of the beat, in pairs
+``ofs_tlast``       in   1      ``core_clk``  north               last offset beat of a block
+``ofs_tvalid``      in   1      ``core_clk``  north               offset beat valid
+``ofs_tready``      out  1      ``core_clk``  north               offset beat taken
+``out_tdata``       out  128    ``core_clk``  south               output bytes, lane ``i`` at position ``i`` mod 16
+``out_tkeep``       out  16     ``core_clk``  south               lanes that carry output bytes
+``out_tlast``       out  1      ``core_clk``  south               last beat of the job
+``out_tvalid``      out  1      ``core_clk``  south               output beat valid
+``out_tready``      in   1      ``core_clk``  south               output beat taken by the DMA
+``fab_clk``         in   1                    west                fabric clock, 1.0 GHz
+``fab_rst_n``       in   1      async         west                fabric reset, active low
+``fab_in_data``     in   256    ``fab_clk``   west                fabric data in
+``fab_in_ctrl``     in   24     ``fab_clk``   west                fabric control in
+``fab_out_data``    out  256    ``fab_clk``   east                fabric data, one cycle later
+``fab_out_ctrl``    out  24     ``fab_clk``   east                fabric control, one cycle later
+``ring_clk``        in   1                    northwest corner    ring clock, 100 MHz
+``ring_rst_n``      in   1      async         northwest corner    ring reset, active low
+``ring_in_valid``   in   1      ``ring_clk``  northwest corner    ring frame valid
+``ring_in_data``    in   48     ``ring_clk``  northwest corner    ring frame in
+``ring_out_valid``  out  1      ``ring_clk``  northwest corner    ring frame valid
+``ring_out_data``   out  48     ``ring_clk``  northwest corner    ring frame out
+``ring_node_id``    in   4      static        northwest corner    node number of this slice, a strap
+``irq``             out  1      ``core_clk``  northwest corner    interrupt, active high level
+``scan_en``         in   1      static        west, north end     scan enable and clock gate test enable
+``test_mode``       in   1      static        west, north end     selects the reset ports in place of the
+                                                                  synchronizers
+``scan_in``         in   10     shift clocks  west, north end     scan chain inputs
+``scan_out``        out  10     shift clocks  west, north end     scan chain outputs
+==================  ===  =====  ============  ==================  ==================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held at 0. Scan chains
+0 to 7 are clocked by ``core_clk``, chain 8 by ``fab_clk`` and chain 9 by
+``ring_clk``.
+
+3 Clocks and resets
+===================
+
+3.1 Reset timing
+----------------
+
+The three clocks are asynchronous to each other. Each reset port is active low
+and asserted asynchronously. The end of reset is the second rising edge of the
+domain's clock after the reset port rises. From the assertion of the reset
+port to the end of reset, no transfer completes on any port of that domain.
+Every ``*_tready``, ``out_tvalid`` and ``ring_out_valid`` of the domain is low
+during that time. Each port can complete a transfer in the first cycle after
+the end of reset, subject to its own rules in the sections below.
+
+3.2 Outcome of each reset
+-------------------------
+
+A reset of one domain alone has the outcome listed below. The other domains
+keep running.
+
+================  =================================================================
+Reset             Outcome
+================  =================================================================
+``core_rst_n``    Ends any job at once, without ``out_tlast``. Empties every buffer,
+                  block FIFO and pipeline stage. Clears the counters, the error code
+                  and the error position. The job state becomes IDLE and ``irq``
+                  falls. Every ``tready`` and ``out_tvalid`` stays low until the end
+                  of reset. A CONTROL command in transfer to the core while the reset
+                  is asserted is dropped. It is acknowledged without effect, and
+                  COMMAND_PENDING clears. CONFIG and OUT_LIMIT keep their values.
+``ring_rst_n``    Returns CONFIG and OUT_LIMIT to their reset values and clears the
+                  ring side's copies of the status and counters. The copies are
+                  refreshed within 8 ``ring_clk`` cycles after the end of reset.
+                  ``ring_out_valid`` stays low until the end of reset, and frames
+                  that arrive or are held in the node during the reset are lost. A
+                  running job continues on the configuration that it captured at
+                  START.
+``fab_rst_n``     ``fab_out_data`` and ``fab_out_ctrl`` read zero from the first
+                  ``fab_clk`` edge after assertion. The first data passes at the
+                  first edge after the end of reset.
+================  =================================================================
+
+A ring master must send no frame to a node whose ring reset is asserted or has
+not yet ended. A beat that the entropy stage still presents after a core reset
+belongs to the old job, and it is not taken until software writes START
+(section 6.4).
+
+4 Streams
+=========
+
+4.1 Transfers
+-------------
+
+The four streams follow AXI4-Stream. A beat transfers at a rising edge of
+``core_clk`` at which ``tvalid`` and ``tready`` are both high. Byte 0 of a beat
+is ``tdata[7:0]``. An input stream's ``tready`` is low in each of the following
+cases:
+
+- no job is running, or the job has stopped after an error or ABORT,
+- the stream's block FIFO holds four completed blocks,
+- the stream's buffer has no room for a full beat,
+- the core reset is asserted or has not yet ended.
+
+The buffers hold 2,048 literal bytes, 2,048 command bytes and 1,024 offsets.
+The three streams may arrive in any interleaving. A block whose streams each
+fit their buffer may also arrive one stream after another. A block with a
+stream larger than its buffer must be interleaved, because the slice needs the
+block's commands to drain its literals and offsets.
+
+4.2 Keep rules
+--------------
+
+Every input beat of a block carries a contiguous keep mask from lane 0, so
+``tkeep`` is ``2^n - 1`` for ``n`` valid bytes. Every beat of a block on one
+stream is full, except the beat with ``tlast``, which may be partial or empty
+(``tkeep`` zero). On the offset stream ``n`` is even, so each beat carries whole
+16-bit offsets. A stream with nothing for a block sends one beat with ``tkeep``
+zero and ``tlast`` set. Any other ``tkeep`` is a keep error (section 7). The
+data of lanes whose keep bit is low is ignored.
+
+4.3 Output stream
+-----------------
+
+Byte lane ``i`` of an output beat carries the byte at output position ``p``
+with ``p`` modulo 16 equal to ``i``. A beat carries a contiguous run of lanes
+within one 16-byte line. It may start at any lane, so one line can leave in
+more than one beat. ``out_tkeep`` marks the lanes that carry bytes, and lanes
+with a low keep bit carry no defined value. Every output byte is sent exactly
+once and in position order.
+
+``out_tlast`` marks the last beat of a job. It is set on the beat that holds
+the job's final byte. When that beat was already presented with ``out_tvalid``
+high before the job's end was known, ``out_tlast`` follows on a further beat
+with ``out_tkeep`` all zero. This also happens for an empty job and after an
+error found once every byte has left. Once ``out_tvalid`` is high, it stays high with the beat unchanged
+until the handshake. ABORT does not withdraw a beat. Only a core reset lowers
+``out_tvalid`` before the handshake.
+
+5 Block and command format
+==========================
+
+5.1 Header
+----------
+
+The command stream of every block starts with one header byte, laid out as
+below.
+
+====  ===========  ==========================================
+Bit   Name         Meaning
+====  ===========  ==========================================
+0     DELTA        the block's literal runs are delta literals
+1     LAST         the block is the job's last block
+7:2   reserved     must be zero, else a header error
+====  ===========  ==========================================
+
+5.2 Commands
+------------
+
+The header is followed by the block's commands. Each command starts with a
+command byte, whose fields are given below.
+
+====  ==============  ================================================================
+Bits  Field           Meaning
+====  ==============  ================================================================
+7     Offset select   0 reuses the last offset, 1 pops a new offset from the offset
+                      stream, which becomes the last offset
+6:4   Literal run     0 to 6 bytes, 7 is 7 plus an extension value
+3:0   Match           0 is no match, 1 to 14 is the code plus 2 bytes, 15 is 17 plus an
+                      extension value
+====  ==============  ================================================================
+
+An extension value follows the command byte as an unsigned LEB128 varint. Each
+byte carries 7 value bits, least significant group first, and bit 7 is set when
+another byte follows. A varint has at most three bytes. The literal run's
+extension comes before the match's. A literal run or match of more than 65,535
+bytes is a length error, so a command takes one to seven bytes. A command with
+offset select 1, no literal run and no match is legal and only loads a new
+offset.
+
+5.3 Offsets and sources
+-----------------------
+
+Offsets are 16-bit little-endian values from 1 to 65,535. The last offset is 1
+at the start of a job and is kept across blocks. A command's literal run uses
+the last offset as it stood before the command, and its match uses the new
+one.
+
+A literal run copies the next literal bytes to the output. In a delta block,
+the output byte at position ``p`` is the literal plus the output byte at
+``p - offset``, modulo 256. A delta source before the start of the job reads
+zero. A match copies the output byte at ``p - offset`` to position ``p`` for
+each of its bytes in order, so an offset shorter than the match repeats the
+pattern. A match whose offset is larger than the output position at its first
+byte is an offset range error.
+
+5.4 Block end
+-------------
+
+A block ends when the decoder has consumed exactly the block's command bytes.
+The block's commands must then have used exactly the block's literal bytes and
+popped exactly its offsets. A command whose literal run would exceed the
+block's literal count, or whose pop would exceed its offset count, fails as
+soon as the count is known. A command cut off by the end of the block's command
+bytes, and a block with no command byte, are truncation errors.
+
+6 Job control
+=============
+
+6.1 States
+----------
+
+The job state is shown in STATUS. The four states are listed below.
+
+=====  ========  ===================================================================
+Code   State     Meaning
+=====  ========  ===================================================================
+0      IDLE      no job, after reset or ABORT
+1      BUSY      a job runs, or has stopped and waits for its ``out_tlast`` handshake
+2      DONE      the job ended without error
+3      ERROR     the job stopped on an error
+=====  ========  ===================================================================
+
+6.2 START and ABORT
+-------------------
+
+Software controls the job by writing CONTROL over the ring. The outcome of each
+request in each state is listed below.
+
+=========  ===================  =========================================================
+Request    State                Outcome
+=========  ===================  =========================================================
+START      IDLE or DONE         accepted, state BUSY
+START      BUSY or ERROR        rejected, REJECTED set, the job unaffected
+ABORT      BUSY                 the job stops, then the slice is emptied and state IDLE
+ABORT      DONE or ERROR        the slice is emptied at once, state IDLE
+ABORT      IDLE                 no effect
+=========  ===================  =========================================================
+
+An accepted START captures OUT_LIMIT, IRQ_DONE_EN and IRQ_ERROR_EN for the job.
+It clears the counters, the error code, the error position and REJECTED. It
+sets the output position to 0, the last offset to 1 and the history window to
+zero.
+
+ABORT in BUSY issues no further command. Chunks already issued complete, the
+output is ended with ``out_tlast``, and after that handshake the buffers, block
+FIFOs, decoder and pipeline are emptied and the state becomes IDLE. No error
+code is recorded. A CONTROL write with neither bit set has no effect and
+starts no transfer.
+
+6.3 Job end
+-----------
+
+After the block marked LAST has ended without error, the output is ended with
+``out_tlast`` on the beat that holds the final byte, or on an empty beat
+(section 4.3). The state becomes DONE after the ``out_tlast`` handshake.
+
+On an error the decoder stops at the failing command, which produces no byte.
+Earlier commands complete, and the output is ended with ``out_tlast`` as above.
+The error code and position are recorded (section 7), every ``tready`` stays
+low, and the state becomes ERROR after the ``out_tlast`` handshake. DONE, the
+error status and the emptying after ABORT all take effect only after the
+``out_tlast`` handshake.
+
+6.4 Flush before START
+----------------------
+
+The stream ports take no beat outside BUSY, or after the job has stopped. A
+beat that the entropy stage presents after an error, an ABORT or a core reset
+belongs to the old job and would be taken by the next one. Software must
+therefore flush the entropy stage's queues to the slice before it writes the
+next START.
+
+6.5 Output limit and interrupt
+------------------------------
+
+OUT_LIMIT sets the largest output position that the job may reach, and 0 means
+no limit. A command that would take the output position beyond OUT_LIMIT is an
+output limit error and produces no byte.
+
+``irq`` is a registered level on ``core_clk``. It is high while the state is
+DONE and IRQ_DONE_EN was set at START, or while the state is ERROR and
+IRQ_ERROR_EN was set at START. It falls when START or ABORT leaves that state.
+
+7 Errors
+========
+
+The error codes are listed below. Within one command the checks apply in the
+order of the priority column, and the first that fails is recorded.
+
+====  ==================  ==========================================================  ========
+Code  Name                Condition                                                   Priority
+====  ==================  ==========================================================  ========
+0     none                no error
+1     header              a reserved header bit is set                                1
+5     truncated command   a command, or the header, is cut by the block end           2
+8     length              a varint longer than three bytes, or a length above         3
+                          65,535
+3     offset count        a pop beyond the block's offsets, or offsets left at the    4
+                          block end
+4     offset range        a popped offset of 0, or a match offset beyond the output   5
+                          position
+2     literal count       a literal run beyond the block's literals, or literals      6
+                          left at the block end
+6     output limit        output beyond OUT_LIMIT                                     7
+7     keep                an illegal ``tkeep`` on any input stream                    see text
+====  ==================  ==========================================================  ========
+
+At the end of a block the offset count is checked before the literal count. A
+keep error is detected at the port. It is reported when the decoder reaches the
+block that the illegal beat belongs to, before that block's header, so it comes
+before every other error of that block.
+
+The recorded position is the number of output bytes produced before the
+failing command. For an error found at a block end it is the output position at
+that block end, and for a keep error it is the output position when the error
+is reported. STATUS shows the code and ERROR_POSITION the position until the
+next accepted START or core reset.
+
+8 Register ring
+===============
+
+8.1 Frames
+----------
+
+The ring carries one 48-bit frame per ``ring_clk`` cycle, laid out as below.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+47:44    node        destination node
+43       response    0 for a request, 1 for a response
+42       write       1 for a write, 0 for a read
+41:32    address     register word address
+31:0     data        write data in a request, register value in a response
+=======  ==========  ========================================================
+
+A valid frame whose node equals ``ring_node_id`` and whose response bit is 0 is
+replaced by its response. The response keeps the node, address and write bits,
+sets the response bit, and carries the register's value after the access. A
+write returns the value written as the register reads it back, and CONTROL
+returns 0. Every other frame, including a response addressed to this node, is
+forwarded unchanged. ``ring_out_valid`` and ``ring_out_data`` are registered,
+so a frame takes exactly one ``ring_clk`` cycle from ``ring_in`` to
+``ring_out``. When ``ring_in_valid`` is low, ``ring_out_valid`` is low one cycle
+later.
+
+8.2 Crossing to the core
+------------------------
+
+A CONTROL write starts a transfer of START or ABORT, with OUT_LIMIT and the
+IRQ enables, to ``core_clk`` by a four-phase handshake. STATUS.COMMAND_PENDING
+is set from the write until the handshake completes. A CONTROL write that
+arrives while a command is in transfer is dropped and sets REJECTED. Software
+should therefore wait for COMMAND_PENDING to clear before its next CONTROL
+write.
+
+The ring side holds copies of the state, ``irq``, REJECTED, the error code,
+the error position and the six counters. A second four-phase loop refreshes
+them from the core, all at one ``ring_clk`` edge. A change on the core side is
+visible in the copies at most 8 ``ring_clk`` cycles later. While CONFIG.FREEZE
+is 1, the six counter copies are not refreshed, so they form one snapshot.
+STATUS and ERROR_POSITION are refreshed in either case.
+
+9 Register map
+==============
+
+The registers are 32 bits wide and listed below. Addresses are word addresses.
+Other addresses read 0 and ignore writes, and they still return a response.
+A write to a read-only register is ignored.
+
+=======  ==================  ======  =============  ========================================
+Addr     Name                Access  Reset          Content
+=======  ==================  ======  =============  ========================================
+0x000    ID                  RO      0x4C5A_0110    identification
+0x001    CONTROL             WO      none           START and ABORT, reads 0
+0x002    CONFIG              RW      0x0000_0003    interrupt enables and FREEZE
+0x003    OUT_LIMIT           RW      0x0000_0000    output byte limit of the next job
+0x004    STATUS              RO      0x0000_0000    state, ``irq``, REJECTED, error code,
+                                                    COMMAND_PENDING
+0x005    ERROR_POSITION      RO      0x0000_0000    output position of the error
+0x006    OUT_BYTES           RO      0x0000_0000    bytes sent on the output in this job
+0x007    BUSY_CYCLES         RO      0x0000_0000    ``core_clk`` cycles in BUSY
+0x008    COMMANDS            RO      0x0000_0000    commands completed, block headers not
+                                                    counted
+0x009    OUTPUT_STALLS       RO      0x0000_0000    cycles with ``out_tvalid`` high and
+                                                    ``out_tready`` low
+0x00A    BANK_STALLS         RO      0x0000_0000    cycles in which the merge waited for the
+                                                    write queue
+0x00B    BLOCKS              RO      0x0000_0000    blocks completed without error
+=======  ==================  ======  =============  ========================================
+
+The fields of ID, CONTROL, CONFIG and STATUS are given below. Bits not listed
+read 0.
+
+================  =======  ===================  ====================================================
+Register          Bits     Field                Meaning
+================  =======  ===================  ====================================================
+ID                31:16    identifier           0x4C5A
+ID                15:8     version              0x01
+ID                7:0      lanes                ``LANES``, 0x10
+CONTROL           0        START                start a job
+CONTROL           1        ABORT                abort the job, wins when both bits are set
+CONFIG            0        IRQ_DONE_EN          raise ``irq`` in DONE, captured at START
+CONFIG            1        IRQ_ERROR_EN         raise ``irq`` in ERROR, captured at START
+CONFIG            2        FREEZE               hold the counter copies, acts at once
+STATUS            1:0      state                IDLE 0, BUSY 1, DONE 2, ERROR 3
+STATUS            2        irq                  level of ``irq``
+STATUS            3        REJECTED             a START or CONTROL write was rejected, sticky
+STATUS            7:4      error code           section 7
+STATUS            8        COMMAND_PENDING      a CONTROL command is in transfer to the core
+================  =======  ===================  ====================================================
+
+The six counters are 32 bits wide, wrap at 2^32 and are cleared by an accepted
+START and by the core reset. They count only in BUSY and hold their values in
+the other states.
+
+10 Fabric stage
+===============
+
+The fabric stage registers every bit of ``fab_in_data`` and ``fab_in_ctrl`` at
+each rising edge of ``fab_clk`` and drives them on ``fab_out_data`` and
+``fab_out_ctrl``. The bus has no handshake, and the slice does not interpret
+the control bits. The stage is exactly one register deep, so each value
+appears at the outputs one ``fab_clk`` cycle after it was sampled. The fabric
+reset is described in section 3.2.
+
+11 Latency and throughput
+=========================
+
+The match latency is defined for a lone far match. Its command is the only
+command in its beat, it has no literal run, it reads from the history more
+than 64 bytes back, no chunk is in flight, no bank conflict occurs and
+``out_tready`` is high. Cycle 1 is the ``core_clk`` cycle whose closing edge
+accepts the command beat. The latency is the number of the cycle whose closing
+edge accepts the output beat that holds the match's last byte. It is 12 cycles
+by design for a match whose bytes lie within one 16-byte output line. A match
+that crosses a line boundary leaves in two beats on consecutive cycles, and
+its latency is 13 cycles. The specification's limit is 14.
+
+The throughput of a job is the number of output bytes divided by the number of
+``core_clk`` cycles from the cycle that accepts the first input beat to the
+cycle that completes the ``out_tlast`` handshake, both included, with
+``out_tready`` held high. The peak is ``LANES`` bytes per cycle, and the
+specification's limit on the workload run is at least 8 bytes per cycle.
+
+12 Concurrent requests
+======================
+
+The outcome is fixed wherever two requests meet on one address or resource, as
+listed below.
+
+=================================================  ==================================================
+Case                                               Outcome
+=================================================  ==================================================
+A bank read and a history write on one bank in     The read wins. The line waits in the write queue,
+one cycle                                          which drains in order. The merge stalls only when
+                                                   the queue holds four lines.
+A match reads bytes that the previous command      The match issues in the next cycle and reads the
+produced                                           new bytes, from the window when they are 64 bytes
+                                                   back or less and from the banks or the recent-line
+                                                   buffer otherwise.
+START while BUSY or ERROR                          Rejected, REJECTED set, the job unaffected.
+START and ABORT in one CONTROL write               ABORT alone takes effect.
+A CONTROL write while a command is in transfer     Dropped, REJECTED set.
+A ring write to CONFIG or OUT_LIMIT during a job   Stored at once and read back. The interrupt
+                                                   enables and the limit take effect at the next
+                                                   START. FREEZE takes effect at once.
+A ring read of a counter while it counts           With FREEZE 0 the value is a copy at most 8
+                                                   ``ring_clk`` cycles old. With FREEZE 1 the six
+                                                   counters are one snapshot.
+A ring read of STATUS while the state changes      The old or the new status, never a mixture,
+                                                   since the copies change at one edge.
+ABORT in mid-block                                 Chunks already issued complete, ``out_tlast`` ends
+                                                   the output, then the slice is emptied and IDLE.
+ABORT while the ``out_tlast`` beat waits under     The beat stays valid until its handshake. The
+back-pressure                                      slice is emptied and IDLE after it.
+A beat presented after an error or ABORT           Not taken before the next START. Software flushes
+                                                   the entropy stage before START.
+An error found after the last byte has left        ``out_tlast`` on a beat with ``out_tkeep`` zero.
+A keep error and a command error in one block      The keep error is recorded.
+A core reset while a CONTROL command is in         The command is dropped and acknowledged without
+transfer                                           effect, and COMMAND_PENDING clears.
+A ring reset while a CONTROL command is in         The order is free. The command may take effect
+transfer                                           or be lost, and software reads STATUS after the
+                                                   end of reset.
+A core reset while a beat waits under              The beat is withdrawn, and the job ends without
+back-pressure                                      ``out_tlast``.
+A ring frame arriving during a ring reset          Lost. The ring master sends none.
+=================================================  ==================================================

@@ -1,0 +1,705 @@
+=========================
+Cuero-LZD Specification
+=========================
+
+1 Design
+========
+
+Cuero-LZD is one slice of the split-stream LZ decoder in the console SoC's
+storage-to-memory decompressor. The SoC carries two slices behind the storage
+controller. Each slice takes one decompression job at a time. An upstream
+entropy stage delivers the literal, command and offset streams of every block
+already decoded, and the slice writes the plain data to the DMA write engine as
+a 128-bit AXI4-Stream.
+
+The slice is implemented flat on ASAP7 at 850 MHz. It holds about 50,000
+instances and 19 SRAM macros. The number of copy lanes, the parameter
+``LANES``, sets the width of the datapath. Any value from 12 to 16 is
+acceptable, and the design is built with 16. After closure the slice is moved
+to the late kit update by an ECO on the closed database (section 12).
+
+The main characteristics are listed below.
+
+=============================  ============================================
+Parameter                      Value
+=============================  ============================================
+Core clock                     850 MHz (1.176 ns)
+Copy lanes (``LANES``)         16
+Peak output rate               16 bytes per cycle (13.6 GB/s)
+Sustained rate                 8 bytes per cycle required, 9.87 estimated
+History                        64 KB in sixteen 256 x 128 banks
+Offsets                        1 to 65,535 bytes
+Literal run and match length   0 to 65,535 bytes each
+Far match latency              12 cycles, 13 across a line boundary, limit 14
+SRAM macros                    19
+Instances                      about 50,000
+Signal routing                 M1 to M7
+=============================  ============================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The slice has three clock domains, all asynchronous to each other. They are
+listed below with their timing uncertainties.
+
+============  =========  ========  ===============  =====  =====  ==========================
+Clock         Frequency  Period    Reset            Setup  Hold   Logic
+============  =========  ========  ===============  =====  =====  ==========================
+``core_clk``  850 MHz    1.176 ns  ``core_rst_n``   35 ps  8 ps   buffers, decoder, history,
+                                                                  copy engine, packer,
+                                                                  counters
+``fab_clk``   1.0 GHz    1.0 ns    ``fab_rst_n``    30 ps  8 ps   fabric pipeline stage
+``ring_clk``  100 MHz    10 ns     ``ring_rst_n``   35 ps  8 ps   ring node, configuration
+                                                                  registers
+============  =========  ========  ===============  =====  =====  ==========================
+
+Timing is closed at the SS corner (0.63 V, 100 C) with 5% on-chip variation on
+cells and nets, and hold is also closed at the FF corner. In scan shift every
+clock runs at 10 ns with the uncertainties of ``ring_clk``.
+
+The fabric domain only passes the I/O fabric's bus through one register stage.
+The two other crossings are between ``ring_clk`` and ``core_clk``. Commands go
+from the ring to the core by a four-phase handshake, and status returns by a
+second four-phase loop. Both carry their data stable while the request is
+high, so only the request and acknowledge bits are synchronized.
+
+2.2 Resets
+----------
+
+Each reset port is active low. It is asserted asynchronously and released
+through a two-stage synchronizer in its own domain. The synchronizer flops
+have an asynchronous clear and are kept off the scan chains. Scan flops on
+ASAP7 have no asynchronous reset, so all logic behind a synchronizer is reset
+synchronously, and pure data registers have no reset.
+
+A synchronous reset acts only at the next clock edge after the synchronizer
+output falls. To avoid a handshake at those edges, every ``*_tready``,
+``out_tvalid`` and ``ring_out_valid`` is ANDed after its register with the
+output of its domain's reset synchronizer. That output falls with the port
+reset, so no transfer completes at any edge while the reset is asserted. The
+path through this gate carries a timing exception with a written reason in
+the constraints.
+
+The end of reset is the second rising edge of the domain's clock after the
+reset port rises. Every port can transfer in the first cycle after that edge,
+subject to its own rules. A reset of one domain alone leaves the other domains
+running. Its outcome is specified in the Cuero-LZD Interface Specification,
+section 3.
+
+2.3 Modes
+---------
+
+Two modes are timed. In ``func`` the clocks run at the periods of section 2.1.
+In ``shift`` every clock runs at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+``scan_en`` is the test enable of every clock gate, so gated clocks run during
+shift. ``test_mode`` selects the reset port in place of each synchronizer
+output, so scan patterns control every reset.
+
+On ASAP7, OpenSTA propagates no clock edge through a clock gate whose test
+enable is held at a constant 1. The implementation flow's constraints therefore
+leave ``scan_en`` and ``test_mode`` free, so that the gated branches are clocked
+in shift timing and their hold paths are repaired. Only sign-off's ``shift``
+mode holds both at 1.
+
+3 Interfaces
+============
+
+The ports are grouped by interface, and the prefix of each name fixes its
+edge. The groups are summarized below. Every port, with its width, clock and
+function, is listed in the Cuero-LZD Interface Specification, section 2.
+
+==================  ==========  ================  ==============  ============================
+Interface           Bits        Edge              Clock           Protocol
+==================  ==========  ================  ==============  ============================
+Literal stream      147         north             ``core_clk``    AXI4-Stream, 128-bit data
+Command stream      75          north             ``core_clk``    AXI4-Stream, 64-bit data
+Offset stream       75          north             ``core_clk``    AXI4-Stream, 64-bit data
+Output stream       147         south             ``core_clk``    AXI4-Stream, 128-bit data
+Fabric bus in       280         west              ``fab_clk``     registered pass-through
+Fabric bus out      280         east              ``fab_clk``     registered pass-through
+Register ring       102         northwest corner  ``ring_clk``    48-bit frames, one stage
+Interrupt           1           northwest corner  ``core_clk``    level
+Clocks and resets   6           with their logic  none            asynchronous reset assertion
+Test                22          west, north end   shift clocks    10 scan chains
+==================  ==========  ================  ==============  ============================
+
+Every stream, output and fabric port is registered at the boundary. A flop sits
+directly behind each input and directly in front of each output, apart from the
+reset gate of section 2.2.
+
+4 Units and data flow
+=====================
+
+4.1 Units
+---------
+
+Data flows from the north edge to the south edge through the units below. The
+history banks stand in two wings on either side of that path.
+
+=====================  ===============================================================  ======================
+Unit                   Function                                                         Size
+=====================  ===============================================================  ======================
+Stream inputs          skid registers for the three input streams                       291 bits a stage
+Literal buffer         FIFO in a 64 x 256 macro, 64-byte prefetch, literal aligner      1 macro
+Command buffer         FIFO in a 256 x 64 macro, bypassed while empty                   1 macro
+Offset buffer          FIFO of 16-bit offsets in a 256 x 64 macro, four to a word       1 macro
+Block FIFOs            each block's byte or offset count, one FIFO per stream           about 300 flops
+Command decoder        one command per cycle from a 16-byte window, escapes, headers,   control
+                       offset pops, format checks
+Chunk planner          chunks of up to ``LANES`` bytes, source addresses, near or far,  control
+                       bank reads, bank conflicts
+History                sixteen 256 x 128 banks, 2,048 bank read registers, write        16 macros
+                       queue, one 8:1 line select per wing
+Forward and align      line order, replacement of lines held in flops, rotation of      256 bits
+                       32 bytes to ``LANES`` bytes
+Copy engine            near select, replication, delta add, literal merge, window       512-bit window
+                       shift, completed lines to the history
+Output packer          128-bit beats placed by byte position, ``out_tkeep``,            2 lines
+                       ``out_tlast``
+Ring node, counters    ring frames and registers on ``ring_clk``, counters on           about 1,000 flops
+                       ``core_clk``
+Fabric stage           one register per bit of the fabric bus on ``fab_clk``            280 flops
+=====================  ===============================================================  ======================
+
+SRAM macros, clock gates and synchronizers are instantiated only inside wrapper
+modules. The kit's behavioural models of the macros OR the written data into
+the old word or are empty, so the testbench uses the project's own models.
+These write the whole word, as the macros have no write mask.
+
+4.2 Buffers
+-----------
+
+A macro word holds data alone, with no keep or last bits. Each buffer therefore
+stores its stream packed densely across blocks. Empty beats are dropped, a
+partial word is written at ``tlast``, and the read side can take the partial
+word that the write side still holds. Block boundaries are kept only in the
+block FIFOs. Each holds four entries of 24 bits, one per completed block, with
+the block's count of bytes or offsets. The decoder uses the counts to find each
+block's end and to check that the commands consumed exactly the block's
+literals and offsets.
+
+The capacities follow from the macro shapes, as derived below.
+
+==============  ====================  ===============  ================  ============================
+Buffer          Macro                 Word             Capacity          Full beats held
+==============  ====================  ===============  ================  ============================
+Literals        ``fakeram7_64x256``   32 bytes         2,048 bytes       128 of 16 bytes, written
+                                                                         two at a time
+Commands        ``fakeram_256x64``    8 bytes          2,048 bytes       256 of 8 bytes
+Offsets         ``fakeram_256x64``    4 offsets        1,024 offsets     256 of 4 offsets
+Block FIFOs     flops                 24 bits          4 blocks          counts up to 16,777,215
+==============  ====================  ===============  ================  ============================
+
+A stream's ``tready`` is low while its block FIFO is full, while its buffer
+has no room for a full beat, while no job runs and after the job has stopped.
+The buffers therefore hold up to four complete blocks of each stream ahead of
+the decoder, plus the block in transfer. A block whose streams each fit their
+buffer may arrive one stream after another. A larger block must be
+interleaved, because its commands are needed to drain its literals or offsets.
+The ingress rules are specified in the Cuero-LZD Interface Specification,
+section 4.
+
+5 Commands and jobs
+===================
+
+Each block's command stream starts with a header byte that selects delta
+literals and marks the job's last block. Each command holds an offset select
+bit, a literal run and a match, with varint extensions for long runs and
+matches, so a command takes one to seven bytes. The command reuses the last
+offset or pops a new one. Its literal run uses the last offset as it stood
+before the command, and its match uses the new one. Delta literals add each
+literal to the output byte at the last offset. An offset shorter than its match
+repeats the pattern.
+
+A job starts when software writes START over the register ring, and the stream
+ports accept beats only while it runs. The job ends after the block marked
+last, with ``out_tlast`` on the final output beat. A format error, an offset out
+of range or an output beyond the job's limit stops the job with an error code
+and position, and the slice then waits for ABORT. The Cuero-LZD Interface
+Specification, sections 5 to 7, gives the complete rules.
+
+6 Copy engine and history
+=========================
+
+6.1 History
+-----------
+
+The history holds the job's last 64 KB of output as 4,096 lines of 16 bytes.
+Line ``L`` is held in bank ``L[3:0]`` at row ``L[11:4]``. A chunk reads two
+consecutive lines, so one is in an even bank and the other in an odd bank.
+The west wing holds the eight even banks and the east wing the eight odd
+banks. A far read therefore reads one bank in each wing, and each wing returns
+one 128-bit line through its own 8:1 select.
+
+The macros have no write mask, so a line is written only when it is complete.
+A completed line enters a recent-line buffer of eight lines, tagged with their
+line numbers, at the same edge that shifts it out of the window. It then waits
+in a write queue of four lines until its bank is free. A read wins a bank over
+a write, and the merge stalls only when the write queue is full. The queue
+drains strictly in order, and a line leaves the recent-line buffer only after
+it has been written.
+
+6.2 Chunks
+----------
+
+The planner cuts the output into chunks of at most ``LANES`` bytes and issues
+one chunk per cycle. A chunk may hold the end of one command and the start of
+the next, and the end of a literal run may share a chunk with the start of a
+match. A chunk has at most one far source. Two far parts with the same offset
+count as one, because their sources are contiguous. A match that does not
+start its chunk must read its source wholly before the chunk. A chunk that
+holds delta literals is at most as long as their offset, so delta literals
+with an offset below ``LANES`` run at that many bytes per cycle.
+
+A source of 64 bytes or less back is near. It is read from the window in the
+merge loop. A source more than 64 bytes back is far. It is read from the banks
+several cycles ahead of its merge, and the forward stage replaces any line that
+is still held in the recent-line buffer.
+
+6.3 Merge loop
+--------------
+
+The copy engine keeps the newest 64 bytes of output in a window register. The
+merge loop runs from this register back to itself within one cycle. It selects
+near source bytes, replicates a pattern whose offset is shorter than the chunk,
+adds delta literals, merges the chunk's literal bytes and far source bytes,
+and shifts the window by the chunk's length. Every select in the loop is
+decoded one cycle ahead from registered command fields, so only data and the
+chunk length travel around the loop. A match that reads bytes produced by the
+command just before it is therefore issued in the next cycle.
+
+6.4 Far match pipeline
+----------------------
+
+The stages of a far match are given below for a match with no literal run, an
+idle slice, no bank conflict and ``out_tready`` high. Cycle 1 is the cycle whose
+closing edge accepts the command beat, and each stage's register loads at the
+end of its cycle.
+
+=======  ==========================================================  ================
+Cycle    Stage                                                       Width
+=======  ==========================================================  ================
+1        command skid register                                       64 bits
+2        command window, buffer bypassed                             16 bytes
+3        decoded command                                             control
+4        chunk plan with source address, near or far, bank rows      control
+5        bank request registers in both wings                        16 requests
+6        SRAM read                                                   16 macros
+7        bank read registers                                         2,048 bits
+8        wing select registers at each wing's inner edge             2 x 128 bits
+9        forward and order                                           32 bytes
+10       aligned source and literal take                             ``LANES`` bytes
+11       merge into the window and load of the output register       512 + 128 bits
+12       ``out_tvalid`` high, beat accepted                          128 bits
+=======  ==========================================================  ================
+
+The latency of a match is the number of the cycle whose closing edge accepts
+the output beat holding its last byte. The design gives 12 cycles for a match
+whose bytes lie within one 16-byte output line. A match that crosses a line
+boundary leaves in two beats on consecutive cycles, because the output carries
+one line per beat, so its last byte is accepted in cycle 13. The requirement is
+14 cycles. The margin is therefore two cycles for a match within one line and
+one cycle for a match that crosses a line boundary. Register stages that the
+floorplan adds, such as a repeater stage between a wing's select register and
+the centre, spend this margin.
+
+These counts hold only because each chunk tells the packer whether the next
+chunk continues its line, so a partial line leaves at once when no chunk
+follows.
+
+6.5 Far and near sources
+------------------------
+
+The forward stage must find every far source line complete, and it must never
+take a bank's copy of a line that is older than the copy held in flops. Both
+follow from the stage count, as derived here for a chunk ``C`` of at most
+``LANES`` bytes that starts at output position ``p``.
+
+First, the source line is complete. While ``C`` is in the forward stage (cycle
+9), the chunks ahead of it in the align and merge stages are not yet in the
+window register. Every earlier chunk is. At most two chunks of 16 bytes are
+unmerged, so the window holds every byte up to position ``p - 33``. A far
+source starts at least 65 bytes back and the chunk is at most 16 bytes, so its
+last source byte is at ``p - 50`` at most. The line holding that byte ends at
+``p - 35`` at most, two bytes before the window's end. The line was therefore
+completed, and entered the recent-line buffer, before the forward stage reads
+it. In general, with ``N`` lanes the condition is ``3N <= 50``, so it holds for
+every width up to 16 lanes.
+
+Second, the copy in the banks is never older than the copy in flops. The bank
+read of ``C`` (cycle 6) sees every line written before that edge. A line that
+it misses is one of the following:
+
+- a line in the write queue at the read, at most 4 lines,
+- a line completed by the chunks that merge in cycles 6, 7 and 8 before ``C``
+  reaches the forward stage, at most 3 lines, because a chunk of at most 16
+  bytes completes at most one line.
+
+These 7 lines are the 7 newest completed lines, and the recent-line buffer
+holds the 8 newest. A line leaves the buffer only after it has been written, so
+every line that the read missed is still in the buffer when ``C`` reaches the
+forward stage, which replaces it. A line that the read did find in its bank
+is correct, because its row is overwritten only by the line 4,096 lines later,
+and a source that far back is beyond the largest offset.
+
+The count of 3 lines rests on one rule of the pipeline. The stages from the
+bank read to the merge advance together. A stall at the merge, from the write
+queue or from the output, holds every stage behind it. A bank conflict holds
+the chunk before its read. No chunk ahead of ``C`` can therefore merge while
+``C`` waits between its read and the forward stage.
+
+The bench checks both sides of the 64-byte boundary with offsets of 63, 64,
+65 and 80 bytes. It also holds two banks busy with reads for hundreds of cycles
+and then reads the lines held in the queue from far.
+
+6.6 Output packer
+-----------------
+
+The packer places each chunk's bytes by output position, so byte lane ``i`` of
+a beat always carries a byte whose position is ``i`` modulo 16. A beat leaves
+when its line is full, when no chunk follows in the next cycle, or at the job
+end. Its ``out_tkeep`` marks the bytes that it carries. Every output byte is
+sent exactly once and in order. When the beat with the job's final byte has
+already been presented before the job's end reaches the packer, a further beat
+with ``out_tkeep`` all zero carries ``out_tlast``.
+
+6.7 Sustained rate
+------------------
+
+At 16 lanes the peak rate is 16 bytes per cycle. The workload run must sustain
+8 bytes per cycle, measured from its first accepted input beat to the
+``out_tlast`` handshake. The decoder takes one header or command per cycle and
+the planner issues one chunk per cycle. The cycle count is therefore set by
+the number of chunks or of commands, whichever limits, plus the pipeline fill.
+
+The workload represents one package of a console game's installed assets,
+which is what the slice decompresses in the product. The reference model
+generates it from a fixed seed as a package of 129,680 bytes, about twice the
+history, so the run also wraps the history. A table of contents with 64-byte
+entries opens the package, and each asset starts at a 16-byte boundary. The
+shares of the assets are listed below.
+
+=============  ======  =============================================================
+Assets         Share   Content
+=============  ======  =============================================================
+Textures       19.0%   BC1 and BC7 blocks, slowly varying endpoints, near-random
+                       indices
+Meshes         25.5%   vertex tables of stride 32 and 24, 16-bit index lists, a
+                       second level of detail
+Records        13.8%   placement records of 48 bytes, item database of 64 bytes
+Text           14.7%   string tables in four languages with the same 150 entries
+Tile maps      15.8%   two levels with 16-bit layers and an 8-bit collision layer
+Animation      10.1%   quantized rotation tracks of 24 bones, root motion
+=============  ======  =============================================================
+
+Textures usually take a larger share of an installed game. They code as long
+literal runs, which run at the peak rate, so the smaller share makes the
+workload harder and the estimate conservative.
+
+The reference encoder uses hash-chain matching with 48 candidates over offsets
+up to 65,535, one step of lazy evaluation and reuse of the last offset. A new
+offset needs a match of at least 4 bytes and a reused offset at least 3. Each
+block covers 8,192 output bytes and uses delta literals when that lowers the
+order-0 entropy of its literals by more than 15% at one of fourteen strides
+from 2 to 64. The resulting mix is given below.
+
+===========================================  ==========================================
+Quantity                                     Workload
+===========================================  ==========================================
+Output bytes                                 129,680 in 16 blocks, 4 of them delta
+Commands                                     10,289, 12.6 output bytes each on average
+Literal bytes                                46,299 (35.7%), 24.9% of them delta
+Match bytes                                  83,381 (64.3%)
+Literal run 0, 1 to 3, 4 to 7, 8 or more     3,918, 3,220, 2,043, 1,108 commands
+Match 3 to 4, 5 to 8, 9 to 16, 17 or more    4,360, 3,974, 1,332, 427 commands
+Mean literal run, mean and median match      4.5, 8.3 and 5 bytes
+Commands that pop a new offset               8,898 (86.5%)
+Near matches, offset 64 or less              1,850 (18.3% of matches)
+Far matches to 1 KB, 1 to 8 KB, beyond 8 KB  4,368, 2,657, 1,218
+===========================================  ==========================================
+
+The model applies the chunk rules of section 6.2 to the decoded commands
+without stalls. It decodes one header or command per cycle with two decoded
+commands waiting for the planner, issues one chunk per cycle, spends one cycle
+on a command that produces no byte, and adds 12 cycles of pipeline fill. Bank
+conflicts, input gaps and output back-pressure are left out. The estimates are
+listed below.
+
+=========================================  ======  ======  ===============
+Planner                                    Chunks  Cycles  Bytes per cycle
+=========================================  ======  ======  ===============
+Chunks confined to one command             14,363  14,573  8.90
+End of a command joined to the next        11,397  13,134  9.87
+=========================================  ======  ======  ===============
+
+Confined to one command, the chunks give 8.90 bytes per cycle. The model's
+estimate must reach 9 bytes per cycle to leave room for the stalls that it
+does not model, so the planner joins the end of one command to the start of
+the next. With joins, 5,321 chunks hold parts of two commands, and the
+estimate is 9.87 bytes per cycle, 23% above the required 8. The remaining loss
+comes from decoding one command per cycle, because 42% of the commands carry a
+match of only 3 or 4 bytes. A deeper decode queue changes the joined figure
+little, to 9.61 bytes per cycle with one waiting command and 9.94 with eight.
+
+The measured rate is the bench's ``bytes_per_cycle`` figure on the workload
+run, which the project's run records give.
+
+7 Timing budgets
+================
+
+7.1 Core paths
+--------------
+
+A ``core_clk`` cycle of 1,176 ps less 35 ps of setup uncertainty leaves
+1,141 ps for clock-to-output, logic, wire and setup. The 5% late derate on
+cells and nets reduces the nominal path delay that fits to about 1,087 ps. The
+merge loop of section 6.3 is the one path that cannot be pipelined, and it is
+kept short by decoding its selects a cycle ahead. The SRAM macros have only a
+typical Liberty view, so paths into and out of them are timed with that view
+and a 10% derate, and their slack is an estimate.
+
+7.2 Port budgets
+----------------
+
+Each port budget is an external delay counted from the mean clock arrival at
+the port registers. The remainder of the period is left for the path inside
+the slice, as derived below.
+
+====================  ========  =========  ===========  ===========  ================
+Ports                 Period    External   Uncertainty  Inside       Inside, derated
+====================  ========  =========  ===========  ===========  ================
+Stream inputs         1,176 ps  470 ps     35 ps        671 ps       639 ps
+Output stream         1,176 ps  530 ps     35 ps        611 ps       582 ps
+Fabric in and out     1,000 ps  500 ps     30 ps        470 ps       448 ps
+Ring in and out       10 ns     4 ns       35 ps        5,965 ps     5,681 ps
+Scan in and out       10 ns     4 ns       35 ps        5,965 ps     5,681 ps
+====================  ========  =========  ===========  ===========  ================
+
+For an input the inside time covers the input buffer, the wire and the setup
+of the first register. For an output it covers clock-to-output, the wire and
+the output buffer. The stream registers sit at the north edge beside their
+ports and the output registers at the south edge, so their wires are short. The
+fabric registers sit at mid-height in the centre, about 160 um from the ports
+on either edge, and the fabric paths are the longest of the port paths. The
+port registers are kept close to the mean clock arrival by the clock tree
+(section 10). The timing run in the project's run records gives the slack of
+each budget.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline follows from the starting utilization of 52%, counted as
+standard-cell plus macro area over core area. The macro area is derived below.
+
+=======================  =====  ==================  ==============
+Macro                    Count  Size (um)           Area (um2)
+=======================  =====  ==================  ==============
+``fakeram_256x128``      16     16.72 x 84.00       22,471.7
+``fakeram_256x64``       2      16.72 x 42.00       1,404.5
+``fakeram7_64x256``      1      33.25 x 46.80       1,556.1
+Total                    19                         25,432.3
+=======================  =====  ==================  ==============
+
+The standard cells are estimated at 7,000 um2 after scan and repair. The core
+area is then (25,432 + 7,000) / 0.52, about 62,400 um2. At an aspect ratio of
+1.6 the core is about 316 um east-west by 198 um north-south. The first
+synthesis replaces the estimate with the synthesized cell area, and the outline
+is derived again from it by the same formula. The run records give that area
+and the final outline.
+
+8.2 Placement of units
+----------------------
+
+The placement follows the data flow. The regions are listed below.
+
+=========================  ==================================================
+Region                     Contents
+=========================  ==================================================
+Centre, north edge         three buffer macros, stream input registers
+Centre, upper half         command decoder, chunk planner
+Centre, mid-height         forward stage, aligner, merge loop, fabric registers
+Centre, south edge         output packer, output registers
+West wing, toward south    eight even history banks
+East wing, toward south    eight odd history banks
+Northwest corner           ring node, configuration registers, above the west
+                           wing
+Edge columns               fabric port buffers, between each wing and the edge
+=========================  ==================================================
+
+Each wing holds eight banks in two rows of four columns. The banks stand in
+mirrored pairs whose pin edges, a long side of each macro, face a shared
+channel of about 10 um. A pair is 16.72 + 10 + 16.72 = 43.4 um wide, so a wing
+of two pairs is about 87 um wide and two banks of 84 um make it about 170 um
+tall. The channels hold the bank read registers and the first select level.
+Each wing's select register sits at the wing's inner edge at mid-height,
+facing the forward stage in the centre.
+
+Across the core, the two wings and two edge columns of 15 um take
+2 x 87 + 2 x 15 = 204 um, which leaves about 112 um for the centre region. The
+three buffer macros are 66.7 um wide together and fit along its north edge.
+
+8.3 Fabric bus
+--------------
+
+The fabric bus crosses both wings on M6 and passes the centre at mid-height,
+where its 280 registers sit. Its ports are on M4 in cell columns of at least
+15 um between each wing and the die edge. These columns carry tap cells and
+the port buffers. The 280 pins of one edge need 13.4 um of edge at the M4 pitch
+of 48 nm, and the 170 um beside a wing leaves room to spread them.
+
+8.4 Pins and layers
+-------------------
+
+The pins are placed on the sides given in section 3. The north edge holds the
+297 stream input pins, with ``core_clk`` and ``core_rst_n`` at its centre, and
+the south edge the 147 output pins. The 105 pins of the ring, its clock and
+reset, ``ring_node_id`` and ``irq`` stand at the northwest corner. The 22 test
+pins are at the north end of the west edge. Signals route on M1 to M7, and M8
+and M9 carry power alone.
+
+9 Power grid and IR drop
+========================
+
+The grid uses the kit's M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and
+M9. The M5 and M6 straps also reach the macros' supply pins on M4. The SoC
+feeds the slice from flip-chip bumps, assumed to be one bump of each rail every
+50 um in both directions with a pad of 16 um. The IR analysis takes its sources
+from this bump map, and the Cuero-LZD Integration Notes, section 5, state it.
+Over 316 x 198 um the map gives about 6 x 4 = 24 bumps of each rail.
+
+The power assumed for the macros is listed below.
+
+=====================  =====  ===========  ==========
+Macro                  Count  Each         Total
+=====================  =====  ===========  ==========
+History bank           16     3.0 mW       48.0 mW
+Buffer macro           3      1.5 mW       4.5 mW
+Macros                 19                  52.5 mW
+=====================  =====  ===========  ==========
+
+The standard-cell power comes from the power run on the workload's activity,
+which the run records give. The limit is a static drop of 2.5% on each rail,
+17.5 mV at the nominal 0.7 V. This is the slice's share of the SoC's drop,
+measured from its bumps. The wings carry the densest load. One wing draws
+24 mW, 34 mA, over about 87 x 170 um, which holds about 6 bump sites of each
+rail. A bump near a wing therefore supplies about 5.7 mA, and the grid must
+keep the effective resistance from a bump to the macro pins that it feeds
+below 17.5 mV / 5.7 mA, about 3 ohm. The IR run in the run records gives the
+measured drop.
+
+10 Clock tree
+=============
+
+``core_clk`` enters at the centre of the north edge. Its tree feeds about 7,000
+flops and the 19 macros. Clock gates cover each bank's read registers, the
+window, the recent-line buffer, the literal prefetch and the counters. Each
+bank's 128 read registers sit in the channel beside the bank and have their
+own clock gate. The tree is balanced so that the stream input registers
+at the north edge and the output registers at the south edge sit close to the
+mean clock arrival, from which the port budgets count.
+
+``fab_clk`` enters on the west edge and feeds only the 280 fabric registers in
+the centre. ``ring_clk`` enters at the northwest corner and stays within the
+ring node's region.
+
+The flow's default list of cells not to use is replaced by the project's own,
+with a reason for each entry. It does not ban the cells that the kit update
+bans, which the ECO removes (section 12). SLVT cells stay at or below 32% of
+instances, and LVT cells are unrestricted.
+
+11 Scan
+=======
+
+Scan covers every flop except the reset and data synchronizers. Scan flops
+replace the plain flops before the floorplan is sized, so the starting
+utilization counts them. The chains are stitched in placement order after
+global placement. No chain crosses a clock domain, and the chains of one domain
+are balanced. The chains are listed below.
+
+==========  ============  ========================================
+Chains      Clock         Contents
+==========  ============  ========================================
+0 to 7      ``core_clk``  all core flops, in eight balanced chains
+8           ``fab_clk``   the 280 fabric registers
+9           ``ring_clk``  ring node and configuration registers
+==========  ============  ========================================
+
+With about 7,000 flops on ``core_clk`` a core chain holds about 875 flops, and
+one load at 100 MHz takes about 8.8 us. The scan ports stand in the RTL from
+the start, with ``scan_out`` tied low until the chains are stitched. The run
+records give the chain lengths.
+
+12 Kit update ECO
+=================
+
+The late kit update bans three groups of cells. These are the smallest-drive
+XOR and XNOR cells (``XOR2xp5``, ``XNOR2xp5``), every AOI and OAI compound gate
+of five or more inputs (the 221, 222, 311, 32, 321, 322, 33, 331, 332 and 333
+types, and ``A2O1A1O1Ixp25``) and every latch (``DHL*``, ``DLL*``). Clock gates
+stay. The update also raises wire capacitance by 10% on M1 to M3 and by 6% on
+M4 to M7. The project's kit set-up script builds the updated platform at build
+time, with the banned cells removed from its views and the extraction and wire
+RC scaled.
+
+The ECO is a script on the closed database. It replaces every banned instance
+with allowed cells of the same function, extracts again at the new
+capacitance, repairs timing and electrical limits, and routes incrementally.
+It moves no macro and no pin. The ECO has its own sign-off configuration,
+``cuero_lzd_eco``, with the same limits at the new capacitance and a frozen
+table that holds the pins, their order and the outline to the closed database.
+The frozen design's RTL and scripts stay as they are, so the closed database
+can be rebuilt before the ECO is applied.
+
+13 Verification and sign-off
+============================
+
+13.1 Reference model
+--------------------
+
+This specification and a Python reference model come before the RTL. The model
+holds an encoder that writes the three streams and a decoder that gives the
+expected output. It generates the test inputs, and it computes the sustained
+rate of the chunk rules on the workload mix before the RTL exists.
+
+13.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification by
+another author than the RTL's. Its runs are listed below.
+
+=============================  =============================================================================
+Run                            Covers
+=============================  =============================================================================
+``+test=workload``             sustained workload at ``out_tready`` high, rate figure, activity for power
+``+test=latency``              lone far matches ending inside a line and on a line boundary
+``+test=near``                 replication at every offset below ``LANES``, offsets 63, 64, 65 and 80
+``+test=delta``                delta literals, a new far offset with a literal run, escapes, maximum lengths
+``+test=history``              64 KB wrap, bank conflicts, two banks held busy and then read from far
+``+test=backpressure``         random ``out_tready`` and input gaps, serial streams, partial and empty beats
+``+test=errors``               every error code and position, beats after an error not taken
+``+test=abort``                ABORT in mid-block and under back-pressure, empty job, flush and restart
+``+test=ring``                 every register, other nodes, START while busy, writes during a job, FREEZE
+``+test=reset_core``           core reset in mid-traffic, a transfer in the first cycle after it
+``+test=reset_ring_fabric``    ring and fabric resets in mid-traffic, fabric stage data
+=============================  =============================================================================
+
+13.3 Sign-off
+-------------
+
+Sign-off runs the ``signoff`` command on two configurations with locked
+limits, ``cuero_lzd`` for the closed slice and ``cuero_lzd_eco`` after the ECO.
+It covers function, equivalence, clock-domain crossings, timing in both modes
+at the slow and fast corners, port budgets, electrical limits, layout, the
+power grid, static IR drop, DRC and LVS. The project's own short scripts add a
+scan shift simulation through every chain and a four-state simulation in which
+no control output is unknown after reset. They also measure the targets that
+the command does not. These are the starting utilization, the aspect ratio,
+the SLVT share, the pin sides, the macro orientation, the scan chains and the
+count of banned cells after the ECO. The project's run records give each
+measured figure.
