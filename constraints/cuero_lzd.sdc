@@ -1,0 +1,125 @@
+# ==============================================================================
+# cuero_lzd.sdc : flow constraints, functional clocks, test inputs free
+# ==============================================================================
+
+# Times in ps, capacitances in fF (ASAP7 Liberty units).
+# scan_en and test_mode get no case analysis here. OpenSTA passes no edge through an ICG whose SE is held at 1,
+# so holding them would leave the gated registers untimed and the shift paths behind the gates without hold
+# repair. The sign-off modes hold them in func.sdc and shift.sdc.
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+create_clock -name core_clk -period 1176  [get_ports core_clk]
+create_clock -name fab_clk  -period 1000  [get_ports fab_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks fab_clk]
+set_clock_uncertainty -hold  8  [get_clocks fab_clk]
+set_clock_uncertainty -setup 35 [get_clocks ring_clk]
+set_clock_uncertainty -hold  8  [get_clocks ring_clk]
+
+# ==============================================================================
+# Environment
+# ==============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+# The SRAM macros have only a typical view, so they get twice the standard cells' derate.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram_256x128}]
+
+# ==============================================================================
+# Ports
+# ==============================================================================
+
+# Budgets count from the mean clock arrival at the port registers once the tree is built.
+source /opt/signoff/sdc.tcl
+
+# Streams, core_clk
+set core_inputs  [get_ports {lit_tdata* lit_tkeep* lit_tlast lit_tvalid
+                             cmd_tdata* cmd_tkeep* cmd_tlast cmd_tvalid
+                             ofs_tdata* ofs_tkeep* ofs_tlast ofs_tvalid out_tready}]
+set core_outputs [get_ports {lit_tready cmd_tready ofs_tready out_tdata* out_tkeep* out_tlast out_tvalid irq}]
+set core_arrival [at_mean_arrival core_clk]
+set_input_delay  {*}$core_arrival -max 470 $core_inputs
+set_input_delay  {*}$core_arrival -min 0   $core_inputs
+set_output_delay {*}$core_arrival -max 530 $core_outputs
+set_output_delay {*}$core_arrival -min 0   $core_outputs
+
+# Fabric bus, fab_clk
+set fab_arrival [at_mean_arrival fab_clk]
+set_input_delay  {*}$fab_arrival -max 500 [get_ports {fab_in_data* fab_in_ctrl*}]
+set_input_delay  {*}$fab_arrival -min 0   [get_ports {fab_in_data* fab_in_ctrl*}]
+set_output_delay {*}$fab_arrival -max 500 [get_ports {fab_out_data* fab_out_ctrl*}]
+set_output_delay {*}$fab_arrival -min 0   [get_ports {fab_out_data* fab_out_ctrl*}]
+
+# Register ring, ring_clk
+set ring_arrival [at_mean_arrival ring_clk]
+set_input_delay  {*}$ring_arrival -max 4000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay  {*}$ring_arrival -min 0    [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay  {*}$ring_arrival -max 470  [get_ports ring_node_id*]
+set_input_delay  {*}$ring_arrival -min 0    [get_ports ring_node_id*]
+set_output_delay {*}$ring_arrival -max 4000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_arrival -min 0    [get_ports {ring_out_valid ring_out_data*}]
+
+# Scan chains 0 to 7 on core_clk, 8 on fab_clk, 9 on ring_clk
+set_input_delay  {*}$core_arrival -max 470 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                                       scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                                       scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$fab_arrival  -max 470 [get_ports {scan_in[8]}]
+set_input_delay  {*}$fab_arrival  -min 0   [get_ports {scan_in[8]}]
+set_input_delay  {*}$ring_arrival -max 470 [get_ports {scan_in[9]}]
+set_input_delay  {*}$ring_arrival -min 0   [get_ports {scan_in[9]}]
+set_output_delay {*}$core_arrival -max 530 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                                                       scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                                                       scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$fab_arrival  -max 530 [get_ports {scan_out[8]}]
+set_output_delay {*}$fab_arrival  -min 0   [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_arrival -max 530 [get_ports {scan_out[9]}]
+set_output_delay {*}$ring_arrival -min 0   [get_ports {scan_out[9]}]
+
+# ==============================================================================
+# Asynchronous inputs
+# ==============================================================================
+
+# Each reset port clears its synchronizer asynchronously and, with test_mode free, also reaches every flop
+# of its domain and the gated lit_tready, cmd_tready, ofs_tready, out_tvalid and ring_out_valid through the
+# reset bypass. The paths are bounded to a core period, external output delay included, and carry no hold or
+# removal check, because assertion is asynchronous and release is synchronized.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
+
+# scan_en and test_mode change only while the clocks are stopped between test modes, so they are bounded to a
+# core period into every domain instead of being timed against one clock.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# The bound above includes ring_out_valid's 4 ns external delay, which no bound of a core period can hold.
+# The ring master sends no frame to a node in reset, so the valid that the reset gate drops belongs to a frame
+# the reset discards anyway, and its fall has no setup requirement at the master.
+# test_mode is static in operation and reaches the gate through the reset bypass only.
+set_false_path -setup -from [get_ports {ring_rst_n test_mode}] -to [get_ports ring_out_valid]
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+
+# Every path between ring_clk and core_clk ends on a first stage of cuero_bit_sync (the request and acknowledge
+# of the command and status handshakes) or on a register that takes a bundle the four-phase handshake holds
+# stable for at least two destination cycles. One core period bounds the skew within each bundle.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
