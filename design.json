@@ -1,0 +1,115 @@
+{
+  "top": "cuero_lzd",
+  "files": [
+    "rtl/cuero_datapath_pkg.sv",
+    "rtl/cuero_bit_sync.sv",
+    "rtl/cuero_block_fifo.sv",
+    "rtl/cuero_chunk_planner.sv",
+    "rtl/cuero_clock_gate.sv",
+    "rtl/cuero_command_buffer.sv",
+    "rtl/cuero_command_crossing.sv",
+    "rtl/cuero_command_decoder.sv",
+    "rtl/cuero_copy_engine.sv",
+    "rtl/cuero_counters.sv",
+    "rtl/cuero_datapath.sv",
+    "rtl/cuero_fabric_stage.sv",
+    "rtl/cuero_forward_align.sv",
+    "rtl/cuero_history.sv",
+    "rtl/cuero_job_control.sv",
+    "rtl/cuero_literal_buffer.sv",
+    "rtl/cuero_lzd.sv",
+    "rtl/cuero_offset_buffer.sv",
+    "rtl/cuero_output_packer.sv",
+    "rtl/cuero_packed_fifo.sv",
+    "rtl/cuero_reset_sync.sv",
+    "rtl/cuero_ring_node.sv",
+    "rtl/cuero_sram_256x128.sv",
+    "rtl/cuero_sram_256x64.sv",
+    "rtl/cuero_sram_64x256.sv",
+    "rtl/cuero_status_crossing.sv",
+    "rtl/cuero_stream_input.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cuero_lzd_tb",
+    "files": [
+      "tb/cuero_lzd_tb_pkg.sv",
+      "tb/cuero_lzd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=near",
+      "+test=delta",
+      "+test=history",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=abort",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring_fabric"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cuero_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cuero_lzd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

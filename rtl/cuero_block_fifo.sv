@@ -1,0 +1,71 @@
+// =============================================================================
+// cuero_block_fifo.sv : block counts of one stream
+// =============================================================================
+
+module cuero_block_fifo #(
+  parameter int COUNT_BITS = 5
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  flush,
+  input  logic                  write_valid,
+  input  logic [COUNT_BITS-1:0] write_count,
+  input  logic                  write_last,
+  output logic                  head_valid,
+  output logic [23:0]           head_count,
+  input  logic                  pop,
+  output logic [2:0]            entries
+);
+
+  logic [23:0] running;
+  logic [23:0] block_total;
+  logic [23:0] storage [4];
+  logic [1:0]  write_index;
+  logic [1:0]  read_index;
+  logic        push;
+  logic        take;
+
+  assign block_total = running + 24'(write_count);
+  assign push        = write_valid && write_last;
+  assign take        = pop && head_valid;
+
+  // ---------------------------------------------------------------------------
+  // Running count of the open block
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      running <= '0;
+    end else if (push) begin
+      running <= '0;
+    end else if (write_valid) begin
+      running <= block_total;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Four entries
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      storage[write_index] <= block_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      write_index <= '0;
+      read_index  <= '0;
+      entries     <= '0;
+    end else begin
+      write_index <= write_index + 2'(push);
+      read_index  <= read_index + 2'(take);
+      entries     <= entries + 3'(push) - 3'(take);
+    end
+  end
+
+  assign head_valid = entries != '0;
+  assign head_count = storage[read_index];
+
+endmodule

@@ -1,0 +1,294 @@
+// =============================================================================
+// cuero_forward_align.sv : line forward, order, rotate and lane decode
+// =============================================================================
+
+module cuero_forward_align
+  import cuero_datapath_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  job_clear,
+  input  logic                  advance,
+
+  // Wing select registers (stage 8)
+  input  logic                  select_valid,
+  input  chunk_t                select_chunk,
+  input  logic [127:0]          west_line,
+  input  logic [127:0]          east_line,
+
+  // Recent-line buffer
+  input  logic [7:0]            recent_valid,
+  input  logic [7:0][11:0]      recent_tag,
+  input  logic [7:0][127:0]     recent_data,
+
+  // Forward register (stage 9)
+  output logic                  order_valid,
+  output logic                  order_end,
+
+  // Aligned source register (stage 10)
+  output logic                  align_valid,
+  output logic                  align_end,
+  output logic [11:0]           align_line,
+  output logic [4:0]            align_literal_total,
+  output logic                  align_completes_line,
+  output logic [15:0]           lane_active,
+  output logic [15:0]           lane_literal,
+  output logic [15:0]           lane_delta,
+  output logic [15:0]           lane_far,
+  output logic [15:0]           lane_first_line,
+  output logic [15:0][5:0]      lane_near_index,
+  output logic [15:0][3:0]      lane_literal_index,
+  output logic [63:0]           window_write,
+  output logic [15:0][7:0]      far_data
+);
+
+  // ---------------------------------------------------------------------------
+  // Order and forward (cycle 9)
+  // ---------------------------------------------------------------------------
+  logic [11:0]  first_tag;
+  logic [11:0]  second_tag;
+  logic [127:0] first_bank_line;
+  logic [127:0] second_bank_line;
+  logic [127:0] first_line;
+  logic [127:0] second_line;
+  logic [15:0][7:0] source_line;
+
+  assign first_tag = select_chunk.far_source[15:4];
+  assign second_tag = first_tag + 12'd1;
+  assign first_bank_line = first_tag[0] ? east_line : west_line;
+  assign second_bank_line = first_tag[0] ? west_line : east_line;
+
+  // A line still in the recent-line buffer may be missing or stale in its bank
+  always_comb begin
+    first_line = first_bank_line;
+    second_line = second_bank_line;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (recent_valid[entry] && recent_tag[entry] == first_tag) begin
+        first_line = recent_data[entry];
+      end
+      if (recent_valid[entry] && recent_tag[entry] == second_tag) begin
+        second_line = recent_data[entry];
+      end
+    end
+  end
+
+  // Source bytes by source lane: lanes from the start lane on are in the first line
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (4'(lane) >= select_chunk.far_source[3:0]) begin
+        source_line[lane] = first_line[8 * lane +: 8];
+      end else begin
+        source_line[lane] = second_line[8 * lane +: 8];
+      end
+    end
+  end
+
+  // Stage 9 keeps what the lane decode and the rotation need
+  typedef struct packed {
+    logic        is_end;
+    logic [15:0] position;
+    logic [4:0]  length;
+    logic [4:0]  literal_end;
+    logic [4:0]  match_end;
+    logic [4:0]  next_literal_end;
+    logic [4:0]  literal_total;
+    logic        first_delta;
+    logic        next_delta;
+    logic        far_read;
+    logic [3:0]  far_parts;
+    logic [3:0]  far_rotate;
+    logic [4:0]  zero_count;
+    logic [5:0]  first_base;
+    logic [5:0]  middle_base;
+    logic [5:0]  next_base;
+    logic        replicate;
+    logic [3:0]  match_period;
+    logic        completes_line;
+  } order_t;
+
+  order_t           order_chunk;
+  logic [15:0][7:0] order_data;
+  logic             order_field_clk;
+  logic             order_data_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_clear) begin
+      order_valid <= 1'b0;
+      align_valid <= 1'b0;
+    end else if (advance) begin
+      order_valid <= select_valid;
+      align_valid <= order_valid;
+    end
+  end
+
+  cuero_clock_gate u_order_field_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (order_field_clk)
+  );
+
+  cuero_clock_gate u_order_data_gate (
+    .clk         (clk),
+    .enable      (advance & select_valid & select_chunk.far_read),
+    .test_enable (scan_en),
+    .gated_clk   (order_data_clk)
+  );
+
+  always_ff @(posedge order_field_clk) begin
+    order_chunk.is_end <= select_chunk.is_end;
+    order_chunk.position <= select_chunk.position;
+    order_chunk.length <= select_chunk.length;
+    order_chunk.literal_end <= select_chunk.literal_end;
+    order_chunk.match_end <= select_chunk.match_end;
+    order_chunk.next_literal_end <= select_chunk.next_literal_end;
+    order_chunk.literal_total <= select_chunk.literal_total;
+    order_chunk.first_delta <= select_chunk.first_delta;
+    order_chunk.next_delta <= select_chunk.next_delta;
+    order_chunk.far_read <= select_chunk.far_read;
+    order_chunk.far_parts <= select_chunk.far_parts;
+    order_chunk.far_rotate <= select_chunk.far_rotate;
+    order_chunk.zero_count <= select_chunk.zero_count;
+    order_chunk.first_base <= select_chunk.first_base;
+    order_chunk.middle_base <= select_chunk.middle_base;
+    order_chunk.next_base <= select_chunk.next_base;
+    order_chunk.replicate <= select_chunk.replicate;
+    order_chunk.match_period <= select_chunk.match_period;
+    order_chunk.completes_line <= select_chunk.completes_line;
+  end
+
+  assign order_end = order_chunk.is_end;
+
+  always_ff @(posedge order_data_clk) begin
+    order_data <= source_line;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane decode (cycle 10)
+  // ---------------------------------------------------------------------------
+  // Lane l carries the chunk byte j = l - position modulo 16. Replicated
+  // match bytes read the pattern period back from the window, and the second
+  // command's literals follow the first command's in the literal window.
+  logic [15:0][3:0] chunk_byte;
+  logic [15:0][3:0] pattern_byte;
+  logic [15:0][3:0] literal_index;
+  logic [15:0]      active;
+  logic [15:0]      in_first_literal;
+  logic [15:0]      in_first_match;
+  logic [15:0]      in_next_literal;
+  logic [15:0]      in_next_match;
+  logic [15:0]      literal;
+  logic [15:0]      delta;
+  logic [15:0]      far;
+  logic [15:0]      first_row;
+  logic [15:0][5:0] near_index;
+  logic [15:0][1:0] window_row;
+  logic [63:0]      row_write;
+  logic [3:0]       start_lane;
+  logic [3:0]       period;
+  logic [3:0]       literal_gap;
+
+  assign start_lane = order_chunk.position[3:0];
+  assign period = order_chunk.replicate ? order_chunk.match_period : 4'd1;
+  assign literal_gap = 4'(order_chunk.match_end - order_chunk.literal_end);
+
+  always_comb begin
+    row_write = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      chunk_byte[lane] = 4'(lane) - start_lane;
+      active[lane] = 5'(chunk_byte[lane]) < order_chunk.length;
+      in_first_literal[lane] = 5'(chunk_byte[lane]) < order_chunk.literal_end;
+      in_first_match[lane] = ~in_first_literal[lane] & (5'(chunk_byte[lane]) < order_chunk.match_end);
+      in_next_literal[lane] = ~in_first_literal[lane]
+                            & ~in_first_match[lane]
+                            & (5'(chunk_byte[lane]) < order_chunk.next_literal_end);
+      in_next_match[lane] = active[lane]
+                          & ~in_first_literal[lane]
+                          & ~in_first_match[lane]
+                          & ~in_next_literal[lane];
+      literal[lane] = in_first_literal[lane] | in_next_literal[lane];
+      delta[lane] = (in_first_literal[lane] & order_chunk.first_delta)
+                  | (in_next_literal[lane] & order_chunk.next_delta);
+      far[lane] = order_chunk.far_read
+                & ((in_first_literal[lane] & order_chunk.far_parts[0])
+                 | (in_first_match[lane] & order_chunk.far_parts[1])
+                 | (in_next_literal[lane] & order_chunk.far_parts[2])
+                 | (in_next_match[lane] & order_chunk.far_parts[3]));
+      if (in_first_match[lane] && order_chunk.replicate) begin
+        pattern_byte[lane] = chunk_byte[lane] % period;
+      end else begin
+        pattern_byte[lane] = chunk_byte[lane];
+      end
+      if (in_first_literal[lane]) begin
+        near_index[lane] = order_chunk.first_base + 6'(chunk_byte[lane]);
+      end else if (in_first_match[lane] || in_next_literal[lane]) begin
+        near_index[lane] = order_chunk.middle_base + 6'(pattern_byte[lane]);
+      end else begin
+        near_index[lane] = order_chunk.next_base + 6'(chunk_byte[lane]);
+      end
+      if (in_next_literal[lane]) begin
+        literal_index[lane] = chunk_byte[lane] - literal_gap;
+      end else begin
+        literal_index[lane] = chunk_byte[lane];
+      end
+      first_row[lane] = 4'(lane) >= start_lane;
+      window_row[lane] = order_chunk.position[5:4] + {1'b0, ~first_row[lane]};
+      row_write[16 * window_row[lane] + lane] = active[lane];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rotate and zero (cycle 10)
+  // ---------------------------------------------------------------------------
+  logic [15:0][7:0] aligned;
+  logic [15:0][3:0] source_lane;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      source_lane[lane] = 4'(lane) - order_chunk.far_rotate;
+      if (5'(chunk_byte[lane]) < order_chunk.zero_count) begin
+        aligned[lane] = 8'h00;
+      end else begin
+        aligned[lane] = order_data[source_lane[lane]];
+      end
+    end
+  end
+
+  logic align_field_clk;
+  logic align_data_clk;
+
+  cuero_clock_gate u_align_field_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (align_field_clk)
+  );
+
+  cuero_clock_gate u_align_data_gate (
+    .clk         (clk),
+    .enable      (advance & order_valid & order_chunk.far_read),
+    .test_enable (scan_en),
+    .gated_clk   (align_data_clk)
+  );
+
+  always_ff @(posedge align_field_clk) begin
+    align_end <= order_chunk.is_end;
+    align_line <= order_chunk.position[15:4];
+    align_literal_total <= order_chunk.literal_total;
+    align_completes_line <= order_chunk.completes_line;
+    lane_active <= active;
+    lane_literal <= literal;
+    lane_delta <= delta;
+    lane_far <= far;
+    lane_literal_index <= literal_index;
+    lane_first_line <= first_row;
+    lane_near_index <= near_index;
+    window_write <= row_write;
+  end
+
+  always_ff @(posedge align_data_clk) begin
+    far_data <= aligned;
+  end
+
+endmodule
