@@ -75,7 +75,7 @@ module cuero_command_decoder
   logic [23:0]  lit_used;
   logic [23:0]  ofs_used;
   logic [2:0]   queue_valid;
-  command_t     queue_entry [3];
+  command_t [2:0] queue_entry;
 
   // ---------------------------------------------------------------------------
   // Bytes of the current block in the window
@@ -222,13 +222,13 @@ module cuero_command_decoder
   command_t     push_entry;
   logic         push_end;
   logic         accept_command;
-  logic         accept_header;
   logic         finish_block;
   logic         go_stopped;
   logic         block_delta_now;
-  logic         offset_ready;
   logic         offset_exhausted;
-  logic         command_clean;
+  logic         command_decidable;
+  logic         header_take;
+  logic         command_take;
 
   // A bad beat belongs to the first block that its stream never completed,
   // so it is reported once the decoder works on a block without a count
@@ -242,8 +242,11 @@ module cuero_command_decoder
   assign lit_count_exceeded = lit_block_valid & (lit_after > 25'(lit_block_count));
   assign block_delta_now = header_cycle ? header_byte[0] : block_delta;
   assign offset_exhausted = ofs_block_valid & (ofs_used == ofs_block_count);
-  assign offset_ready = ~offset_select | (ofs_head_valid & (ofs_head != 16'd0) & ~offset_exhausted);
-  assign command_clean = complete & ~length_error & offset_ready & ~lit_count_exceeded;
+  assign command_decidable = complete & (length_error | ~offset_select | offset_exhausted | ofs_head_valid);
+  assign header_take = queue_space & (state == STATE_HEADER) & (available != 5'd0);
+  assign command_take = queue_space
+                      & command_decidable
+                      & ((state == STATE_COMMAND) | (header_take & (header_byte[7:2] == 6'd0)));
 
   // A delta chunk is never longer than its offset
   logic [4:0]   literal_cap;
@@ -282,60 +285,46 @@ module cuero_command_decoder
     push_entry.literal_room = push_entry.literal_whole ? 7'(literal_cap) - 7'(literal_short) : 7'h40;
     push_entry.match_room = 7'(match_reach_limit) - 7'(push_entry.first_sum);
     accept_command = 1'b0;
-    accept_header = 1'b0;
     finish_block = 1'b0;
-    if (queue_space && state == STATE_HEADER) begin
-      if (keep_error) begin
-        push_end = 1'b1;
-        push_entry.error_code = ERROR_KEEP;
-      end else if (block_end) begin
-        push_end = 1'b1;
-        push_entry.error_code = ERROR_TRUNCATED;
-      end else if (available != 5'd0) begin
-        if (header_byte[7:2] != 6'd0) begin
-          push_end = 1'b1;
-          push_entry.error_code = ERROR_HEADER;
-        end else begin
-          accept_header = 1'b1;
-          accept_command = command_clean;
-          push = command_clean & ((literal_length != 16'd0) || (match_length != 16'd0));
-        end
-      end
-    end else if (queue_space && state == STATE_COMMAND) begin
-      if (keep_error) begin
-        push_end = 1'b1;
-        push_entry.error_code = ERROR_KEEP;
-      end else if (block_end) begin
-        if (lit_block_valid && ofs_block_valid) begin
-          if (ofs_used != ofs_block_count) begin
-            push_end = 1'b1;
-            push_entry.error_code = ERROR_OFFSET_COUNT;
-          end else if (lit_used != lit_block_count) begin
-            push_end = 1'b1;
-            push_entry.error_code = ERROR_LITERAL_COUNT;
-          end else begin
-            finish_block = 1'b1;
-            push_end = block_last;
-          end
-        end
-      end else if (truncated) begin
-        push_end = 1'b1;
-        push_entry.error_code = ERROR_TRUNCATED;
-      end else if (complete) begin
-        if (length_error) begin
-          push_end = 1'b1;
-          push_entry.error_code = ERROR_LENGTH;
-        end else if (offset_select && offset_exhausted) begin
+    if (keep_error && queue_space && state != STATE_STOPPED) begin
+      push_end = 1'b1;
+      push_entry.error_code = ERROR_KEEP;
+    end else if (header_take && header_byte[7:2] != 6'd0) begin
+      push_end = 1'b1;
+      push_entry.error_code = ERROR_HEADER;
+    end else if (queue_space && state == STATE_HEADER && block_end) begin
+      push_end = 1'b1;
+      push_entry.error_code = ERROR_TRUNCATED;
+    end else if (queue_space && state == STATE_COMMAND && block_end) begin
+      if (lit_block_valid && ofs_block_valid) begin
+        if (ofs_used != ofs_block_count) begin
           push_end = 1'b1;
           push_entry.error_code = ERROR_OFFSET_COUNT;
-        end else if (offset_select && ofs_head_valid && ofs_head == 16'd0) begin
+        end else if (lit_used != lit_block_count) begin
           push_end = 1'b1;
-          push_entry.error_code = ERROR_OFFSET_RANGE;
-        end else if (!offset_select || ofs_head_valid) begin
-          accept_command = 1'b1;
-          push_entry.literal_error = lit_count_exceeded;
-          push = (literal_length != 16'd0) || (match_length != 16'd0);
+          push_entry.error_code = ERROR_LITERAL_COUNT;
+        end else begin
+          finish_block = 1'b1;
+          push_end = block_last;
         end
+      end
+    end else if (queue_space && state == STATE_COMMAND && truncated) begin
+      push_end = 1'b1;
+      push_entry.error_code = ERROR_TRUNCATED;
+    end else if (command_take) begin
+      if (length_error) begin
+        push_end = 1'b1;
+        push_entry.error_code = ERROR_LENGTH;
+      end else if (offset_select && offset_exhausted) begin
+        push_end = 1'b1;
+        push_entry.error_code = ERROR_OFFSET_COUNT;
+      end else if (offset_select && ofs_head == 16'd0) begin
+        push_end = 1'b1;
+        push_entry.error_code = ERROR_OFFSET_RANGE;
+      end else begin
+        accept_command = 1'b1;
+        push_entry.literal_error = lit_count_exceeded;
+        push = (literal_length != 16'd0) || (match_length != 16'd0);
       end
     end
     if (push_end) begin
@@ -349,17 +338,19 @@ module cuero_command_decoder
   // ---------------------------------------------------------------------------
   // Stream consumption
   // ---------------------------------------------------------------------------
+  // The take and the pop leave out the error checks, because an error stops
+  // the decoder and the bytes that it consumed no longer matter
   always_comb begin
     cmd_take = 3'd0;
-    if (accept_header) begin
+    if (header_take) begin
       cmd_take = 3'd1;
     end
-    if (accept_command) begin
+    if (command_take) begin
       cmd_take = cmd_take + needed;
     end
   end
 
-  assign ofs_pop = accept_command & offset_select;
+  assign ofs_pop = command_take & offset_select & ofs_head_valid;
   assign lit_block_pop = finish_block;
   assign cmd_block_pop = finish_block;
   assign ofs_block_pop = finish_block;
@@ -374,7 +365,7 @@ module cuero_command_decoder
       state <= STATE_HEADER;
     end else if (job_clear || planner_end || go_stopped) begin
       state <= STATE_STOPPED;
-    end else if (accept_header) begin
+    end else if (header_take) begin
       state <= STATE_COMMAND;
     end else if (finish_block) begin
       state <= STATE_HEADER;
@@ -401,7 +392,7 @@ module cuero_command_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (accept_header) begin
+    if (header_take) begin
       block_delta <= header_byte[0];
       block_last <= header_byte[1];
     end
@@ -414,7 +405,7 @@ module cuero_command_decoder
       ofs_used <= 24'd0;
     end else begin
       cmd_used <= cmd_used + 24'(cmd_take);
-      if (accept_command) begin
+      if (command_take) begin
         lit_used <= lit_after[23:0];
       end
       if (ofs_pop) begin
@@ -430,7 +421,7 @@ module cuero_command_decoder
   // it in the same chunk.
   logic         queue_clear;
   logic [2:0]   planned_valid;
-  command_t     planned_entry [3];
+  command_t [2:0] planned_entry;
   logic [1:0]   push_slot;
 
   assign queue_clear = job_clear | planner_end;

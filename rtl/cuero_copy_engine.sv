@@ -147,21 +147,44 @@ module cuero_copy_engine (
   // The unwritten lines are always the newest entries of the recent-line
   // buffer, so the queue is a count and its head is entry count - 1. The
   // oldest entry leaves only when eight newer lines exist, and at most four
-  // of them are unwritten.
-  logic [2:0] queue_count;
-  logic [1:0] head_entry;
+  // of them are unwritten. The head is copied into its own register, which
+  // drives the write data of all sixteen banks.
+  logic [2:0]   queue_count;
+  logic [2:0]   head_remaining;
+  logic [1:0]   head_entry;
+  logic         head_from_merge;
+  logic         head_enable;
+  logic         head_clk;
 
-  assign head_entry = 2'(queue_count - 3'd1);
+  assign head_remaining = queue_count - 3'(queue_write);
+  assign head_entry = 2'(head_remaining - 3'd1);
+  assign head_from_merge = head_remaining == 3'd0;
+  assign head_enable = queue_write | (line_done & head_from_merge);
   assign queue_valid = queue_count != 3'd0;
   assign queue_full = queue_count[2];
-  assign queue_tag = recent_tag[head_entry];
-  assign queue_data = recent_data[head_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
       queue_count <= 3'd0;
     end else begin
       queue_count <= queue_count + 3'(line_done) - 3'(queue_write);
+    end
+  end
+
+  cuero_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_merge) begin
+      queue_data <= completed_line;
+      queue_tag <= chunk_line;
+    end else begin
+      queue_data <= recent_data[head_entry];
+      queue_tag <= recent_tag[head_entry];
     end
   end
 

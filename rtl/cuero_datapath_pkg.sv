@@ -74,11 +74,12 @@ package cuero_datapath_pkg;
   // A chunk holds up to four parts: the literal and match bytes left of one
   // command, then the literal and match bytes of the next, ending at
   // literal_end, match_end, next_literal_end and length. Every far part has
-  // the same offset. far_source is the output position minus that offset in
-  // the plan, and the source position of the first far byte from the bank
-  // request on. The near bases are the output position minus, modulo 64, the
-  // first command's literal offset, its match offset (which is also the next
-  // command's literal offset) and the next command's match offset.
+  // the same offset. far_source is the output position minus that offset at
+  // the chunk plan register, and the source position of the first far byte
+  // from the bank request register on. The near bases are the output position
+  // minus, modulo 64, the first command's literal offset, its match offset
+  // (which is also the next command's literal offset) and the next command's
+  // match offset.
   typedef struct packed {
     logic        is_end;
     logic [15:0] position;
