@@ -1,0 +1,116 @@
+# =============================================================================
+# layout.mk : floorplan to placement stages after synthesis
+# =============================================================================
+
+LAYOUT_BUILD   ?= build/cuero_lzd
+LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/1_synth.v
+LAYOUT_SDC     ?= constraints/cuero_lzd.sdc
+THREADS        ?= 8
+
+export LAYOUT_BUILD LAYOUT_NETLIST LAYOUT_SDC
+export LAYOUT_THREADS  := $(THREADS)
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_SCRIPTS    := flow/scripts
+export SCAN_SWAP_TCL   ?= $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_STITCH_TCL ?= $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAIN_FILE := $(LAYOUT_BUILD)/scan_chains.tsv
+
+LAYOUT_OPENROAD = openroad -threads $(THREADS) -no_init
+PYTHON_EXE     ?= python3
+
+# -----------------------------------------------------------------------------
+# Settings by stage
+# -----------------------------------------------------------------------------
+
+# Floorplan
+export PLACE_SITE        := asap7sc7p5t
+export CORE_UTILIZATION  := 52
+export CORE_ASPECT_RATIO := 1.6
+export CORE_MARGIN       := 2.16
+
+# Macros, ports and taps
+export EDGE_COLUMN := 15
+export MACRO_HALO  := 1.08
+
+# Placement
+export PLACE_DENSITY           := 0.55
+export MIN_ROUTING_LAYER       := M2
+export MIN_CLOCK_ROUTING_LAYER := M4
+export MAX_ROUTING_LAYER       := M7
+
+# Repair draws on the same cells as synthesis
+include $(dir $(lastword $(MAKEFILE_LIST)))dont_use.mk
+export DONT_USE_CELLS := $(CUERO_DONT_USE_CELLS)
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+# A stage reruns when the content of one of its scripts or input files, or one
+# of its settings, changes. Each .inputs file is rewritten only when its list
+# of hashes and settings differs.
+LAYOUT_COMMON := $(FLOW_SCRIPTS)/layout_setup.tcl
+
+INPUTS_2_1_floorplan   := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(SCAN_SWAP_TCL) $(FLOW_SCRIPTS)/floorplan.tcl
+SETTINGS_2_1_floorplan  = $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN)
+
+INPUTS_2_2_macros      := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/pins.tcl \
+                          $(FLOW_SCRIPTS)/tapcell.tcl
+SETTINGS_2_2_macros     = $(EDGE_COLUMN) $(MACRO_HALO)
+
+INPUTS_2_3_pdn         := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/pdn.tcl
+SETTINGS_2_3_pdn        = $(MACRO_HALO)
+
+INPUTS_3_1_gpl         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS)/global_place.tcl
+SETTINGS_3_1_gpl        = $(PLACE_DENSITY) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
+                          $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+INPUTS_3_place         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/place.tcl
+SETTINGS_3_place        = $(SETTINGS_3_1_gpl)
+
+$(LAYOUT_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ md5sum $(INPUTS_$*); echo '$(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(LAYOUT_BUILD)/%.inputs
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_BUILD)/2_1_floorplan.odb: $(LAYOUT_BUILD)/2_1_floorplan.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/2_1_floorplan.log -exit $(FLOW_SCRIPTS)/floorplan.tcl
+
+$(LAYOUT_BUILD)/2_2_macros.odb: $(LAYOUT_BUILD)/2_1_floorplan.odb $(LAYOUT_BUILD)/2_2_macros.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/2_2_macros.log -exit $(FLOW_SCRIPTS)/macros.tcl
+
+$(LAYOUT_BUILD)/2_3_pdn.odb: $(LAYOUT_BUILD)/2_2_macros.odb $(LAYOUT_BUILD)/2_3_pdn.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/2_3_pdn.log -exit $(FLOW_SCRIPTS)/pdn.tcl
+
+# A constraint that matches nothing is only a warning in the timer, so the log is searched
+$(LAYOUT_BUILD)/3_1_gpl.odb: $(LAYOUT_BUILD)/2_3_pdn.odb $(LAYOUT_BUILD)/3_1_gpl.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/3_1_gpl.log -exit $(FLOW_SCRIPTS)/global_place.tcl
+	@if grep -E "WARNING STA-[0-9]+.*not found" $(LAYOUT_BUILD)/logs/3_1_gpl.log; then \
+	  echo "global_place: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
+
+$(LAYOUT_BUILD)/3_place.odb: $(LAYOUT_BUILD)/3_1_gpl.odb $(LAYOUT_BUILD)/3_place.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/3_place.log -exit $(FLOW_SCRIPTS)/place.tcl
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: floorplan place check_floorplan layout_picture FORCE
+
+floorplan: $(LAYOUT_BUILD)/2_3_pdn.odb
+
+place: $(LAYOUT_BUILD)/3_place.odb
+
+check_floorplan: $(LAYOUT_BUILD)/3_place.odb
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_floorplan.log -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
+
+layout_picture: $(LAYOUT_BUILD)/3_place.odb
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_picture.py $(LAYOUT_BUILD)/layout.png
+
+FORCE:

@@ -1,0 +1,72 @@
+# =============================================================================
+# place.tcl : port buffers, electrical repair and detailed placement
+# =============================================================================
+
+source $::env(FLOW_SCRIPTS)/layout_setup.tcl
+read_timing_views
+read_db $::env(LAYOUT_BUILD)/3_1_gpl.odb
+read_sdc $::env(LAYOUT_SDC)
+set_layout_parasitics
+apply_dont_use
+
+set block   [ord::get_db_block]
+set reports $::env(LAYOUT_BUILD)/reports
+
+# Slack figures of one corner, with the derates and uncertainties of the SDC
+proc report_corner {corner stage} {
+  set scene [sta::find_scene $corner]
+  puts [format "Timing %-8s %s: setup WNS %s ps, TNS %s ps, hold WNS %s ps" $stage $corner \
+    [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+    [sta::format_time [sta::worst_slack_scene $scene min] 1]]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corner SS global
+report_corner FF global
+
+# Every switching port gets its own buffer at the edge
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+global_connect
+
+estimate_parasitics -placement
+report_corner SS repaired
+report_corner FF repaired
+
+set report $reports/3_place_timing.rpt
+foreach corner {SS FF} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+    -format full_clock_expanded >> $report
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  report_check_types -scenes $corner -violators -max_slew -max_capacitance -max_fanout >> $report
+}
+
+# -----------------------------------------------------------------------------
+# Detailed placement
+# -----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_constrained $reports/3_place_check_setup.rpt
+
+estimate_parasitics -placement
+report_corner SS placed
+report_corner FF placed
+report_design_area
+
+# -----------------------------------------------------------------------------
+# Supply and results
+# -----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/3_place_$net.rpt
+}
+
+write_db  $::env(LAYOUT_BUILD)/3_place.odb
+write_def $::env(LAYOUT_BUILD)/3_place.def
