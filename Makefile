@@ -15,7 +15,7 @@ PYTHON      ?= python3
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/macros/*.sv))
 
-.PHONY: all model-test cases lint bench mutants coverage ci early signoff clean
+.PHONY: all model-test cases lint bench mutants coverage ci ci-function ci-layout clean
 
 all: place
 
@@ -46,6 +46,20 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF) --only coverage --out $(BUILD)/signoff/coverage
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# The function checks and the layout run side by side
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function: model-test
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+
+ci-layout: synth
+	$(MAKE) ci-flow THREADS=8
 
 # -----------------------------------------------------------------------------
 # Implementation stages

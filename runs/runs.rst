@@ -1,0 +1,47 @@
+=================
+Cuero-LZD Runs
+=================
+
+1 Run Table
+===========
+
+Every run that decided something is listed below with the stage it reached.
+Slack is at the SS corner with 5% derates and the specification's
+uncertainty unless the note says otherwise. Hold is the worst of SS and FF.
+A dash marks a figure that the stage does not give. Each run has its own
+record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 12 10 12 9 9 6 12 25
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Note
+   * - s1
+     - d8f6cfb
+     - synthesis
+     - +167
+     - 0
+     - -8.7
+     - -
+     - -
+     - 33,128
+     - no wires, ideal clocks; 79,996 instances
+   * - p1
+     - d8f6cfb
+     - placement
+     - -2,913
+     - -12,011
+     - +6.7
+     - -
+     - -
+     - 35,653
+     - scan_en chained; worst RTL path -343 ps
