@@ -84,7 +84,7 @@ def hex_lines(beats, width):
 
 
 def write_case(name, blocks, expected, error=0, position=None, out_limit=0, empty_tail=False,
-               junk=None, mutate=None):
+               junk=None, mutate=None, timed=False):
     """Packs, decodes and checks one case, then writes its files."""
     beats = model.pack_job(blocks, empty_tail, junk)
     if mutate:
@@ -104,6 +104,11 @@ def write_case(name, blocks, expected, error=0, position=None, out_limit=0, empt
     meta = [len(beats["lit"]), len(beats["cmd"]), len(beats["ofs"]), len(result.output),
             result.error, result.position if error else 0, out_limit, flags]
 
+    # A timed case also gives the chunk rules' cycle count with joined commands
+    if timed:
+        cycles, _ = model.estimate_cycles(result, join_commands=True)
+        meta.append(cycles)
+
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
     files = {
@@ -118,7 +123,8 @@ def write_case(name, blocks, expected, error=0, position=None, out_limit=0, empt
         with open(os.path.join(folder, file_name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
     print(f"{name:18s} lit {meta[0]:6d}  cmd {meta[1]:6d}  ofs {meta[2]:5d}  out {meta[3]:7d}  "
-          f"error {meta[4]} at {meta[5]}  limit {out_limit}  serial {flags}")
+          f"error {meta[4]} at {meta[5]}  limit {out_limit}  serial {flags}"
+          + (f"  cycles {meta[8]}" if timed else ""))
     return result
 
 
@@ -282,6 +288,130 @@ def case_bankhold(rng):
     write_case("bankhold", job.streams(), job.output)
 
 
+def case_history(rng):
+    job = JobBuilder()
+
+    # 80 KB of literal runs and matches at every distance wrap the history
+    job.begin()
+    job.command(random_bytes(rng, 256))
+    while job.position < 80 * 1024:
+        block = job.blocks[-1]
+        if len(block[0]) > 1800 or len(block[1]) > 1900 or len(block[2]) > 1000:
+            job.begin()
+        if rng.random() < 0.3:
+            offset = rng.randrange(1, 65)
+        else:
+            offset = rng.randrange(65, min(job.position, model.MAX_OFFSET) + 1)
+        job.command(random_bytes(rng, rng.randrange(4, 96)), rng.randrange(3, 48), offset)
+    wrapped = job.position
+
+    # far matches at the largest offsets and at whole fractions of the
+    # history, each long enough to read every bank, then short ones at every
+    # alignment; offset 65 reads lines completed just before
+    job.begin()
+    for offset in (65535, 65534, 65520, 49152, 32768, 4096, 65):
+        job.command(random_bytes(rng, rng.randrange(1, 6)), 300, offset)
+        for length in range(3, 19):
+            job.command(random_bytes(rng, rng.randrange(0, 4)), length)
+    job.begin(last=True)
+    for offset in (65, 4096, 32768, 49152, 65520, 65534, 65535):
+        job.command(random_bytes(rng, 7), 17, offset)
+        job.command(b"", 260)
+    assert wrapped > 65536 + 8192
+    write_case("history", job.streams(), job.output)
+
+
+def case_delta_start(rng):
+    job = JobBuilder()
+    job.begin(delta=True)
+    job.command(random_bytes(rng, 40))
+
+    # A run at offset 32 pops a far offset beyond the job start and the next
+    # command's delta run uses it, so both runs may share a chunk whose
+    # delta source lies wholly before the start. The offset is the position
+    # plus one power of two plus 5, so that bit alone decides the zero bytes.
+    # Then the same run as the first command of a chunk, after an offset-only
+    # command.
+    for bit in range(7, 16):
+        job.command(b"", 48, 32)
+        job.command(random_bytes(rng, 3), 0, job.position + (1 << bit) + 5)
+        job.command(random_bytes(rng, 10))
+        job.command(b"", 48, 32)
+        job.command(b"", 0, job.position + (1 << bit) + 5)
+        job.command(random_bytes(rng, 10))
+
+    # Delta sources that cross the job start at positions around 8, 16 and
+    # 32 KB, where the popped offset exceeds the position by 2 to 16 bytes
+    for target in (8060, 16360, 32740):
+        job.begin()
+        job.command(b"", target - job.position, 32)
+        job.begin(delta=True)
+        for distance in (16, 11, 6, 2):
+            job.command(b"", 48, 32)
+            job.command(random_bytes(rng, 1), 0, job.position + distance)
+            job.command(random_bytes(rng, 14))
+            job.command(b"", 48, 32)
+            job.command(b"", 0, job.position + distance)
+            job.command(random_bytes(rng, min(16, distance + 3)), 5)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 5), 20, 40)
+    write_case("delta_start", job.streams(), job.output)
+
+
+def case_joins(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 1500))
+
+    # Each pair follows a three-chunk match, so the decoder is ahead of the
+    # planner. A delta run at a far offset that pops another far offset and
+    # has no match may share its chunk with a following near match, but
+    # never with a following delta run, whose far source differs.
+    job.begin(delta=True)
+    for pair in range(120):
+        far = rng.randrange(100, 1400)
+        job.command(b"", 48, far)
+        job.command(random_bytes(rng, rng.randrange(1, 5)), 0, far + rng.randrange(1, 64))
+        if pair % 3 == 0:
+            job.command(random_bytes(rng, rng.randrange(1, 10)))
+        else:
+            job.command(b"", rng.randrange(3, 12), rng.randrange(16, 65))
+    job.begin(last=True)
+    job.command(random_bytes(rng, 16), 16, 700)
+    write_case("joins", job.streams(), job.output, timed=True)
+
+
+def case_peak(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 64))
+
+    # One full chunk per command: 16-byte near matches at new offsets, some
+    # replicating, and 16-byte literal runs, every stream sent at full rate
+    job.begin(last=True)
+    for index in range(1800):
+        if index % 4 == 3:
+            job.command(random_bytes(rng, 16))
+        else:
+            job.command(b"", 16, rng.randrange(1, 65))
+    write_case("peak", job.streams(), job.output, timed=True)
+
+
+def case_drain(rng):
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 64), 16, 16)
+
+    # Seven-byte commands, both lengths escaped with three-byte varints, so
+    # the decoder takes command bytes faster than one word per two cycles
+    for block in range(4):
+        job.begin(last=block == 3)
+        for index in range(250):
+            job.command(random_bytes(rng, 7), 17, rng.randrange(17, 65) if index % 5 == 0 else None,
+                        run_width=3, match_width=3)
+    write_case("drain", job.streams(), job.output)
+
+
 def case_partial(rng):
     job = JobBuilder()
     job.begin()
@@ -434,6 +564,13 @@ def case_errors(rng):
 
     write_case("err_keep_partial", job.streams(), job.output, model.ERROR_KEEP, start, mutate=early_partial)
 
+    # length: a match varint longer than three bytes
+    job = error_prefix(rng)
+    job.begin(last=True)
+    failing = job.position
+    job.raw(commands=bytes([0x0F, 0x81, 0x80, 0x80, 0x00]))
+    write_case("err_length_match", job.streams(), job.output, model.ERROR_LENGTH, failing)
+
 
 # ==============================================================================
 # Workload
@@ -447,16 +584,21 @@ def case_workload(rng):
 
 
 CASES = {
-    "empty":     case_empty,
-    "lastempty": case_lastempty,
-    "outlimit":  case_outlimit,
-    "latency":   case_latency,
-    "near":      case_near,
-    "delta":     case_delta,
-    "bankhold":  case_bankhold,
-    "partial":   case_partial,
-    "errors":    case_errors,
-    "workload":  case_workload,
+    "empty":       case_empty,
+    "lastempty":   case_lastempty,
+    "outlimit":    case_outlimit,
+    "latency":     case_latency,
+    "near":        case_near,
+    "delta":       case_delta,
+    "bankhold":    case_bankhold,
+    "history":     case_history,
+    "delta_start": case_delta_start,
+    "joins":       case_joins,
+    "peak":        case_peak,
+    "drain":       case_drain,
+    "partial":     case_partial,
+    "errors":      case_errors,
+    "workload":    case_workload,
 }
 
 

@@ -16,6 +16,8 @@ module cuero_lzd_tb;
   localparam int STATUS_POLLS   = 10;
   localparam int STALL_LIMIT    = 4000;
   localparam int IDLE_BEFORE    = 40;
+  localparam int TIMED_PERCENT  = 2;
+  localparam int TIMED_CYCLES   = 8;
 
   // ===========================================================================
   // Ports
@@ -175,7 +177,7 @@ module cuero_lzd_tb;
   logic [75:0]  cmd_beat [MAX_BEATS];
   logic [75:0]  ofs_beat [MAX_BEATS];
   logic [7:0]   out_byte [MAX_BYTES];
-  logic [31:0]  meta     [8];
+  logic [31:0]  meta     [9];
 
   string case_name          = "";
   int    case_error         = 0;
@@ -255,6 +257,12 @@ module cuero_lzd_tb;
   logic   ring_in_reset      = 1'b1;
   logic   ring_armed         = 1'b0;
   logic   ring_probe         = 1'b0;
+
+  // With test_mode high the port resets act directly, so a reset ends as the
+  // port is released instead of at the second edge after it
+  function automatic int release_edges_needed();
+    return (test_mode === 1'b1) ? 0 : 2;
+  endfunction
 
   always @(negedge core_rst_n) core_reset_hit = 1'b1;
   always @(negedge fab_rst_n)  fab_reset_hit  = 1'b1;
@@ -417,10 +425,11 @@ module cuero_lzd_tb;
   // Core domain monitor
   // ===========================================================================
 
-  logic [127:0] held_data    = '0;
-  logic [15:0]  held_keep    = '0;
-  logic         held_last    = 1'b0;
-  logic         out_waiting  = 1'b0;
+  logic [127:0] held_data       = '0;
+  logic [15:0]  held_keep       = '0;
+  logic         held_last       = 1'b0;
+  logic         out_waiting     = 1'b0;
+  logic         out_since_reset = 1'b0;
 
   function automatic void check_output_beat();
     int          count;
@@ -506,7 +515,7 @@ module cuero_lzd_tb;
     core_cycle = core_cycle + 1;
 
     // Reset tracking
-    core_in_reset = core_reset_hit || !core_rst_n || core_release_edges < 2;
+    core_in_reset = core_reset_hit || !core_rst_n || core_release_edges < release_edges_needed();
     if (!core_rst_n || core_reset_hit) begin
       core_release_edges = 0;
     end else if (core_release_edges < 2) begin
@@ -581,6 +590,17 @@ module cuero_lzd_tb;
       end else begin
         check_output_beat();
       end
+    end
+
+    // A core reset clears out_tkeep and out_tlast until the first beat
+    if (core_in_reset) begin
+      out_since_reset = 1'b0;
+    end else if (out_tvalid === 1'b1) begin
+      out_since_reset = 1'b1;
+    end
+    if (core_armed && (core_in_reset ? core_reset_age >= 2 : !out_since_reset)
+        && {out_tkeep, out_tlast} !== 17'b0) begin
+      fail($sformatf("out_tkeep %h and out_tlast %b after a core reset, before the first beat", out_tkeep, out_tlast));
     end
 
     // Output beat held until its handshake
@@ -714,7 +734,7 @@ module cuero_lzd_tb;
   end
 
   always @(posedge fab_clk) begin : fab_monitor
-    fab_in_reset = fab_reset_hit || !fab_rst_n || fab_release_edges < 2;
+    fab_in_reset = fab_reset_hit || !fab_rst_n || fab_release_edges < release_edges_needed();
     if (!fab_rst_n || fab_reset_hit) begin
       fab_release_edges = 0;
     end else if (fab_release_edges < 2) begin
@@ -748,7 +768,7 @@ module cuero_lzd_tb;
   always @(posedge ring_clk) begin : ring_monitor
     logic expected_valid;
 
-    ring_in_reset = ring_reset_hit || !ring_rst_n || ring_release_edges < 2;
+    ring_in_reset = ring_reset_hit || !ring_rst_n || ring_release_edges < release_edges_needed();
     if (!ring_rst_n || ring_reset_hit) begin
       ring_release_edges = 0;
     end else if (ring_release_edges < 2) begin
@@ -1325,6 +1345,26 @@ module cuero_lzd_tb;
     status_reset_seen = 1'b1;
   endtask
 
+  // With test_mode high the frames sent during the reset are lost, and the
+  // first frame after the release is taken at the next edge
+  task automatic pulse_ring_reset_direct(input int cycles, input real phase_ns);
+    @(posedge ring_clk);
+    #(phase_ns);
+    ring_rst_n = 1'b0;
+    ring_probe = 1'b1;
+    repeat (cycles) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = ring_request(ring_node_id, 1'b1, REG_OUT_LIMIT, $urandom | 32'd1);
+    end
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_valid = 1'b0;
+    #(2.0);
+    ring_rst_n = 1'b1;
+    ring_probe = 1'b0;
+  endtask
+
   // ===========================================================================
   // Runs
   // ===========================================================================
@@ -1347,6 +1387,25 @@ module cuero_lzd_tb;
     end
   endtask
 
+  // A timed case gives the cycle count that the chunk rules set with one
+  // command decoded and one chunk issued per cycle, which the reference model
+  // computes. The rules leave out bank conflicts and the arrival of the first
+  // beats, so the run may take a small margin more.
+  task automatic run_timed(input string name);
+    int cycles;
+    int bound;
+    configure(ORDER_PARALLEL, 0, 100, 1'b1);
+    run_case(name);
+    cycles = int'(tlast_cycle - first_accept_cycle + 1);
+    bound  = int'(meta[8]) + int'(meta[8]) * TIMED_PERCENT / 100 + TIMED_CYCLES;
+    $display("case %s: %0d cycles from the first accepted beat, %0d by the chunk rules", name, cycles, meta[8]);
+    if (meta[8] == 0) begin
+      fail($sformatf("case %s gives no cycle count", name));
+    end else if (cycles > bound) begin
+      fail($sformatf("case %s took %0d cycles, above the %0d that the chunk rules allow", name, cycles, bound));
+    end
+  endtask
+
   task automatic test_latency();
     latency_max      = 0;
     latency_inside   = 0;
@@ -1358,6 +1417,8 @@ module cuero_lzd_tb;
                      latency_inside, latency_boundary));
     end
     $display("FIGURE match_latency_cycles %0d", latency_max);
+    run_timed("peak");
+    run_timed("joins");
     if (latency_max > LATENCY_LIMIT) begin
       fail($sformatf("lone far match latency %0d cycles, the specification's limit is %0d", latency_max,
                      LATENCY_LIMIT));
@@ -1371,17 +1432,23 @@ module cuero_lzd_tb;
     run_case("near");
   endtask
 
+  // The delta case leaves 64 KB of history behind, which delta sources
+  // before the start of the next job must not read
   task automatic test_delta();
     configure(ORDER_PARALLEL, 0, 100, 1'b1);
     exact_limit = 1'b1;
     run_case("delta");
     exact_limit = 1'b0;
+    run_case("delta_start");
   endtask
 
-  // The delta case wraps the 64 KB history and ends with a match at the
-  // largest offset; here it runs under back-pressure and input gaps
+  // The history case wraps the 64 KB history before its far matches, and the
+  // delta case ends with a match at the largest offset; here it runs under
+  // back-pressure and input gaps
   task automatic test_history();
     configure(ORDER_PARALLEL, 0, 100, 1'b1);
+    run_case("history");
+    run_case("delta_start");
     run_case("bankhold");
     configure(ORDER_SERIAL, 0, 50, 1'b0);
     run_case("bankhold");
@@ -1412,7 +1479,24 @@ module cuero_lzd_tb;
     job_finish();
   endtask
 
+  // The output is held back until the command stream stops, so the command
+  // buffer is full, and then taken at full rate while the remaining beats
+  // arrive, which makes the decoder wait for words from the macro
+  task automatic drain_full_buffer(input string name);
+    int taken;
+    configure(ORDER_PARALLEL, 0, 0, 1'b0);
+    job_start(name);
+    do begin
+      taken = source_index[CMD];
+      ring_idle(8);
+    end while (source_index[CMD] != taken && !bench_failed);
+    $display("case %s: output released after %0d of %0d command beats", name, taken, source_count[CMD]);
+    sink_ready_percent = 100;
+    job_finish();
+  endtask
+
   task automatic test_backpressure();
+    drain_full_buffer("drain");
     withhold_streams("partial");
     configure(ORDER_SERIAL, 30, 60, 1'b0);
     run_case("partial");
@@ -1429,7 +1513,7 @@ module cuero_lzd_tb;
   task automatic test_errors();
     string names [$] = '{"err_header", "err_literal_few", "err_literal_many", "err_offset_few", "err_offset_many",
                          "err_offset_zero", "err_offset_far", "err_truncated", "err_length_value", "err_length_varint",
-                         "outlimit", "err_keep_lit", "err_keep_cmd", "err_keep_ofs", "err_keep_odd",
+                         "err_length_match", "outlimit", "err_keep_lit", "err_keep_cmd", "err_keep_ofs", "err_keep_odd",
                          "err_keep_partial"};
 
     // A bad beat may never end its block, so keep errors take parallel streams
@@ -1609,7 +1693,7 @@ module cuero_lzd_tb;
     job_wait_state(STATE_BUSY, "job start");
     job_reject_start("START while BUSY", STATE_BUSY);
     expect_write(REG_CONFIG, 32'd0, 32'd0, "CONFIG while BUSY");
-    expect_write(REG_OUT_LIMIT, 32'd16, 32'd16, "OUT_LIMIT while BUSY");
+    expect_write(REG_OUT_LIMIT, 32'd160, 32'd160, "OUT_LIMIT while BUSY");
     job_progress(sink_total / 4);
     expect_write(REG_CONFIG, CONFIG_FREEZE, CONFIG_FREEZE, "FREEZE");
     ring_idle(10);
@@ -1638,8 +1722,18 @@ module cuero_lzd_tb;
     end
     job_finish();
 
-    // An accepted START clears REJECTED
+    // The limit and the interrupt enables written during the job apply from
+    // the next START, without another write; an accepted START clears REJECTED
+    job_config = 32'd0;
     configure(ORDER_PARALLEL, 0, 100, 1'b0);
+    job_prepare("outlimit");
+    if (job_out_limit != 32'd160) begin
+      fail("case outlimit no longer takes the limit written during the previous job");
+    end
+    ring_idle(2);
+    job_send_start();
+    job_finish();
+    job_config = CONFIG_DEFAULT;
     run_case("near");
 
     // ABORT in the ring cycle after START is dropped
@@ -1716,6 +1810,23 @@ module cuero_lzd_tb;
     core_rst_n = 1'b1;
     job_send_start();
     job_finish();
+
+    // With test_mode high the port reset itself stops the job in mid-traffic
+    test_mode = 1'b1;
+    configure(ORDER_PARALLEL, 0, 60, 1'b0);
+    job_start("bankhold");
+    job_progress(sink_total / 3);
+    pulse_core_reset(4, 0.43);
+    expected_state = STATE_IDLE;
+    job_wait_state(STATE_IDLE, "after core reset in test mode");
+    ring_idle(8);
+    expect_read(REG_STATUS, 32'd0, "STATUS after core reset in test mode");
+    expect_read(REG_OUT_BYTES, 32'd0, "OUT_BYTES after core reset in test mode");
+    source_enable = 1'b0;
+    source_flush  = 1'b1;
+    configure(ORDER_PARALLEL, 0, 100, 1'b0);
+    run_case("near");
+    test_mode = 1'b0;
   endtask
 
   task automatic test_reset_ring_fabric();
@@ -1754,6 +1865,21 @@ module cuero_lzd_tb;
     job_config = CONFIG_DEFAULT;
     configure(ORDER_SERIAL, 10, 80, 1'b0);
     run_case("near");
+
+    // With test_mode high each port reset acts at once, and the fabric data
+    // and a ring frame pass at the first edge after the port is released
+    test_mode = 1'b1;
+    pulse_fab_reset(3, 0.29);
+    repeat (4) @(posedge fab_clk);
+    pulse_ring_reset_direct(3, 2.7);
+    expect_write(REG_CONFIG, CONFIG_IRQ_ERROR, CONFIG_IRQ_ERROR, "CONFIG in the first cycle after ring reset");
+    expect_read(REG_OUT_LIMIT, 32'd0, "OUT_LIMIT after writes during ring reset in test mode");
+    expect_read(REG_CONFIG, CONFIG_IRQ_ERROR, "CONFIG after ring reset in test mode");
+    job_wait_state(STATE_DONE, "status mirror after ring reset in test mode");
+    expect_write(REG_CONFIG, CONFIG_DEFAULT, CONFIG_DEFAULT, "CONFIG");
+    pulse_fab_reset(1, 0.83);
+    repeat (4) @(posedge fab_clk);
+    test_mode = 1'b0;
   endtask
 
   // ===========================================================================
