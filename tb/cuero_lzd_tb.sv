@@ -1900,9 +1900,9 @@ module cuero_lzd_tb;
   initial begin : sequence_main
     int seed;
 
-    core_rst_n    = 1'b0;
-    fab_rst_n     = 1'b0;
-    ring_rst_n    = 1'b0;
+    core_rst_n    = 1'b1;
+    fab_rst_n     = 1'b1;
+    ring_rst_n    = 1'b1;
     scan_en       = 1'b0;
     test_mode     = 1'b0;
     scan_in       = '0;
@@ -1936,6 +1936,12 @@ module cuero_lzd_tb;
     end
     ring_node_id = (test_name == "ring") ? 4'h5 : 4'hA;
     limit_bit    = 18 + test_name.len() % 15;
+
+    // Resets asserted by a falling edge, since flops start at random values
+    #(0.2);
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    ring_rst_n = 1'b0;
 
     // Resets released one domain at a time
     repeat (4) @(posedge ring_clk);
