@@ -67,6 +67,7 @@ ci-layout: synth
 
 -include flow/synth.mk
 -include flow/layout.mk
+-include flow/route.mk
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff

@@ -45,3 +45,13 @@ record in this folder.
      - -
      - 35,653
      - scan_en chained; worst RTL path -343 ps
+   * - g1
+     - d8f6cfb
+     - global route
+     - -1,615
+     - -6,240
+     - -6.7
+     - 0
+     - -
+     - -
+     - scan_en chained; worst RTL path -584 ps

@@ -1,0 +1,195 @@
+# =============================================================================
+# cts.tcl : clock trees, post-tree timing repair, detailed placement
+# =============================================================================
+
+source $::env(FLOW_SCRIPTS)/layout_setup.tcl
+read_timing_views
+read_db $::env(LAYOUT_BUILD)/3_place.odb
+read_sdc $::env(LAYOUT_SDC)
+set_layout_parasitics
+apply_dont_use
+
+set block   [ord::get_db_block]
+set reports $::env(LAYOUT_BUILD)/reports
+
+# Slack figures of one corner, with the derates and uncertainties of the SDC
+proc report_corner {corner stage} {
+  set scene [sta::find_scene $corner]
+  puts [format "Timing %-8s %s: setup WNS %s ps, TNS %s ps, hold WNS %s ps" $stage $corner \
+    [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+    [sta::format_time [sta::worst_slack_scene $scene min] 1]]
+}
+
+# =============================================================================
+# Clock tree plan
+# =============================================================================
+
+# core_clk reaches about 2,600 free registers, 29 clock gates with about 6,500
+# registers behind them, and the 19 SRAMs. fab_clk reaches the 280 fabric
+# registers and ring_clk the ring node. The tree builder would put the SRAMs on
+# a macro tree of their own, clocked far from their registers. Each SRAM clock
+# pin gets a buffer of its own beside it instead, whose input the builder
+# balances as a sink of the register tree. A bare pin hung on a leaf loaded it
+# with 25 fF and up to 90 um of wire and spread the SRAMs over 230 ps.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[[$pin getNet] getName] ne "core_clk"} {
+    error "[$inst getName]/clk is not on core_clk"
+  }
+
+  # Pins face the channel on the west edge of an R0 macro, the east edge of an MY one
+  set pin_box [$pin getBBox]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+  if {[$inst getOrient] eq "MY"} {
+    set buffer_x [expr {[$pin_box xMax] / 1000.0 + 0.5}]
+  } else {
+    set buffer_x [expr {[$pin_box xMin] / 1000.0 - 1.5}]
+  }
+  set name [string map {\\ "" [ "" ] "" . _} [$inst getName]]
+  insert_buffer \
+    -buffer_cell $::env(CTS_SRAM_BUFFER) \
+    -load_pins   [sta::find_pin [$pin getName]] \
+    -location    [list $buffer_x $pin_y] \
+    -buffer_name ${name}_clock_buffer \
+    -net_name    ${name}_clock
+}
+global_connect
+
+# -----------------------------------------------------------------------------
+# Tree build
+# -----------------------------------------------------------------------------
+
+# One strong buffer throughout: with clock wires on M5 a BUFx12 tree has the
+# fewest levels, and the levels set the on-chip variation between the corners.
+# The default non-default rule is left off, because repair after the tree stops
+# on it (ODB-0445).
+clock_tree_synthesis \
+  -root_buf                     $::env(CTS_BUFFER) \
+  -buf_list                     $::env(CTS_BUFFER) \
+  -sink_clustering_enable \
+  -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr                    none \
+  -repair_clock_nets
+
+# =============================================================================
+# Constraints on the built tree
+# =============================================================================
+
+# Port budgets count from the mean arrival at the port registers, which the
+# SDC measures on the propagated tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock arrivals by sink group
+# -----------------------------------------------------------------------------
+
+# The clock gate or port that a sink's clock net comes from, through buffers
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return gated
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc arrival_figures {corner values} {
+  set values [lsort -real $values]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  format "%-3s min %6.1f  mean %6.1f  max %6.1f  spread %6.1f ps" $corner \
+    [sta::time_sta_ui [lindex $values 0]] [sta::time_sta_ui $mean] \
+    [sta::time_sta_ui [lindex $values end]] \
+    [sta::time_sta_ui [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+
+set arrivals {}
+sta::worst_slack_cmd max
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set group [clock_source $iterm]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set group "$group sram"
+  } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set group "$group clock gate"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    dict for {corner time} $corners {
+      dict lappend arrivals [list "$clock: $group" $corner] $time
+    }
+  }
+}
+
+set report [open $reports/4_cts_clock.rpt w]
+foreach key [lsort [dict keys $arrivals]] {
+  lassign $key group corner
+  set values [dict get $arrivals $key]
+  set line [format "%-28s %5d sinks  %s" $group [llength $values] [arrival_figures $corner $values]]
+  puts $line
+  puts $report $line
+}
+close $report
+
+foreach corner {SS FF} {
+  report_clock_skew -setup -scenes $corner >> $reports/4_cts_clock.rpt
+  report_clock_skew -hold  -scenes $corner >> $reports/4_cts_clock.rpt
+}
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+report_corner SS tree
+report_corner FF tree
+
+# Setup is repaired on the worst endpoints only, a bounded pass, because the
+# scan enable tree of this netlist misses by nanoseconds and belongs to
+# placement
+repair_timing -setup \
+  -setup_margin 0 \
+  -repair_tns   $::env(SETUP_REPAIR_TNS) \
+  -max_passes   $::env(SETUP_REPAIR_PASSES) \
+  -skip_last_gasp
+report_corner SS setup
+report_corner FF setup
+
+# The hold margin covers the step from estimated to extracted parasitics
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts "Hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+report_corner SS hold
+report_corner FF hold
+
+# =============================================================================
+# Detailed placement
+# =============================================================================
+
+detailed_placement
+check_placement -verbose
+check_constrained $reports/4_cts_check_setup.rpt
+
+estimate_parasitics -placement
+report_corner SS placed
+report_corner FF placed
+report_design_area
+
+set report $reports/4_cts_timing.rpt
+file delete $report
+foreach corner {SS FF} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+}
+
+write_db $::env(LAYOUT_BUILD)/4_cts.odb
