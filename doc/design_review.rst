@@ -29,7 +29,8 @@ sign-off run that covers it.
      - The stream ports take beats only while a job runs, and software flushes
        the entropy stage's queues before START after an error, an ABORT or a
        core reset.
-     - ``+test=errors``, ``+test=abort``
+     - ``+test=errors`` (beats after an error not taken before START),
+       ``+test=abort`` (flush and restart)
    * - R2
      - With ``core_rst_n`` falling 0.3 ns into a cycle, the synchronous reset
        reaches ``lit_tready`` two edges later, so two literal beats are
@@ -40,7 +41,8 @@ sign-off run that covers it.
        is gated by the asynchronously asserted reset under a written timing
        exception. The end of reset is the second edge after release, and the
        ring master sends nothing to a node in reset.
-     - ``+test=reset_core``, ``+test=reset_ring_fabric``
+     - ``+test=reset_core``, ``+test=reset_ring_fabric``, each with an access
+       in the first cycle after the end of reset
    * - R3
      - The last data beat of a job leaves as a partial line and the last
        block arrives 30 cycles later with no commands, so no byte remains to
@@ -48,14 +50,15 @@ sign-off run that covers it.
      - medium
      - A beat with ``out_tkeep`` all zero carries ``out_tlast``. DONE, the
        error status and ABORT act only after the ``out_tlast`` handshake.
-     - ``+test=abort``
+     - ``+test=abort`` (cases empty and lastempty, ABORT while the
+       ``out_tlast`` beat waits)
    * - R4
      - In a delta block with last offset 1,000 at position 10,000, command
        0xB3 pops offset 5,000, and one 8-byte chunk needs lines 562 and 312,
        which are both in the west wing.
      - high
      - A chunk has at most one far source.
-     - ``+test=delta``
+     - ``+test=delta`` (case delta), ``+test=latency`` (case joins)
    * - R5
      - Block 1 ends its offsets with a beat of one offset, and the buffer word
        has no mark for its three invalid offsets, so the first pop of block 2
@@ -64,7 +67,8 @@ sign-off run that covers it.
      - The buffers store each stream packed densely, drop empty beats and
        write a partial word at ``tlast``. A block FIFO per stream holds each
        block's count for the decoder's end checks.
-     - ``+test=backpressure``, ``+test=errors``
+     - ``+test=backpressure`` (case partial), ``+test=errors`` (literal and
+       offset count cases)
    * - R6
      - A 6-byte far match at output position 4,099 on an idle slice merges in
        cycle 11, but the packer releases its partial line only after a cycle
@@ -73,7 +77,8 @@ sign-off run that covers it.
      - high
      - Each chunk tells the packer whether the next chunk continues its line,
        and the packer releases a partial line at once.
-     - ``+test=latency``, figure ``match_latency_cycles``
+     - ``+test=latency``, figure ``match_latency_cycles``, 13 cycles at
+       commit 179e249
    * - R7
      - Reads that keep banks 0 and 1 busy hold lines 16 and 17 in a write
        queue that writes any free bank first, so line 16 leaves the recent-line
@@ -82,7 +87,7 @@ sign-off run that covers it.
      - The write queue drains strictly in order, a line leaves the recent-line
        buffer only after it is written, and completed lines enter that buffer
        at the merge edge.
-     - ``+test=history``
+     - ``+test=history`` (cases bankhold and history)
    * - R8
      - Literal runs of 0 to 4 and matches of 3 to 9 average 8.0 bytes per
        command with 11% extra chunks, which gives 7.2 bytes per cycle against
@@ -91,9 +96,10 @@ sign-off run that covers it.
      - The specification states the workload mix, and the reference model
        computes the rate of the chunk rules on it before the RTL. Below 9
        bytes per cycle the planner joins the end of one command to the start
-       of the next.
+       of the next. The model gave 8.90 without joins, so the planner joins
+       commands.
      - The model's rate of 9.87 bytes per cycle, and figure
-       ``bytes_per_cycle`` of ``+test=workload``
+       ``bytes_per_cycle`` of ``+test=workload``, 9.59 at commit 179e249
    * - R9
      - With ``scan_en`` and ``test_mode`` held at 1, OpenSTA passes no clock
        edge through the ASAP7 clock gates, so about 4,700 core flops are
@@ -101,7 +107,7 @@ sign-off run that covers it.
        registers misses hold.
      - medium
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, so
-       shift paths get hold repair. Only sign-off's ``shift`` mode holds them
-       at 1.
-     - Sign-off hold in ``shift`` mode at FF, read in the first full
-       sign-off run
+       shift paths get hold repair. Sign-off's ``func`` mode leaves
+       ``scan_en`` free as well, so those paths are signed off at speed.
+       Only sign-off's ``shift`` mode holds both at 1.
+     - Sign-off hold in ``func`` mode at FF, not yet run

@@ -16,6 +16,10 @@ Its pipeline stage sits inside the slice and is exactly one register on
 ``fab_clk``. The neighbouring blocks' timing rests on that single stage, so it
 must not be changed at integration.
 
+The die is 330.372 um east-west by 206.550 um north-south (Run p1: First
+Placement of the Slice, section 2). Its pins are on the sides that the
+Cuero-LZD Interface Specification, section 2, gives.
+
 2 Clocks and resets
 ===================
 
@@ -42,8 +46,12 @@ has not yet ended. Such frames are lost. A core reset ends a running job at
 once, without ``out_tlast``, so the DMA write engine's job must be reset with
 it.
 
-In functional operation ``scan_en`` and ``test_mode`` are tied to 0. In scan
-shift every clock runs at 10 ns with both at 1.
+``scan_en`` comes from the SoC's test controller. It is 0 in functional
+operation and held at 1 through scan shift, and it is timed in the ``func``
+mode as a ``core_clk`` input with a budget of 470 ps, bounded to one core
+period from the pin. ``test_mode`` is static. It is 0 in functional operation
+and 1 in scan, where each reset pin acts on its domain directly. In scan shift
+every clock runs at 10 ns.
 
 3 Port budgets
 ==============
@@ -59,8 +67,12 @@ Literal, command, offset   core_clk    470 ps
 Output stream              core_clk                530 ps
 Fabric bus                 fab_clk     500 ps      500 ps
 Register ring              ring_clk    4 ns        4 ns
+Scan enable                core_clk    470 ps
 Scan, shift mode           all clocks  4 ns        4 ns
 =========================  ==========  ==========  ==========
+
+The table gives the ``func`` mode, apart from the last row. In the ``shift``
+mode every port other than the scan ports takes 470 ps in and 530 ps out.
 
 Every stream, output and fabric port is registered at the boundary. The
 ``irq`` output is registered on ``core_clk`` and is a level, so it can be
@@ -72,8 +84,14 @@ the timing arcs at its pins.
 
 A job is started by writing START to CONTROL over the ring, after OUT_LIMIT and
 CONFIG are set. Software waits until STATUS.COMMAND_PENDING is clear before the
-next CONTROL write, because a write during a transfer is dropped. The end of
-the job is seen from ``irq`` or from the state in STATUS.
+next CONTROL write, because a write during a transfer is dropped. It also
+writes CONTROL only after a core reset has ended, because a command in
+transfer during the reset is dropped. The end of the job is seen from ``irq``
+or from the state in STATUS. The bytes of the final beat are counted one
+cycle after the state becomes DONE, so a status copy that shows DONE can hold
+the counters one refresh early. Software reads the counters more than 3
+``ring_clk`` cycles after STATUS first shows DONE, which is one refresh period
+of the status copies.
 
 After an error, an ABORT or a core reset, the entropy stage may still present
 beats of the old job, which AXI4-Stream does not let it withdraw. The slice
@@ -86,10 +104,13 @@ next job takes the old beats as its own data.
 
 The slice is fed from flip-chip bumps. Its IR analysis assumes one bump of
 each rail every 50 um in both directions, each with a pad of 16 um, landing on
-the slice's M8 and M9 mesh. The SoC's bump map must give the slice at least
-this density over its outline. The static drop within the slice is held to
-2.5% of the supply on each rail, measured from the bumps. This is the slice's
-share of the SoC's budget, and the drop in the package and bumps adds to it.
+the slice's supply pins. These are the M9 straps of the grid, 1.6 um wide,
+with one VDD and one VSS strap every 10.8 um across the whole die. Over the
+die the assumed map gives about 6 x 4 = 24 bumps of each rail. The SoC's bump
+map must give the slice at least this density over its outline. The static
+drop within the slice is held to 2.5% of the supply on each rail, measured
+from the bumps. This is the slice's share of the SoC's budget, and the drop in
+the package and bumps adds to it.
 
 The macro power assumed in the analysis is 3 mW for each of the sixteen
 history banks and 1.5 mW for each of the three buffer macros. Signals route on
@@ -115,3 +136,8 @@ SDC           the constraints of the ``func`` and ``shift`` modes
 The SRAM macros have only a typical timing view. Paths through them are timed
 with that view and a 10% derate, so every figure that rests on those paths,
 including the Liberty arcs through the macros, is an estimate.
+
+The slice is placed but not yet routed, so none of these views has been
+produced yet. Run s1: First Synthesis of the Slice and Run p1: First
+Placement of the Slice give the figures reached so far. At placement the core
+clock was not yet met.

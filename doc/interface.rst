@@ -59,16 +59,18 @@ Name                Dir  Width  Clock         Edge                Description
 ``ring_out_data``   out  48     ``ring_clk``  northwest corner    ring frame out
 ``ring_node_id``    in   4      static        northwest corner    node number of this slice, a strap
 ``irq``             out  1      ``core_clk``  northwest corner    interrupt, active high level
-``scan_en``         in   1      static        west, north end     scan enable and clock gate test enable
+``scan_en``         in   1      ``core_clk``  west, north end     scan enable and clock gate test enable
 ``test_mode``       in   1      static        west, north end     selects the reset ports in place of the
                                                                   synchronizers
 ``scan_in``         in   10     shift clocks  west, north end     scan chain inputs
 ``scan_out``        out  10     shift clocks  west, north end     scan chain outputs
 ==================  ===  =====  ============  ==================  ==================================================
 
-In functional operation ``scan_en`` and ``test_mode`` are held at 0. Scan chains
-0 to 7 are clocked by ``core_clk``, chain 8 by ``fab_clk`` and chain 9 by
-``ring_clk``.
+In functional operation ``scan_en`` and ``test_mode`` are held at 0. In scan
+shift both are held at 1. ``scan_en`` is timed as a ``core_clk`` input with
+the 470 ps budget of the stream inputs, while ``test_mode`` is static. Scan
+chains 0 to 7 are clocked by ``core_clk``, chain 8 by ``fab_clk`` and chain 9
+by ``ring_clk``.
 
 3 Clocks and resets
 ===================
@@ -84,6 +86,10 @@ Every ``*_tready``, ``out_tvalid`` and ``ring_out_valid`` of the domain is low
 during that time. Each port can complete a transfer in the first cycle after
 the end of reset, subject to its own rules in the sections below.
 
+While ``test_mode`` is 1, each domain's logic takes its reset port in place of
+the synchronizer. The reset then acts as the port falls and ends as it rises,
+so a port can transfer at the first edge after the release.
+
 3.2 Outcome of each reset
 -------------------------
 
@@ -97,12 +103,15 @@ Reset             Outcome
                   block FIFO and pipeline stage. Clears the counters, the error code
                   and the error position. The job state becomes IDLE and ``irq``
                   falls. Every ``tready`` and ``out_tvalid`` stays low until the end
-                  of reset. A CONTROL command in transfer to the core while the reset
-                  is asserted is dropped. It is acknowledged without effect, and
+                  of reset, and ``out_tkeep`` and ``out_tlast`` are zero (section
+                  4.3). A CONTROL command in transfer while the reset is asserted,
+                  or launched up to one ``core_clk`` cycle after the end of reset,
+                  is dropped. It is acknowledged without effect, and
                   COMMAND_PENDING clears. CONFIG and OUT_LIMIT keep their values.
 ``ring_rst_n``    Returns CONFIG and OUT_LIMIT to their reset values and clears the
-                  ring side's copies of the status and counters. The copies are
-                  refreshed within 8 ``ring_clk`` cycles after the end of reset.
+                  ring side's copies of the status and counters and its REJECTED
+                  flag (section 8.2). The copies are refreshed within 8
+                  ``ring_clk`` cycles after the end of reset.
                   ``ring_out_valid`` stays low until the end of reset, and frames
                   that arrive or are held in the node during the reset are lost. A
                   running job continues on the configuration that it captured at
@@ -131,7 +140,15 @@ cases:
 - no job is running, or the job has stopped after an error or ABORT,
 - the stream's block FIFO holds four completed blocks,
 - the stream's buffer has no room for a full beat,
+- the stream has had a keep error in this job (section 4.2),
 - the core reset is asserted or has not yet ended.
+
+``tready`` is registered and does not depend on ``tvalid``. It reserves room
+for three beats and three blocks that may be in flight, so it can also fall
+for single cycles before the buffer or block FIFO is full. The command and
+offset streams' ``tready`` also falls for a cycle while the buffer's read side
+waits for its macro. While the decoder ends no block, a stream still takes
+four complete blocks that fit its buffer, and no beat of a fifth.
 
 The buffers hold 2,048 literal bytes, 2,048 command bytes and 1,024 offsets.
 The three streams may arrive in any interleaving. A block whose streams each
@@ -150,6 +167,11 @@ stream is full, except the beat with ``tlast``, which may be partial or empty
 zero and ``tlast`` set. Any other ``tkeep`` is a keep error (section 7). The
 data of lanes whose keep bit is low is ignored.
 
+The beat with the illegal ``tkeep`` is taken at the port, but it is neither
+stored nor counted. The stream's ``tready`` then stays low until the slice is
+emptied by the next accepted START, by the ABORT that returns it to IDLE or
+by a core reset.
+
 4.3 Output stream
 -----------------
 
@@ -162,11 +184,17 @@ once and in position order.
 
 ``out_tlast`` marks the last beat of a job. It is set on the beat that holds
 the job's final byte. When that beat was already presented with ``out_tvalid``
-high before the job's end was known, ``out_tlast`` follows on a further beat
-with ``out_tkeep`` all zero. This also happens for an empty job and after an
-error found once every byte has left. Once ``out_tvalid`` is high, it stays high with the beat unchanged
-until the handshake. ABORT does not withdraw a beat. Only a core reset lowers
-``out_tvalid`` before the handshake.
+high before the job's end reached the output packer, ``out_tlast`` follows on a
+further beat with ``out_tkeep`` all zero. This also happens for an empty job
+and after an error found once every byte has left.
+
+Once ``out_tvalid`` is high, it stays high with ``out_tdata``, ``out_tkeep``
+and ``out_tlast`` unchanged until the handshake. ABORT does not withdraw a
+beat. Only a core reset lowers ``out_tvalid`` before the handshake. A core
+reset sets ``out_tkeep`` and ``out_tlast`` to zero, and they stay zero until
+the first output beat after the end of reset. At other times, while
+``out_tvalid`` is low, ``out_tdata``, ``out_tkeep`` and ``out_tlast`` carry no
+defined value.
 
 5 Block and command format
 ==========================
@@ -275,9 +303,11 @@ zero.
 
 ABORT in BUSY issues no further command. Chunks already issued complete, the
 output is ended with ``out_tlast``, and after that handshake the buffers, block
-FIFOs, decoder and pipeline are emptied and the state becomes IDLE. No error
-code is recorded. A CONTROL write with neither bit set has no effect and
-starts no transfer.
+FIFOs, decoder and pipeline are emptied and the state becomes IDLE. ABORT
+records no error code. When it meets a job that has already found an error
+but not yet completed its ``out_tlast`` handshake, the state still becomes
+IDLE, and that error's code and position stay visible until the next START. A
+CONTROL write with neither bit set has no effect and starts no transfer.
 
 6.3 Job end
 -----------
@@ -312,6 +342,9 @@ output limit error and produces no byte.
 ``irq`` is a registered level on ``core_clk``. It is high while the state is
 DONE and IRQ_DONE_EN was set at START, or while the state is ERROR and
 IRQ_ERROR_EN was set at START. It falls when START or ABORT leaves that state.
+It follows the state by one cycle, so it rises at the first ``core_clk`` edge
+after the edge that completes the ``out_tlast`` handshake. A core reset holds
+it low from the second ``core_clk`` edge after assertion.
 
 7 Errors
 ========
@@ -338,15 +371,23 @@ Code  Name                Condition                                             
 ====  ==================  ==========================================================  ========
 
 At the end of a block the offset count is checked before the literal count. A
-keep error is detected at the port. It is reported when the decoder reaches the
-block that the illegal beat belongs to, before that block's header, so it comes
-before every other error of that block.
+keep error is detected at the port. It is reported when the decoder works on a
+block that the stream with the illegal beat never completed, at that block's
+header or, when the decoder has already begun the block, at its next command.
+At one header or command it comes before every other check. A literal run that
+waits for literals behind the illegal beat also ends the job with a keep error
+before its next chunk.
 
 The recorded position is the number of output bytes produced before the
 failing command. For an error found at a block end it is the output position at
 that block end, and for a keep error it is the output position when the error
-is reported. STATUS shows the code and ERROR_POSITION the position until the
-next accepted START or core reset.
+is reported. A block's literal count can become known only after a command's
+first chunk has issued. When that command's literal run then exceeds the
+block's literals, the job stops before the command's next chunk, and the
+position is the number of bytes produced before that chunk.
+
+STATUS shows the code and ERROR_POSITION the position until the next accepted
+START or core reset.
 
 8 Register ring
 ===============
@@ -380,18 +421,28 @@ later.
 ------------------------
 
 A CONTROL write starts a transfer of START or ABORT, with OUT_LIMIT and the
-IRQ enables, to ``core_clk`` by a four-phase handshake. STATUS.COMMAND_PENDING
-is set from the write until the handshake completes. A CONTROL write that
-arrives while a command is in transfer is dropped and sets REJECTED. Software
-should therefore wait for COMMAND_PENDING to clear before its next CONTROL
-write.
+IRQ enables, to ``core_clk`` by a four-phase handshake. A write with both bits
+set transfers ABORT alone, and a write with neither bit starts no transfer.
+STATUS.COMMAND_PENDING reads 1 from the ring cycle after the write until the
+handshake completes, at most 12 ``ring_clk`` cycles later. A CONTROL write
+that arrives while a command is in transfer is dropped and sets REJECTED.
+Software should therefore wait for COMMAND_PENDING to clear before its next
+CONTROL write.
+
+REJECTED has two causes. The core sets it when it rejects a START, and an
+accepted START clears it. The ring side sets it when it drops a CONTROL write,
+and the next CONTROL write that launches START without ABORT clears it, as
+does a ring reset. STATUS.REJECTED reads 1 while either is set.
 
 The ring side holds copies of the state, ``irq``, REJECTED, the error code,
 the error position and the six counters. A second four-phase loop refreshes
-them from the core, all at one ``ring_clk`` edge. A change on the core side is
-visible in the copies at most 8 ``ring_clk`` cycles later. While CONFIG.FREEZE
-is 1, the six counter copies are not refreshed, so they form one snapshot.
-STATUS and ERROR_POSITION are refreshed in either case.
+them from a holding register on the core side, all at one ``ring_clk`` edge.
+The ring side copies in each phase of the loop, so the copies are refreshed
+every 3 ``ring_clk`` cycles. A change on the core side that just misses one
+capture is taken by the next, and it is visible in the copies at most 7
+``ring_clk`` cycles after it occurs. While CONFIG.FREEZE is 1, the six counter
+copies are not refreshed, so they form one snapshot. STATUS and
+ERROR_POSITION are refreshed in either case.
 
 9 Register map
 ==============
@@ -412,13 +463,13 @@ Addr     Name                Access  Reset          Content
 0x005    ERROR_POSITION      RO      0x0000_0000    output position of the error
 0x006    OUT_BYTES           RO      0x0000_0000    bytes sent on the output in this job
 0x007    BUSY_CYCLES         RO      0x0000_0000    ``core_clk`` cycles in BUSY
-0x008    COMMANDS            RO      0x0000_0000    commands completed, block headers not
+0x008    COMMANDS            RO      0x0000_0000    commands decoded, block headers not
                                                     counted
 0x009    OUTPUT_STALLS       RO      0x0000_0000    cycles with ``out_tvalid`` high and
                                                     ``out_tready`` low
 0x00A    BANK_STALLS         RO      0x0000_0000    cycles in which the merge waited for the
                                                     write queue
-0x00B    BLOCKS              RO      0x0000_0000    blocks completed without error
+0x00B    BLOCKS              RO      0x0000_0000    blocks that passed their end checks
 =======  ==================  ======  =============  ========================================
 
 The fields of ID, CONTROL, CONFIG and STATUS are given below. Bits not listed
@@ -437,14 +488,27 @@ CONFIG            1        IRQ_ERROR_EN         raise ``irq`` in ERROR, captured
 CONFIG            2        FREEZE               hold the counter copies, acts at once
 STATUS            1:0      state                IDLE 0, BUSY 1, DONE 2, ERROR 3
 STATUS            2        irq                  level of ``irq``
-STATUS            3        REJECTED             a START or CONTROL write was rejected, sticky
+STATUS            3        REJECTED             a START was rejected or a CONTROL write dropped
 STATUS            7:4      error code           section 7
 STATUS            8        COMMAND_PENDING      a CONTROL command is in transfer to the core
 ================  =======  ===================  ====================================================
 
 The six counters are 32 bits wide, wrap at 2^32 and are cleared by an accepted
-START and by the core reset. They count only in BUSY and hold their values in
-the other states.
+START and by the core reset. BUSY_CYCLES counts the ``core_clk`` cycles in
+BUSY. The other five count their events in every state, because each event is
+counted one cycle after it occurs. The bytes of the final beat are therefore
+counted in the cycle after the state becomes DONE, and a copy that shows DONE
+may still lack them until the next refresh. No event occurs between jobs, so
+all six then hold their values.
+
+COMMANDS counts every command that the decoder accepts, including a command
+that only loads an offset. Block headers and extension bytes are not counted.
+BLOCKS counts the blocks whose command bytes were consumed with the literal
+and offset counts in agreement. On a job that ends DONE, COMMANDS is the
+number of the job's commands and BLOCKS the number of its blocks. After an
+error or ABORT, COMMANDS can also count the failing command and commands that
+the decoder accepted behind it, and BLOCKS can count a block whose commands did
+not all complete.
 
 10 Fabric stage
 ===============
@@ -460,7 +524,7 @@ reset is described in section 3.2.
 =========================
 
 The match latency is defined for a lone far match. Its command is the only
-command in its beat, it has no literal run, it reads from the history more
+command in its beat, after at most its block's header, it has no literal run, it reads from the history more
 than 64 bytes back, no chunk is in flight, no bank conflict occurs and
 ``out_tready`` is high. Cycle 1 is the ``core_clk`` cycle whose closing edge
 accepts the command beat. The latency is the number of the cycle whose closing
@@ -472,8 +536,11 @@ its latency is 13 cycles. The specification's limit is 14.
 The throughput of a job is the number of output bytes divided by the number of
 ``core_clk`` cycles from the cycle that accepts the first input beat to the
 cycle that completes the ``out_tlast`` handshake, both included, with
-``out_tready`` held high. The peak is ``LANES`` bytes per cycle, and the
-specification's limit on the workload run is at least 8 bytes per cycle.
+``out_tready`` held high. The cycle count of a job without input gaps,
+back-pressure or bank conflicts follows from the chunk rules, as the
+Cuero-LZD Specification, section 6.7, states. The peak is ``LANES`` bytes per
+cycle, and the specification's limit on the workload run is at least 8 bytes
+per cycle.
 
 12 Concurrent requests
 ======================
@@ -487,6 +554,8 @@ Case                                               Outcome
 A bank read and a history write on one bank in     The read wins. The line waits in the write queue,
 one cycle                                          which drains in order. The merge stalls only when
                                                    the queue holds four lines.
+A full write queue whose head line's bank holds    The line is written, and that bank is read again
+a read not yet taken                               before the pipeline moves.
 A match reads bytes that the previous command      The match issues in the next cycle and reads the
 produced                                           new bytes, from the window when they are 64 bytes
                                                    back or less and from the banks or the recent-line
@@ -497,7 +566,7 @@ A CONTROL write while a command is in transfer     Dropped, REJECTED set.
 A ring write to CONFIG or OUT_LIMIT during a job   Stored at once and read back. The interrupt
                                                    enables and the limit take effect at the next
                                                    START. FREEZE takes effect at once.
-A ring read of a counter while it counts           With FREEZE 0 the value is a copy at most 8
+A ring read of a counter while it counts           With FREEZE 0 the value is a copy at most 7
                                                    ``ring_clk`` cycles old. With FREEZE 1 the six
                                                    counters are one snapshot.
 A ring read of STATUS while the state changes      The old or the new status, never a mixture,
@@ -509,9 +578,12 @@ back-pressure                                      slice is emptied and IDLE aft
 A beat presented after an error or ABORT           Not taken before the next START. Software flushes
                                                    the entropy stage before START.
 An error found after the last byte has left        ``out_tlast`` on a beat with ``out_tkeep`` zero.
-A keep error and a command error in one block      The keep error is recorded.
+A keep error and a command error in one block      The error that the decoder meets first is
+                                                   recorded. At one header or command the keep
+                                                   error is recorded.
 A core reset while a CONTROL command is in         The command is dropped and acknowledged without
-transfer                                           effect, and COMMAND_PENDING clears.
+transfer, or a command launched up to one          effect, and COMMAND_PENDING clears.
+``core_clk`` cycle after its end
 A ring reset while a CONTROL command is in         The order is free. The command may take effect
 transfer                                           or be lost, and software reads STATUS after the
                                                    end of reset.

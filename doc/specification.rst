@@ -12,11 +12,21 @@ entropy stage delivers the literal, command and offset streams of every block
 already decoded, and the slice writes the plain data to the DMA write engine as
 a 128-bit AXI4-Stream.
 
-The slice is implemented flat on ASAP7 at 850 MHz. It holds about 50,000
+The slice is implemented flat on ASAP7 at 850 MHz. It holds about 81,000
 instances and 19 SRAM macros. The number of copy lanes, the parameter
-``LANES``, sets the width of the datapath. Any value from 12 to 16 is
-acceptable, and the design is built with 16. After closure the slice is moved
-to the late kit update by an ECO on the closed database (section 12).
+``LANES``, bounds the length of a chunk and so sets the peak rate. The window
+select, the aligner, the literal window and the output packer are built 16
+bytes wide, and only ``LANES`` = 16 is built and verified. After closure the
+slice is moved to the late kit update by an ECO on the closed database
+(section 12).
+
+The plan counted about 50,000 instances. The first synthesis met the planned
+cell area but counted 60% more instances, because ASAP7 maps the select
+networks onto many small cells. A 12-lane build would narrow only the
+lane-proportional part of the selects, so its count would stay far above
+50,000, and the model puts its sustained rate at 8.96 bytes per cycle.
+``LANES`` therefore stays at 16. Run s1: First Synthesis of the Slice,
+section 3, gives the counts and the reasoning.
 
 The main characteristics are listed below.
 
@@ -32,7 +42,7 @@ Offsets                        1 to 65,535 bytes
 Literal run and match length   0 to 65,535 bytes each
 Far match latency              12 cycles, 13 across a line boundary, limit 14
 SRAM macros                    19
-Instances                      about 50,000
+Instances                      about 81,000
 Signal routing                 M1 to M7
 =============================  ============================================
 
@@ -101,8 +111,11 @@ output, so scan patterns control every reset.
 On ASAP7, OpenSTA propagates no clock edge through a clock gate whose test
 enable is held at a constant 1. The implementation flow's constraints therefore
 leave ``scan_en`` and ``test_mode`` free, so that the gated branches are clocked
-in shift timing and their hold paths are repaired. Only sign-off's ``shift``
-mode holds both at 1.
+in shift timing and their hold paths are repaired. Sign-off's ``func`` mode
+holds ``test_mode`` at 0 and leaves ``scan_en`` free as a ``core_clk`` input
+with the 470 ps budget of the stream inputs, so the shift paths behind the
+clock gates are also timed at speed for setup and hold. Only sign-off's
+``shift`` mode holds both at 1.
 
 3 Interfaces
 ============
@@ -143,22 +156,23 @@ history banks stand in two wings on either side of that path.
 Unit                   Function                                                         Size
 =====================  ===============================================================  ======================
 Stream inputs          skid registers for the three input streams                       291 bits a stage
-Literal buffer         FIFO in a 64 x 256 macro, 64-byte prefetch, literal aligner      1 macro
+Literal buffer         FIFO in a 64 x 256 macro, 64-byte prefetch, 16-byte literal      1 macro
+                       window
 Command buffer         FIFO in a 256 x 64 macro, bypassed while empty                   1 macro
 Offset buffer          FIFO of 16-bit offsets in a 256 x 64 macro, four to a word       1 macro
 Block FIFOs            each block's byte or offset count, one FIFO per stream           about 300 flops
-Command decoder        one command per cycle from a 16-byte window, escapes, headers,   control
+Command decoder        one command per cycle from a 7-byte window, escapes, headers,    control
                        offset pops, format checks
 Chunk planner          chunks of up to ``LANES`` bytes, source addresses, near or far,  control
                        bank reads, bank conflicts
 History                sixteen 256 x 128 banks, 2,048 bank read registers, write        16 macros
                        queue, one 8:1 line select per wing
 Forward and align      line order, replacement of lines held in flops, rotation of      256 bits
-                       32 bytes to ``LANES`` bytes
+                       32 bytes to 16 bytes
 Copy engine            near select, replication, delta add, literal merge, window       512-bit window
                        shift, completed lines to the history
-Output packer          128-bit beats placed by byte position, ``out_tkeep``,            2 lines
-                       ``out_tlast``
+Output packer          128-bit beats placed by byte position, ``out_tkeep``,            open line,
+                       ``out_tlast``, four-beat output FIFO                             four beats
 Ring node, counters    ring frames and registers on ``ring_clk``, counters on           about 1,000 flops
                        ``core_clk``
 Fabric stage           one register per bit of the fabric bus on ``fab_clk``            280 flops
@@ -195,12 +209,25 @@ Block FIFOs     flops                 24 bits          4 blocks          counts 
 
 A stream's ``tready`` is low while its block FIFO is full, while its buffer
 has no room for a full beat, while no job runs and after the job has stopped.
-The buffers therefore hold up to four complete blocks of each stream ahead of
-the decoder, plus the block in transfer. A block whose streams each fit their
-buffer may arrive one stream after another. A larger block must be
-interleaved, because its commands are needed to drain its literals or offsets.
-The ingress rules are specified in the Cuero-LZD Interface Specification,
-section 4.
+The buffers therefore hold up to four blocks of each stream, counting the
+block that the decoder works on, and a stream takes no beat of a fifth block
+until the decoder ends one. ``tready`` is registered and does not
+look at ``tvalid``, so it reserves room for three beats and three block
+entries that may be in flight. It can therefore fall for single cycles before
+a buffer or block FIFO is full, but each still fills to its capacity. A block
+whose streams each fit their buffer may arrive one stream after another. A
+larger block must be interleaved, because its commands are needed to drain
+its literals or offsets. The ingress rules are specified in the Cuero-LZD
+Interface Specification, section 4.
+
+While its buffer is empty, a command or offset beat accepted at edge ``E``
+bypasses the macro and reaches the decoder after edge ``E+1``. A literal beat
+reaches the literal window after edge ``E+2``, because each literal word
+passes a prefetch slot. The command window holds the next 7 command bytes,
+since no command is longer, and the literal window the next 16 literal bytes.
+The macro port of the command and offset buffers serves one access per cycle
+and a write wins it, so their ``tready`` also falls for a cycle while the read
+side waits for the port.
 
 5 Commands and jobs
 ===================
@@ -242,17 +269,34 @@ a write, and the merge stalls only when the write queue is full. The queue
 drains strictly in order, and a line leaves the recent-line buffer only after
 it has been written.
 
+A bank read is issued once, and its data waits at the macro output until the
+bank read register takes it. One case would deadlock. When the write queue is
+full and its head line belongs to a bank whose read output has not yet been
+taken, the merge waits for the queue, the queue for that bank and the read
+register for the merge. The head line is then written, and that one bank is
+read again before the pipeline moves.
+
 6.2 Chunks
 ----------
 
 The planner cuts the output into chunks of at most ``LANES`` bytes and issues
-one chunk per cycle. A chunk may hold the end of one command and the start of
-the next, and the end of a literal run may share a chunk with the start of a
-match. A chunk has at most one far source. Two far parts with the same offset
-count as one, because their sources are contiguous. A match that does not
-start its chunk must read its source wholly before the chunk. A chunk that
-holds delta literals is at most as long as their offset, so delta literals
-with an offset below ``LANES`` run at that many bytes per cycle.
+one chunk per cycle. Within one command, the end of a literal run may share a
+chunk with the start of the match. A chunk has at most one far source. Two far
+parts with the same offset count as one, because their sources are
+contiguous. A match that does not start its chunk must read its source wholly
+before the chunk. A chunk that holds delta literals is at most as long as
+their offset, so delta literals with an offset below ``LANES`` run at that
+many bytes per cycle.
+
+A chunk may also join two commands. It then holds the rest of the command at
+the head of the planner's queue and, when that command ends in the chunk, the
+next command's whole literal run and, if it also fits, its whole match. The
+next command joins only when the chunk rules above still hold, its sources
+lie wholly before the chunk, no offset-only command lies between the two, and
+it cannot fail its own checks. Its offset range and output limit are tested
+conservatively for this, so a few joins that would be legal are refused. A
+command with an offset select and neither a literal run nor a match costs no
+planner cycle.
 
 A source of 64 bytes or less back is near. It is read from the window in the
 merge loop. A source more than 64 bytes back is far. It is read from the banks
@@ -283,7 +327,7 @@ end of its cycle.
 Cycle    Stage                                                       Width
 =======  ==========================================================  ================
 1        command skid register                                       64 bits
-2        command window, buffer bypassed                             16 bytes
+2        command window, buffer bypassed                             7 bytes
 3        decoded command                                             control
 4        chunk plan with source address, near or far, bank rows      control
 5        bank request registers in both wings                        16 requests
@@ -291,7 +335,7 @@ Cycle    Stage                                                       Width
 7        bank read registers                                         2,048 bits
 8        wing select registers at each wing's inner edge             2 x 128 bits
 9        forward and order                                           32 bytes
-10       aligned source and literal take                             ``LANES`` bytes
+10       aligned source and literal take                             16 bytes
 11       merge into the window and load of the output register       512 + 128 bits
 12       ``out_tvalid`` high, beat accepted                          128 bits
 =======  ==========================================================  ================
@@ -308,7 +352,11 @@ the centre, spend this margin.
 
 These counts hold only because each chunk tells the packer whether the next
 chunk continues its line, so a partial line leaves at once when no chunk
-follows.
+follows. A block header and a first command of up to 6 bytes that arrive in
+one beat are decoded in one cycle, so a lone far match at the start of a block
+also leaves in cycle 12. The bench's latency figure is the largest over lone
+far matches that end inside a line and on a line boundary, and it was 13
+cycles at commit 179e249.
 
 6.5 Far and near sources
 ------------------------
@@ -345,15 +393,22 @@ forward stage, which replaces it. A line that the read did find in its bank
 is correct, because its row is overwritten only by the line 4,096 lines later,
 and a source that far back is beyond the largest offset.
 
+A read issued again in the deadlock case of section 6.1 takes the place of
+the first read in this argument. It comes at a later edge while every stage
+from the bank request to the merge is held. It therefore misses no line that
+the first read found, and at most the same three chunks merge before ``C``
+reaches the forward stage.
+
 The count of 3 lines rests on one rule of the pipeline. The stages from the
 bank read to the merge advance together. A stall at the merge, from the write
-queue or from the output, holds every stage behind it. A bank conflict holds
-the chunk before its read. No chunk ahead of ``C`` can therefore merge while
+queue or from the output, holds every stage behind it, and so does a repeated
+bank read. A bank conflict holds the chunk before its read. No chunk ahead of ``C`` can therefore merge while
 ``C`` waits between its read and the forward stage.
 
 The bench checks both sides of the 64-byte boundary with offsets of 63, 64,
 65 and 80 bytes. It also holds two banks busy with reads for hundreds of cycles
-and then reads the lines held in the queue from far.
+and then reads the lines held in the queue from far, and it reads far matches
+at offsets from 65 to 65,535 after the history has wrapped.
 
 6.6 Output packer
 -----------------
@@ -361,10 +416,12 @@ and then reads the lines held in the queue from far.
 The packer places each chunk's bytes by output position, so byte lane ``i`` of
 a beat always carries a byte whose position is ``i`` modulo 16. A beat leaves
 when its line is full, when no chunk follows in the next cycle, or at the job
-end. Its ``out_tkeep`` marks the bytes that it carries. Every output byte is
-sent exactly once and in order. When the beat with the job's final byte has
-already been presented before the job's end reaches the packer, a further beat
-with ``out_tkeep`` all zero carries ``out_tlast``.
+end. Its ``out_tkeep`` marks the bytes that it carries. Beats wait for
+``out_tready`` in a four-beat output FIFO, and the merge stalls while the FIFO
+cannot take the beats of another chunk. Every output byte is sent exactly once
+and in order. When the beat with the job's final byte has already been
+presented before the job's end reaches the packer, a further beat with
+``out_tkeep`` all zero carries ``out_tlast``.
 
 6.7 Sustained rate
 ------------------
@@ -372,8 +429,10 @@ with ``out_tkeep`` all zero carries ``out_tlast``.
 At 16 lanes the peak rate is 16 bytes per cycle. The workload run must sustain
 8 bytes per cycle, measured from its first accepted input beat to the
 ``out_tlast`` handshake. The decoder takes one header or command per cycle and
-the planner issues one chunk per cycle. The cycle count is therefore set by
-the number of chunks or of commands, whichever limits, plus the pipeline fill.
+the planner issues one chunk per cycle. With no input gap, no output
+back-pressure and no bank conflict, a job takes the cycle count that the rules
+of section 6.2 give with one command decoded and one chunk issued per cycle,
+plus the pipeline fill.
 
 The workload represents one package of a console game's installed assets,
 which is what the slice decompresses in the product. The reference model
@@ -425,8 +484,10 @@ The model applies the chunk rules of section 6.2 to the decoded commands
 without stalls. It decodes one header or command per cycle with two decoded
 commands waiting for the planner, issues one chunk per cycle, spends one cycle
 on a command that produces no byte, and adds 12 cycles of pipeline fill. Bank
-conflicts, input gaps and output back-pressure are left out. The estimates are
-listed below.
+conflicts, input gaps and output back-pressure are left out. Its join is
+looser than the planner's, because it lets a chunk take the first bytes of the
+next command's literal run or match when the whole part does not fit. The
+estimates are listed below.
 
 =========================================  ======  ======  ===============
 Planner                                    Chunks  Cycles  Bytes per cycle
@@ -444,8 +505,10 @@ comes from decoding one command per cycle, because 42% of the commands carry a
 match of only 3 or 4 bytes. A deeper decode queue changes the joined figure
 little, to 9.61 bytes per cycle with one waiting command and 9.94 with eight.
 
-The measured rate is the bench's ``bytes_per_cycle`` figure on the workload
-run, which the project's run records give.
+The bench measured 9.59 bytes per cycle on the workload run at commit
+179e249, which is 97% of the model's estimate and 20% above the required 8.
+The bench also holds the timed cases peak and joins to the model's cycle count
+within 2% and 8 cycles.
 
 7 Timing budgets
 ================
@@ -506,12 +569,23 @@ Macro                    Count  Size (um)           Area (um2)
 Total                    19                         25,432.3
 =======================  =====  ==================  ==============
 
-The standard cells are estimated at 7,000 um2 after scan and repair. The core
-area is then (25,432 + 7,000) / 0.52, about 62,400 um2. At an aspect ratio of
-1.6 the core is about 316 um east-west by 198 um north-south. The first
-synthesis replaces the estimate with the synthesized cell area, and the outline
-is derived again from it by the same formula. The run records give that area
-and the final outline.
+The plan estimated the standard cells at 7,000 um2, which gave a core of
+about 62,400 um2. The first synthesis gave about 7,700 um2 of cells (Run s1:
+First Synthesis of the Slice, section 2), and the scan flops that replace the
+plain flops before the floorplan is sized raise this to 8,855 um2. The core
+area is then (25,432 + 8,855) / 0.52, about 65,940 um2. The die is 1.6 times
+as wide as it is high, with a margin of 2.16 um around the core, and the core
+is rounded to whole sites and rows. The outline that results is given below
+(Run p1: First Placement of the Slice, section 2).
+
+======================  ======================
+Quantity                Value
+======================  ======================
+Core                    326.052 x 202.230 um
+Die                     330.372 x 206.550 um
+Utilization             52.00%
+Die aspect ratio        1.599
+======================  ======================
 
 8.2 Placement of units
 ----------------------
@@ -540,9 +614,14 @@ tall. The channels hold the bank read registers and the first select level.
 Each wing's select register sits at the wing's inner edge at mid-height,
 facing the forward stage in the centre.
 
-Across the core, the two wings and two edge columns of 15 um take
-2 x 87 + 2 x 15 = 204 um, which leaves about 112 um for the centre region. The
-three buffer macros are 66.7 um wide together and fit along its north edge.
+Across the core of 326 um, the two wings with their 1.08 um halos and the two
+edge columns of 15 um take about 2 x (15 + 1.1 + 86.9) = 206 um, which leaves
+about 120 um for the centre region. The wings stand on the south edge of the
+core and take about 170 of its 202 um height, which leaves the strip above
+the west wing for the ring node. The command buffer faces the literal buffer
+across a pin channel of 10 um, and the offset buffer stands back to back with
+the literal buffer. The group is 76.7 um wide and is centred on the north
+edge.
 
 8.3 Fabric bus
 --------------
@@ -566,12 +645,27 @@ and M9 carry power alone.
 9 Power grid and IR drop
 ========================
 
-The grid uses the kit's M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and
-M9. The M5 and M6 straps also reach the macros' supply pins on M4. The SoC
-feeds the slice from flip-chip bumps, assumed to be one bump of each rail every
-50 um in both directions with a pad of 16 um. The IR analysis takes its sources
-from this bump map, and the Cuero-LZD Integration Notes, section 5, state it.
-Over 316 x 198 um the map gives about 6 x 4 = 24 bumps of each rail.
+The grid is built from the layers below. Each layer carries one VDD and one
+VSS strap within each pitch.
+
+=====  ==========  ========  ================================================
+Layer  Width       Pitch     Use
+=====  ==========  ========  ================================================
+M1     0.018 um    0.54 um   kit rails along the rows
+M2     0.018 um    0.54 um   kit rails along the rows
+M5     0.12 um     5.4 um    vertical straps, reaching the macros' M4 pins
+M6     0.288 um    5.4 um    horizontal straps
+M8     0.288 um    10.8 um   horizontal straps in the gaps between M6 pairs
+M9     1.6 um      10.8 um   vertical straps, the block's supply pins
+=====  ==========  ========  ================================================
+
+M7 carries no strap. Over the wings M2 and M4 lie under the macros'
+obstruction, so M6 is the only horizontal signal layer there, and the M8
+straps are kept narrow to leave its tracks free. The SoC feeds the slice from
+flip-chip bumps, assumed to be one bump of each rail every 50 um in both
+directions with a pad of 16 um. The IR analysis takes its sources from this
+bump map, and the Cuero-LZD Integration Notes, section 5, state it. Over the
+die of 330 x 207 um the map gives about 6 x 4 = 24 bumps of each rail.
 
 The power assumed for the macros is listed below.
 
@@ -596,11 +690,13 @@ measured drop.
 10 Clock tree
 =============
 
-``core_clk`` enters at the centre of the north edge. Its tree feeds about 7,000
-flops and the 19 macros. Clock gates cover each bank's read registers, the
-window, the recent-line buffer, the literal prefetch and the counters. Each
-bank's 128 read registers sit in the channel beside the bank and have their
-own clock gate. The tree is balanced so that the stream input registers
+``core_clk`` enters at the centre of the north edge. Its tree feeds about 9,100
+flops and the 19 macros. Thirty clock gates cover each bank's read registers,
+the wing selects, the stage fields of the history pipeline, the forward and
+align stages, the window, the recent-line buffer, the write queue head, the
+two literal prefetch slots, the output FIFO, the counters and the status
+holding register. Each bank's 128 read registers sit in the channel beside the
+bank and have their own clock gate. The tree is balanced so that the stream input registers
 at the north edge and the output registers at the south edge sit close to the
 mean clock arrival, from which the port budgets count.
 
@@ -630,10 +726,11 @@ Chains      Clock         Contents
 9           ``ring_clk``  ring node and configuration registers
 ==========  ============  ========================================
 
-With about 7,000 flops on ``core_clk`` a core chain holds about 875 flops, and
-one load at 100 MHz takes about 8.8 us. The scan ports stand in the RTL from
-the start, with ``scan_out`` tied low until the chains are stitched. The run
-records give the chain lengths.
+The first placement stitched 1,139 or 1,140 flops into each core chain, 280
+into chain 8 and 355 into chain 9 (Run p1: First Placement of the Slice,
+section 2), so one load at 100 MHz takes about 11.4 us. The scan ports stand in
+the RTL from the start, with ``scan_out`` tied low until the chains are
+stitched.
 
 12 Kit update ECO
 =================
@@ -671,23 +768,45 @@ rate of the chunk rules on the workload mix before the RTL exists.
 --------------
 
 The self-checking top-level testbench is written from this specification by
-another author than the RTL's. Its runs are listed below.
+another author than the RTL's. It drives the streams from the model's cases,
+compares every output byte, and reads the registers over the ring after every
+job. Its runs are listed below with the cases that each runs in order.
 
 =============================  =============================================================================
 Run                            Covers
 =============================  =============================================================================
 ``+test=workload``             sustained workload at ``out_tready`` high, rate figure, activity for power
-``+test=latency``              lone far matches ending inside a line and on a line boundary
-``+test=near``                 replication at every offset below ``LANES``, offsets 63, 64, 65 and 80
-``+test=delta``                delta literals, a new far offset with a literal run, escapes, maximum lengths
-``+test=history``              64 KB wrap, bank conflicts, two banks held busy and then read from far
-``+test=backpressure``         random ``out_tready`` and input gaps, serial streams, partial and empty beats
-``+test=errors``               every error code and position, beats after an error not taken
-``+test=abort``                ABORT in mid-block and under back-pressure, empty job, flush and restart
-``+test=ring``                 every register, other nodes, START while busy, writes during a job, FREEZE
-``+test=reset_core``           core reset in mid-traffic, a transfer in the first cycle after it
-``+test=reset_ring_fabric``    ring and fabric resets in mid-traffic, fabric stage data
+``+test=latency``              lone far matches ending inside a line and on a line boundary, latency
+                               figure, then the timed cases peak and joins
+``+test=near``                 replication at every offset below ``LANES``, offsets 63, 64, 65 and 80,
+                               once at full rate and once with serial streams, gaps and back-pressure
+``+test=delta``                delta literals, a new far offset with a literal run, escapes, maximum
+                               lengths, then delta_start with delta sources before the job start
+``+test=history``              history (64 KB wrap, far matches up to 65,535 bytes back), delta_start,
+                               bankhold twice (two banks held busy, then read from far), and delta under
+                               input gaps and back-pressure
+``+test=backpressure``         drain (a full command buffer drained at full rate), four blocks taken on a
+                               stream whose partners are held back, partial and empty beats, serial
+                               streams, random ``out_tready`` and input gaps
+``+test=errors``               every error code and position, counts that disagree with ``tlast``, beats
+                               after an error not taken, START in ERROR, then jobs after the flush
+``+test=abort``                ABORT in mid-block and while the ``out_tlast`` beat waits, empty job, last
+                               block without commands, ABORT in DONE and IDLE, START with ABORT, restart
+``+test=ring``                 every register bit, unmapped addresses, other nodes, START while busy,
+                               writes during a job that apply at the next START, FREEZE, ABORT dropped
+                               while START is in transfer
+``+test=reset_core``           core reset in mid-traffic and in DONE, START during the reset dropped,
+                               START in the first ring cycle after it, ending with ``test_mode`` at 1
+``+test=reset_ring_fabric``    ring and fabric resets in mid-traffic and while idle, frames during a ring
+                               reset lost, fabric stage data, ending with ``test_mode`` at 1
 =============================  =============================================================================
+
+After every job the bench checks OUT_BYTES and OUTPUT_STALLS exactly,
+BUSY_CYCLES against the cycles from the first accepted beat and from the START
+frame to the ``out_tlast`` handshake, and BANK_STALLS against BUSY_CYCLES. On a
+job that ends DONE it also checks COMMANDS and BLOCKS exactly. The workload run
+prints ``FIGURE bytes_per_cycle`` and fails below 8.0, and the latency run
+prints ``FIGURE match_latency_cycles`` and fails above 14.
 
 13.3 Sign-off
 -------------
