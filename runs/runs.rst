@@ -55,3 +55,13 @@ record in this folder.
      - -
      - -
      - scan_en chained; worst RTL path -584 ps
+   * - b1
+     - 88049e9
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9.59 bytes per cycle, latency 13, mutants 27 of 30
