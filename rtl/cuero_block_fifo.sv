@@ -65,7 +65,23 @@ module cuero_block_fifo #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Head register
+  // ---------------------------------------------------------------------------
+  // The head count is held in its own register, so the decoder's block checks
+  // start from a flop and not from the entry select.
+  logic [1:0]  follow_index;
+
+  assign follow_index = read_index + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (take && entries > 3'd1) begin
+      head_count <= storage[follow_index];
+    end else if (push && (entries == '0 || take)) begin
+      head_count <= block_total;
+    end
+  end
+
   assign head_valid = entries != '0;
-  assign head_count = storage[read_index];
 
 endmodule

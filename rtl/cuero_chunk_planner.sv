@@ -153,7 +153,6 @@ module cuero_chunk_planner
   // whole match; only when it cannot fail its own checks, only when its
   // literal offset is the first command's match offset, and only with far
   // parts at the chunk's far offset.
-  logic [16:0]  second_match_position;
   logic         second_range_safe;
   logic [17:0]  second_limit_need;
   logic         second_limit_safe;
@@ -172,10 +171,12 @@ module cuero_chunk_planner
   logic [4:0]   chunk_length;
   logic [4:0]   literal_total;
 
-  assign second_match_position = {1'b0, position[15:0]} + {1'b0, second.literal_length};
+  // The range test leaves out the second command's literal run, which only
+  // refuses a few joins near the job start and keeps an adder off the chunk
+  // length
   assign second_range_safe = (second.match_length == 16'd0)
                            | position_large
-                           | (second_match_position >= 17'(second.match_offset));
+                           | (position[15:0] >= second.match_offset);
   assign second_limit_need = 18'(second.total_length) + 18'(LANES);
   assign second_limit_safe = ~limit_enable
                            | (limit_left[31:18] != 14'd0)

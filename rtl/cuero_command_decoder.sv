@@ -95,59 +95,16 @@ module cuero_command_decoder
   // ---------------------------------------------------------------------------
   // Command parse
   // ---------------------------------------------------------------------------
-  // A header and a short first command are taken in one cycle, so the
-  // command is parsed one byte further on while a header is expected.
-  logic         header_cycle;
-  logic [7:0]   header_byte;
-  logic [6:0][7:0] parse_bytes;
-  logic [4:0]   parse_available;
-  logic [7:0]   command_byte;
-  logic [2:0]   literal_code;
-  logic [3:0]   match_code;
-  logic         literal_escape;
-  logic         match_escape;
-  logic [23:0]  literal_field;
-  logic [23:0]  match_field;
-  logic [1:0]   literal_extension_bytes;
-  logic [1:0]   match_extension_bytes;
-  logic         literal_overlong;
-  logic         match_overlong;
-  logic [20:0]  literal_extension;
-  logic [20:0]  match_extension;
-  logic [21:0]  literal_total;
-  logic [21:0]  match_total;
-  logic [2:0]   needed;
-  logic         complete;
-  logic         truncated;
-  logic         length_error;
-  logic [15:0]  literal_length;
-  logic [15:0]  match_length;
-
-  assign header_cycle = state == STATE_HEADER;
-  assign header_byte = window_bytes[0];
-
-  always_comb begin
-    if (header_cycle) begin
-      parse_bytes = {8'hFF, window_bytes[6:1]};
-      if (available == 5'd0) begin
-        parse_available = 5'd0;
-      end else if (available > 5'd7) begin
-        parse_available = 5'd6;
-      end else begin
-        parse_available = available - 5'd1;
-      end
-    end else begin
-      parse_bytes = window_bytes;
-      parse_available = available;
-    end
-  end
-
-  assign command_byte = parse_bytes[0];
-  assign literal_code = command_byte[6:4];
-  assign match_code = command_byte[3:0];
-  assign literal_escape = literal_code == 3'd7;
-  assign match_escape = match_code == 4'd15;
-  assign literal_field = {parse_bytes[3], parse_bytes[2], parse_bytes[1]};
+  // A header and a short first command are taken in one cycle. The command is
+  // parsed both at window byte 0 and one byte further on, and the state picks
+  // one parse at the end, so the state does not wait on the varint decode.
+  typedef struct packed {
+    logic        offset_select;
+    logic [2:0]  needed;
+    logic        length_error;
+    logic [15:0] literal_length;
+    logic [15:0] match_length;
+  } parse_t;
 
   // Varint of at most three bytes; a third byte with bit 7 set is overlong
   function automatic logic [23:0] varint_decode(input logic [23:0] field);
@@ -169,37 +126,45 @@ module cuero_command_decoder
     varint_decode = {overlong, size, value};
   endfunction
 
-  always_comb begin
-    {literal_overlong, literal_extension_bytes, literal_extension} = varint_decode(literal_field);
+  function automatic parse_t parse_command(input logic [6:0][7:0] bytes);
+    logic [2:0]  literal_code;
+    logic [3:0]  match_code;
+    logic        literal_escape;
+    logic        match_escape;
+    logic [23:0] match_field;
+    logic [1:0]  literal_extension_bytes;
+    logic [1:0]  match_extension_bytes;
+    logic        literal_overlong;
+    logic        match_overlong;
+    logic [20:0] literal_extension;
+    logic [20:0] match_extension;
+    logic [21:0] literal_total;
+    logic [21:0] match_total;
+    parse_t      result;
+
+    literal_code = bytes[0][6:4];
+    match_code = bytes[0][3:0];
+    literal_escape = literal_code == 3'd7;
+    match_escape = match_code == 4'd15;
+
+    {literal_overlong, literal_extension_bytes, literal_extension} = varint_decode({bytes[3], bytes[2], bytes[1]});
     if (!literal_escape) begin
       literal_overlong = 1'b0;
       literal_extension_bytes = 2'd0;
     end
     case (literal_extension_bytes)
-      2'd0:    match_field = {parse_bytes[3], parse_bytes[2], parse_bytes[1]};
-      2'd1:    match_field = {parse_bytes[4], parse_bytes[3], parse_bytes[2]};
-      2'd2:    match_field = {parse_bytes[5], parse_bytes[4], parse_bytes[3]};
-      default: match_field = {parse_bytes[6], parse_bytes[5], parse_bytes[4]};
+      2'd0:    match_field = {bytes[3], bytes[2], bytes[1]};
+      2'd1:    match_field = {bytes[4], bytes[3], bytes[2]};
+      2'd2:    match_field = {bytes[5], bytes[4], bytes[3]};
+      default: match_field = {bytes[6], bytes[5], bytes[4]};
     endcase
     {match_overlong, match_extension_bytes, match_extension} = varint_decode(match_field);
     if (!match_escape || literal_overlong) begin
       match_overlong = 1'b0;
       match_extension_bytes = 2'd0;
     end
-  end
 
-  assign literal_total = literal_escape ? 22'(literal_extension) + 22'd7 : 22'(literal_code);
-  assign needed = 3'd1 + 3'(literal_extension_bytes) + 3'(match_extension_bytes);
-  assign complete = 5'(needed) <= parse_available;
-  assign truncated = ~complete & block_bounded;
-  assign length_error = literal_overlong
-                      | match_overlong
-                      | (literal_total > 22'd65535)
-                      | (match_total > 22'd65535);
-  assign literal_length = literal_total[15:0];
-  assign match_length = match_total[15:0];
-
-  always_comb begin
+    literal_total = literal_escape ? 22'(literal_extension) + 22'd7 : 22'(literal_code);
     if (match_code == 4'd0) begin
       match_total = 22'd0;
     end else if (match_escape) begin
@@ -207,7 +172,55 @@ module cuero_command_decoder
     end else begin
       match_total = 22'(match_code) + 22'd2;
     end
+
+    result.offset_select = bytes[0][7];
+    result.needed = 3'd1 + 3'(literal_extension_bytes) + 3'(match_extension_bytes);
+    result.length_error = literal_overlong
+                        | match_overlong
+                        | (literal_total > 22'd65535)
+                        | (match_total > 22'd65535);
+    result.literal_length = literal_total[15:0];
+    result.match_length = match_total[15:0];
+    return result;
+  endfunction
+
+  logic         header_cycle;
+  logic [7:0]   header_byte;
+  parse_t [1:0] parse;
+  logic [1:0][3:0] parse_end;
+  logic [1:0]   parse_complete;
+  logic [1:0][24:0] parse_lit_after;
+  logic [1:0]   parse_lit_exceeded;
+  parse_t       parsed;
+  logic         complete;
+  logic         truncated;
+  logic         length_error;
+  logic [15:0]  literal_length;
+  logic [15:0]  match_length;
+
+  assign header_cycle = state == STATE_HEADER;
+  assign header_byte = window_bytes[0];
+
+  // The byte after the window's last one is never part of a complete parse
+  assign parse[0] = parse_command(window_bytes);
+  assign parse[1] = parse_command({8'hFF, window_bytes[6:1]});
+
+  always_comb begin
+    for (int shift = 0; shift < 2; shift++) begin
+      parse_end[shift] = 4'(parse[shift].needed) + 4'(shift);
+      parse_complete[shift] = (5'(parse_end[shift]) <= cmd_window_count)
+                            & (~cmd_block_valid | (24'(parse_end[shift]) <= cmd_left));
+      parse_lit_after[shift] = 25'(lit_used) + 25'(parse[shift].literal_length);
+      parse_lit_exceeded[shift] = lit_block_valid & (parse_lit_after[shift] > 25'(lit_block_count));
+    end
   end
+
+  assign parsed = header_cycle ? parse[1] : parse[0];
+  assign complete = parse_complete[0];
+  assign truncated = ~complete & block_bounded;
+  assign length_error = parsed.length_error;
+  assign literal_length = parsed.literal_length;
+  assign match_length = parsed.match_length;
 
   // ---------------------------------------------------------------------------
   // Decision
@@ -226,7 +239,6 @@ module cuero_command_decoder
   logic         go_stopped;
   logic         block_delta_now;
   logic         offset_exhausted;
-  logic         command_decidable;
   logic         header_take;
   logic         command_take;
 
@@ -236,17 +248,29 @@ module cuero_command_decoder
   assign keep_error = (lit_keep_error & ~lit_block_valid)
                     | (cmd_keep_error & ~cmd_block_valid)
                     | (ofs_keep_error & ~ofs_block_valid);
-  assign offset_select = command_byte[7];
+  assign offset_select = parsed.offset_select;
   assign new_offset = offset_select ? ofs_head : last_offset;
-  assign lit_after = 25'(lit_used) + 25'(literal_length);
-  assign lit_count_exceeded = lit_block_valid & (lit_after > 25'(lit_block_count));
+  assign lit_after = header_cycle ? parse_lit_after[1] : parse_lit_after[0];
+  assign lit_count_exceeded = header_cycle ? parse_lit_exceeded[1] : parse_lit_exceeded[0];
   assign block_delta_now = header_cycle ? header_byte[0] : block_delta;
   assign offset_exhausted = ofs_block_valid & (ofs_used == ofs_block_count);
-  assign command_decidable = complete & (length_error | ~offset_select | offset_exhausted | ofs_head_valid);
   assign header_take = queue_space & (state == STATE_HEADER) & (available != 5'd0);
-  assign command_take = queue_space
-                      & command_decidable
-                      & ((state == STATE_COMMAND) | (header_take & (header_byte[7:2] == 6'd0)));
+
+  // Both parses are judged before the state picks one
+  logic [1:0]   parse_decidable;
+
+  always_comb begin
+    for (int shift = 0; shift < 2; shift++) begin
+      parse_decidable[shift] = parse_complete[shift]
+                             & (parse[shift].length_error
+                                | ~parse[shift].offset_select
+                                | offset_exhausted
+                                | ofs_head_valid);
+    end
+  end
+
+  assign command_take = header_cycle ? header_take & (header_byte[7:2] == 6'd0) & parse_decidable[1]
+                                     : queue_space & (state == STATE_COMMAND) & parse_decidable[0];
 
   // A delta chunk is never longer than its offset
   logic [4:0]   literal_cap;
@@ -341,12 +365,14 @@ module cuero_command_decoder
   // The take and the pop leave out the error checks, because an error stops
   // the decoder and the bytes that it consumed no longer matter
   always_comb begin
-    cmd_take = 3'd0;
-    if (header_take) begin
-      cmd_take = 3'd1;
-    end
-    if (command_take) begin
-      cmd_take = cmd_take + needed;
+    if (header_cycle) begin
+      if (command_take) begin
+        cmd_take = parse_end[1][2:0];
+      end else begin
+        cmd_take = 3'(header_take);
+      end
+    end else begin
+      cmd_take = command_take ? parse[0].needed : 3'd0;
     end
   end
 

@@ -40,6 +40,7 @@ module cuero_job_control
   logic        idle_or_done;
   logic        abort_now;
   logic        job_finish;
+  logic        finish_clear;
 
   assign busy = state == JOB_BUSY;
   assign idle_or_done = (state == JOB_IDLE) || (state == JOB_DONE);
@@ -48,8 +49,18 @@ module cuero_job_control
   assign job_begin = job_start & ~job_abort & idle_or_done;
   assign abort_now = job_abort & ((state == JOB_DONE) || (state == JOB_ERROR));
   assign job_finish = busy & last_handshake;
-  assign job_clear = job_begin | abort_now | (job_finish & abort_pending);
+  assign job_clear = job_begin | abort_now | finish_clear;
   assign job_flush = job_clear;
+
+  // The slice is emptied in the cycle after the out_tlast handshake of an
+  // aborted job, so that out_tready reaches only the packer and this flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_clear <= 1'b0;
+    end else begin
+      finish_clear <= job_finish & abort_pending;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // State
@@ -102,13 +113,33 @@ module cuero_job_control
   // ---------------------------------------------------------------------------
   // Error status
   // ---------------------------------------------------------------------------
+  // The end report is registered before the capture, which keeps the
+  // planner's issue decision off the status registers. The out_tlast beat
+  // follows the end token by several stages, so the status is set in time.
+  logic         report_valid;
+  logic [3:0]   report_code;
+  logic [31:0]  report_position;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_begin) begin
+      report_valid <= 1'b0;
+    end else begin
+      report_valid <= busy & end_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_code <= end_code;
+    report_position <= end_position;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || job_begin) begin
       job_error_code <= ERROR_NONE;
       job_error_position <= 32'd0;
-    end else if (busy && end_issued && end_code != ERROR_NONE && job_error_code == ERROR_NONE) begin
-      job_error_code <= end_code;
-      job_error_position <= end_position;
+    end else if (busy && report_valid && report_code != ERROR_NONE && job_error_code == ERROR_NONE) begin
+      job_error_code <= report_code;
+      job_error_position <= report_position;
     end
   end
 

@@ -64,6 +64,7 @@ module cuero_literal_buffer (
   logic         beat_valid;
   logic [127:0] beat_data;
   logic [4:0]   beat_count;
+  logic [15:0]  beat_keep;
   logic         beat_last;
   logic [2:0]   block_entries;
 
@@ -129,6 +130,7 @@ module cuero_literal_buffer (
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_count    (beat_count),
+    .beat_keep     (beat_keep),
     .beat_last     (beat_last),
     .keep_error    (keep_error)
   );
@@ -156,7 +158,9 @@ module cuero_literal_buffer (
   assign write_offset = write_pointer[4:0];
 
   assign beat_placed       = rotate_up_32({128'd0, beat_data}, write_offset);
-  assign beat_lanes_double = {32'd0, (32'd1 << beat_count) - 32'd1} << write_offset;
+  // A beat that passes the keep check has the mask 2^count - 1, so the mask
+  // itself places the bytes and the keep check only enables the load
+  assign beat_lanes_double = {48'd0, beat_keep} << write_offset;
   assign beat_lanes        = beat_lanes_double[31:0] | beat_lanes_double[63:32];
   assign upper_lanes       = ~((32'd1 << write_offset) - 32'd1);
 

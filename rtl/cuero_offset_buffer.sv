@@ -56,6 +56,7 @@ module cuero_offset_buffer (
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_count    (beat_count),
+    .beat_keep     (),
     .beat_last     (beat_last),
     .keep_error    (keep_error)
   );

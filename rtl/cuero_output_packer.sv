@@ -173,9 +173,15 @@ module cuero_output_packer
   logic                    fifo_enable;
   logic                    fifo_clk;
 
+  logic [2:0]              count_held;
+  logic [2:0]              count_popped;
+
+  // out_tready arrives late, so it only picks one of two prepared counts
   assign pop = head_valid & out_tready;
   assign write_index = count - 3'(pop);
-  assign next_count = write_index + 3'(push_count);
+  assign count_held = count + 3'(push_count);
+  assign count_popped = count_held - 3'd1;
+  assign next_count = pop ? count_popped : count_held;
   assign fifo_enable = pop | (push_count != 2'd0) | ~rst_n;
 
   // Last flags move with their beats; the job end may mark the newest beat
@@ -207,8 +213,8 @@ module cuero_output_packer
       entry_last <= '0;
     end else begin
       count <= next_count;
-      head_valid <= next_count != 3'd0;
-      almost_full <= next_count >= 3'(DEPTH - 1);
+      head_valid <= pop ? (count_popped != 3'd0) : (count_held != 3'd0);
+      almost_full <= pop ? (count_popped >= 3'(DEPTH - 1)) : (count_held >= 3'(DEPTH - 1));
       entry_last <= next_last;
     end
   end
@@ -220,33 +226,55 @@ module cuero_output_packer
     .gated_clk   (fifo_clk)
   );
 
+  // Each entry's next value is prepared both for a pop and for no pop, and
+  // out_tready picks one, because it arrives late in the cycle
+  beat_t [DEPTH-1:0] entry_held;
+  beat_t [DEPTH-1:0] entry_popped;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      entry_held[index].data = entry_data[index];
+      entry_held[index].keep = entry_keep[index];
+      entry_held[index].bytes = entry_bytes[index];
+      entry_held[index].last = 1'b0;
+      if (push_count != 2'd0 && 3'(index) == count) begin
+        entry_held[index] = first_beat;
+      end else if (push_count == 2'd2 && 3'(index) == count + 3'd1) begin
+        entry_held[index] = second_beat;
+      end
+      if (index + 1 < DEPTH) begin
+        entry_popped[index].data = entry_data[index + 1];
+        entry_popped[index].keep = entry_keep[index + 1];
+        entry_popped[index].bytes = entry_bytes[index + 1];
+      end else begin
+        entry_popped[index].data = entry_data[index];
+        entry_popped[index].keep = entry_keep[index];
+        entry_popped[index].bytes = entry_bytes[index];
+      end
+      entry_popped[index].last = 1'b0;
+      if (push_count != 2'd0 && 3'(index) == count - 3'd1) begin
+        entry_popped[index] = first_beat;
+      end else if (push_count == 2'd2 && 3'(index) == count) begin
+        entry_popped[index] = second_beat;
+      end
+    end
+  end
+
   // Keeps are reset so that the port shows no unknown control after reset
   always_ff @(posedge fifo_clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (!rst_n) begin
         entry_keep[index] <= '0;
-      end else if (push_count != 2'd0 && 3'(index) == write_index) begin
-        entry_keep[index] <= first_beat.keep;
-      end else if (push_count == 2'd2 && 3'(index) == write_index + 3'd1) begin
-        entry_keep[index] <= second_beat.keep;
-      end else if (pop && index + 1 < DEPTH) begin
-        entry_keep[index] <= entry_keep[index + 1];
+      end else begin
+        entry_keep[index] <= pop ? entry_popped[index].keep : entry_held[index].keep;
       end
     end
   end
 
   always_ff @(posedge fifo_clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (push_count != 2'd0 && 3'(index) == write_index) begin
-        entry_data[index] <= first_beat.data;
-        entry_bytes[index] <= first_beat.bytes;
-      end else if (push_count == 2'd2 && 3'(index) == write_index + 3'd1) begin
-        entry_data[index] <= second_beat.data;
-        entry_bytes[index] <= second_beat.bytes;
-      end else if (pop && index + 1 < DEPTH) begin
-        entry_data[index] <= entry_data[index + 1];
-        entry_bytes[index] <= entry_bytes[index + 1];
-      end
+      entry_data[index] <= pop ? entry_popped[index].data : entry_held[index].data;
+      entry_bytes[index] <= pop ? entry_popped[index].bytes : entry_held[index].bytes;
     end
   end
 

@@ -215,7 +215,25 @@ module cuero_packed_fifo #(
   assign prefetch_end   = {fetch_word - WORD_BITS'(fetch_pending), {OFFSET_BITS{1'b0}}};
   assign prefetch_limit = prefetch_end - consume;
   assign available_end  = caught_up ? write_pointer_next : prefetch_end;
-  assign remaining      = available_end - consume - POINTER_BITS'(take);
+  assign remaining      = available_end - consume;
+
+  // The take settles late, so the count and pointer for every take value
+  // are prepared from registers and the take only selects one
+  logic [TAKE_UNITS:0][COUNT_BITS-1:0]   count_option;
+  logic [TAKE_UNITS:0][POINTER_BITS-1:0] consume_option;
+  logic [POINTER_BITS-1:0]               remaining_option;
+
+  always_comb begin
+    for (int amount = 0; amount <= TAKE_UNITS; amount++) begin
+      remaining_option = remaining - POINTER_BITS'(amount);
+      if (remaining_option >= POINTER_BITS'(WINDOW_UNITS)) begin
+        count_option[amount] = COUNT_BITS'(WINDOW_UNITS);
+      end else begin
+        count_option[amount] = remaining_option[COUNT_BITS-1:0];
+      end
+      consume_option[amount] = consume + POINTER_BITS'(amount);
+    end
+  end
 
   // The window may already hold units of the assembly word, so the prefetch
   // limit can lie behind the consume pointer.
@@ -250,8 +268,8 @@ module cuero_packed_fifo #(
       consume      <= '0;
       window_count <= '0;
     end else begin
-      consume      <= consume + POINTER_BITS'(take);
-      window_count <= (remaining >= POINTER_BITS'(WINDOW_UNITS)) ? COUNT_BITS'(WINDOW_UNITS) : remaining[COUNT_BITS-1:0];
+      consume      <= consume_option[take];
+      window_count <= count_option[take];
     end
   end
 

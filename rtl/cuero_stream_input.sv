@@ -22,6 +22,7 @@ module cuero_stream_input #(
   output logic                                         beat_valid,
   output logic [8*LANE_COUNT-1:0]                      beat_data,
   output logic [$clog2(LANE_COUNT/UNIT_BYTES+1)-1:0]   beat_count,
+  output logic [LANE_COUNT-1:0]                        beat_keep,
   output logic                                         beat_last,
   output logic                                         keep_error
 );
@@ -101,6 +102,7 @@ module cuero_stream_input #(
   assign beat_valid = stage_valid && keep_legal && !keep_error_flag;
   assign beat_data  = stage_data;
   assign beat_count = unit_count;
+  assign beat_keep  = stage_keep;
   assign beat_last  = stage_last;
   assign keep_error = keep_error_flag;
 
