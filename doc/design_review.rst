@@ -111,3 +111,59 @@ sign-off run that covers it.
        ``scan_en`` free as well, so those paths are signed off at speed.
        Only sign-off's ``shift`` mode holds both at 1.
      - Sign-off hold in ``func`` mode at FF, not yet run
+
+2 Review of the Changes
+=======================
+
+Three changes to the architecture were reviewed in the same way before they
+were kept: the planner joining commands, the repeated bank read of a full
+write queue, and the planned size of about 81,000 instances. The reviewer had
+no part in the design and got only the requirements, the first review and
+this specification with its interface document. The findings are listed
+below. The reviewer found the repeated bank read and the size sound apart from
+them, after working a full queue whose head waits on a bank with an uncaptured
+read, two reads on one bank, a 100-cycle output stall, and the outline, centre
+and channel widths recomputed from the stated figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - Block k's commands and then block k+1's arrive before block k's
+       literals, and block k's literal stream holds 3 bytes more than its
+       commands use. The last chunk of block k joins block k+1's first
+       literal run, so the 3 surplus bytes leave as block k+1's bytes instead
+       of a literal-count error at block k's end. A surplus offset fails the
+       same way.
+     - medium
+     - No chunk joins across a block boundary.
+     - ``+test=errors`` (serial surplus literal and surplus offset cases)
+   * - R11
+     - The specification said that a completed line enters the recent-line
+       buffer when it leaves the window, 64 bytes late, so a far match at
+       offset 65 behind a run of full chunks would read a stale bank row.
+     - low
+     - The text now says that a line enters the recent-line buffer at the
+       merge edge that completes it, which is what the RTL does.
+     - ``+test=near`` (offsets 65 and 80 at full rate)
+   * - R12
+     - The join rule as built was not written down exactly, and the model's
+       join is looser, so the timed cases are held to the model's count only
+       within 2% and a planner that refused every join across a block end
+       would pass.
+     - low
+     - The join rule as built is stated in section 6.2 of the Cuero-LZD
+       Specification. Making the model implement it exactly remains open.
+     - ``+test=latency`` (cases peak and joins), within 2% and 8 cycles
+   * - R13
+     - BANK_STALLS did not say whether the cycle of a repeated bank read
+       counts, and the bench checked it only against BUSY_CYCLES.
+     - low
+     - The interface document defines the count.
+     - ``+test=history`` (case bankhold)

@@ -263,7 +263,7 @@ one 128-bit line through its own 8:1 select.
 
 The macros have no write mask, so a line is written only when it is complete.
 A completed line enters a recent-line buffer of eight lines, tagged with their
-line numbers, at the same edge that shifts it out of the window. It then waits
+line numbers, at the merge edge that completes it. It then waits
 in a write queue of four lines until its bank is free. A read wins a bank over
 a write, and the merge stalls only when the write queue is full. The queue
 drains strictly in order, and a line leaves the recent-line buffer only after
