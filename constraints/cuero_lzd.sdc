@@ -101,15 +101,19 @@ set_output_delay {*}$ring_arrival -min 0   [get_ports {scan_out[9]}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 
-# scan_en and test_mode change only while the clocks are stopped between test modes, so they are bounded to a
-# core period into every domain instead of being timed against one clock.
+# scan_en comes from the tester on core_clk's budget, and test_mode is static in every mode, so it takes no
+# budget of its own. Both reach the flops of every domain, so each path is bounded to a core period from the
+# port, input and output delays included, in place of a cross-clock check, and keeps its hold check.
+set_input_delay  {*}$core_arrival -max 470 [get_ports scan_en]
+set_input_delay  {*}$core_arrival -min 0   [get_ports scan_en]
+set_input_delay  {*}$core_arrival 0        [get_ports test_mode]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
 
-# The bound above includes ring_out_valid's 4 ns external delay, which no bound of a core period can hold.
-# The ring master sends no frame to a node in reset, so the valid that the reset gate drops belongs to a frame
-# the reset discards anyway, and its fall has no setup requirement at the master.
-# test_mode is static in operation and reaches the gate through the reset bypass only.
+# The reset bound above includes ring_out_valid's 4 ns functional output delay, which no bound of a core
+# period can hold. The ring master sends no frame to a node in reset, so the valid that the reset gate drops
+# belongs to a frame the reset discards anyway, and its fall has no setup requirement at the master.
+# test_mode is static in operation and reaches the gate through the reset bypass only, which the shift mode
+# bounds with the ring's shift budget.
 set_false_path -setup -from [get_ports {ring_rst_n test_mode}] -to [get_ports ring_out_valid]
 
 # ==============================================================================

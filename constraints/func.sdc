@@ -1,5 +1,5 @@
 # ==============================================================================
-# func.sdc : sign-off functional mode, scan and reset bypass off
+# func.sdc : sign-off functional mode, reset bypass off
 # ==============================================================================
 
 # Times in ps, capacitances in fF (ASAP7 Liberty units).
@@ -23,8 +23,8 @@ set_clock_uncertainty -hold  8  [get_clocks ring_clk]
 # Mode
 # ==============================================================================
 
-# Functional mode: scan shift off, and every domain's logic sees its synchronized reset
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode: every domain's logic sees its synchronized reset. scan_en stays free, so the shift paths
+# behind the clock gates are timed here at speed, setup and hold.
 set_case_analysis 0 [get_ports test_mode]
 
 # ==============================================================================
@@ -95,6 +95,10 @@ set_output_delay {*}$fab_arrival  -min 0   [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_arrival -max 530 [get_ports {scan_out[9]}]
 set_output_delay {*}$ring_arrival -min 0   [get_ports {scan_out[9]}]
 
+# Scan enable from the tester on core_clk's budget
+set_input_delay  {*}$core_arrival -max 470 [get_ports scan_en]
+set_input_delay  {*}$core_arrival -min 0   [get_ports scan_en]
+
 # ==============================================================================
 # Asynchronous inputs
 # ==============================================================================
@@ -104,6 +108,10 @@ set_output_delay {*}$ring_arrival -min 0   [get_ports {scan_out[9]}]
 # synchronized. OpenSTA follows no clear arc to the outputs that the synchronizers gate.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
+
+# scan_en reaches the scan flops and clock gates of every domain. It is bounded to a core period from the port,
+# input delay included, in place of a cross-clock check, and keeps its hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en]
 
 # ==============================================================================
 # Clock-domain crossings

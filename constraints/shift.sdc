@@ -69,7 +69,7 @@ set_output_delay {*}$fab_arrival  -min 0    [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_arrival -max 4000 [get_ports {scan_out[9]}]
 set_output_delay {*}$ring_arrival -min 0    [get_ports {scan_out[9]}]
 
-# Functional ports keep the default budget, the ring its 4 ns
+# Functional ports and the ring keep the default budget
 set core_inputs  [get_ports {lit_tdata* lit_tkeep* lit_tlast lit_tvalid
                              cmd_tdata* cmd_tkeep* cmd_tlast cmd_tvalid
                              ofs_tdata* ofs_tkeep* ofs_tlast ofs_tvalid out_tready}]
@@ -82,27 +82,20 @@ set_input_delay  {*}$fab_arrival  -max 470  [get_ports {fab_in_data* fab_in_ctrl
 set_input_delay  {*}$fab_arrival  -min 0    [get_ports {fab_in_data* fab_in_ctrl*}]
 set_output_delay {*}$fab_arrival  -max 530  [get_ports {fab_out_data* fab_out_ctrl*}]
 set_output_delay {*}$fab_arrival  -min 0    [get_ports {fab_out_data* fab_out_ctrl*}]
-set_input_delay  {*}$ring_arrival -max 4000 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay  {*}$ring_arrival -min 0    [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay  {*}$ring_arrival -max 470  [get_ports ring_node_id*]
-set_input_delay  {*}$ring_arrival -min 0    [get_ports ring_node_id*]
-set_output_delay {*}$ring_arrival -max 4000 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay  {*}$ring_arrival -max 470  [get_ports {ring_in_valid ring_in_data* ring_node_id*}]
+set_input_delay  {*}$ring_arrival -min 0    [get_ports {ring_in_valid ring_in_data* ring_node_id*}]
+set_output_delay {*}$ring_arrival -max 530  [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring_arrival -min 0    [get_ports {ring_out_valid ring_out_data*}]
 
 # ==============================================================================
 # Asynchronous inputs
 # ==============================================================================
 
-# With test_mode at 1 each reset port reaches its domain's flops directly, and still clears the synchronizers.
-# The tester holds the resets inactive through shift, so the paths are bounded to a core period, external
-# output delay included, with no hold check.
+# With test_mode at 1 each reset port reaches its domain's flops directly, and still clears the synchronizers,
+# and ring_rst_n reaches ring_out_valid through its reset gate. The tester holds the resets inactive through
+# shift, so the paths are bounded to a core period, external output delay included, with no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
-
-# The bound above includes ring_out_valid's 4 ns external delay, which no bound of a core period can hold.
-# The ring master sends no frame to a node in reset, so the valid that the reset gate drops belongs to a frame
-# the reset discards anyway, and its fall has no setup requirement at the master.
-set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 
 # ==============================================================================
 # Clock-domain crossings

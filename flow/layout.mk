@@ -34,9 +34,16 @@ export MACRO_HALO  := 1.08
 
 # Placement
 export PLACE_DENSITY           := 0.55
+export PLACE_TIMING_OVERFLOW   := 64 20
 export MIN_ROUTING_LAYER       := M2
 export MIN_CLOCK_ROUTING_LAYER := M4
 export MAX_ROUTING_LAYER       := M7
+
+# Fanout trees by location on nets above the limit: leaf buffers drive at most
+# the leaf count, each buffer above them at most the branch count
+export FANOUT_LIMIT        := 200
+export FANOUT_LEAF_LOADS   := 24
+export FANOUT_BRANCH_LOADS := 8
 
 # Repair draws on the same cells as synthesis
 include $(dir $(lastword $(MAKEFILE_LIST)))dont_use.mk
@@ -62,8 +69,9 @@ INPUTS_2_3_pdn         := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/pdn.tcl
 SETTINGS_2_3_pdn        = $(MACRO_HALO)
 
 INPUTS_3_1_gpl         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS)/global_place.tcl
-SETTINGS_3_1_gpl        = $(PLACE_DENSITY) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
-                          $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+SETTINGS_3_1_gpl        = $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
+                          $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+                          $(FANOUT_LIMIT) $(FANOUT_LEAF_LOADS) $(FANOUT_BRANCH_LOADS)
 
 INPUTS_3_place         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/place.tcl
 SETTINGS_3_place        = $(SETTINGS_3_1_gpl)
@@ -78,6 +86,9 @@ $(LAYOUT_BUILD)/%.inputs: FORCE
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
+
+# The netlist is made before its hash is taken, where a rule for it is known
+$(LAYOUT_BUILD)/2_1_floorplan.inputs: $(LAYOUT_NETLIST)
 
 $(LAYOUT_BUILD)/2_1_floorplan.odb: $(LAYOUT_BUILD)/2_1_floorplan.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/2_1_floorplan.log -exit $(FLOW_SCRIPTS)/floorplan.tcl
@@ -101,7 +112,7 @@ $(LAYOUT_BUILD)/3_place.odb: $(LAYOUT_BUILD)/3_1_gpl.odb $(LAYOUT_BUILD)/3_place
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan place check_floorplan layout_picture FORCE
+.PHONY: floorplan place check_floorplan signoff_early ci-flow layout_picture FORCE
 
 floorplan: $(LAYOUT_BUILD)/2_3_pdn.odb
 
@@ -109,6 +120,13 @@ place: $(LAYOUT_BUILD)/3_place.odb
 
 check_floorplan: $(LAYOUT_BUILD)/3_place.odb
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_floorplan.log -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
+
+# Constraints and taps of the placed database in every mode and corner
+signoff_early: $(LAYOUT_BUILD)/3_place.odb
+	signoff run signoff/cuero_lzd.toml --early $< --out $(LAYOUT_BUILD)/signoff_early
+
+# Continuous integration: floorplan to placement, then both checks
+ci-flow: check_floorplan signoff_early
 
 layout_picture: $(LAYOUT_BUILD)/3_place.odb
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_picture.py $(LAYOUT_BUILD)/layout.png

@@ -12,6 +12,7 @@ set minimum_edge_column 15.0
 set minimum_halo        1.0
 set tap_reach           30.0
 set north_edge_reach    2.5
+set fabric_reach        10.0
 set top_signal_layer    M7
 set chain_targets       {core_clk 8 fab_clk 1 ring_clk 1}
 
@@ -184,6 +185,19 @@ foreach {pattern side} {*u_literal_buffer* west *u_command_buffer* east *u_offse
     check {[pin_side $inst] eq $side} {[$inst getName] pins face $side}
   }
 }
+
+# Fabric stage between the wings at mid-height
+set fabric_boxes [lmap inst [$block getInsts] {
+  expr {[string match u_fabric_stage.* [$inst getName]] ? [box_um [$inst getBBox]] : [continue]}
+}]
+set fabric_x0 [tcl::mathfunc::min {*}[lmap box $fabric_boxes {lindex $box 0}]]
+set fabric_y0 [tcl::mathfunc::min {*}[lmap box $fabric_boxes {lindex $box 1}]]
+set fabric_x1 [tcl::mathfunc::max {*}[lmap box $fabric_boxes {lindex $box 2}]]
+set fabric_y1 [tcl::mathfunc::max {*}[lmap box $fabric_boxes {lindex $box 3}]]
+set fabric_offset [expr {abs(($fabric_y0 + $fabric_y1) - ($core_y0 + $core_y1)) / 2.0}]
+check {[llength $fabric_boxes] == 280} {[llength $fabric_boxes] fabric registers against 280}
+check {$fabric_x0 >= $west_inner && $fabric_x1 <= $east_inner && $fabric_offset <= $fabric_reach} \
+  {fabric registers between the wings in [format "%.2f to %.2f by %.2f to %.2f" $fabric_x0 $fabric_x1 $fabric_y0 $fabric_y1] um, [format %.2f $fabric_offset] um off mid-height}
 
 # =============================================================================
 # Keep-outs, rows and taps

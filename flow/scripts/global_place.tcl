@@ -19,13 +19,31 @@ global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY)
 source $::env(SCAN_STITCH_TCL)
 
 # -----------------------------------------------------------------------------
+# Fanout trees
+# -----------------------------------------------------------------------------
+
+# The scan enable, with a load on every scan flop, gets its tree on the first
+# placement, so the placer times it as buffered. The tree is kept out of the
+# placer's own repair and rebuilt on the final locations in the next stage.
+foreach net [high_fanout_nets $::env(FANOUT_LIMIT)] {
+  set buffers [build_fanout_tree $net $::env(FANOUT_LEAF_LOADS) $::env(FANOUT_BRANCH_LOADS)]
+  puts "Fanout tree: $net, [llength $buffers] buffers"
+  set_dont_touch $buffers
+  set_dont_touch [get_nets -of_objects $buffers]
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
 # Routability mode is left off: its cell inflation did not lower the estimated
-# congestion, which sits at the macro pin edges, and it tripled the run time
+# congestion, which sits at the macro pin edges, and it tripled the run time.
+# Each timing-driven round repairs and rebuffers the whole netlist, which takes
+# most of the stage. One round at 30% overflow saved a fifth of the stage's time
+# but lost 50 ps of setup slack at SS, so the two rounds stay.
 global_placement \
   -timing_driven \
+  -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW) \
   -density   $::env(PLACE_DENSITY) \
   -pad_left  1 \
   -pad_right 1

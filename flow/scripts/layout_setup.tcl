@@ -88,3 +88,79 @@ proc check_constrained {report} {
     error "the constraints leave endpoints or registers untimed, see $report"
   }
 }
+
+# -----------------------------------------------------------------------------
+# Fanout trees
+# -----------------------------------------------------------------------------
+
+# Signal nets with more loads than the limit. Nets into clock pins are left to
+# the clock tree.
+proc high_fanout_nets {limit} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= $limit} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+        break
+      }
+    }
+    if {!$clock} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Halves a list of {pin x y} at the median of its longer side until no part
+# holds more than size pins
+proc split_by_location {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $pins]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_by_location [lrange $sorted $half end] $size]]
+}
+
+# Repair buffers a large net along its Steiner tree, which on the scan enable
+# gave a chain of 80 buffers. Here the loads are grouped by location instead: a
+# leaf buffer at the centre of each group of at most leaf_loads pins, then
+# levels of branch buffers over at most branch_loads buffers each, until the
+# driver has no more than branch_loads. Returns the new buffers.
+proc build_fanout_tree {net_name leaf_loads branch_loads} {
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set net   [get_nets $net_name]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  set buffers {}
+  set cell    BUFx4f_ASAP7_75t_L
+  set size    $leaf_loads
+  while {[llength $loads] > $branch_loads} {
+    set inputs {}
+    foreach group [split_by_location $loads $size] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins [lmap load $group {lindex $load 0}] \
+                    -location [list $x $y] -buffer_name fanout_tree -net_name fanout_tree]
+      lappend buffers $buffer
+      lappend inputs  [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
+    }
+    set loads $inputs
+    set cell  BUFx6f_ASAP7_75t_L
+    set size  $branch_loads
+  }
+  return $buffers
+}

@@ -201,6 +201,48 @@ puts [format "Macros: wings %.2f to %.2f and %.2f to %.2f um, %.2f um tall; buff
   $command_x [expr {$offset_x + $offset_width}]]
 
 # -----------------------------------------------------------------------------
+# Fabric stage
+# -----------------------------------------------------------------------------
+
+# The bus enters on the west edge, crosses the wings on M6 and leaves on the
+# east edge, so its one register stage is fenced at the core's centre at
+# mid-height. The fence holds the registers at half density and is exclusive,
+# so the datapath around it cannot crowd them.
+set fabric_registers [lmap inst [$block getInsts] {
+  expr {[string match u_fabric_stage.* [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $fabric_registers] != 280} {
+  error "macros: expected 280 fabric registers, found [llength $fabric_registers]"
+}
+set fabric_area 0.0
+foreach inst $fabric_registers {
+  lassign [macro_size $inst] width height
+  set fabric_area [expr {$fabric_area + $width * $height}]
+}
+set fabric_density 0.5
+set fabric_height  [expr {40 * $row_height}]
+set fabric_width   [expr {$fabric_area / $fabric_density / $fabric_height}]
+set fabric_x0 [snap_down [expr {($west_wing_inner + $east_wing_inner - $fabric_width) / 2.0}] $core_x0 $site_width]
+set fabric_x1 [snap_up   [expr {($west_wing_inner + $east_wing_inner + $fabric_width) / 2.0}] $core_x0 $site_width]
+set fabric_y0 [snap_down [expr {($core_y0 + $core_y1 - $fabric_height) / 2.0}] $core_y0 $row_height]
+set fabric_y1 [expr {$fabric_y0 + $fabric_height}]
+
+set fabric_region [odb::dbRegion_create $block fabric_stage]
+odb::dbBox_create $fabric_region {*}[lmap value [list $fabric_x0 $fabric_y0 $fabric_x1 $fabric_y1] {
+  expr {round($value * $dbu)}
+}]
+$fabric_region setRegionType EXCLUSIVE
+
+# Global placement places the members of a group, detailed placement those of a region
+set fabric_group [odb::dbGroup_create $fabric_region fabric_stage]
+foreach inst $fabric_registers {
+  $fabric_region addInst $inst
+  $fabric_group addInst $inst
+}
+puts [format "Fabric stage: %d registers fenced in %.2f to %.2f by %.2f to %.2f um" \
+  [llength $fabric_registers] $fabric_x0 $fabric_x1 $fabric_y0 $fabric_y1]
+
+# -----------------------------------------------------------------------------
 # Ports and taps
 # -----------------------------------------------------------------------------
 

@@ -22,6 +22,32 @@ proc report_corner {corner stage} {
 }
 
 # -----------------------------------------------------------------------------
+# Port buffers and fanout trees
+# -----------------------------------------------------------------------------
+
+# These edits come before the first parasitics estimate: once it exists, every
+# inserted buffer estimates the scan enable's 9,800-pin net again.
+
+# Fanout trees of the global placement stage come out before the port buffers
+# go in, and are rebuilt on the final locations
+set tree_buffers [lmap inst [$block getInsts] {
+  expr {[string match fanout_tree* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $tree_buffers]} {
+  unset_dont_touch [get_cells $tree_buffers]
+  unset_dont_touch [get_nets -of_objects [get_cells $tree_buffers]]
+  remove_buffers {*}$tree_buffers
+}
+
+# Every switching port gets its own buffer at the edge
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+foreach net [high_fanout_nets $::env(FANOUT_LIMIT)] {
+  set buffers [build_fanout_tree $net $::env(FANOUT_LEAF_LOADS) $::env(FANOUT_BRANCH_LOADS)]
+  puts "Fanout tree: $net, [llength $buffers] buffers"
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
@@ -29,8 +55,6 @@ estimate_parasitics -placement
 report_corner SS global
 report_corner FF global
 
-# Every switching port gets its own buffer at the edge
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 global_connect
 
