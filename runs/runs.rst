@@ -65,3 +65,13 @@ record in this folder.
      - -
      - -
      - 9.59 bytes per cycle, latency 13, mutants 27 of 30
+   * - p2
+     - b96d6d4
+     - placement
+     - -495
+     - -262
+     - +5.3
+     - -
+     - -
+     - 35,667
+     - first netlist; scan_en tree +25 ps; all misses on RTL paths
