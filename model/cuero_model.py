@@ -22,6 +22,8 @@ CMD_BUFFER_BYTES   = 2048
 OFS_BUFFER_OFFSETS = 1024
 PIPELINE_FILL      = 12
 DECODE_QUEUE       = 2
+PLANNED_FILL       = 11
+OUT_LINE_BYTES     = 16
 
 HEADER_DELTA    = 0x01
 HEADER_LAST     = 0x02
@@ -414,6 +416,88 @@ def plan_chunks(commands, join_commands=False):
     if current is not None:
         chunks.append(current)
     return chunks
+
+
+def plan_chunks_built(commands):
+    """Chunks as the planner builds them (specification 6.2): a chunk joins the next command
+    only with its whole literal run and, if that also fits, its whole match, and only when
+    the conservative range test passes. Offset-only commands take no chunk. Output limits and
+    literal arrival are left out."""
+    pending = [index for index, command in enumerate(commands) if command.run or command.match]
+    chunks = []
+    position = 0
+    slot = 0
+    literal_left = None
+    while slot < len(pending):
+        index = pending[slot]
+        command = commands[index]
+        if literal_left is None:
+            literal_left, match_left = command.run, command.match
+
+        # rest of the head command
+        literal_cap = min(LANES, command.literal_offset) if command.delta else LANES
+        literal_part = min(literal_left, literal_cap)
+        literal_far = command.delta and is_far(command.literal_offset) and literal_part > 0
+        match_far = is_far(command.match_offset)
+        match_reach = min(LANES, command.match_offset)
+        match_joins = literal_left <= literal_cap and not (literal_far and match_far and match_left
+                                                            and command.popped)
+        limit = LANES if literal_part == 0 else max(match_reach, literal_part)
+        if not match_joins:
+            length = literal_part
+        else:
+            length = min(literal_part + match_left, limit)
+        match_part = length - literal_part
+        first_far = literal_far or (match_far and match_part > 0)
+        literal_left -= literal_part
+        match_left -= match_part
+        members = [index]
+        far = first_far
+        done = literal_left == 0 and match_left == 0
+
+        # next command, whole parts only
+        if done and slot + 1 < len(pending) and pending[slot + 1] == index + 1:
+            second = commands[index + 1]
+            second_cap = min(LANES, second.literal_offset) if second.delta else LANES
+            second_literal_far = second.delta and match_far and second.run > 0
+            range_safe = second.match == 0 or position >= 1 << 16 or position >= second.match_offset
+            literal_joins = (range_safe and second.run <= second_cap and length + second.run <= second_cap
+                             and (not second_literal_far or not first_far or not literal_far
+                                  or not command.popped))
+            second_match_far = is_far(second.match_offset)
+            match_fits = (not second_match_far or (not first_far and not second_literal_far)
+                          or (not second.popped and not literal_far)
+                          or (not second.popped and not command.popped))
+            second_match_joins = (literal_joins and second.match > 0 and match_fits
+                                  and length + second.run + second.match <= min(LANES, second.match_offset))
+            if literal_joins and (second.run or second_match_joins):
+                length += second.run
+                far = far or second_literal_far
+                members.append(index + 1)
+                slot += 1
+                literal_left, match_left = 0, second.match
+                if second_match_joins:
+                    length += second.match
+                    far = far or second_match_far
+                    match_left = 0
+                done = match_left == 0
+
+        chunks.append(Chunk(length, members, far))
+        position += length
+        if done:
+            literal_left = None
+            slot += 1
+    return chunks
+
+
+def planned_cycles(result):
+    """Cycles from the first accepted beat to the out_tlast handshake when the planner issues
+    one built chunk per cycle without a gap: the chunk count plus the pipeline fill of a
+    lone far match, and one more when the last chunk leaves in two beats."""
+    chunks = plan_chunks_built(result.commands)
+    end = len(result.output)
+    split = bool(chunks) and (end - chunks[-1].length) // OUT_LINE_BYTES != (end - 1) // OUT_LINE_BYTES
+    return len(chunks) + PLANNED_FILL + int(split)
 
 
 def estimate_cycles(result, join_commands=False):

@@ -104,10 +104,9 @@ def write_case(name, blocks, expected, error=0, position=None, out_limit=0, empt
     meta = [len(beats["lit"]), len(beats["cmd"]), len(beats["ofs"]), len(result.output),
             result.error, result.position if error else 0, out_limit, flags]
 
-    # A timed case also gives the chunk rules' cycle count with joined commands
+    # A timed case also gives the cycle count of the built chunks at one per cycle
     if timed:
-        cycles, _ = model.estimate_cycles(result, join_commands=True)
-        meta.append(cycles)
+        meta.append(model.planned_cycles(result))
 
     folder = os.path.join(CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
@@ -573,6 +572,57 @@ def case_errors(rng):
 
 
 # ==============================================================================
+# Block end reached ahead of the literals
+# ==============================================================================
+
+def case_ahead(rng):
+    """Each first block leaves a literal or an offset over, and its last
+    command waits for literals while the next block's first command could
+    take the surplus. The bench sends both blocks' commands before the first
+    block's tlast beats on the literal and offset streams."""
+
+    # surplus literals in the last beat, which also holds the waiting run's end
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 20), 10, 16)
+    job.command(random_bytes(rng, 14))
+    job.raw(literals=random_bytes(rng, 3))
+    failing = job.position
+    job.begin(last=True)
+    job.command(random_bytes(rng, 3), 6)
+    job.command(random_bytes(rng, 5), 8, 40)
+    write_case("err_literal_ahead", job.streams(), job.output, model.ERROR_LITERAL_COUNT, failing)
+
+    # surplus literals before an empty tlast beat, so no command waits
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 20), 10, 16)
+    job.command(random_bytes(rng, 9))
+    job.raw(literals=random_bytes(rng, 3))
+    failing = job.position
+    job.begin(last=True)
+    job.command(random_bytes(rng, 3), 6)
+    job.command(random_bytes(rng, 5), 8, 40)
+    write_case("err_literal_ahead_tail", job.streams(), job.output, model.ERROR_LITERAL_COUNT, failing,
+               empty_tail=[True, False])
+
+    # a surplus offset in a full beat before an empty tlast beat
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 20), 10, 16)
+    job.command(b"", 5, 24)
+    job.command(b"", 4, 33)
+    job.command(random_bytes(rng, 14))
+    job.raw(offsets=[50])
+    failing = job.position
+    job.begin(last=True)
+    job.command(b"", 6, 30)
+    job.command(random_bytes(rng, 5), 8, 40)
+    write_case("err_offset_ahead", job.streams(), job.output, model.ERROR_OFFSET_COUNT, failing,
+               empty_tail=[True, False])
+
+
+# ==============================================================================
 # Workload
 # ==============================================================================
 
@@ -598,6 +648,7 @@ CASES = {
     "drain":       case_drain,
     "partial":     case_partial,
     "errors":      case_errors,
+    "ahead":       case_ahead,
     "workload":    case_workload,
 }
 

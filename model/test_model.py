@@ -48,7 +48,7 @@ def sample_data(rng, size):
     return bytes(data[:size])
 
 
-def check_chunks(result, join_commands):
+def check_chunks(result, join_commands, chunks=None):
     """Every chunk obeys the rules at byte level: size, one far line pair, sources before the chunk."""
     sources = []
     for index, command in enumerate(result.commands):
@@ -58,7 +58,8 @@ def check_chunks(result, join_commands):
             sources.append((index, "literal", source))
         for at in range(position + command.run, position + command.run + command.match):
             sources.append((index, "match", at - command.match_offset))
-    chunks = model.plan_chunks(result.commands, join_commands)
+    if chunks is None:
+        chunks = model.plan_chunks(result.commands, join_commands)
     assert sum(chunk.length for chunk in chunks) == len(sources)
     start = 0
     for chunk in chunks:
@@ -175,6 +176,21 @@ def test_generated_cases():
         assert codes == set(range(9)), codes
 
 
+def test_built_join():
+    # A run of 20 after a run of 20 joins only in the looser planner, because
+    # the built one takes the next command's run whole or not at all
+    runs = [model.DecodedCommand(0, 20, 0, False, 1, 1, False, 0),
+            model.DecodedCommand(20, 20, 0, False, 1, 1, False, 0)]
+    assert [chunk.length for chunk in model.plan_chunks(runs, True)] == [16, 16, 8]
+    assert [chunk.length for chunk in model.plan_chunks_built(runs)] == [16, 4, 16, 4]
+
+    # a near match joins the end of a run when its source lies before the chunk
+    joined = [model.DecodedCommand(0, 40, 0, False, 1, 1, False, 0),
+              model.DecodedCommand(40, 2, 5, False, 1, 20, True, 0)]
+    chunks = model.plan_chunks_built(joined)
+    assert [(chunk.length, chunk.commands) for chunk in chunks] == [(16, [0]), (16, [0]), (15, [0, 1])]
+
+
 def test_workload_rate():
     corpus = cuero_workload.build_corpus()
     assert corpus == cuero_workload.build_corpus()
@@ -183,16 +199,19 @@ def test_workload_rate():
     assert result.error == 0 and result.output == corpus
     check_chunks(result, False)
     check_chunks(result, True)
+    built = model.plan_chunks_built(result.commands)
+    check_chunks(result, True, built)
     single, _ = model.estimate_cycles(result, False)
-    joined, _ = model.estimate_cycles(result, True)
+    joined, chunks = model.estimate_cycles(result, True)
     assert joined < single
+    assert len(chunks) <= len(built) < len(model.plan_chunks(result.commands, False))
     print(f"workload {len(corpus)} bytes: {len(corpus) / single:.2f} bytes per cycle, "
           f"{len(corpus) / joined:.2f} with command joining")
 
 
 def main():
     tests = [test_varint_and_commands, test_round_trip, test_delta_semantics, test_error_codes,
-             test_generated_cases, test_workload_rate]
+             test_generated_cases, test_built_join, test_workload_rate]
     for test in tests:
         test()
         print(f"pass {test.__name__}")

@@ -16,7 +16,6 @@ module cuero_lzd_tb;
   localparam int STATUS_POLLS   = 10;
   localparam int STALL_LIMIT    = 4000;
   localparam int IDLE_BEFORE    = 40;
-  localparam int TIMED_PERCENT  = 2;
   localparam int TIMED_CYCLES   = 8;
 
   // ===========================================================================
@@ -183,6 +182,8 @@ module cuero_lzd_tb;
   int    case_error         = 0;
   int    case_blocks        = 0;
   int    case_commands      = 0;
+  logic  case_far           = 1'b0;
+  logic  expect_bank_stalls = 1'b0;
   logic  case_parsed        = 1'b0;
 
   int    cmd_block_first [MAX_BLOCKS];
@@ -311,6 +312,7 @@ module cuero_lzd_tb;
     int    shift;
     int    commands;
     logic  lone;
+    logic  delta;
     logic [7:0] command;
 
     // Offsets in stream order
@@ -325,6 +327,7 @@ module cuero_lzd_tb;
     position      = 0;
     block         = 0;
     case_commands = 0;
+    case_far      = 1'b0;
     cmd_block_first[0] = 0;
     block_bytes.delete();
 
@@ -335,6 +338,7 @@ module cuero_lzd_tb;
       if (cmd_beat[beat][72]) begin
         commands = 0;
         lone     = 1'b0;
+        delta    = block_bytes[0][0];
         cursor   = 1;
         while (cursor < block_bytes.size()) begin
           command = block_bytes[cursor];
@@ -363,9 +367,15 @@ module cuero_lzd_tb;
           end else if (match != 0) begin
             match = match + 2;
           end
+          if (delta && run > 0 && last_offset > 64) begin
+            case_far = 1'b1;
+          end
           if (command[7] && offset_next < offsets.size()) begin
             last_offset = offsets[offset_next];
             offset_next++;
+          end
+          if (match > 0 && last_offset > 64) begin
+            case_far = 1'b1;
           end
           commands++;
           lone     = (run == 0) && (match > 0) && (match <= 16) && (last_offset > 64);
@@ -651,6 +661,12 @@ module cuero_lzd_tb;
   function automatic logic source_may_send(input int stream);
     int block;
     block = source_blocks[stream];
+    if (source_order == ORDER_ENDS_LATE && beat_last(stream, source_index[stream])
+        && (stream == LIT || (stream == OFS && ofs_beat[source_index[OFS]][71:64] == 8'h00))) begin
+      return (source_blocks[CMD] > block + 1 || source_index[CMD] == source_count[CMD])
+             && (stream == LIT || source_blocks[LIT] > block)
+             && core_cycle - last_activity >= IDLE_BEFORE;
+    end
     if (source_open[stream]) begin
       return 1'b1;
     end
@@ -1041,6 +1057,10 @@ module cuero_lzd_tb;
     ring_read(REG_BANK_STALLS, value);
     if (value > busy_cycles) begin
       fail($sformatf("BANK_STALLS %0d above BUSY_CYCLES %0d", value, busy_cycles));
+    end else if (!case_far && value != 0) begin
+      fail($sformatf("BANK_STALLS %0d on case %s, which reads no far source", value, case_name));
+    end else if (expect_bank_stalls && value == 0) begin
+      fail($sformatf("BANK_STALLS 0 on case %s, whose far reads hold the write queue full", case_name));
     end
     $display("case %s: %0d bytes, %0d busy cycles, %0d output stalls, %0d bank stalls", case_name, sink_position,
              busy_cycles, output_stall_count, value);
@@ -1387,22 +1407,24 @@ module cuero_lzd_tb;
     end
   endtask
 
-  // A timed case gives the cycle count that the chunk rules set with one
-  // command decoded and one chunk issued per cycle, which the reference model
-  // computes. The rules leave out bank conflicts and the arrival of the first
-  // beats, so the run may take a small margin more.
+  // A timed case gives the cycle count of its chunks under the built join
+  // rule, issued one per cycle behind the pipeline fill of a lone far match,
+  // which the reference model computes. The decoder may wait at a block end
+  // for the block's literal and offset counts, and a bank conflict holds the
+  // pipeline, so the run may take a few cycles more, and never fewer.
   task automatic run_timed(input string name);
     int cycles;
     int bound;
     configure(ORDER_PARALLEL, 0, 100, 1'b1);
     run_case(name);
     cycles = int'(tlast_cycle - first_accept_cycle + 1);
-    bound  = int'(meta[8]) + int'(meta[8]) * TIMED_PERCENT / 100 + TIMED_CYCLES;
+    bound  = int'(meta[8]) + TIMED_CYCLES;
     $display("case %s: %0d cycles from the first accepted beat, %0d by the chunk rules", name, cycles, meta[8]);
     if (meta[8] == 0) begin
       fail($sformatf("case %s gives no cycle count", name));
-    end else if (cycles > bound) begin
-      fail($sformatf("case %s took %0d cycles, above the %0d that the chunk rules allow", name, cycles, bound));
+    end else if (cycles > bound || cycles < int'(meta[8])) begin
+      fail($sformatf("case %s took %0d cycles, outside the %0d to %0d that the chunk rules allow", name, cycles,
+                     meta[8], bound));
     end
   endtask
 
@@ -1444,12 +1466,15 @@ module cuero_lzd_tb;
 
   // The history case wraps the 64 KB history before its far matches, and the
   // delta case ends with a match at the largest offset; here it runs under
-  // back-pressure and input gaps
+  // back-pressure and input gaps. At full rate the bankhold case fills the
+  // write queue, so its bank stalls are counted.
   task automatic test_history();
     configure(ORDER_PARALLEL, 0, 100, 1'b1);
     run_case("history");
     run_case("delta_start");
+    expect_bank_stalls = 1'b1;
     run_case("bankhold");
+    expect_bank_stalls = 1'b0;
     configure(ORDER_SERIAL, 0, 50, 1'b0);
     run_case("bankhold");
     configure(ORDER_PARALLEL, 10, 60, 1'b0);
@@ -1515,6 +1540,7 @@ module cuero_lzd_tb;
                          "err_offset_zero", "err_offset_far", "err_truncated", "err_length_value", "err_length_varint",
                          "err_length_match", "outlimit", "err_keep_lit", "err_keep_cmd", "err_keep_ofs", "err_keep_odd",
                          "err_keep_partial"};
+    string ahead [$] = '{"err_literal_ahead", "err_literal_ahead_tail", "err_offset_ahead"};
 
     // A bad beat may never end its block, so keep errors take parallel streams
     foreach (names[i]) begin
@@ -1526,6 +1552,18 @@ module cuero_lzd_tb;
       job_config     = (i % 4 == 3) ? CONFIG_IRQ_DONE : (i % 4 == 1) ? CONFIG_IRQ_ERROR : CONFIG_DEFAULT;
       start_in_error = (i % 2 == 1);
       run_case(names[i]);
+    end
+
+    // A block's surplus literals or offset while the decoder has run into the
+    // next block, whose first command could take them
+    foreach (ahead[i]) begin
+      if (only_case != "" && only_case != ahead[i]) begin
+        continue;
+      end
+      configure(ORDER_ENDS_LATE, 0, 100, 1'b0);
+      job_config     = (i % 2 == 0) ? CONFIG_IRQ_ERROR : CONFIG_DEFAULT;
+      start_in_error = (i % 2 == 1);
+      run_case(ahead[i]);
     end
     start_in_error = 1'b0;
     job_config     = CONFIG_DEFAULT;

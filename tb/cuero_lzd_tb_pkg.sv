@@ -53,10 +53,14 @@ package cuero_lzd_tb_pkg;
   localparam int OFS = 2;
 
   // Parallel sends every stream at once. Serial sends a block stream after
-  // stream. Lone waits for an idle slice before each block's commands.
-  localparam int ORDER_PARALLEL = 0;
-  localparam int ORDER_SERIAL   = 1;
-  localparam int ORDER_LONE     = 2;
+  // stream. Lone waits for an idle slice before each block's commands. Ends
+  // late holds each block's tlast beat on the literal stream, and then an
+  // empty one on the offset stream, until the next block's commands are in
+  // and the slice is idle.
+  localparam int ORDER_PARALLEL  = 0;
+  localparam int ORDER_SERIAL    = 1;
+  localparam int ORDER_LONE      = 2;
+  localparam int ORDER_ENDS_LATE = 3;
 
   localparam int IRQ_FREE  = 0;
   localparam int IRQ_LOW   = 1;
