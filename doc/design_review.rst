@@ -142,8 +142,12 @@ and channel widths recomputed from the stated figures.
        of a literal-count error at block k's end. A surplus offset fails the
        same way.
      - medium
-     - No chunk joins across a block boundary.
-     - ``+test=errors`` (serial surplus literal and surplus offset cases)
+     - A block's first command issues no chunk, joined or not, before the
+       previous block's end checks have passed. The RTL already waited at a
+       block end until both counts were known, so the cases below passed when
+       they were added.
+     - ``+test=errors`` (cases err_literal_ahead, err_literal_ahead_tail and
+       err_offset_ahead)
    * - R11
      - The specification said that a completed line enters the recent-line
        buffer when it leaves the window, 64 bytes late, so a far match at
@@ -159,11 +163,15 @@ and channel widths recomputed from the stated figures.
        would pass.
      - low
      - The join rule as built is stated in section 6.2 of the Cuero-LZD
-       Specification. Making the model implement it exactly remains open.
-     - ``+test=latency`` (cases peak and joins), within 2% and 8 cycles
+       Specification, and the model plans chunks by it. The model is exact
+       when both commands wait, not a cycle model of the decoder.
+     - ``+test=latency`` (cases peak and joins), between the built count and
+       8 cycles more
    * - R13
      - BANK_STALLS did not say whether the cycle of a repeated bank read
        counts, and the bench checked it only against BUSY_CYCLES.
      - low
-     - The interface document defines the count.
-     - ``+test=history`` (case bankhold)
+     - The interface document defines the count without the repeated reads.
+       The bench checks zero on every job without a far source and a
+       non-zero count on bankhold, whose exact count no document fixes.
+     - ``+test=history`` (case bankhold), and every job without a far source

@@ -467,8 +467,8 @@ Addr     Name                Access  Reset          Content
                                                     counted
 0x009    OUTPUT_STALLS       RO      0x0000_0000    cycles with ``out_tvalid`` high and
                                                     ``out_tready`` low
-0x00A    BANK_STALLS         RO      0x0000_0000    cycles in which the merge waited for the
-                                                    write queue
+0x00A    BANK_STALLS         RO      0x0000_0000    cycles in which a line-completing chunk
+                                                    waited at the merge for a full write queue
 0x00B    BLOCKS              RO      0x0000_0000    blocks that passed their end checks
 =======  ==================  ======  =============  ========================================
 
@@ -494,7 +494,11 @@ STATUS            8        COMMAND_PENDING      a CONTROL command is in transfer
 ================  =======  ===================  ====================================================
 
 The six counters are 32 bits wide, wrap at 2^32 and are cleared by an accepted
-START and by the core reset. BUSY_CYCLES counts the ``core_clk`` cycles in
+START and by the core reset. BANK_STALLS counts the cycles in which a chunk
+that completes an output line is held at the merge because the write queue
+holds four lines. The cycles in which a bank is read again (section 12) are
+not counted, so a job that reads no source more than 64 bytes back counts
+none. BUSY_CYCLES counts the ``core_clk`` cycles in
 BUSY. The other five count their events in every state, because each event is
 counted one cycle after it occurs. The bytes of the final beat are therefore
 counted in the cycle after the state becomes DONE, and a copy that shows DONE

@@ -507,8 +507,12 @@ little, to 9.61 bytes per cycle with one waiting command and 9.94 with eight.
 
 The bench measured 9.59 bytes per cycle on the workload run at commit
 179e249, which is 97% of the model's estimate and 20% above the required 8.
-The bench also holds the timed cases peak and joins to the model's cycle count
-within 2% and 8 cycles.
+The model also plans the chunks by the join rule of section 6.2 as built. On
+the timed cases peak and joins the run takes at least the built chunk count
+plus 11 cycles of pipeline fill, and one more when the last chunk leaves in
+two beats, and at most 8 cycles more, which covers the decoder's wait for each
+block's counts and bank conflicts. A block's first command issues no chunk,
+joined or not, before the previous block's end checks have passed.
 
 7 Timing budgets
 ================
@@ -788,8 +792,10 @@ Run                            Covers
 ``+test=backpressure``         drain (a full command buffer drained at full rate), four blocks taken on a
                                stream whose partners are held back, partial and empty beats, serial
                                streams, random ``out_tready`` and input gaps
-``+test=errors``               every error code and position, counts that disagree with ``tlast``, beats
-                               after an error not taken, START in ERROR, then jobs after the flush
+``+test=errors``               every error code and position, counts that disagree with ``tlast``, surplus
+                               literals and a surplus offset at a block end with the next block's
+                               commands already in, beats after an error not taken, START in ERROR, then
+                               jobs after the flush
 ``+test=abort``                ABORT in mid-block and while the ``out_tlast`` beat waits, empty job, last
                                block without commands, ABORT in DONE and IDLE, START with ABORT, restart
 ``+test=ring``                 every register bit, unmapped addresses, other nodes, START while busy,
