@@ -167,7 +167,6 @@ module cuero_chunk_planner
   logic         second_match_far_fits;
   logic         second_match_joins;
   logic         second_joins;
-  logic [4:0]   second_length;
   logic [4:0]   chunk_length;
   logic [4:0]   literal_total;
 
@@ -220,8 +219,16 @@ module cuero_chunk_planner
                             & (first_length <= second.match_room[4:0]);
 
   assign second_joins = second_literal_joins & ((second_literal != 5'd0) | second_match_joins);
-  assign second_length = second_match_joins ? second.first_sum[4:0] : second_literal;
-  assign chunk_length = second_joins ? first_length + second_length : first_length;
+
+  // Lengths of the three join outcomes, added before the join decision
+  logic [1:0]       join_kind;
+  logic [2:0][4:0]  length_choice;
+
+  assign join_kind = second_match_joins ? 2'd2 : {1'b0, second_joins};
+  assign length_choice[0] = first_length;
+  assign length_choice[1] = first_length + second_literal;
+  assign length_choice[2] = first_length + second.first_sum[4:0];
+  assign chunk_length = length_choice[join_kind];
   assign literal_total = second_joins ? literal_need[4:0] : literal_part;
 
   // ---------------------------------------------------------------------------
@@ -368,9 +375,21 @@ module cuero_chunk_planner
   logic [5:0]   limit_low;
   logic [26:0]  limit_high_next;
 
-  assign position_low = {1'b0, position[4:0]} + {1'b0, chunk_length};
+  // The low bits are summed for each join outcome, and the late join
+  // decision only selects one
+  logic [2:0][5:0] position_choice;
+  logic [2:0][5:0] limit_choice;
+
+  always_comb begin
+    for (int kind = 0; kind < 3; kind++) begin
+      position_choice[kind] = {1'b0, position[4:0]} + {1'b0, length_choice[kind]};
+      limit_choice[kind] = {1'b0, limit_left[4:0]} - {1'b0, length_choice[kind]};
+    end
+  end
+
+  assign position_low = position_choice[join_kind];
   assign position_high_next = position[31:5] + 27'd1;
-  assign limit_low = {1'b0, limit_left[4:0]} - {1'b0, chunk_length};
+  assign limit_low = limit_choice[join_kind];
   assign limit_high_next = limit_left[31:5] - 27'd1;
   assign position_large = position[31:16] != 16'd0;
 
@@ -491,7 +510,7 @@ module cuero_chunk_planner
       chunk.length <= chunk_length;
       chunk.literal_end <= literal_part;
       chunk.match_end <= first_length;
-      chunk.next_literal_end <= second_joins ? first_length + second_literal : first_length;
+      chunk.next_literal_end <= second_joins ? length_choice[1] : first_length;
       chunk.literal_total <= literal_total;
       chunk.first_delta <= first.delta;
       chunk.next_delta <= second.delta;

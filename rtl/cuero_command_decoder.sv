@@ -104,6 +104,8 @@ module cuero_command_decoder
     logic        length_error;
     logic [15:0] literal_length;
     logic [15:0] match_length;
+    logic [4:0]  literal_short;
+    logic [4:0]  match_short;
   } parse_t;
 
   // Varint of at most three bytes; a third byte with bit 7 set is overlong
@@ -181,6 +183,24 @@ module cuero_command_decoder
                         | (match_total > 22'd65535);
     result.literal_length = literal_total[15:0];
     result.match_length = match_total[15:0];
+
+    // Lengths saturated at 31, taken from the varint without the full sums
+    if (!literal_escape) begin
+      result.literal_short = 5'(literal_code);
+    end else if (literal_extension > 21'd24) begin
+      result.literal_short = 5'd31;
+    end else begin
+      result.literal_short = literal_extension[4:0] + 5'd7;
+    end
+    if (match_code == 4'd0) begin
+      result.match_short = 5'd0;
+    end else if (!match_escape) begin
+      result.match_short = 5'(match_code) + 5'd2;
+    end else if (match_extension > 21'd14) begin
+      result.match_short = 5'd31;
+    end else begin
+      result.match_short = match_extension[4:0] + 5'd17;
+    end
     return result;
   endfunction
 
@@ -277,7 +297,7 @@ module cuero_command_decoder
   logic [4:0]   literal_short;
 
   assign literal_cap = (block_delta_now && last_offset < 16'(LANES)) ? last_offset[4:0] : 5'(LANES);
-  assign literal_short = saturate_short(literal_length);
+  assign literal_short = parsed.literal_short;
 
   // Chunk end that a joined match may reach, because it must read from
   // before the chunk
@@ -295,7 +315,7 @@ module cuero_command_decoder
     push_entry.total_length = 17'(literal_length) + 17'(match_length);
     push_entry.literal_offset = last_offset;
     push_entry.match_offset = new_offset;
-    push_entry.match_short = saturate_short(match_length);
+    push_entry.match_short = parsed.match_short;
     push_entry.literal_cap = literal_cap;
     push_entry.literal_whole = literal_short <= literal_cap;
     push_entry.literal_part = push_entry.literal_whole ? literal_short : literal_cap;

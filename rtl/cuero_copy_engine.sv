@@ -153,12 +153,16 @@ module cuero_copy_engine (
   logic [2:0]   head_remaining;
   logic [1:0]   head_entry;
   logic         head_from_merge;
+  logic         head_from_recent;
   logic         head_enable;
   logic         head_clk;
 
+  // The head entry after a write is chosen from the count alone, so the late
+  // queue write only selects between it and the completed line
   assign head_remaining = queue_count - 3'(queue_write);
-  assign head_entry = 2'(head_remaining - 3'd1);
+  assign head_entry = 2'(queue_count - 3'd2);
   assign head_from_merge = head_remaining == 3'd0;
+  assign head_from_recent = queue_write & (queue_count >= 3'd2);
   assign head_enable = queue_write | (line_done & head_from_merge);
   assign queue_valid = queue_count != 3'd0;
   assign queue_full = queue_count[2];
@@ -179,12 +183,12 @@ module cuero_copy_engine (
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_from_merge) begin
-      queue_data <= completed_line;
-      queue_tag <= chunk_line;
-    end else begin
+    if (head_from_recent) begin
       queue_data <= recent_data[head_entry];
       queue_tag <= recent_tag[head_entry];
+    end else begin
+      queue_data <= completed_line;
+      queue_tag <= chunk_line;
     end
   end
 

@@ -23,9 +23,10 @@ module cuero_datapath
 
   // Literal window
   input  logic [127:0]  lit_window_data,
-  input  logic [4:0]    lit_window_count,
+  input  logic [4:0]    lit_window_count_next,
   input  logic [11:0]   lit_available,
   output logic [4:0]    lit_take,
+  output logic [4:0]    lit_take_amount,
 
   // Block FIFO heads
   input  logic          lit_block_valid,
@@ -121,17 +122,31 @@ module cuero_datapath
   logic         align_end;
   logic [11:0]  align_line;
   logic [4:0]   align_literal_total;
+  logic [4:0]   order_literal_total;
   logic         align_completes_line;
   logic         align_merge;
   logic         bank_stall;
+  logic [4:0]   literal_need_next;
+  logic         literal_short;
   logic         literal_stall;
   logic         replay_pending;
 
   assign align_merge = align_valid & ~align_end;
   assign bank_stall = align_merge & align_completes_line & queue_full;
-  assign literal_stall = align_merge & (lit_window_count < align_literal_total);
+  assign literal_stall = align_merge & literal_short;
   assign advance = ~(packer_full | bank_stall | literal_stall | replay_pending);
   assign lit_take = (advance & align_merge) ? align_literal_total : 5'd0;
+  assign lit_take_amount = align_literal_total;
+
+  // The literal window is compared one cycle ahead, with the next window
+  // count and the literal need of the chunk that stage 10 holds next, so the
+  // window count stays off the advance net. Needs no reset: the compare
+  // counts only while stage 10 holds a chunk.
+  assign literal_need_next = advance ? order_literal_total : align_literal_total;
+
+  always_ff @(posedge clk) begin
+    literal_short <= lit_window_count_next < literal_need_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,6 +257,7 @@ module cuero_datapath
   logic [11:0]  queue_tag;
   logic [127:0] queue_data;
   logic         queue_write;
+  logic [11:0]  read_far_line;
   logic         select_valid;
   chunk_t       select_chunk;
   logic [127:0] west_line;
@@ -261,6 +277,7 @@ module cuero_datapath
     .queue_tag    (queue_tag),
     .queue_data   (queue_data),
     .queue_write  (queue_write),
+    .read_far_line (read_far_line),
     .select_valid (select_valid),
     .select_chunk (select_chunk),
     .west_line    (west_line),
@@ -291,6 +308,7 @@ module cuero_datapath
     .scan_en         (scan_en),
     .job_clear       (job_clear),
     .advance         (advance),
+    .read_far_line   (read_far_line),
     .select_valid    (select_valid),
     .select_chunk    (select_chunk),
     .west_line       (west_line),
@@ -304,6 +322,7 @@ module cuero_datapath
     .align_end            (align_end),
     .align_line           (align_line),
     .align_literal_total (align_literal_total),
+    .order_literal_total (order_literal_total),
     .align_completes_line (align_completes_line),
     .lane_active     (lane_active),
     .lane_literal    (lane_literal),

@@ -11,6 +11,9 @@ module cuero_forward_align
   input  logic                  job_clear,
   input  logic                  advance,
 
+  // First source line at stage 7
+  input  logic [11:0]           read_far_line,
+
   // Wing select registers (stage 8)
   input  logic                  select_valid,
   input  chunk_t                select_chunk,
@@ -25,6 +28,7 @@ module cuero_forward_align
   // Forward register (stage 9)
   output logic                  order_valid,
   output logic                  order_end,
+  output logic [4:0]            order_literal_total,
 
   // Aligned source register (stage 10)
   output logic                  align_valid,
@@ -44,30 +48,62 @@ module cuero_forward_align
 );
 
   // ---------------------------------------------------------------------------
+  // Recent-line hits (cycle 8)
+  // ---------------------------------------------------------------------------
+  // The tags are compared while the chunk is at stage 7, against the buffer
+  // as the same edge leaves it: shifted by one entry when that edge merges a
+  // chunk that completes a line. The stage-8 chunk and the buffer both change
+  // only on advance, so the hits stay exact while the pipeline is held.
+  logic [11:0]  read_second_line;
+  logic         line_completing;
+  logic [7:0]   first_now;
+  logic [7:0]   second_now;
+  logic [7:0]   first_hit;
+  logic [7:0]   second_hit;
+
+  assign read_second_line = read_far_line + 12'd1;
+  assign line_completing = align_valid & ~align_end & align_completes_line;
+
+  always_comb begin
+    for (int entry = 0; entry < 8; entry++) begin
+      first_now[entry] = recent_valid[entry] & (recent_tag[entry] == read_far_line);
+      second_now[entry] = recent_valid[entry] & (recent_tag[entry] == read_second_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (line_completing) begin
+        first_hit <= {first_now[6:0], align_line == read_far_line};
+        second_hit <= {second_now[6:0], align_line == read_second_line};
+      end else begin
+        first_hit <= first_now;
+        second_hit <= second_now;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Order and forward (cycle 9)
   // ---------------------------------------------------------------------------
-  logic [11:0]  first_tag;
-  logic [11:0]  second_tag;
   logic [127:0] first_bank_line;
   logic [127:0] second_bank_line;
   logic [127:0] first_line;
   logic [127:0] second_line;
   logic [15:0][7:0] source_line;
 
-  assign first_tag = select_chunk.far_source[15:4];
-  assign second_tag = first_tag + 12'd1;
-  assign first_bank_line = first_tag[0] ? east_line : west_line;
-  assign second_bank_line = first_tag[0] ? west_line : east_line;
+  assign first_bank_line = select_chunk.far_source[4] ? east_line : west_line;
+  assign second_bank_line = select_chunk.far_source[4] ? west_line : east_line;
 
   // A line still in the recent-line buffer may be missing or stale in its bank
   always_comb begin
     first_line = first_bank_line;
     second_line = second_bank_line;
     for (int entry = 0; entry < 8; entry++) begin
-      if (recent_valid[entry] && recent_tag[entry] == first_tag) begin
+      if (first_hit[entry]) begin
         first_line = recent_data[entry];
       end
-      if (recent_valid[entry] && recent_tag[entry] == second_tag) begin
+      if (second_hit[entry]) begin
         second_line = recent_data[entry];
       end
     end
@@ -159,6 +195,7 @@ module cuero_forward_align
   end
 
   assign order_end = order_chunk.is_end;
+  assign order_literal_total = order_chunk.literal_total;
 
   always_ff @(posedge order_data_clk) begin
     order_data <= source_line;

@@ -23,6 +23,9 @@ module cuero_history
   input  logic [127:0]  queue_data,
   output logic          queue_write,
 
+  // First source line at stage 7
+  output logic [11:0]   read_far_line,
+
   // Wing select registers (stage 8)
   output logic          select_valid,
   output chunk_t        select_chunk,
@@ -114,6 +117,8 @@ module cuero_history
     select_chunk <= read_chunk;
   end
 
+  assign read_far_line = read_chunk.far_source[15:4];
+
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
@@ -127,15 +132,18 @@ module cuero_history
   logic                waiting_far;
   logic [15:0]         read_request;
   logic [15:0]         read_waiting;
-  logic [15:0]         read_hold;
   logic [15:0]         replay_read;
+  logic [15:0]         write_if_advance;
+  logic [15:0]         write_if_held;
   logic [15:0]         write_issue;
   logic [1:0]          replay;
   logic [15:0][127:0]  bank_data;
 
   assign request_far = request_valid & request_chunk.far_read & ~request_chunk.is_end;
   assign waiting_far = waiting_valid & waiting_chunk.far_read & ~waiting_chunk.is_end;
-  assign queue_write = |write_issue;
+
+  // The write of each outcome of advance is prepared, and advance picks one
+  assign queue_write = advance ? |write_if_advance : |write_if_held;
   assign replay_pending = |replay;
 
   // Even banks are the west wing, odd banks the east wing
@@ -166,12 +174,15 @@ module cuero_history
     assign read_waiting[bank] = waiting_far & (waiting_bank[WING] == INDEX);
     assign read_issue = read_request[bank] & advance;
     assign replay_read[bank] = replay[WING] & (waiting_bank[WING] == INDEX);
-    assign read_hold[bank] = read_waiting[bank] & ~advance & ~bank_stall;
-    assign write_issue[bank] = queue_valid
-                             & (queue_tag[3:0] == 4'(bank))
-                             & ~read_issue
-                             & ~read_hold[bank]
-                             & ~replay_read[bank];
+    assign write_if_advance[bank] = queue_valid
+                                  & (queue_tag[3:0] == 4'(bank))
+                                  & ~read_request[bank]
+                                  & ~replay_read[bank];
+    assign write_if_held[bank] = queue_valid
+                               & (queue_tag[3:0] == 4'(bank))
+                               & ~(read_waiting[bank] & ~bank_stall)
+                               & ~replay_read[bank];
+    assign write_issue[bank] = advance ? write_if_advance[bank] : write_if_held[bank];
     assign enable = read_issue | replay_read[bank] | write_issue[bank];
 
     always_comb begin

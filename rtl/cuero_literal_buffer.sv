@@ -14,8 +14,9 @@ module cuero_literal_buffer (
   input  logic         tvalid,
   output logic         tready,
   output logic [127:0] window_data,
-  output logic [4:0]   window_count,
+  output logic [4:0]   window_count_next,
   input  logic [4:0]   take,
+  input  logic [4:0]   take_amount,
   output logic [11:0]  available,
   output logic         block_valid,
   output logic [23:0]  block_count,
@@ -27,24 +28,48 @@ module cuero_literal_buffer (
   // Byte shifters
   // ---------------------------------------------------------------------------
 
-  function automatic logic [255:0] rotate_up_32(input logic [255:0] value, input logic [4:0] amount);
+  // Rotations by a lane offset given as one-hot byte and word steps
+  function automatic logic [255:0] rotate_up_32(input logic [127:0] value, input logic [3:0] byte_step,
+                                                input logic [7:0] word_step);
+    logic [255:0] partial;
     logic [255:0] result;
-    result = value;
-    for (int level = 0; level < 5; level++) begin
-      if (amount[level]) begin
-        result = (result << (8 << level)) | (result >> (256 - (8 << level)));
-      end
+    partial = '0;
+    for (int step = 0; step < 4; step++) begin
+      partial = partial | (({128'd0, value} << (8 * step)) & {256{byte_step[step]}});
+    end
+    result = '0;
+    for (int step = 0; step < 8; step++) begin
+      result = result | (((partial << (32 * step)) | (partial >> (256 - 32 * step))) & {256{word_step[step]}});
     end
     return result;
   endfunction
 
-  function automatic logic [255:0] align_down_64(input logic [511:0] value, input logic [5:0] amount);
+  function automatic logic [31:0] rotate_lanes_32(input logic [15:0] value, input logic [3:0] byte_step,
+                                                  input logic [7:0] word_step);
+    logic [31:0] partial;
+    logic [31:0] result;
+    partial = '0;
+    for (int step = 0; step < 4; step++) begin
+      partial = partial | (({16'd0, value} << step) & {32{byte_step[step]}});
+    end
+    result = '0;
+    for (int step = 0; step < 8; step++) begin
+      result = result | (((partial << (4 * step)) | (partial >> (32 - 4 * step))) & {32{word_step[step]}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [255:0] align_down_64(input logic [511:0] value, input logic [3:0] byte_step,
+                                                 input logic [15:0] word_step);
+    logic [511:0] partial;
     logic [511:0] result;
-    result = value;
-    for (int level = 0; level < 6; level++) begin
-      if (amount[level]) begin
-        result = (result >> (8 << level)) | (result << (512 - (8 << level)));
-      end
+    partial = '0;
+    for (int step = 0; step < 4; step++) begin
+      partial = partial | (((value >> (8 * step)) | (value << (512 - 8 * step))) & {512{byte_step[step]}});
+    end
+    result = '0;
+    for (int step = 0; step < 16; step++) begin
+      result = result | (((partial >> (32 * step)) | (partial << (512 - 32 * step))) & {512{word_step[step]}});
     end
     return result[255:0];
   endfunction
@@ -71,10 +96,12 @@ module cuero_literal_buffer (
   logic [11:0]  write_pointer;
   logic [6:0]   write_word;
   logic [4:0]   write_offset;
+  logic [4:0]   next_offset;
+  logic [3:0]   byte_step;
+  logic [7:0]   word_step;
   logic [255:0] assembly;
   logic [255:0] beat_placed;
   logic [31:0]  beat_lanes;
-  logic [63:0]  beat_lanes_double;
   logic [31:0]  upper_lanes;
   logic [255:0] word_data;
   logic         completes;
@@ -82,6 +109,9 @@ module cuero_literal_buffer (
   logic [6:0]   fetch_word;
   logic         fetch_pending;
   logic [11:0]  consume;
+  logic [11:0]  consume_next;
+  logic [3:0]   consume_byte_step;
+  logic [15:0]  consume_word_step;
   logic [6:0]   fill_word;
   logic         tracking;
   logic         macro_empty;
@@ -99,7 +129,11 @@ module cuero_literal_buffer (
   logic [255:0] prefetch_even;
   logic [255:0] prefetch_odd;
 
+  logic [4:0]   window_count;
   logic [11:0]  prefetch_end;
+  logic         took;
+  logic [11:0]  remaining_held;
+  logic [11:0]  remaining_taken;
   logic [11:0]  remaining;
   logic [255:0] prefetch_aligned;
   logic [255:0] candidate;
@@ -157,12 +191,10 @@ module cuero_literal_buffer (
   assign write_word   = write_pointer[11:5];
   assign write_offset = write_pointer[4:0];
 
-  assign beat_placed       = rotate_up_32({128'd0, beat_data}, write_offset);
+  assign beat_placed       = rotate_up_32(beat_data, byte_step, word_step);
   // A beat that passes the keep check has the mask 2^count - 1, so the mask
   // itself places the bytes and the keep check only enables the load
-  assign beat_lanes_double = {48'd0, beat_keep} << write_offset;
-  assign beat_lanes        = beat_lanes_double[31:0] | beat_lanes_double[63:32];
-  assign upper_lanes       = ~((32'd1 << write_offset) - 32'd1);
+  assign beat_lanes        = rotate_lanes_32(beat_keep, byte_step, word_step);
 
   // Lanes below the offset keep the assembly, so a completed word is whole here
   assign word_data = (beat_placed & byte_mask(upper_lanes)) | (assembly & ~byte_mask(upper_lanes));
@@ -179,6 +211,22 @@ module cuero_literal_buffer (
       write_pointer <= '0;
     end else if (beat_valid) begin
       write_pointer <= write_pointer + 12'(beat_count);
+    end
+  end
+
+  // The rotation steps and the lane mask of the next word offset are decoded
+  // a cycle early, so the write pointer stays off the way to the macro
+  assign next_offset = write_offset + beat_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      upper_lanes <= '1;
+      byte_step   <= 4'b0001;
+      word_step   <= 8'b0000_0001;
+    end else if (beat_valid) begin
+      upper_lanes <= ~((32'd1 << next_offset) - 32'd1);
+      byte_step   <= 4'd1 << next_offset[1:0];
+      word_step   <= 8'd1 << next_offset[4:2];
     end
   end
 
@@ -246,34 +294,46 @@ module cuero_literal_buffer (
   // Literal window
   // ---------------------------------------------------------------------------
 
+  // The take is either zero or take_amount, which comes from registers. Both
+  // outcomes are prepared, and the late take only selects one.
+  assign took             = take != 5'd0;
   assign prefetch_end     = tracking ? write_pointer : {fetch_word - 7'(fetch_pending), 5'd0};
-  assign remaining        = prefetch_end - consume - 12'(take);
-  assign prefetch_aligned = align_down_64({prefetch_odd, prefetch_even}, consume[5:0]);
+  assign remaining_held   = prefetch_end - consume;
+  assign remaining_taken  = remaining_held - 12'(take_amount);
+  assign remaining        = took ? remaining_taken : remaining_held;
+  assign window_count_next = (remaining >= 12'd16) ? 5'd16 : remaining[4:0];
+  assign prefetch_aligned = align_down_64({prefetch_odd, prefetch_even}, consume_byte_step, consume_word_step);
   assign window_lanes     = (32'd1 << window_count) - 32'd1;
   assign candidate        = ({128'd0, window_data} & byte_mask(window_lanes))
                           | (prefetch_aligned & ~byte_mask(window_lanes));
 
-  // Only this shifter lies on the loop from take back to the window
   always_comb begin
     candidate_shifted = candidate;
     for (int level = 0; level < 5; level++) begin
-      if (take[level]) begin
+      if (take_amount[level]) begin
         candidate_shifted = candidate_shifted >> (8 << level);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    window_data <= candidate_shifted[127:0];
+    window_data <= took ? candidate_shifted[127:0] : candidate[127:0];
   end
+
+  // The alignment steps of the next read position are decoded a cycle early
+  assign consume_next = took ? consume + 12'(take_amount) : consume;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      consume      <= '0;
-      window_count <= '0;
+      consume           <= '0;
+      consume_byte_step <= 4'b0001;
+      consume_word_step <= 16'h0001;
+      window_count      <= '0;
     end else begin
-      consume      <= consume + 12'(take);
-      window_count <= (remaining >= 12'd16) ? 5'd16 : remaining[4:0];
+      consume           <= consume_next;
+      consume_byte_step <= 4'd1 << consume_next[1:0];
+      consume_word_step <= 16'd1 << consume_next[5:2];
+      window_count      <= window_count_next;
     end
   end
 

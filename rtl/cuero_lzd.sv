@@ -75,8 +75,9 @@ module cuero_lzd #(
   logic         ofs_head_valid;
   logic         ofs_pop;
   logic [127:0] lit_window_data;
-  logic [4:0]   lit_window_count;
+  logic [4:0]   lit_window_count_next;
   logic [4:0]   lit_take;
+  logic [4:0]   lit_take_amount;
   logic [11:0]  lit_available;
   logic         lit_block_valid;
   logic [23:0]  lit_block_count;
@@ -175,8 +176,9 @@ module cuero_lzd #(
     .tvalid        (lit_tvalid),
     .tready        (lit_ready),
     .window_data   (lit_window_data),
-    .window_count  (lit_window_count),
+    .window_count_next (lit_window_count_next),
     .take          (lit_take),
+    .take_amount   (lit_take_amount),
     .available     (lit_available),
     .block_valid   (lit_block_valid),
     .block_count   (lit_block_count),
@@ -239,9 +241,10 @@ module cuero_lzd #(
     .ofs_head_valid     (ofs_head_valid),
     .ofs_pop            (ofs_pop),
     .lit_window_data    (lit_window_data),
-    .lit_window_count   (lit_window_count),
+    .lit_window_count_next (lit_window_count_next),
     .lit_available      (lit_available),
     .lit_take           (lit_take),
+    .lit_take_amount    (lit_take_amount),
     .lit_block_valid    (lit_block_valid),
     .lit_block_count    (lit_block_count),
     .lit_block_pop      (lit_block_pop),
