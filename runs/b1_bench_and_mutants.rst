@@ -58,3 +58,11 @@ the head (seen only while out_tvalid is low, where no value is defined). With
 ``--seed 2`` the draw is one short of the bar; its survivors are listed in
 the bench's notes as timing-only or unobservable, and no test covers the
 write queue's repeated bank read.
+
+5 Later Runs
+============
+
+The same check ran again on the RTL of commits a5dddba and 7537f1d (the two
+timing rounds) and on the bench of commit b71fee6 (the review's cases). Each
+gave bench 16 of 16, 9.59 bytes per cycle, latency 13 and 27 of 30 mutants
+with the same three survivors; the control draw caught 20 of 20.

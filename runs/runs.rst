@@ -75,3 +75,23 @@ record in this folder.
      - -
      - 35,667
      - first netlist; scan_en tree +25 ps; all misses on RTL paths
+   * - s3
+     - 7537f1d
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 33,353
+     - 82,381 instances, SLVT 11.6%
+   * - p3
+     - 7537f1d
+     - placement
+     - -197
+     - -81
+     - +2.5
+     - -
+     - -
+     - 35,696
+     - RTL timing rounds 1 and 2; early sign-off PARTIAL, all its checks pass

@@ -8,31 +8,43 @@ to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 
 
 ![Placed slice](doc/layout.png)
 
-The picture shows the placed design of run p1: the history banks in two wings (even banks west, odd banks east), the
-three stream buffers at the north edge, the bank read registers in the pin channels and the logic in the centre.
+The picture shows the placed design of run p3: the history banks in two wings (even banks west, odd banks east),
+the three stream buffers at the north edge, the bank read registers in the pin channels (blue), the fabric stage
+fenced at the centre (green), the ring node at the northwest corner (orange) and the logic in the centre.
 
-**Cuero-LZD is not signed off.** The design is placed but not yet routed; the open items are listed below and in
-`signoff/pending`.
+**Cuero-LZD is not signed off.** The design is synthesized and placed on its floorplan, with the clock tree and
+global route tried once on an earlier placement (run g1). Setup at SS still misses by 197 ps on RTL paths at
+placement, and the full sign-off has not been run.
 
 ## Targets and results
 
-Each figure names the run and the commit that made it. Runs are recorded in `runs/`.
+Each figure names the run and the commit that made it. Runs are recorded in `runs/`. Slack at placement is at SS
+with placement parasitics and ideal clocks; it is a step towards sign-off, not a sign-off figure.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate on the workload | at least 8 bytes per cycle | 9.59 bytes per cycle | bench, 179e249 |
-| Far-match latency | at most 14 cycles | 13 cycles | bench, 179e249 |
-| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -343 ps on RTL paths at placement (open) | p1, d8f6cfb |
-| Hold at SS and FF | 8 ps uncertainty | +6.7 ps at placement | p1, d8f6cfb |
-| Starting utilization | 52% | 52.00% | p1, d8f6cfb |
-| Outline aspect ratio | about 1.6:1 | 1.599 | p1, d8f6cfb |
-| SLVT share | at most 32% of instances | 9.3% after synthesis | s1, 179e249 |
-| Instances | about 50,000 planned | 80,916 after synthesis | s1, 179e249 |
-| Bench under sign-off | BENCH PASS on every run | 16 of 16 items | bench, 179e249 |
-| Mutants | 26 of 30, 14 of 20 in control | 22 of 30, control passed | mutants, d8f6cfb |
+| Sustained rate on the workload | at least 8 bytes per cycle | 9.59 bytes per cycle | b1, 7537f1d |
+| Far-match latency | at most 14 cycles | 13 cycles | b1, 7537f1d |
+| Bench under sign-off | BENCH PASS on every run | 16 of 16 items | b1, 7537f1d |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | b1, 7537f1d |
+| Core clock, setup | 850 MHz, 35 ps uncertainty | -197 ps at placement (open) | p3, 7537f1d |
+| Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | +76 ps at placement | p2, b96d6d4 |
+| Hold at SS and FF | 8 ps uncertainty | +2.5 ps at placement | p3, 7537f1d |
+| Starting utilization | 52% | 52.00% | p3, 7537f1d |
+| Outline aspect ratio | about 1.6:1 | 1.602 (332.154 x 207.360 um) | p3, 7537f1d |
+| SLVT share | at most 32% of instances | 11.6% after synthesis | s3, 7537f1d |
+| Instances | about 81,000 (corrected from 50,000) | 82,381 after synthesis | s3, 7537f1d |
+| Global routing | no overflow | 0 overflow on the first placement | g1, d8f6cfb |
+| Port budgets, exceptions, constraints | as the specification's limits | early sign-off passes sdc, constrained, exceptions | p3, 7537f1d |
 | Static IR drop | 2.5% per rail | not run | |
-| Routing, DRC, LVS, antennas | clean | not run | |
+| Detailed routing, DRC, LVS, antennas | clean | not run | |
 | Kit update ECO | no banned instance, every limit met | not run | |
+
+The checks that the project writes itself are `flow/scripts/check_floorplan.tcl` (utilization, outline, pin sides,
+macro orientation and keep-outs, the fabric fence, routing layers and scan chains; passed in run p3, seen to fail on
+a database with a flipped bank and a moved pin and on wrong settings) and the model's self-test
+`model/test_model.py`. The scan shift simulation, the four-state reset simulation and the banned-cell count come
+with the first full pass and are not written yet.
 
 ## Layout of the repository
 
@@ -59,10 +71,11 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, lock, design, bench and mutants under sign-off, synthesis, floorplan and placement with the floorplan check and the early sign-off |
+| `make ci` | the test command: model self-test, lock, design, bench and mutants under sign-off, and beside it synthesis, floorplan and placement with the floorplan check and the early sign-off (about 45 minutes on six threads, over the 20 minutes aimed at) |
 | `make bench` | the bench under sign-off |
 | `make synth` | synthesis to `build/cuero_lzd/1_synth.v` |
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
+| `make cts grt` | clock tree and global route from the placed database |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
