@@ -154,9 +154,8 @@ foreach corner {SS FF} {
 report_corner SS tree
 report_corner FF tree
 
-# Setup is repaired on the worst endpoints only, a bounded pass, because the
-# scan enable tree of this netlist misses by nanoseconds and belongs to
-# placement
+# Setup repair is bounded to the worst endpoints and skips the last-gasp
+# phase, which ran for over ten minutes without converging in run g1
 repair_timing -setup \
   -setup_margin 0 \
   -repair_tns   $::env(SETUP_REPAIR_TNS) \
