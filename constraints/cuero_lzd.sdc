@@ -101,13 +101,13 @@ set_output_delay {*}$ring_arrival -min 0   [get_ports {scan_out[9]}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 
-# scan_en comes from the tester on core_clk's budget, and test_mode is static in every mode, so it takes no
-# budget of its own. Both reach the flops of every domain, so each path is bounded to a core period from the
-# port, input and output delays included, in place of a cross-clock check, and keeps its hold check.
-set_input_delay  {*}$core_arrival -max 470 [get_ports scan_en]
-set_input_delay  {*}$core_arrival -min 0   [get_ports scan_en]
-set_input_delay  {*}$core_arrival 0        [get_ports test_mode]
+# scan_en and test_mode are static in functional operation. scan_en changes only in test, between shift and
+# capture, and the tester holds it for a whole shift period around each capture edge, so it is launched by no
+# functional clock. Both are bounded like the resets, to a core period from the port with the clock latencies
+# left out, and carry no hold check. An input delay on the core clock's tree would count the tree's latency at
+# the launch but not at the far end of the bound.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # The reset bound above includes ring_out_valid's 4 ns functional output delay, which no bound of a core
 # period can hold. The ring master sends no frame to a node in reset, so the valid that the reset gate drops

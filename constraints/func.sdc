@@ -95,10 +95,6 @@ set_output_delay {*}$fab_arrival  -min 0   [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_arrival -max 530 [get_ports {scan_out[9]}]
 set_output_delay {*}$ring_arrival -min 0   [get_ports {scan_out[9]}]
 
-# Scan enable from the tester on core_clk's budget
-set_input_delay  {*}$core_arrival -max 470 [get_ports scan_en]
-set_input_delay  {*}$core_arrival -min 0   [get_ports scan_en]
-
 # ==============================================================================
 # Asynchronous inputs
 # ==============================================================================
@@ -109,9 +105,12 @@ set_input_delay  {*}$core_arrival -min 0   [get_ports scan_en]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 
-# scan_en reaches the scan flops and clock gates of every domain. It is bounded to a core period from the port,
-# input delay included, in place of a cross-clock check, and keeps its hold check.
+# scan_en is static in functional operation. It changes only in test, between shift and capture, and the
+# tester holds it for a whole shift period around each capture edge, so it is launched by no functional clock.
+# It is bounded like the resets, to a core period from the port with the clock latencies left out, and
+# carries no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # ==============================================================================
 # Clock-domain crossings
