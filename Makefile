@@ -68,6 +68,8 @@ ci-layout: synth
 -include flow/synth.mk
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/kit_update.mk
+-include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/signoff

@@ -112,7 +112,7 @@ $(LAYOUT_BUILD)/3_place.odb: $(LAYOUT_BUILD)/3_1_gpl.odb $(LAYOUT_BUILD)/3_place
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan place check_floorplan signoff_early ci-flow layout_picture FORCE
+.PHONY: floorplan place check_floorplan check_targets signoff_early ci-flow layout_picture FORCE
 
 floorplan: $(LAYOUT_BUILD)/2_3_pdn.odb
 
@@ -120,6 +120,17 @@ place: $(LAYOUT_BUILD)/3_place.odb
 
 check_floorplan: $(LAYOUT_BUILD)/3_place.odb
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_floorplan.log -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
+	CHECK_DATABASE=$< $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_targets_placed.log \
+	  -exit $(FLOW_SCRIPTS)/check_targets.tcl
+
+# Targets that sign-off does not measure, on the final database unless another is named
+CHECK_DATABASE ?= $(LAYOUT_BUILD)/6_final.odb
+
+check_targets:
+	CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_targets_floorplan.log \
+	  -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
+	CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_targets.log \
+	  -exit $(FLOW_SCRIPTS)/check_targets.tcl
 
 # Constraints and taps of the placed database in every mode and corner
 signoff_early: $(LAYOUT_BUILD)/3_place.odb

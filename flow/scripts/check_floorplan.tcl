@@ -28,7 +28,12 @@ proc check {condition message} {
   }
 }
 
-read_db $::env(LAYOUT_BUILD)/3_place.odb
+# The placed database unless another one is named, such as the final one
+if {[info exists ::env(CHECK_DATABASE)]} {
+  read_db $::env(CHECK_DATABASE)
+} else {
+  read_db $::env(LAYOUT_BUILD)/3_place.odb
+}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]

@@ -154,7 +154,7 @@ proc build_fanout_tree {net_name leaf_loads branch_loads} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
       set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins [lmap load $group {lindex $load 0}] \
-                    -location [list $x $y] -buffer_name fanout_tree -net_name fanout_tree]
+                    -location [list $x $y] -buffer_name fanout_tree -net_name fanout_net]
       lappend buffers $buffer
       lappend inputs  [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
     }
