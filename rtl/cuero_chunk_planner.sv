@@ -42,7 +42,8 @@ module cuero_chunk_planner
   // End token report
   output logic         end_issued,
   output logic [3:0]   end_code,
-  output logic [31:0]  end_position
+  output logic [31:0]  end_position,
+  output logic [15:0]  plan_position
 );
 
   localparam logic [4:0] LANE_LIMIT = 5'(LANES);
@@ -154,7 +155,7 @@ module cuero_chunk_planner
   // literal offset is the first command's match offset, and only with far
   // parts at the chunk's far offset.
   logic         second_range_safe;
-  logic [17:0]  second_limit_need;
+  logic [6:0]   second_limit_need;
   logic         second_limit_safe;
   logic         second_allowed;
   logic         first_far_used;
@@ -170,16 +171,19 @@ module cuero_chunk_planner
   logic [4:0]   chunk_length;
   logic [4:0]   literal_total;
 
-  // The range test leaves out the second command's literal run, which only
-  // refuses a few joins near the job start and keeps an adder off the chunk
-  // length
-  assign second_range_safe = (second.match_length == 16'd0)
-                           | position_large
-                           | (position[15:0] >= second.match_offset);
-  assign second_limit_need = 18'(second.total_length) + 18'(LANES);
+  // The range test leaves out the second command's literal run, and the
+  // decoder's reach flag compares with the position of the cycle before.
+  // Both only refuse a few joins near the job start.
+  assign second_range_safe = second.match_reachable | position_large;
+
+  // A second command joins only with its whole literal run, and then its
+  // first sum is its whole length unless the match is saturated, so the
+  // limit is held against a seven-bit need instead of the full length
+  assign second_limit_need = 7'(second.first_sum) + 7'(LANES);
   assign second_limit_safe = ~limit_enable
                            | (limit_left[31:18] != 14'd0)
-                           | (limit_left[17:0] >= second_limit_need);
+                           | ((second.match_short != 5'd31)
+                              & ((limit_left[17:7] != 11'd0) | (limit_left[6:0] >= second_limit_need)));
   assign second_allowed = second_valid
                         & second.offset_continued
                         & ~second.is_end
@@ -392,6 +396,7 @@ module cuero_chunk_planner
   assign limit_low = limit_choice[join_kind];
   assign limit_high_next = limit_left[31:5] - 27'd1;
   assign position_large = position[31:16] != 16'd0;
+  assign plan_position = position[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin

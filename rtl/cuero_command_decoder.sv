@@ -50,6 +50,7 @@ module cuero_command_decoder
   input  logic          second_retire,
   input  command_t      second_update,
   input  logic          planner_end,
+  input  logic [15:0]   plan_position,
 
   // Status and events
   output logic          stopped,
@@ -276,21 +277,27 @@ module cuero_command_decoder
   assign offset_exhausted = ofs_block_valid & (ofs_used == ofs_block_count);
   assign header_take = queue_space & (state == STATE_HEADER) & (available != 5'd0);
 
-  // Both parses are judged before the state picks one
+  // Both parses are judged before the state picks one. A parse is ready
+  // when it needs no offset or has one. It is also decidable when the
+  // block's offsets are used up, which can only end in an error.
+  logic [1:0]   parse_ready;
   logic [1:0]   parse_decidable;
+  logic         command_ready;
 
   always_comb begin
     for (int shift = 0; shift < 2; shift++) begin
-      parse_decidable[shift] = parse_complete[shift]
-                             & (parse[shift].length_error
-                                | ~parse[shift].offset_select
-                                | offset_exhausted
-                                | ofs_head_valid);
+      parse_ready[shift] = parse_complete[shift]
+                         & (parse[shift].length_error
+                            | ~parse[shift].offset_select
+                            | ofs_head_valid);
+      parse_decidable[shift] = parse_ready[shift] | (parse_complete[shift] & offset_exhausted);
     end
   end
 
   assign command_take = header_cycle ? header_take & (header_byte[7:2] == 6'd0) & parse_decidable[1]
                                      : queue_space & (state == STATE_COMMAND) & parse_decidable[0];
+  assign command_ready = header_cycle ? header_take & (header_byte[7:2] == 6'd0) & parse_ready[1]
+                                      : queue_space & (state == STATE_COMMAND) & parse_ready[0];
 
   // A delta chunk is never longer than its offset
   logic [4:0]   literal_cap;
@@ -383,20 +390,23 @@ module cuero_command_decoder
   // Stream consumption
   // ---------------------------------------------------------------------------
   // The take and the pop leave out the error checks, because an error stops
-  // the decoder and the bytes that it consumed no longer matter
+  // the decoder and the bytes that it consumed no longer matter. For the
+  // same reason they follow the ready command, which differs from the taken
+  // one only when a pop finds the block's offsets used up, so the offset
+  // count compare stays off the stream consumption.
   always_comb begin
     if (header_cycle) begin
-      if (command_take) begin
+      if (command_ready) begin
         cmd_take = parse_end[1][2:0];
       end else begin
         cmd_take = 3'(header_take);
       end
     end else begin
-      cmd_take = command_take ? parse[0].needed : 3'd0;
+      cmd_take = command_ready ? parse[0].needed : 3'd0;
     end
   end
 
-  assign ofs_pop = command_take & offset_select & ofs_head_valid;
+  assign ofs_pop = command_ready & offset_select & ofs_head_valid;
   assign lit_block_pop = finish_block;
   assign cmd_block_pop = finish_block;
   assign ofs_block_pop = finish_block;
@@ -472,23 +482,41 @@ module cuero_command_decoder
 
   assign queue_clear = job_clear | planner_end;
 
+  // Match reach of every entry
+  command_t [2:0] current_entry;
+  command_t       push_current;
+
+  // Each entry's reach flag is refreshed at the planner position of this
+  // cycle. The position never falls within a job, so a flag read one cycle
+  // later may only refuse a join, and the planner's join test keeps the
+  // position compare off its path.
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      current_entry[slot] = queue_entry[slot];
+      current_entry[slot].match_reachable = (queue_entry[slot].match_short == 5'd0)
+                                          | (plan_position >= queue_entry[slot].match_offset);
+    end
+    push_current = push_entry;
+    push_current.match_reachable = (push_entry.match_short == 5'd0) | (plan_position >= push_entry.match_offset);
+  end
+
   always_comb begin
     planned_valid = queue_valid;
-    planned_entry = queue_entry;
+    planned_entry = current_entry;
     if (command_issue) begin
       if (!first_retire) begin
         planned_entry[0] = first_update;
       end else if (!second_join) begin
         planned_valid = {1'b0, queue_valid[2:1]};
-        planned_entry[0] = queue_entry[1];
-        planned_entry[1] = queue_entry[2];
+        planned_entry[0] = current_entry[1];
+        planned_entry[1] = current_entry[2];
       end else if (!second_retire) begin
         planned_valid = {1'b0, queue_valid[2:1]};
         planned_entry[0] = second_update;
-        planned_entry[1] = queue_entry[2];
+        planned_entry[1] = current_entry[2];
       end else begin
         planned_valid = {2'b00, queue_valid[2]};
-        planned_entry[0] = queue_entry[2];
+        planned_entry[0] = current_entry[2];
       end
     end
   end
@@ -517,7 +545,7 @@ module cuero_command_decoder
   always_ff @(posedge clk) begin
     queue_entry <= planned_entry;
     if (push) begin
-      queue_entry[push_slot] <= push_entry;
+      queue_entry[push_slot] <= push_current;
     end
   end
 

@@ -169,6 +169,7 @@ module cuero_datapath
   logic         second_join;
   logic         second_retire;
   command_t     second_update;
+  logic [15:0]  plan_position;
 
   cuero_command_decoder #(
     .LANES (LANES)
@@ -206,6 +207,7 @@ module cuero_datapath
     .second_retire    (second_retire),
     .second_update    (second_update),
     .planner_end      (end_issued),
+    .plan_position    (plan_position),
     .stopped          (decoder_stopped),
     .event_command    (event_command),
     .event_block      (event_block)
@@ -247,7 +249,8 @@ module cuero_datapath
     .chunk           (plan),
     .end_issued      (end_issued),
     .end_code        (end_code),
-    .end_position    (end_position)
+    .end_position    (end_position),
+    .plan_position   (plan_position)
   );
 
   // ---------------------------------------------------------------------------

@@ -38,6 +38,8 @@ package cuero_datapath_pkg;
   // length, join_limit the end of a chunk that a match may reach, and the
   // two signed rooms the chunk bytes that may come before this command's
   // whole literal run or whole command when it joins a chunk.
+  // match_reachable marks a match whose source lay at or after the job start
+  // at the planner's position of the cycle before.
   typedef struct packed {
     logic        is_end;
     logic        started;
@@ -62,6 +64,7 @@ package cuero_datapath_pkg;
     logic [4:0]  join_limit;
     logic [6:0]  literal_room;
     logic [6:0]  match_room;
+    logic        match_reachable;
   } command_t;
 
   function automatic logic [4:0] saturate_short(input logic [15:0] value);
