@@ -106,8 +106,10 @@ Reset             Outcome
                   of reset, and ``out_tkeep`` and ``out_tlast`` are zero (section
                   4.3). A CONTROL command in transfer while the reset is asserted,
                   or launched up to one ``core_clk`` cycle after the end of reset,
-                  is dropped. It is acknowledged without effect, and
-                  COMMAND_PENDING clears. CONFIG and OUT_LIMIT keep their values.
+                  is dropped. It is acknowledged without effect,
+                  COMMAND_PENDING clears, and STATUS then reads IDLE, which
+                  shows that a dropped START did not run. CONFIG and OUT_LIMIT
+                  keep their values.
 ``ring_rst_n``    Returns CONFIG and OUT_LIMIT to their reset values and clears the
                   ring side's copies of the status and counters and its REJECTED
                   flag (section 8.2). The copies are refreshed within 8
@@ -137,10 +139,10 @@ The four streams follow AXI4-Stream. A beat transfers at a rising edge of
 is ``tdata[7:0]``. An input stream's ``tready`` is low in each of the following
 cases:
 
-- no job is running, or the job has stopped after an error or ABORT,
+- no job is running, or the job has stopped (section 6.3),
 - the stream's block FIFO holds four completed blocks,
 - the stream's buffer has no room for a full beat,
-- the stream has had a keep error in this job (section 4.2),
+- the stream has had a keep error (section 4.2),
 - the core reset is asserted or has not yet ended.
 
 ``tready`` is registered and does not depend on ``tvalid``. It reserves room
@@ -169,8 +171,9 @@ data of lanes whose keep bit is low is ignored.
 
 The beat with the illegal ``tkeep`` is taken at the port, but it is neither
 stored nor counted. The stream's ``tready`` then stays low until the slice is
-emptied by the next accepted START, by the ABORT that returns it to IDLE or
-by a core reset.
+emptied by the ABORT that returns it to IDLE or by a core reset. An accepted
+START keeps the keep error, so a bad beat of the next job that was taken
+before its START is reported in that job (section 6.4).
 
 4.3 Output stream
 -----------------
@@ -263,6 +266,16 @@ block's literal count, or whose pop would exceed its offset count, fails as
 soon as the count is known. A command cut off by the end of the block's command
 bytes, and a block with no command byte, are truncation errors.
 
+A stream's count for a block is known once the stream's ``tlast`` beat for the
+block has been taken. Blocks arrive in order, so until then every literal byte
+or offset that the stream has delivered belongs to the block. At the block end
+a literal byte or offset held beyond those that the commands used is therefore
+a count error at once, without waiting for ``tlast``. A surplus larger than the
+buffer, whose ``tlast`` could never be taken, ends the job in the same way. The
+offset check comes first. The literal check decides only when the offset count
+is known and equal, and nothing is decided while the offset count is unknown
+and no surplus offset is held.
+
 6 Job control
 =============
 
@@ -299,11 +312,17 @@ ABORT      IDLE                 no effect
 An accepted START captures OUT_LIMIT, IRQ_DONE_EN and IRQ_ERROR_EN for the job.
 It clears the counters, the error code, the error position and REJECTED. It
 sets the output position to 0, the last offset to 1 and the history window to
-zero.
+zero. It keeps the buffers, the block FIFOs and the keep errors, which may
+already hold the job's first beats (section 6.4).
 
-ABORT in BUSY issues no further command. Chunks already issued complete, the
-output is ended with ``out_tlast``, and after that handshake the buffers, block
-FIFOs, decoder and pipeline are emptied and the state becomes IDLE. ABORT
+ABORT in BUSY issues no further command, also while the decoder waits for
+stream input in the middle of a block or of a command. Chunks already issued
+complete, the output is ended with ``out_tlast``, on an empty beat if no byte
+is left, and after that handshake the buffers, block FIFOs, keep errors,
+decoder and pipeline are emptied and the state becomes IDLE. An ABORT that
+reaches the core in the cycle of the ``out_tlast`` handshake is still an ABORT
+in BUSY. One that reaches it after the handshake finds DONE or ERROR and
+empties the slice at once. ABORT in IDLE leaves nothing pending. ABORT
 records no error code. When it meets a job that has already found an error
 but not yet completed its ``out_tlast`` handshake, the state still becomes
 IDLE, and that error's code and position stay visible until the next START. A
@@ -318,19 +337,30 @@ After the block marked LAST has ended without error, the output is ended with
 
 On an error the decoder stops at the failing command, which produces no byte.
 Earlier commands complete, and the output is ended with ``out_tlast`` as above.
-The error code and position are recorded (section 7), every ``tready`` stays
-low, and the state becomes ERROR after the ``out_tlast`` handshake. DONE, the
-error status and the emptying after ABORT all take effect only after the
-``out_tlast`` handshake.
+The error code and position are recorded (section 7), and the state becomes
+ERROR after the ``out_tlast`` handshake. DONE, the error status and the
+emptying after ABORT all take effect only after the ``out_tlast`` handshake.
 
-6.4 Flush before START
+The job has stopped once every command before the failing one, or every
+command of the job, has issued its last chunk, or once ABORT has been
+received. The streams still take beats until then, because an earlier command
+may wait for its literals. After that every ``tready`` stays low until the
+next START.
+
+6.4 Input before START
 ----------------------
 
 The stream ports take no beat outside BUSY, or after the job has stopped. A
-beat that the entropy stage presents after an error, an ABORT or a core reset
-belongs to the old job and would be taken by the next one. Software must
+beat taken after the job's last block, which can happen while the job is
+still BUSY (for example under ``out_tready`` low), belongs to the next job. It
+stays buffered through DONE and the next START and is decoded only after that
+START, and a keep error that it carries is reported in that job. Only ABORT
+and a core reset empty the buffers.
+
+A beat that the entropy stage presents after an error, an ABORT or a core
+reset belongs to the old job and would be taken by the next one. Software must
 therefore flush the entropy stage's queues to the slice before it writes the
-next START.
+next START in those cases. After DONE no flush is needed.
 
 6.5 Output limit and interrupt
 ------------------------------
@@ -370,7 +400,8 @@ Code  Name                Condition                                             
 7     keep                an illegal ``tkeep`` on any input stream                    see text
 ====  ==================  ==========================================================  ========
 
-At the end of a block the offset count is checked before the literal count. A
+At the end of a block the offset count is checked before the literal count,
+also for a surplus found before the stream's ``tlast`` (section 5.4). A
 keep error is detected at the port. It is reported when the decoder works on a
 block that the stream with the illegal beat never completed, at that block's
 header or, when the decoder has already begun the block, at its next command.
@@ -575,12 +606,20 @@ A ring read of a counter while it counts           With FREEZE 0 the value is a 
                                                    counters are one snapshot.
 A ring read of STATUS while the state changes      The old or the new status, never a mixture,
                                                    since the copies change at one edge.
-ABORT in mid-block                                 Chunks already issued complete, ``out_tlast`` ends
-                                                   the output, then the slice is emptied and IDLE.
+ABORT in mid-block or mid-command, also while      Chunks already issued complete, ``out_tlast`` ends
+the decoder waits for stream input                 the output, then the slice is emptied and IDLE.
 ABORT while the ``out_tlast`` beat waits under     The beat stays valid until its handshake. The
 back-pressure                                      slice is emptied and IDLE after it.
+ABORT in the cycle of the ``out_tlast`` handshake  An ABORT in BUSY. The slice is emptied and IDLE.
+ABORT after the ``out_tlast`` handshake            The state is DONE or ERROR, and the slice is
+                                                   emptied at once.
 A beat presented after an error or ABORT           Not taken before the next START. Software flushes
                                                    the entropy stage before START.
+A beat of the next job presented while the job     Taken until the job has stopped, kept through DONE
+is BUSY                                            and START, and decoded after START.
+A block end before a stream's ``tlast`` beat       A surplus already held on that stream is a count
+                                                   error at once. Without one the decoder waits for
+                                                   the count.
 An error found after the last byte has left        ``out_tlast`` on a beat with ``out_tkeep`` zero.
 A keep error and a command error in one block      The error that the decoder meets first is
                                                    recorded. At one header or command the keep

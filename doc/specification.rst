@@ -193,7 +193,11 @@ word that the write side still holds. Block boundaries are kept only in the
 block FIFOs. Each holds four entries of 24 bits, one per completed block, with
 the block's count of bytes or offsets. The decoder uses the counts to find each
 block's end and to check that the commands consumed exactly the block's
-literals and offsets.
+literals and offsets. Each block FIFO also counts the block still open on its
+stream, so a surplus is found at the block end before the stream's ``tlast``,
+which a surplus larger than the buffer would keep out. Only ABORT and the core
+reset empty the buffers and block FIFOs, so beats of the next job that arrive
+before its START are kept.
 
 The capacities follow from the macro shapes, as derived below.
 

@@ -14,7 +14,8 @@ module cuero_block_fifo #(
   output logic                  head_valid,
   output logic [23:0]           head_count,
   input  logic                  pop,
-  output logic [2:0]            entries
+  output logic [2:0]            entries,
+  output logic [23:0]           open_count
 );
 
   logic [23:0] running;
@@ -83,5 +84,6 @@ module cuero_block_fifo #(
   end
 
   assign head_valid = entries != '0;
+  assign open_count = running;
 
 endmodule

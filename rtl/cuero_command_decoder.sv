@@ -38,6 +38,10 @@ module cuero_command_decoder
   input  logic          cmd_keep_error,
   input  logic          ofs_keep_error,
 
+  // Units of each stream's open block
+  input  logic [23:0]   lit_block_open,
+  input  logic [23:0]   ofs_block_open,
+
   // Decoded command queue (stage 3)
   output logic          command_valid,
   output command_t      command,
@@ -51,8 +55,7 @@ module cuero_command_decoder
   input  command_t      second_update,
   input  logic          planner_end,
 
-  // Status and events
-  output logic          stopped,
+  // Events
   output logic          event_command,
   output logic          event_block
 );
@@ -276,6 +279,18 @@ module cuero_command_decoder
   assign offset_exhausted = ofs_block_valid & (ofs_used == ofs_block_count);
   assign header_take = queue_space & (state == STATE_HEADER) & (available != 5'd0);
 
+  // Surplus at the block end while a stream's count is unknown. Every unit of
+  // the open block belongs to this block, so more than the commands used is a
+  // count error at once, also when it fills the buffer and keeps tlast out.
+  // Registered from a cycle of block end, when no take changes the used counts.
+  logic         lit_surplus;
+  logic         ofs_surplus;
+
+  always_ff @(posedge clk) begin
+    lit_surplus <= block_end & (lit_block_open > lit_used);
+    ofs_surplus <= block_end & (ofs_block_open > ofs_used);
+  end
+
   // Both parses are judged before the state picks one
   logic [1:0]   parse_decidable;
 
@@ -340,17 +355,15 @@ module cuero_command_decoder
       push_end = 1'b1;
       push_entry.error_code = ERROR_TRUNCATED;
     end else if (queue_space && state == STATE_COMMAND && block_end) begin
-      if (lit_block_valid && ofs_block_valid) begin
-        if (ofs_used != ofs_block_count) begin
-          push_end = 1'b1;
-          push_entry.error_code = ERROR_OFFSET_COUNT;
-        end else if (lit_used != lit_block_count) begin
-          push_end = 1'b1;
-          push_entry.error_code = ERROR_LITERAL_COUNT;
-        end else begin
-          finish_block = 1'b1;
-          push_end = block_last;
-        end
+      if (ofs_block_valid ? (ofs_used != ofs_block_count) : ofs_surplus) begin
+        push_end = 1'b1;
+        push_entry.error_code = ERROR_OFFSET_COUNT;
+      end else if (ofs_block_valid && (lit_block_valid ? (lit_used != lit_block_count) : lit_surplus)) begin
+        push_end = 1'b1;
+        push_entry.error_code = ERROR_LITERAL_COUNT;
+      end else if (lit_block_valid && ofs_block_valid) begin
+        finish_block = 1'b1;
+        push_end = block_last;
       end
     end else if (queue_space && state == STATE_COMMAND && truncated) begin
       push_end = 1'b1;
@@ -525,7 +538,6 @@ module cuero_command_decoder
   assign command = queue_entry[0];
   assign command_next_valid = queue_valid[1];
   assign command_next = queue_entry[1];
-  assign stopped = state == STATE_STOPPED;
 
   // ---------------------------------------------------------------------------
   // Events

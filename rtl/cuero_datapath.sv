@@ -44,6 +44,11 @@ module cuero_datapath
   input  logic          cmd_keep_error,
   input  logic          ofs_keep_error,
 
+  // Units of each stream's open block
+  input  logic [23:0]   lit_block_open,
+  input  logic [23:0]   cmd_block_open,
+  input  logic [23:0]   ofs_block_open,
+
   // Job commands
   input  logic          job_start,
   input  logic          job_abort,
@@ -80,7 +85,7 @@ module cuero_datapath
   logic         job_begin;
   logic         job_clear;
   logic         abort_request;
-  logic         decoder_stopped;
+  logic         buffers_empty;
   logic         end_issued;
   logic [3:0]   end_code;
   logic [31:0]  end_position;
@@ -92,7 +97,7 @@ module cuero_datapath
     .job_start          (job_start),
     .job_abort          (job_abort),
     .job_irq_enable     (job_irq_enable),
-    .decoder_stopped    (decoder_stopped),
+    .buffers_empty      (buffers_empty),
     .end_issued         (end_issued),
     .end_code           (end_code),
     .end_position       (end_position),
@@ -108,6 +113,15 @@ module cuero_datapath
     .job_error_position (job_error_position),
     .irq                (irq)
   );
+
+  // Nothing of the next job held in any stream
+  always_ff @(posedge clk) begin
+    buffers_empty <= ~(lit_block_valid | cmd_block_valid | ofs_block_valid)
+                   & (lit_block_open == 24'd0)
+                   & (cmd_block_open == 24'd0)
+                   & (ofs_block_open == 24'd0)
+                   & ~(lit_keep_error | cmd_keep_error | ofs_keep_error);
+  end
 
   // ---------------------------------------------------------------------------
   // Pipeline advance
@@ -195,6 +209,8 @@ module cuero_datapath
     .lit_keep_error   (lit_keep_error),
     .cmd_keep_error   (cmd_keep_error),
     .ofs_keep_error   (ofs_keep_error),
+    .lit_block_open   (lit_block_open),
+    .ofs_block_open   (ofs_block_open),
     .command_valid    (command_valid),
     .command          (command),
     .command_next_valid (command_next_valid),
@@ -206,7 +222,6 @@ module cuero_datapath
     .second_retire    (second_retire),
     .second_update    (second_update),
     .planner_end      (end_issued),
-    .stopped          (decoder_stopped),
     .event_command    (event_command),
     .event_block      (event_block)
   );

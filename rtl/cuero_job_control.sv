@@ -14,7 +14,7 @@ module cuero_job_control
   input  logic [1:0]   job_irq_enable,
 
   // Pipeline
-  input  logic         decoder_stopped,
+  input  logic         buffers_empty,
   input  logic         end_issued,
   input  logic [3:0]   end_code,
   input  logic [31:0]  end_position,
@@ -40,7 +40,9 @@ module cuero_job_control
   logic        idle_or_done;
   logic        abort_now;
   logic        job_finish;
+  logic        abort_seen;
   logic        finish_clear;
+  logic        end_reached;
 
   assign busy = state == JOB_BUSY;
   assign idle_or_done = (state == JOB_IDLE) || (state == JOB_DONE);
@@ -50,7 +52,15 @@ module cuero_job_control
   assign abort_now = job_abort & ((state == JOB_DONE) || (state == JOB_ERROR));
   assign job_finish = busy & last_handshake;
   assign job_clear = job_begin | abort_now | finish_clear;
-  assign job_flush = job_clear;
+
+  // START keeps the buffers, block FIFOs and keep errors, because beats taken
+  // after the last block belong to the next job. Buffers that hold nothing are
+  // still emptied, so that such a job starts at the first buffer word, where
+  // the literal prefetch keeps up with 16-byte takes from the start.
+  assign job_flush = abort_now | finish_clear | (job_begin & buffers_empty);
+
+  // An ABORT that arrives with the out_tlast handshake still finds BUSY
+  assign abort_seen = abort_pending | job_abort;
 
   // The slice is emptied in the cycle after the out_tlast handshake of an
   // aborted job, so that out_tready reaches only the packer and this flop
@@ -58,7 +68,7 @@ module cuero_job_control
     if (!rst_n) begin
       finish_clear <= 1'b0;
     end else begin
-      finish_clear <= job_finish & abort_pending;
+      finish_clear <= job_finish & abort_seen;
     end
   end
 
@@ -73,13 +83,23 @@ module cuero_job_control
     end else if (abort_now) begin
       state <= JOB_IDLE;
     end else if (job_finish) begin
-      if (abort_pending) begin
+      if (abort_seen) begin
         state <= JOB_IDLE;
       end else if (job_error_code != ERROR_NONE) begin
         state <= JOB_ERROR;
       end else begin
         state <= JOB_DONE;
       end
+    end
+  end
+
+  // The streams stay open until the end token issues, because the commands
+  // ahead of a failing one may still wait for their literals
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_begin) begin
+      end_reached <= 1'b0;
+    end else if (busy && end_issued) begin
+      end_reached <= 1'b1;
     end
   end
 
@@ -155,7 +175,7 @@ module cuero_job_control
   end
 
   assign abort_request = busy & abort_pending;
-  assign stream_enable = busy & ~abort_pending & ~decoder_stopped;
+  assign stream_enable = busy & ~abort_pending & ~end_reached;
   assign job_state = state;
 
 endmodule

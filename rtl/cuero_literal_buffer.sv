@@ -21,6 +21,7 @@ module cuero_literal_buffer (
   output logic         block_valid,
   output logic [23:0]  block_count,
   input  logic         block_pop,
+  output logic [23:0]  block_open,
   output logic         keep_error
 );
 
@@ -181,7 +182,8 @@ module cuero_literal_buffer (
     .head_valid  (block_valid),
     .head_count  (block_count),
     .pop         (block_pop),
-    .entries     (block_entries)
+    .entries     (block_entries),
+    .open_count  (block_open)
   );
 
   // ---------------------------------------------------------------------------

@@ -88,6 +88,9 @@ module cuero_lzd #(
   logic         ofs_block_valid;
   logic [23:0]  ofs_block_count;
   logic         ofs_block_pop;
+  logic [23:0]  lit_block_open;
+  logic [23:0]  cmd_block_open;
+  logic [23:0]  ofs_block_open;
   logic         lit_keep_error;
   logic         cmd_keep_error;
   logic         ofs_keep_error;
@@ -183,6 +186,7 @@ module cuero_lzd #(
     .block_valid   (lit_block_valid),
     .block_count   (lit_block_count),
     .block_pop     (lit_block_pop),
+    .block_open    (lit_block_open),
     .keep_error    (lit_keep_error)
   );
 
@@ -202,6 +206,7 @@ module cuero_lzd #(
     .block_valid   (cmd_block_valid),
     .block_count   (cmd_block_count),
     .block_pop     (cmd_block_pop),
+    .block_open    (cmd_block_open),
     .keep_error    (cmd_keep_error)
   );
 
@@ -221,6 +226,7 @@ module cuero_lzd #(
     .block_valid   (ofs_block_valid),
     .block_count   (ofs_block_count),
     .block_pop     (ofs_block_pop),
+    .block_open    (ofs_block_open),
     .keep_error    (ofs_keep_error)
   );
 
@@ -257,6 +263,9 @@ module cuero_lzd #(
     .lit_keep_error     (lit_keep_error),
     .cmd_keep_error     (cmd_keep_error),
     .ofs_keep_error     (ofs_keep_error),
+    .lit_block_open     (lit_block_open),
+    .cmd_block_open     (cmd_block_open),
+    .ofs_block_open     (ofs_block_open),
     .job_start          (job_start),
     .job_abort          (job_abort),
     .job_out_limit      (job_out_limit),
