@@ -87,7 +87,8 @@
       "+test=abort",
       "+test=ring",
       "+test=reset_core",
-      "+test=reset_ring_fabric"
+      "+test=reset_ring_fabric",
+      "+test=consecutive"
     ]
   },
   "spec": "doc/specification.rst",

@@ -623,6 +623,68 @@ def case_ahead(rng):
 
 
 # ==============================================================================
+# Surplus beyond a buffer
+# ==============================================================================
+
+def case_surplus(rng):
+    """The last block's commands use 1,000 literals and pop 12 offsets. A
+    surplus larger than the buffer keeps that stream's tlast out of the slice,
+    and a small one lets it in; both end with the same code and position."""
+
+    def surplus_job(literals, offsets):
+        local = random.Random(f"{SEED}-surplus")
+        job = error_prefix(local)
+        job.begin(last=True)
+        for index in range(10):
+            job.command(random_bytes(local, 100), 20, 16 + index if index < 6 else None)
+        for index in range(6):
+            job.command(b"", 8, 40 + index)
+        job.raw(literals=random_bytes(local, literals),
+                offsets=[local.randrange(1, model.MAX_OFFSET + 1) for _ in range(offsets)])
+        return job
+
+    for name, literals, offsets, error in (
+            ("err_literal_surplus",       4000, 0,    model.ERROR_LITERAL_COUNT),
+            ("err_literal_surplus_small", 3,    0,    model.ERROR_LITERAL_COUNT),
+            ("err_offset_surplus",        0,    1500, model.ERROR_OFFSET_COUNT),
+            ("err_offset_surplus_small",  0,    1,    model.ERROR_OFFSET_COUNT)):
+        job = surplus_job(literals, offsets)
+        block = job.streams()[-1]
+        assert len(block.literals) == 1000 + literals and len(block.offsets) == 12 + offsets
+        write_case(name, job.streams(), job.output, error, job.position)
+
+
+# ==============================================================================
+# Consecutive jobs
+# ==============================================================================
+
+def case_early(rng):
+    """Two jobs whose streams the bench sends back to back, so that the second
+    job's first blocks can enter while the first job still runs."""
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 120), 30, 40)
+    job.command(random_bytes(rng, 9), 12, 7)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 60), 100, 150)
+    job.command(random_bytes(rng, 5), 20)
+    write_case("early_a", job.streams(), job.output)
+
+    # Delta literals whose source lies before the job start read zero, so a
+    # last offset or history kept from the first job would show
+    job = JobBuilder()
+    job.begin(delta=True)
+    job.command(random_bytes(rng, 24))
+    job.command(b"", 0, 200)
+    job.command(random_bytes(rng, 40), 16, 20)
+    job.begin()
+    job.command(random_bytes(rng, 80), 50, 90)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 33), 40, 100)
+    write_case("early_b", job.streams(), job.output)
+
+
+# ==============================================================================
 # Workload
 # ==============================================================================
 
@@ -649,6 +711,8 @@ CASES = {
     "partial":     case_partial,
     "errors":      case_errors,
     "ahead":       case_ahead,
+    "surplus":     case_surplus,
+    "early":       case_early,
     "workload":    case_workload,
 }
 

@@ -185,12 +185,15 @@ module cuero_lzd_tb;
   logic  case_far           = 1'b0;
   logic  expect_bank_stalls = 1'b0;
   logic  case_parsed        = 1'b0;
+  int    case_beats [3];
+  int    next_base  [3];
 
   int    cmd_block_first [MAX_BLOCKS];
   int    block_out_end   [MAX_BLOCKS];
   logic  block_lone_far  [MAX_BLOCKS];
   int    block_order     [MAX_BLOCKS];
   longint block_cmd_cycle [MAX_BLOCKS];
+  logic  cmd_beat_split  [MAX_BEATS];
 
   // ===========================================================================
   // Bench state shared by the domains
@@ -204,6 +207,7 @@ module cuero_lzd_tb;
   logic source_hold   [3];
   logic source_taken  [3];
   logic source_open   [3];
+  int   source_limit  [3];
   logic source_enable  = 1'b0;
   logic source_flush   = 1'b1;
   int   source_order   = ORDER_PARALLEL;
@@ -226,6 +230,7 @@ module cuero_lzd_tb;
   longint first_accept_cycle = 0;
   longint tlast_cycle        = 0;
   longint last_activity      = 0;
+  longint last_accept        = 0;
   longint output_stall_count = 0;
   real    first_accept_ns    = 0.0;
   real    tlast_ns           = 0.0;
@@ -311,6 +316,9 @@ module cuero_lzd_tb;
     int    value;
     int    shift;
     int    commands;
+    int    command_start;
+    int    beat_ends [$];
+    int    next_end;
     logic  lone;
     logic  delta;
     logic [7:0] command;
@@ -330,17 +338,22 @@ module cuero_lzd_tb;
     case_far      = 1'b0;
     cmd_block_first[0] = 0;
     block_bytes.delete();
+    beat_ends.delete();
 
     for (beat = 0; beat < source_count[CMD]; beat++) begin
       for (lane = 0; lane < keep_count({8'b0, cmd_beat[beat][71:64]}); lane++) begin
         block_bytes.push_back(cmd_beat[beat][8 * lane +: 8]);
       end
+      beat_ends.push_back(block_bytes.size());
+      cmd_beat_split[beat] = 1'b0;
       if (cmd_beat[beat][72]) begin
         commands = 0;
         lone     = 1'b0;
         delta    = block_bytes[0][0];
         cursor   = 1;
+        next_end = 0;
         while (cursor < block_bytes.size()) begin
+          command_start = cursor;
           command = block_bytes[cursor];
           cursor++;
           run   = int'(command[6:4]);
@@ -377,6 +390,16 @@ module cuero_lzd_tb;
           if (match > 0 && last_offset > 64) begin
             case_far = 1'b1;
           end
+
+          // Command beats that end inside this command
+          while (next_end < beat_ends.size() && beat_ends[next_end] <= command_start) begin
+            next_end++;
+          end
+          while (next_end < beat_ends.size() && beat_ends[next_end] < cursor) begin
+            cmd_beat_split[cmd_block_first[block] + next_end] = 1'b1;
+            next_end++;
+          end
+
           commands++;
           lone     = (run == 0) && (match > 0) && (match <= 16) && (last_offset > 64);
           position = position + run + match;
@@ -392,6 +415,7 @@ module cuero_lzd_tb;
         end
         cmd_block_first[block] = beat + 1;
         block_bytes.delete();
+        beat_ends.delete();
       end
     end
     case_blocks = block;
@@ -428,7 +452,35 @@ module cuero_lzd_tb;
     source_count[LIT]   = int'(meta[0]);
     source_count[CMD]   = int'(meta[1]);
     source_count[OFS]   = int'(meta[2]);
+    case_beats          = source_count;
     parse_case();
+  endtask
+
+  // Loads a second case's beats behind the current one's, so that the
+  // sources present them as soon as the current case's last beats are taken
+  task automatic append_case(input string name);
+    string       folder;
+    logic [31:0] next_meta [9];
+    folder = {"tests/cases/", name, "/"};
+    if (!file_exists({folder, "meta.hex"}) || !file_exists({folder, "lit.hex"}) || !file_exists({folder, "cmd.hex"})
+        || !file_exists({folder, "ofs.hex"})) begin
+      fail($sformatf("test case %s is missing or incomplete", name));
+      return;
+    end
+    $readmemh({folder, "meta.hex"}, next_meta);
+    for (int stream = 0; stream < 3; stream++) begin
+      if (source_count[stream] + int'(next_meta[stream]) > MAX_BEATS) begin
+        fail($sformatf("test cases %s and %s together are larger than the bench holds", case_name, name));
+        return;
+      end
+      next_base[stream] = source_count[stream];
+    end
+    $readmemh({folder, "lit.hex"}, lit_beat, next_base[LIT], next_base[LIT] + int'(next_meta[0]) - 1);
+    $readmemh({folder, "cmd.hex"}, cmd_beat, next_base[CMD], next_base[CMD] + int'(next_meta[1]) - 1);
+    $readmemh({folder, "ofs.hex"}, ofs_beat, next_base[OFS], next_base[OFS] + int'(next_meta[2]) - 1);
+    for (int stream = 0; stream < 3; stream++) begin
+      source_count[stream] = source_count[stream] + int'(next_meta[stream]);
+    end
   endtask
 
   // ===========================================================================
@@ -634,6 +686,9 @@ module cuero_lzd_tb;
     if (accepted || out_tvalid === 1'b1) begin
       last_activity = core_cycle;
     end
+    if (accepted) begin
+      last_accept = core_cycle;
+    end
 
     // Interrupt
     if (core_armed && !core_in_reset) begin
@@ -701,7 +756,7 @@ module cuero_lzd_tb;
       end else if (source_valid[stream] && !source_taken[stream]) begin
         source_valid[stream] = 1'b1;
       end else if (source_enable && !source_hold[stream] && source_index[stream] < source_count[stream]
-                   && source_may_send(stream)
+                   && source_index[stream] < source_limit[stream] && source_may_send(stream)
                    && $urandom_range(99) >= gap_percent) begin
         source_valid[stream] = 1'b1;
       end else begin
@@ -910,6 +965,7 @@ module cuero_lzd_tb;
   logic        status_reset_seen = 1'b0;
   logic        start_in_error    = 1'b0;
   logic        exact_limit       = 1'b0;
+  logic        keep_sources      = 1'b0;
   int          limit_bit         = 18;
 
   task automatic read_status(output logic [31:0] status);
@@ -943,6 +999,9 @@ module cuero_lzd_tb;
     tlast_cycle        = 0;
     output_stall_count = 0;
     latency_block      = 0;
+  endtask
+
+  task automatic clear_sources();
     for (int stream = 0; stream < 3; stream++) begin
       source_index[stream]  = 0;
       source_blocks[stream] = 0;
@@ -957,6 +1016,7 @@ module cuero_lzd_tb;
     ring_idle(1);
     load_case(name);
     clear_sink();
+    clear_sources();
     sink_total    = int'(meta[3]);
 
     // OUT_LIMIT none, exactly the output size, or one high bit over a
@@ -1106,9 +1166,9 @@ module cuero_lzd_tb;
       check_read(REG_ERROR_POSITION, meta[5], $sformatf("case %s ERROR_POSITION", case_name));
     end else begin
       for (int stream = 0; stream < 3; stream++) begin
-        if (source_index[stream] != source_count[stream]) begin
+        if (source_index[stream] < case_beats[stream]) begin
           fail($sformatf("case %s: %0d of %0d %s beats taken at DONE", case_name, source_index[stream],
-                         source_count[stream], stream_name(stream)));
+                         case_beats[stream], stream_name(stream)));
         end
       end
     end
@@ -1124,8 +1184,10 @@ module cuero_lzd_tb;
       abort_job("ABORT after an error");
       ring_idle(2);
     end
-    source_enable = 1'b0;
-    source_flush  = 1'b1;
+    if (!keep_sources) begin
+      source_enable = 1'b0;
+      source_flush  = 1'b1;
+    end
   endtask
 
   // START in BUSY or ERROR sets REJECTED and leaves the state as it is
@@ -1164,6 +1226,42 @@ module cuero_lzd_tb;
     sink_strict_last   = strict;
     sink_early_last    = 1'b0;
     sink_hold_last     = 1'b0;
+    source_limit       = '{MAX_BEATS, MAX_BEATS, MAX_BEATS};
+  endtask
+
+  // Waits until no beat has been taken, and with outputs also no output
+  // beat presented, for the given number of core cycles
+  task automatic wait_quiet(input int cycles, input logic outputs, input string what);
+    longint quiet;
+    int     rounds;
+    rounds = 0;
+    do begin
+      ring_idle(4);
+      rounds++;
+      quiet = core_cycle - (outputs ? last_activity : last_accept);
+    end while (quiet < cycles && rounds < 200 && !bench_failed);
+    if (quiet < cycles) begin
+      fail($sformatf("%s: the slice never stayed quiet for %0d cycles", what, cycles));
+    end
+  endtask
+
+  // Makes the appended case the current one and keeps the beats of it that
+  // were taken during the previous job
+  task automatic take_next_case(input string name);
+    int taken  [3];
+    int blocks [3];
+    for (int stream = 0; stream < 3; stream++) begin
+      taken[stream]  = source_index[stream] - next_base[stream];
+      blocks[stream] = source_blocks[stream] - case_blocks;
+    end
+    load_case(name);
+    for (int stream = 0; stream < 3; stream++) begin
+      source_index[stream]  = taken[stream];
+      source_blocks[stream] = blocks[stream];
+    end
+    clear_sink();
+    sink_total    = int'(meta[3]);
+    job_out_limit = meta[3];
   endtask
 
   // ===========================================================================
@@ -1541,6 +1639,8 @@ module cuero_lzd_tb;
                          "err_length_match", "outlimit", "err_keep_lit", "err_keep_cmd", "err_keep_ofs", "err_keep_odd",
                          "err_keep_partial"};
     string ahead [$] = '{"err_literal_ahead", "err_literal_ahead_tail", "err_offset_ahead"};
+    string surplus [$] = '{"err_literal_surplus", "err_literal_surplus_small", "err_offset_surplus",
+                           "err_offset_surplus_small"};
 
     // A bad beat may never end its block, so keep errors take parallel streams
     foreach (names[i]) begin
@@ -1565,6 +1665,21 @@ module cuero_lzd_tb;
       start_in_error = (i % 2 == 1);
       run_case(ahead[i]);
     end
+
+    // Surplus literals or offsets beyond what the buffer holds keep that
+    // stream's tlast out, and the block end must not wait for it; a small
+    // surplus of the same block gives the same code and position
+    foreach (surplus[i]) begin
+      if (only_case != "" && only_case != surplus[i]) begin
+        continue;
+      end
+      configure(ORDER_PARALLEL, 10 * (i % 2), 100 - 30 * (i % 2), 1'b0);
+      job_config     = (i % 2 == 0) ? CONFIG_IRQ_ERROR : CONFIG_DEFAULT;
+      start_in_error = (i >= 2);
+      run_case(surplus[i]);
+      $display("case %s: %0d of %0d literal and %0d of %0d offset beats taken", surplus[i], source_index[LIT],
+               source_count[LIT], source_index[OFS], source_count[OFS]);
+    end
     start_in_error = 1'b0;
     job_config     = CONFIG_DEFAULT;
 
@@ -1572,6 +1687,60 @@ module cuero_lzd_tb;
     configure(ORDER_PARALLEL, 0, 100, 1'b1);
     run_case("outlimit_exact");
     run_case("near");
+  endtask
+
+  // Stops one stream after a beat in mid-block, or for the command stream
+  // after a beat that ends inside a command, waits until the slice is quiet
+  // with output still due, and ends the job with ABORT
+  task automatic abort_starved(input string name, input int stream, input string what);
+    logic [31:0] status;
+    int          stop;
+    configure(ORDER_PARALLEL, 0, 100, 1'b0);
+    job_prepare(name);
+    stop = source_count[stream] / 2;
+    while (stop < source_count[stream]
+           && (beat_last(stream, stop) || (stream == CMD && !cmd_beat_split[stop]))) begin
+      stop++;
+    end
+    if (stop >= source_count[stream]) begin
+      fail($sformatf("%s: case %s has no %s beat to stop after", what, name, stream_name(stream)));
+      return;
+    end
+    source_limit[stream] = stop + 1;
+    job_program();
+    ring_idle(2);
+    job_send_start();
+    wait_quiet(200, 1'b1, what);
+    if (source_index[stream] != stop + 1 || sink_ended || sink_position >= sink_total) begin
+      fail($sformatf("%s: %0d %s beats taken and output byte %0d of %0d before ABORT, expected a stop after beat %0d",
+                     what, source_index[stream], stream_name(stream), sink_position, sink_total, stop));
+    end
+    job_status(status);
+    if (status[1:0] != STATE_BUSY) begin
+      fail($sformatf("%s: STATUS %s while the streams wait, expected BUSY", what, state_name(status[1:0])));
+    end
+    $display("%s: stopped after %s beat %0d, output byte %0d of %0d", what, stream_name(stream), stop,
+             sink_position, sink_total);
+
+    // out_tlast ends the output, then IDLE
+    sink_early_last = 1'b1;
+    irq_expected    = 1'b0;
+    expect_write(REG_CONTROL, CONTROL_ABORT, 32'd0, what);
+    job_progress(MAX_BYTES + 1);
+    if (!sink_ended) begin
+      fail($sformatf("%s: no out_tlast after ABORT", what));
+    end
+    job_wait_state(STATE_IDLE, what);
+    ring_idle(STATUS_POLLS);
+    expect_read(REG_STATUS, 32'd0, $sformatf("%s: STATUS", what));
+    expect_read(REG_OUT_BYTES, sink_position, $sformatf("%s: OUT_BYTES", what));
+
+    // The stopped stream's next beats are presented and not taken
+    source_limit[stream] = MAX_BEATS;
+    ring_idle(20);
+    source_enable  = 1'b0;
+    source_flush   = 1'b1;
+    expected_state = STATE_IDLE;
   endtask
 
   task automatic test_abort();
@@ -1629,6 +1798,30 @@ module cuero_lzd_tb;
     source_enable  = 1'b0;
     source_flush   = 1'b1;
     expected_state = STATE_IDLE;
+
+    // ABORT while a stream waits in mid-block and in mid-command
+    abort_starved("drain", LIT, "ABORT with the literals stopped in mid-block");
+    abort_starved("drain", CMD, "ABORT with a command's extension bytes missing");
+    configure(ORDER_PARALLEL, 0, 100, 1'b1);
+    run_case("near");
+
+    // ABORT that reaches the core after the out_tlast handshake empties at
+    // once, and an ABORT in IDLE leaves nothing for the next job to meet
+    irq_expected = job_config[0];
+    job_start("partial");
+    job_progress(MAX_BYTES + 1);
+    if (!sink_ended || sink_position != sink_total) begin
+      fail($sformatf("job ended at byte %0d of %0d before ABORT right after DONE", sink_position, sink_total));
+    end
+    job_abort("ABORT right after DONE");
+    expect_read(REG_STATUS, 32'd0, "STATUS after ABORT right after DONE");
+    source_enable = 1'b0;
+    source_flush  = 1'b1;
+    expect_write(REG_CONTROL, CONTROL_ABORT, 32'd0, "ABORT in IDLE");
+    ring_idle(10);
+    expect_read(REG_STATUS, 32'd0, "STATUS after ABORT in IDLE");
+    configure(ORDER_PARALLEL, 20, 70, 1'b0);
+    run_case("drain");
 
     // Empty job and a last block without commands
     configure(ORDER_PARALLEL, 0, 100, 1'b0);
@@ -1786,6 +1979,29 @@ module cuero_lzd_tb;
     job_finish();
   endtask
 
+  // COMMAND_PENDING clears and STATUS shows IDLE, and the START never runs
+  task automatic wait_start_dropped(input string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      job_status(status);
+      polls++;
+    end while (status[STATUS_PENDING] && polls < 2 * STATUS_POLLS && !bench_failed);
+    if (status !== 32'd0) begin
+      fail($sformatf("%s: STATUS %h after %0d ring cycles, expected IDLE with COMMAND_PENDING clear", what, status,
+                     polls));
+    end
+    $display("%s: IDLE with COMMAND_PENDING clear in STATUS read %0d after the reset", what, polls);
+    ring_idle(20);
+    expect_read(REG_STATUS, 32'd0, $sformatf("%s: STATUS later", what));
+    for (int stream = 0; stream < 3; stream++) begin
+      if (source_index[stream] != 0) begin
+        fail($sformatf("%s: %0d %s beats taken", what, source_index[stream], stream_name(stream)));
+      end
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] status;
 
@@ -1835,8 +2051,7 @@ module cuero_lzd_tb;
     @(posedge ring_clk);
     #(1.0);
     core_rst_n = 1'b1;
-    ring_idle(12);
-    expect_read(REG_STATUS, 32'd0, "STATUS after a START dropped by core reset");
+    wait_start_dropped("START during core reset");
 
     // START in the first ring cycle after the core reset ends
     @(posedge core_clk);
@@ -1865,6 +2080,38 @@ module cuero_lzd_tb;
     configure(ORDER_PARALLEL, 0, 100, 1'b0);
     run_case("near");
     test_mode = 1'b0;
+  endtask
+
+  // Holds the ring reset from mid-job until after the job's out_tlast
+  // handshake, with no frame sent, then releases it and waits for its end
+  task automatic ring_reset_over_job_end(input real phase_ns);
+    int cycles;
+    int position;
+    @(posedge ring_clk);
+    #(phase_ns);
+    if (sink_ended) begin
+      fail("the job ended before the ring reset");
+    end
+    ring_rst_n = 1'b0;
+    position   = sink_position;
+    cycles     = 0;
+    while (!sink_ended && cycles < 4000 && !bench_failed) begin
+      @(posedge ring_clk);
+      cycles++;
+    end
+    if (!sink_ended) begin
+      fail($sformatf("no out_tlast within %0d ring cycles of the ring reset (byte %0d of %0d)", cycles, sink_position,
+                     sink_total));
+    end
+    $display("ring reset from output byte %0d of %0d, out_tlast %0d ring cycles later", position, sink_total, cycles);
+    repeat (4) @(posedge ring_clk);
+    if (irq !== irq_expected) begin
+      fail($sformatf("irq %b after the job end during ring reset, expected %b", irq, irq_expected));
+    end
+    #(3.0);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    #(1.0);
   endtask
 
   task automatic test_reset_ring_fabric();
@@ -1904,6 +2151,16 @@ module cuero_lzd_tb;
     configure(ORDER_SERIAL, 10, 80, 1'b0);
     run_case("near");
 
+    // A job that ends during a ring reset reads DONE and irq once it ends
+    job_config   = CONFIG_IRQ_DONE;
+    irq_expected = 1'b1;
+    configure(ORDER_PARALLEL, 0, 70, 1'b0);
+    job_start("bankhold");
+    job_progress(sink_total / 4);
+    ring_reset_over_job_end(6.3);
+    job_finish();
+    job_config = CONFIG_DEFAULT;
+
     // With test_mode high each port reset acts at once, and the fabric data
     // and a ring frame pass at the first edge after the port is released
     test_mode = 1'b1;
@@ -1918,6 +2175,56 @@ module cuero_lzd_tb;
     pulse_fab_reset(1, 0.83);
     repeat (4) @(posedge fab_clk);
     test_mode = 1'b0;
+  endtask
+
+  // The second job's beats follow the first job's on every stream. With the
+  // output held, the first job stays BUSY after its last block has entered,
+  // and the second job's first block enters behind it.
+  task automatic back_to_back(input string first, input string second, input logic hold);
+    logic [31:0] status;
+    int          taken [3];
+    configure(ORDER_PARALLEL, hold ? 0 : 20, hold ? 0 : 60, 1'b0);
+    job_prepare(first);
+    append_case(second);
+    job_program();
+    ring_idle(2);
+    job_send_start();
+    if (hold) begin
+      wait_quiet(200, 1'b0, "input behind a held output");
+      for (int stream = 0; stream < 3; stream++) begin
+        if (source_blocks[stream] < case_blocks + 1) begin
+          fail($sformatf("%s stream took %0d blocks with the output held, expected the %0d of case %s and one of %s",
+                         stream_name(stream), source_blocks[stream], case_blocks, first, second));
+        end
+      end
+      job_status(status);
+      if (status[1:0] != STATE_BUSY || sink_ended) begin
+        fail($sformatf("case %s: STATUS %s with the output held", first, state_name(status[1:0])));
+      end
+      sink_ready_percent = 100;
+    end
+    keep_sources = 1'b1;
+    job_finish();
+    keep_sources = 1'b0;
+    for (int stream = 0; stream < 3; stream++) begin
+      taken[stream] = source_index[stream] - next_base[stream];
+    end
+    $display("case %s: %0d literal, %0d command and %0d offset beats taken before its START", second, taken[LIT],
+             taken[CMD], taken[OFS]);
+
+    // The beats wait through DONE and are decoded after START
+    ring_idle(20);
+    take_next_case(second);
+    job_program();
+    ring_idle(2);
+    job_send_start();
+    job_finish();
+  endtask
+
+  task automatic test_consecutive();
+    back_to_back("early_a", "early_b", 1'b1);
+    back_to_back("early_b", "early_a", 1'b0);
+    back_to_back("partial", "near", 1'b0);
   endtask
 
   // ===========================================================================
@@ -1963,6 +2270,8 @@ module cuero_lzd_tb;
       source_taken[stream]  = 1'b0;
       source_open[stream]   = 1'b0;
       source_hold[stream]   = 1'b0;
+      source_limit[stream]  = MAX_BEATS;
+      case_beats[stream]    = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2004,6 +2313,7 @@ module cuero_lzd_tb;
       "ring":              test_ring();
       "reset_core":        test_reset_core();
       "reset_ring_fabric": test_reset_ring_fabric();
+      "consecutive":       test_consecutive();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
