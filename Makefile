@@ -12,7 +12,8 @@ SIGNOFF     := signoff/$(DESIGN).toml
 THREADS     ?= 8
 PYTHON      ?= python3
 
-RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+# The package comes first, as in design.json
+RTL_FILES   := rtl/cuero_datapath_pkg.sv $(filter-out rtl/cuero_datapath_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES := $(sort $(wildcard tb/*.sv tb/macros/*.sv))
 
 .PHONY: all model-test cases lint bench mutants coverage ci ci-function ci-layout clean
@@ -36,7 +37,7 @@ cases:
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
-	  $(RTL_FILES) tb/macros/*.sv
+	  checks/lint.vlt $(RTL_FILES) tb/macros/*.sv checks/clock_gate_cell.v
 
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
