@@ -175,3 +175,71 @@ and channel widths recomputed from the stated figures.
        The bench checks zero on every job without a far source and a
        non-zero count on bankhold, whose exact count no document fixes.
      - ``+test=history`` (case bankhold), and every job without a far source
+
+3 Second review of the plan
+===========================
+
+A second review worked five cases through the plan and the requirements
+without running anything. Each case was then turned into a directed test or a
+timing check and run on the design. The table below gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A corrupt block carries 5,000 literal bytes and its commands use 1,000.
+       The block-end check waited for the literal count, which exists only
+       after ``lit_tlast``, but the 4,000 surplus bytes filled the buffer and
+       kept ``lit_tlast`` out, so the job hung with no error. More than 1,024
+       surplus offsets hung in the same way. The bench reproduced both hangs.
+     - high
+     - Once a block's commands have ended, the decoder ends the job with the
+       count error as soon as the slice holds more literals or offsets of the
+       open block than the commands used, with the offset check first.
+     - ``+test=errors`` (cases err_literal_surplus, err_offset_surplus and
+       their small variants)
+   * - R15
+     - Job B's first beats are taken while job A still waits under
+       back-pressure for its ``out_tlast`` handshake. START of job B emptied
+       the buffers, so B lost them and hung. The bench reproduced it.
+     - high
+     - START no longer empties the buffers, block FIFOs or keep-error flags.
+       Beats taken after a job's last block are decoded by the next job, and
+       only ABORT and a core reset empty the slice.
+     - ``+test=consecutive`` (cases early_a and early_b)
+   * - R16
+     - ABORT is written while the entropy stage has stopped in mid-block, or
+       while the slice is idle. The design already ended a starved job with
+       ``out_tlast`` and ignored ABORT in IDLE. An ABORT that reached the core
+       in the cycle of the final ``out_tlast`` handshake was lost.
+     - medium
+     - ABORT acts by the job state. An ABORT in the cycle of the final
+       handshake now counts as ABORT in BUSY.
+     - ``+test=abort`` (starved in mid-block and mid-command, just after
+       DONE, in IDLE)
+   * - R17
+     - With ``scan_en`` and ``test_mode`` held at 1, OpenSTA passes no edge
+       through the clock gates, so about 6,700 registers behind them would
+       carry no shift timing.
+     - high
+     - None needed in the design. The sign-off command times registers
+       behind a clock gate whose test enable is held, and its constrained
+       check fails on any register without a clock in either mode.
+     - Sign-off ``shift`` mode at SS and FF (section 13.3 of the Cuero-LZD
+       Specification)
+   * - R18
+     - A job ends during a ring reset, or START is written during a core
+       reset. DONE is a level in the core domain, so the ring copies show it
+       after the ring reset, and a START during a core reset is dropped and
+       leaves STATUS at IDLE. The design already behaved so.
+     - medium
+     - None. The outcomes are stated in the interface document, sections 3.2
+       and 12.
+     - ``+test=reset_ring_fabric`` (job ending in a ring reset),
+       ``+test=reset_core`` (START during the reset)

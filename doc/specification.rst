@@ -799,16 +799,23 @@ Run                            Covers
 ``+test=errors``               every error code and position, counts that disagree with ``tlast``, surplus
                                literals and a surplus offset at a block end with the next block's
                                commands already in, beats after an error not taken, START in ERROR, then
-                               jobs after the flush
+                               jobs after the flush, then surpluses of 4,000 literals and 1,500 offsets,
+                               larger than their buffers, and small ones
 ``+test=abort``                ABORT in mid-block and while the ``out_tlast`` beat waits, empty job, last
-                               block without commands, ABORT in DONE and IDLE, START with ABORT, restart
+                               block without commands, ABORT in DONE and IDLE, START with ABORT, restart,
+                               ABORT while the streams stop in mid-block and in mid-command, ABORT just
+                               after DONE
 ``+test=ring``                 every register bit, unmapped addresses, other nodes, START while busy,
                                writes during a job that apply at the next START, FREEZE, ABORT dropped
                                while START is in transfer
 ``+test=reset_core``           core reset in mid-traffic and in DONE, START during the reset dropped,
                                START in the first ring cycle after it, ending with ``test_mode`` at 1
 ``+test=reset_ring_fabric``    ring and fabric resets in mid-traffic and while idle, frames during a ring
-                               reset lost, fabric stage data, ending with ``test_mode`` at 1
+                               reset lost, a job that ends during a ring reset read as DONE after it,
+                               fabric stage data, ending with ``test_mode`` at 1
+``+test=consecutive``          jobs whose successor's first blocks are taken while the job still waits
+                               under back-pressure, then started and checked, with random ``out_tready``
+                               and input gaps
 =============================  =============================================================================
 
 After every job the bench checks OUT_BYTES and OUTPUT_STALLS exactly,
