@@ -57,7 +57,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: model-test
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 
 ci-layout: synth
 	$(MAKE) ci-flow THREADS=8
