@@ -374,6 +374,7 @@ module cuero_chunk_planner
   // ---------------------------------------------------------------------------
   // Both move by at most LANES, so only their low bits see the chunk length;
   // the high bits take a value prepared from registers.
+  logic         position_step;
   logic [5:0]   position_low;
   logic [26:0]  position_high_next;
   logic [5:0]   limit_low;
@@ -398,12 +399,18 @@ module cuero_chunk_planner
   assign position_large = position[31:16] != 16'd0;
   assign plan_position = position[15:0];
 
+  // Both also step at an end that finds its literals ready, which keeps the
+  // checks of the command off their enable. The end report takes the
+  // position before that edge, and nothing issues after an end until the
+  // next job clears both.
+  assign position_step = advance & ~stopped & first_valid & lit_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
       position <= 32'd0;
       limit_left <= job_out_limit;
       limit_enable <= job_out_limit != 32'd0;
-    end else if (issue_chunk) begin
+    end else if (position_step) begin
       position[4:0] <= position_low[4:0];
       if (position_low[5]) begin
         position[31:5] <= position_high_next;

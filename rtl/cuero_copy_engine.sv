@@ -9,6 +9,10 @@ module cuero_copy_engine (
   input  logic                  job_clear,
   input  logic                  advance,
 
+  // Stage 9 window selects
+  input  logic [1:0]            order_row,
+  input  logic [15:0][5:0]      order_near_index,
+
   // Stage 10 chunk and its decoded lane controls
   input  logic                  chunk_valid,
   input  logic [11:0]           chunk_line,
@@ -18,7 +22,7 @@ module cuero_copy_engine (
   input  logic [15:0]           lane_delta,
   input  logic [15:0]           lane_far,
   input  logic [15:0]           lane_first_line,
-  input  logic [15:0][5:0]      lane_near_index,
+  input  logic [15:0][3:0]      lane_near_column,
   input  logic [15:0][3:0]      lane_literal_index,
   input  logic [63:0]           window_write,
   input  logic [15:0][7:0]      far_data,
@@ -42,26 +46,55 @@ module cuero_copy_engine (
   input  logic                  queue_write
 );
 
-  // ---------------------------------------------------------------------------
-  // Merge
-  // ---------------------------------------------------------------------------
   logic [63:0][7:0]  window;
-  logic [15:0][7:0]  literal_bytes;
-  logic [15:0][7:0]  source_bytes;
-  logic [15:0][7:0]  near_bytes;
-  logic [127:0]      completed_line;
-  logic [1:0]        first_row;
+  logic [15:0][7:0]  merged_lanes;
   logic              merge;
   logic              line_done;
 
   assign merge = advance & chunk_valid;
   assign line_done = merge & completes_line;
-  assign first_row = chunk_line[1:0];
+
+  // ---------------------------------------------------------------------------
+  // Window selects, one cycle ahead
+  // ---------------------------------------------------------------------------
+  // The near bytes and the first line of the chunk at stage 9 are taken from
+  // the window at the edge that moves the chunk to stage 10. A byte that the
+  // same edge merges is marked and taken from the merged lanes instead, so
+  // the merge loop selects among 16 bytes and not across the whole window.
+  logic [15:0][7:0]  near_early;
+  logic [15:0]       near_recent;
+  logic [15:0][7:0]  line_early;
+  logic [15:0]       line_recent;
+  logic              early_clk;
+
+  cuero_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      near_early[lane] <= window[order_near_index[lane]];
+      near_recent[lane] <= chunk_valid & window_write[order_near_index[lane]];
+      line_early[lane] <= window[16 * order_row + lane];
+      line_recent[lane] <= chunk_valid & window_write[16 * order_row + lane];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Merge
+  // ---------------------------------------------------------------------------
+  logic [15:0][7:0]  literal_bytes;
+  logic [15:0][7:0]  source_bytes;
+  logic [15:0][7:0]  near_bytes;
+  logic [127:0]      completed_line;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       literal_bytes[lane] = lit_window_data[8 * lane_literal_index[lane] +: 8];
-      near_bytes[lane] = window[lane_near_index[lane]];
+      near_bytes[lane] = near_recent[lane] ? merged_lanes[lane_near_column[lane]] : near_early[lane];
       source_bytes[lane] = lane_far[lane] ? far_data[lane] : near_bytes[lane];
       if (!lane_literal[lane]) begin
         merge_data[lane] = source_bytes[lane];
@@ -99,6 +132,11 @@ module cuero_copy_engine (
     end
   end
 
+  // The merged lanes hold the last merge for the selects of the next chunk
+  always_ff @(posedge window_clk) begin
+    merged_lanes <= merge_data;
+  end
+
   // ---------------------------------------------------------------------------
   // Completed line
   // ---------------------------------------------------------------------------
@@ -106,8 +144,10 @@ module cuero_copy_engine (
     for (int lane = 0; lane < 16; lane++) begin
       if (lane_active[lane] && lane_first_line[lane]) begin
         completed_line[8 * lane +: 8] = merge_data[lane];
+      end else if (line_recent[lane]) begin
+        completed_line[8 * lane +: 8] = merged_lanes[lane];
       end else begin
-        completed_line[8 * lane +: 8] = window[16 * first_row + lane];
+        completed_line[8 * lane +: 8] = line_early[lane];
       end
     end
   end
@@ -150,28 +190,31 @@ module cuero_copy_engine (
   // of them are unwritten. The head is copied into its own register, which
   // drives the write data of all sixteen banks.
   logic [2:0]   queue_count;
-  logic [2:0]   head_remaining;
+  logic [2:0]   count_if_write;
+  logic [2:0]   count_if_held;
   logic [1:0]   head_entry;
-  logic         head_from_merge;
   logic         head_from_recent;
   logic         head_enable;
   logic         head_clk;
 
-  // The head entry after a write is chosen from the count alone, so the late
-  // queue write only selects between it and the completed line
-  assign head_remaining = queue_count - 3'(queue_write);
+  // The head loads entry count - 2 after a write with two or more lines
+  // queued, and the completed line otherwise (a write of the last line, or a
+  // line into an empty queue). Both choices follow from the count alone, so
+  // the late queue write reaches only the clock gate and the count select.
   assign head_entry = 2'(queue_count - 3'd2);
-  assign head_from_merge = head_remaining == 3'd0;
-  assign head_from_recent = queue_write & (queue_count >= 3'd2);
-  assign head_enable = queue_write | (line_done & head_from_merge);
+  assign head_from_recent = queue_count >= 3'd2;
+  assign head_enable = queue_write | (line_done & ~queue_valid);
   assign queue_valid = queue_count != 3'd0;
   assign queue_full = queue_count[2];
+
+  assign count_if_write = line_done ? queue_count : queue_count - 3'd1;
+  assign count_if_held = line_done ? queue_count + 3'd1 : queue_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n || job_clear) begin
       queue_count <= 3'd0;
     end else begin
-      queue_count <= queue_count + 3'(line_done) - 3'(queue_write);
+      queue_count <= queue_write ? count_if_write : count_if_held;
     end
   end
 

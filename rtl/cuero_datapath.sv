@@ -300,7 +300,9 @@ module cuero_datapath
   logic [15:0]       lane_delta;
   logic [15:0]       lane_far;
   logic [15:0]       lane_first_line;
-  logic [15:0][5:0]  lane_near_index;
+  logic [1:0]        order_row;
+  logic [15:0][5:0]  order_near_index;
+  logic [15:0][3:0]  lane_near_column;
   logic [15:0][3:0]  lane_literal_index;
   logic [63:0]       window_write;
   logic [15:0][7:0]  far_data;
@@ -326,13 +328,15 @@ module cuero_datapath
     .align_line           (align_line),
     .align_literal_total (align_literal_total),
     .order_literal_total (order_literal_total),
+    .order_row       (order_row),
+    .order_near_index (order_near_index),
     .align_completes_line (align_completes_line),
     .lane_active     (lane_active),
     .lane_literal    (lane_literal),
     .lane_delta      (lane_delta),
     .lane_far        (lane_far),
     .lane_first_line (lane_first_line),
-    .lane_near_index (lane_near_index),
+    .lane_near_column (lane_near_column),
     .lane_literal_index (lane_literal_index),
     .window_write    (window_write),
     .far_data        (far_data)
@@ -349,6 +353,8 @@ module cuero_datapath
     .scan_en         (scan_en),
     .job_clear       (job_clear),
     .advance         (advance),
+    .order_row       (order_row),
+    .order_near_index (order_near_index),
     .chunk_valid     (align_merge),
     .chunk_line      (align_line),
     .completes_line  (align_completes_line),
@@ -357,7 +363,7 @@ module cuero_datapath
     .lane_delta      (lane_delta),
     .lane_far        (lane_far),
     .lane_first_line (lane_first_line),
-    .lane_near_index (lane_near_index),
+    .lane_near_column (lane_near_column),
     .lane_literal_index (lane_literal_index),
     .window_write    (window_write),
     .far_data        (far_data),

@@ -29,6 +29,8 @@ module cuero_forward_align
   output logic                  order_valid,
   output logic                  order_end,
   output logic [4:0]            order_literal_total,
+  output logic [1:0]            order_row,
+  output logic [15:0][5:0]      order_near_index,
 
   // Aligned source register (stage 10)
   output logic                  align_valid,
@@ -41,7 +43,7 @@ module cuero_forward_align
   output logic [15:0]           lane_delta,
   output logic [15:0]           lane_far,
   output logic [15:0]           lane_first_line,
-  output logic [15:0][5:0]      lane_near_index,
+  output logic [15:0][3:0]      lane_near_column,
   output logic [15:0][3:0]      lane_literal_index,
   output logic [63:0]           window_write,
   output logic [15:0][7:0]      far_data
@@ -120,6 +122,46 @@ module cuero_forward_align
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Near index (cycle 9)
+  // ---------------------------------------------------------------------------
+  // The window index of each lane's near source is decoded a stage ahead of
+  // the other lane controls, so the copy engine can select the window bytes
+  // at the edge that moves the chunk to the merge.
+  logic [15:0][3:0] select_byte;
+  logic [15:0][3:0] select_pattern;
+  logic [15:0][5:0] near_index;
+  logic [15:0]      select_first_literal;
+  logic [15:0]      select_first_match;
+  logic [15:0]      select_middle;
+  logic [3:0]       select_period;
+
+  assign select_period = select_chunk.replicate ? select_chunk.match_period : 4'd1;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      select_byte[lane] = 4'(lane) - select_chunk.position[3:0];
+      select_first_literal[lane] = 5'(select_byte[lane]) < select_chunk.literal_end;
+      select_first_match[lane] = ~select_first_literal[lane]
+                               & (5'(select_byte[lane]) < select_chunk.match_end);
+      select_middle[lane] = select_first_match[lane]
+                          | (~select_first_literal[lane]
+                           & (5'(select_byte[lane]) < select_chunk.next_literal_end));
+      if (select_first_match[lane] && select_chunk.replicate) begin
+        select_pattern[lane] = select_byte[lane] % select_period;
+      end else begin
+        select_pattern[lane] = select_byte[lane];
+      end
+      if (select_first_literal[lane]) begin
+        near_index[lane] = select_chunk.first_base + 6'(select_byte[lane]);
+      end else if (select_middle[lane]) begin
+        near_index[lane] = select_chunk.middle_base + 6'(select_pattern[lane]);
+      end else begin
+        near_index[lane] = select_chunk.next_base + 6'(select_byte[lane]);
+      end
+    end
+  end
+
   // Stage 9 keeps what the lane decode and the rotation need
   typedef struct packed {
     logic        is_end;
@@ -135,11 +177,6 @@ module cuero_forward_align
     logic [3:0]  far_parts;
     logic [3:0]  far_rotate;
     logic [4:0]  zero_count;
-    logic [5:0]  first_base;
-    logic [5:0]  middle_base;
-    logic [5:0]  next_base;
-    logic        replicate;
-    logic [3:0]  match_period;
     logic        completes_line;
   } order_t;
 
@@ -186,16 +223,13 @@ module cuero_forward_align
     order_chunk.far_parts <= select_chunk.far_parts;
     order_chunk.far_rotate <= select_chunk.far_rotate;
     order_chunk.zero_count <= select_chunk.zero_count;
-    order_chunk.first_base <= select_chunk.first_base;
-    order_chunk.middle_base <= select_chunk.middle_base;
-    order_chunk.next_base <= select_chunk.next_base;
-    order_chunk.replicate <= select_chunk.replicate;
-    order_chunk.match_period <= select_chunk.match_period;
     order_chunk.completes_line <= select_chunk.completes_line;
+    order_near_index <= near_index;
   end
 
   assign order_end = order_chunk.is_end;
   assign order_literal_total = order_chunk.literal_total;
+  assign order_row = order_chunk.position[5:4];
 
   always_ff @(posedge order_data_clk) begin
     order_data <= source_line;
@@ -204,11 +238,9 @@ module cuero_forward_align
   // ---------------------------------------------------------------------------
   // Lane decode (cycle 10)
   // ---------------------------------------------------------------------------
-  // Lane l carries the chunk byte j = l - position modulo 16. Replicated
-  // match bytes read the pattern period back from the window, and the second
+  // Lane l carries the chunk byte j = l - position modulo 16. The second
   // command's literals follow the first command's in the literal window.
   logic [15:0][3:0] chunk_byte;
-  logic [15:0][3:0] pattern_byte;
   logic [15:0][3:0] literal_index;
   logic [15:0]      active;
   logic [15:0]      in_first_literal;
@@ -219,15 +251,12 @@ module cuero_forward_align
   logic [15:0]      delta;
   logic [15:0]      far;
   logic [15:0]      first_row;
-  logic [15:0][5:0] near_index;
   logic [15:0][1:0] window_row;
   logic [63:0]      row_write;
   logic [3:0]       start_lane;
-  logic [3:0]       period;
   logic [3:0]       literal_gap;
 
   assign start_lane = order_chunk.position[3:0];
-  assign period = order_chunk.replicate ? order_chunk.match_period : 4'd1;
   assign literal_gap = 4'(order_chunk.match_end - order_chunk.literal_end);
 
   always_comb begin
@@ -252,18 +281,6 @@ module cuero_forward_align
                  | (in_first_match[lane] & order_chunk.far_parts[1])
                  | (in_next_literal[lane] & order_chunk.far_parts[2])
                  | (in_next_match[lane] & order_chunk.far_parts[3]));
-      if (in_first_match[lane] && order_chunk.replicate) begin
-        pattern_byte[lane] = chunk_byte[lane] % period;
-      end else begin
-        pattern_byte[lane] = chunk_byte[lane];
-      end
-      if (in_first_literal[lane]) begin
-        near_index[lane] = order_chunk.first_base + 6'(chunk_byte[lane]);
-      end else if (in_first_match[lane] || in_next_literal[lane]) begin
-        near_index[lane] = order_chunk.middle_base + 6'(pattern_byte[lane]);
-      end else begin
-        near_index[lane] = order_chunk.next_base + 6'(chunk_byte[lane]);
-      end
       if (in_next_literal[lane]) begin
         literal_index[lane] = chunk_byte[lane] - literal_gap;
       end else begin
@@ -320,7 +337,9 @@ module cuero_forward_align
     lane_far <= far;
     lane_literal_index <= literal_index;
     lane_first_line <= first_row;
-    lane_near_index <= near_index;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_near_column[lane] <= order_near_index[lane][3:0];
+    end
     window_write <= row_write;
   end
 

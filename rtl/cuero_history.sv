@@ -142,8 +142,23 @@ module cuero_history
   assign request_far = request_valid & request_chunk.far_read & ~request_chunk.is_end;
   assign waiting_far = waiting_valid & waiting_chunk.far_read & ~waiting_chunk.is_end;
 
-  // The write of each outcome of advance is prepared, and advance picks one
-  assign queue_write = advance ? |write_if_advance : |write_if_held;
+  // The write of each outcome of advance is prepared, and advance picks one.
+  // Only the head line's bank can be written, so the queue write tests that
+  // bank alone rather than gathering all sixteen.
+  logic [3:0]  head_bank;
+  logic        head_wing;
+  logic        head_requested;
+  logic        head_waiting;
+  logic        head_replayed;
+
+  assign head_bank = queue_tag[3:0];
+  assign head_wing = head_bank[0];
+  assign head_requested = request_far & (request_bank[head_wing] == head_bank[3:1]);
+  assign head_waiting = waiting_far & (waiting_bank[head_wing] == head_bank[3:1]);
+  assign head_replayed = replay[head_wing] & (waiting_bank[head_wing] == head_bank[3:1]);
+  assign queue_write = queue_valid
+                     & ~head_replayed
+                     & (advance ? ~head_requested : ~(head_waiting & ~bank_stall));
   assign replay_pending = |replay;
 
   // Even banks are the west wing, odd banks the east wing
