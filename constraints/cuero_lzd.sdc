@@ -105,7 +105,10 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 # capture, and the tester holds it for a whole shift period around each capture edge, so it is launched by no
 # functional clock. Both are bounded like the resets, to a core period from the port with the clock latencies
 # left out, and carry no hold check. An input delay on the core clock's tree would count the tree's latency at
-# the launch but not at the far end of the bound.
+# the launch but not at the far end of the bound. The zero input delay at the clock's source edge only marks
+# the paths as clocked, because the timer's constraint check counts an endpoint reached from an unclocked port
+# as untimed even under the bound.
+set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
