@@ -95,3 +95,20 @@ record in this folder.
      - -
      - 35,696
      - RTL timing rounds 1 and 2; early sign-off PARTIAL, all its checks pass
+
+2 RTL Freeze
+============
+
+The RTL is frozen at commit c424fcb, the RTL of the first full pass. Its bench
+passes all 12 runs, coverage reaches 99.4% of lines and 99.4% of branches
+with no exclusion, and mutants reach 27 of 30 and 20 of 20 (run b2 and the
+same run repeated on that commit). From then on each RTL change names in its
+commit message the report, review or failing test that calls for it. The
+changes after the freeze are listed below.
+
+=========  ==========================================================  =========================
+Commit     Change                                                      Reason
+=========  ==========================================================  =========================
+425a921    literal window selected from the prefetch in parallel       worst path of run p5,
+           with the take, no shifter after the 64:1 select             -135.9 ps at SS
+=========  ==========================================================  =========================
