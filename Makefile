@@ -69,6 +69,7 @@ ci-layout: synth
 -include flow/synth.mk
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/signoff.mk
 -include flow/kit_update.mk
 -include checks/checks.mk
 

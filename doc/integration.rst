@@ -42,14 +42,19 @@ outcome of each reset alone is given in the Cuero-LZD Interface Specification,
 section 3.
 
 The ring master must send no frame to a node whose ring reset is asserted or
-has not yet ended. Such frames are lost. A core reset ends a running job at
-once, without ``out_tlast``, so the DMA write engine's job must be reset with
-it.
+has not yet ended. Such frames are lost. After a ring reset, the ring side's
+copies of STATUS, ERROR_POSITION and the counters read their reset values
+until they are refreshed from the core, at most 8 ``ring_clk`` cycles after
+the end of reset, so software waits that long before it reads them. A job
+that ended during the ring reset then reads as DONE or ERROR. A core reset
+ends a running job at once, without ``out_tlast``, so the DMA write engine's
+job must be reset with it.
 
 ``scan_en`` comes from the SoC's test controller. It is 0 in functional
-operation and held at 1 through scan shift, and it is timed in the ``func``
-mode as a ``core_clk`` input with a budget of 470 ps, bounded to one core
-period from the pin. ``test_mode`` is static. It is 0 in functional operation
+operation and held at 1 through scan shift. It changes only between shift and
+capture, and the test controller must hold it stable for a whole shift period
+around each capture edge. Inside the slice it is bounded to one core period
+from the pin. ``test_mode`` is static. It is 0 in functional operation
 and 1 in scan, where each reset pin acts on its domain directly. In scan shift
 every clock runs at 10 ns.
 
@@ -93,6 +98,11 @@ the counters one refresh early. Software reads the counters more than 3
 ``ring_clk`` cycles after STATUS first shows DONE, which is one refresh period
 of the status copies.
 
+The entropy stage may send the next job's blocks as soon as it has sent the
+current job's last block. The slice takes them while the current job still
+waits for its last output beat, keeps them through DONE and decodes them after
+the next START.
+
 After an error, an ABORT or a core reset, the entropy stage may still present
 beats of the old job, which AXI4-Stream does not let it withdraw. The slice
 does not take them until the next START. Software must therefore flush the
@@ -105,9 +115,11 @@ next job takes the old beats as its own data.
 The slice is fed from flip-chip bumps. Its IR analysis assumes one bump of
 each rail every 50 um in both directions, each with a pad of 16 um, landing on
 the slice's supply pins. These are the M9 straps of the grid, 1.6 um wide,
-with one VDD and one VSS strap every 10.8 um across the whole die. Over the
-die the assumed map gives about 6 x 4 = 24 bumps of each rail. The SoC's bump
-map must give the slice at least this density over its outline. The static
+with one VDD and one VSS strap every 10.8 um across the whole die. The VSS
+bumps sit 25 um from the VDD bumps in both directions, and the array is
+centred on the die, which gives 6 x 4 = 24 bumps of each rail. Each bump feeds
+the one or two straps of its rail that run under its pad. The SoC's bump map
+must give the slice at least this density over its outline. The static
 drop within the slice is held to 2.5% of the supply on each rail, measured
 from the bumps. This is the slice's share of the SoC's budget, and the drop in
 the package and bumps adds to it.

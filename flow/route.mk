@@ -1,5 +1,5 @@
 # =============================================================================
-# route.mk : clock tree and global routing stages after placement
+# route.mk : clock tree, routing, fill, final views and GDS
 # =============================================================================
 
 # Read after layout.mk, whose build folder, SDC, thread count, routing layers
@@ -23,6 +23,27 @@ export HOLD_MARGIN         := 15
 # Global routing: capacity kept back on each layer, from M2 to M7
 export ROUTING_ADJUSTMENTS := 0.45 0.30 0.20 0.10 0.05 0.10
 
+# Repair on global routes: slew and capacitance margins in percent, share of
+# the failing endpoints that setup repair works on in percent, hold margin in ps
+export SLEW_MARGIN             := 20
+export CAP_MARGIN              := 20
+export GRT_SETUP_REPAIR_TNS    := 5
+export GRT_SETUP_REPAIR_PASSES := 100
+export GRT_HOLD_MARGIN         := 15
+
+# Detailed routing and fill
+export DETAILED_ROUTE_ITERATIONS := 64
+export FILL_CELLS                := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Stream out: the kit's cell layouts; the SRAM macros have none and stay as
+# their LEF abstracts
+GDS_TEMPLATE    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELL_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEF_FILES   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_EMPTY_CELLS := fakeram.*
+
 # -----------------------------------------------------------------------------
 # Stage inputs
 # -----------------------------------------------------------------------------
@@ -33,6 +54,25 @@ SETTINGS_4_cts   = $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(C
 
 INPUTS_5_1_grt  := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/global_route.tcl
 SETTINGS_5_1_grt = $(ROUTING_ADJUSTMENTS) $(SETTINGS_3_1_gpl)
+
+ROUTE_COMMON := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/route_setup.tcl
+
+INPUTS_5_2_repair  := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/grt_repair.tcl
+SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT_SETUP_REPAIR_PASSES) $(GRT_HOLD_MARGIN) \
+                      $(SETTINGS_5_1_grt)
+
+INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl
+SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
+
+INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
+SETTINGS_6_1_fill   = $(FILL_CELLS)
+
+INPUTS_6_final     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+SETTINGS_6_final    = $(SETTINGS_3_1_gpl)
+
+INPUTS_6_gds       := $(GDS_TEMPLATE) $(GDS_CELL_FILES) $(GDS_LEF_FILES) $(FLOW_HOME)/util/def2stream.py \
+                      $(FLOW_HOME)/util/generate_klayout_tech.py
+SETTINGS_6_gds      = $(GDS_EMPTY_CELLS)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -46,12 +86,55 @@ $(LAYOUT_BUILD)/4_cts.odb: $(LAYOUT_BUILD)/3_place.odb $(LAYOUT_BUILD)/4_cts.inp
 $(LAYOUT_BUILD)/5_1_grt.odb: $(LAYOUT_BUILD)/4_cts.odb $(LAYOUT_BUILD)/5_1_grt.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_1_grt.log -exit $(FLOW_SCRIPTS)/global_route.tcl
 
+$(LAYOUT_BUILD)/5_2_repair.odb: $(LAYOUT_BUILD)/5_1_grt.odb $(LAYOUT_BUILD)/5_2_repair.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_2_repair.log -exit $(FLOW_SCRIPTS)/grt_repair.tcl
+
+$(LAYOUT_BUILD)/5_3_route.odb: $(LAYOUT_BUILD)/5_2_repair.odb $(LAYOUT_BUILD)/5_3_route.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_3_route.log -exit $(FLOW_SCRIPTS)/detail_route.tcl
+
+$(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/6_1_fill.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/6_1_fill.log -exit $(FLOW_SCRIPTS)/fill.tcl
+
+$(LAYOUT_BUILD)/6_final.odb $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_final.v $(LAYOUT_BUILD)/6_final.sdc \
+$(LAYOUT_BUILD)/6_final.spef &: $(LAYOUT_BUILD)/6_1_fill.odb $(LAYOUT_BUILD)/6_final.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/6_final.log -exit $(FLOW_SCRIPTS)/final.tcl
+
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written there; a DEF streamed from elsewhere loses its vias with only a warning
+$(LAYOUT_BUILD)/6_final.gds: $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_gds.inputs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template      $(GDS_TEMPLATE) \
+	  --output        $(LAYOUT_BUILD)/klayout.lyt \
+	  --lef-files     $(GDS_LEF_FILES) \
+	  --reference-dir $(LAYOUT_BUILD)
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz \
+	  -rd design_name=$(DESIGN) \
+	  -rd in_def=$(LAYOUT_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELL_FILES)" \
+	  -rd seal_file= \
+	  -rd layer_map= \
+	  -rd tech_file=$(LAYOUT_BUILD)/klayout.lyt \
+	  -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	@grep -E "WARNING|ERROR" $(LAYOUT_BUILD)/logs/6_final_gds.log || true
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: cts grt
+.PHONY: cts grt grt_repair route fill final gds
 
 cts: $(LAYOUT_BUILD)/4_cts.odb
 
 grt: $(LAYOUT_BUILD)/5_1_grt.odb
+
+grt_repair: $(LAYOUT_BUILD)/5_2_repair.odb
+
+route: $(LAYOUT_BUILD)/5_3_route.odb
+
+fill: $(LAYOUT_BUILD)/6_1_fill.odb
+
+final: $(LAYOUT_BUILD)/6_final.odb
+
+gds: $(LAYOUT_BUILD)/6_final.gds

@@ -1,0 +1,110 @@
+# =============================================================================
+# route_setup.tcl : loading and figures for the stages after global routing
+# =============================================================================
+
+source $::env(FLOW_SCRIPTS)/layout_setup.tcl
+
+set block_name cuero_lzd
+set reports    $::env(LAYOUT_BUILD)/reports
+
+# -----------------------------------------------------------------------------
+# Stage database
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival on the built tree
+proc load_stage {odb} {
+  read_timing_views
+  read_db $::env(LAYOUT_BUILD)/$odb
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+  set_layout_parasitics
+  apply_dont_use
+}
+
+# The platform gives the M8 and M9 power straps no resistance, which stops the
+# grid analysis and the power report (PSM-0021). The values are the extraction
+# rules' sheet figures for those layers.
+proc set_top_layer_rc {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Extraction with the kit's one rule set, whose SPEF serves both corners. Each
+# corner reads it on its own: read once, the fast corner's hold was 6 ps off.
+proc extract_to {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+# Slack of one corner, with the SDC's derates and uncertainties, and the worst
+# slack of each path group, so that the asynchronous bounds and the register
+# paths of each clock read apart
+proc report_corner {corner stage} {
+  set scene [sta::find_scene $corner]
+  puts [format "Timing %-8s %s: setup WNS %s ps, TNS %s ps, hold WNS %s ps" $stage $corner \
+    [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+    [sta::format_time [sta::worst_slack_scene $scene min] 1]]
+
+  set groups {}
+  foreach group {core_clk fab_clk ring_clk {path delay} asynchronous {gated clock}} {
+    foreach side {max min} {
+      set ends [find_timing_paths -scenes $corner -path_group [list $group] -path_delay $side -group_path_count 1]
+      if {[llength $ends] > 0} {
+        lappend groups [format "%s %s %s" $group [expr {$side eq "max" ? "setup" : "hold"}] \
+          [sta::format_time [[lindex $ends 0] slack] 1]]
+      }
+    }
+  }
+  puts [format "Groups %-8s %s: %s" $stage $corner [join $groups ", "]]
+}
+
+# Instances, standard cells without the physical-only ones, and cell area
+proc report_size {stage} {
+  set instances 0
+  set logic     0
+  set fill      0
+  foreach inst [[ord::get_db_block] getInsts] {
+    incr instances
+    switch [[$inst getMaster] getType] {
+      CORE_SPACER  { incr fill }
+      CORE_WELLTAP {}
+      default      { if {![[$inst getMaster] isBlock]} { incr logic } }
+    }
+  }
+  puts [format "Size   %-8s: %d instances, %d logic cells, %d fill cells, area %.0f um2, utilization %.1f%%" \
+    $stage $instances $logic $fill [expr {[rsz::design_area] * 1e12}] [expr {[rsz::utilization] * 100}]]
+}
+
+# Ends an incremental global route and prints the number of overflowed routing
+# cells, which the router lists in its congestion report only when some remain
+proc end_incremental_route {stage file} {
+  file delete $file
+  global_route -end_incremental -congestion_report_file $file
+  set overflow 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    set overflow [regexp -all -line {bbox =} [read $channel]]
+    close $channel
+  }
+  puts [format "Route  %-8s: %d overflowed routing cells" $stage $overflow]
+}
+
+# Timing paths and electrical violators of both corners into one report
+proc write_timing_report {file} {
+  file delete $file
+  foreach corner {SS FF} {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded >> $file
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded >> $file
+    report_check_types -scenes $corner -violators -max_slew -max_capacitance -max_fanout >> $file
+  }
+}
