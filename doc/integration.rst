@@ -16,8 +16,8 @@ Its pipeline stage sits inside the slice and is exactly one register on
 ``fab_clk``. The neighbouring blocks' timing rests on that single stage, so it
 must not be changed at integration.
 
-The die is 330.372 um east-west by 206.550 um north-south (Run p1: First
-Placement of the Slice, section 2). Its pins are on the sides that the
+The die is 334.530 um east-west by 208.980 um north-south (Run f2: First
+Full Pass, section 2). Its pins are on the sides that the
 Cuero-LZD Interface Specification, section 2, gives.
 
 2 Clocks and resets

@@ -12,7 +12,7 @@ entropy stage delivers the literal, command and offset streams of every block
 already decoded, and the slice writes the plain data to the DMA write engine as
 a 128-bit AXI4-Stream.
 
-The slice is implemented flat on ASAP7 at 850 MHz. It holds about 81,000
+The slice is implemented flat on ASAP7 at 850 MHz. It holds about 88,000
 instances and 19 SRAM macros. The number of copy lanes, the parameter
 ``LANES``, bounds the length of a chunk and so sets the peak rate. The window
 select, the aligner, the literal window and the output packer are built 16
@@ -26,7 +26,9 @@ networks onto many small cells. A 12-lane build would narrow only the
 lane-proportional part of the selects, so its count would stay far above
 50,000, and the model puts its sustained rate at 8.96 bytes per cycle.
 ``LANES`` therefore stays at 16. Run s1: First Synthesis of the Slice,
-section 3, gives the counts and the reasoning.
+section 3, gives the counts and the reasoning. The timing rounds that
+followed added pipeline registers and parallel selects, and the frozen RTL
+synthesizes to 87,839 instances (Run f2: First Full Pass, section 2).
 
 The main characteristics are listed below.
 
@@ -42,7 +44,7 @@ Offsets                        1 to 65,535 bytes
 Literal run and match length   0 to 65,535 bytes each
 Far match latency              12 cycles, 13 across a line boundary, limit 14
 SRAM macros                    19
-Instances                      about 81,000
+Instances                      about 88,000
 Signal routing                 M1 to M7
 =============================  ============================================
 
@@ -578,21 +580,22 @@ Total                    19                         25,432.3
 =======================  =====  ==================  ==============
 
 The plan estimated the standard cells at 7,000 um2, which gave a core of
-about 62,400 um2. The first synthesis gave about 7,700 um2 of cells (Run s1:
-First Synthesis of the Slice, section 2), and the scan flops that replace the
-plain flops before the floorplan is sized raise this to 8,855 um2. The core
-area is then (25,432 + 8,855) / 0.52, about 65,940 um2. The die is 1.6 times
-as wide as it is high, with a margin of 2.16 um around the core, and the core
-is rounded to whole sites and rows. The outline that results is given below
-(Run p1: First Placement of the Slice, section 2).
+about 62,400 um2. The frozen RTL synthesizes to cells that cover 9,709 um2
+once the scan flops have replaced the plain flops, which happens before the
+floorplan is sized. The core area is then (25,432 + 9,709) / 0.52, about
+67,580 um2. The die is 1.6 times as wide as it is high, with a margin of
+2.16 um around the core, and the core is rounded to whole sites and rows. The
+outline that results is given below (Run f2: First Full Pass, section 2).
+The floorplan check holds the utilization to 52% within 1 point and the
+aspect ratio to 1.6 within 0.1.
 
 ======================  ======================
 Quantity                Value
 ======================  ======================
-Core                    326.052 x 202.230 um
-Die                     330.372 x 206.550 um
+Core                    330.210 x 204.660 um
+Die                     334.530 x 208.980 um
 Utilization             52.00%
-Die aspect ratio        1.599
+Die aspect ratio        1.601
 ======================  ======================
 
 8.2 Placement of units
@@ -715,7 +718,9 @@ ring node's region.
 The flow's default list of cells not to use is replaced by the project's own,
 with a reason for each entry. It does not ban the cells that the kit update
 bans, which the ECO removes (section 12). SLVT cells stay at or below 32% of
-instances, and LVT cells are unrestricted.
+instances, and LVT cells are unrestricted. The share is counted over the
+logic cells, without fillers, tap cells and macros, which carry no Vt
+choice.
 
 11 Scan
 =======
