@@ -60,3 +60,32 @@ The placed database holds 4,834 banned instances, 5.5% of its logic cells:
 1,373 XNOR2xp5, 1,305 A2O1A1O1Ixp25, 544 OAI221xp5, 535 OAI311xp33, 366
 XOR2xp5 and 711 other compound gates. It holds no latch. The global-route
 database holds the same 4,834. The first routed database is counted in run f1.
+
+4 Scan shift and reset simulations
+==================================
+
+``checks/scan_shift.py`` traces each chain of a netlist from ``scan_out`` back
+to ``scan_in``, compares it with the chain file of the stitching stage, and
+shifts all ten chains in Icarus with ``scan_en`` and ``test_mode`` at 1 and
+every clock at 10 ns. It was run on the netlist of the p3 placement, with the
+scan enable's tree nets renamed in the written copy, since the p3 database
+gave a net and a cell one name (fixed for later runs in commit 851a468)::
+
+    chain  3  core_clk  recorded  1181  walking one after  1181  inverting  0 errors  pass
+    scan_shift: PASS, 10 chains, 10081 flops, 1262 shifts, 78 s
+
+``checks/reset_sim.py`` runs the synthesized netlist of commit 7537f1d in
+Icarus from unknown values through the three resets and checks the nine
+control outputs from each domain's end of reset::
+
+    reset_sim: 9 of 9 outputs unknown before the reset
+    reset_sim: PASS, 37 s
+
+The RTL does not elaborate in Icarus 13 (an index in a constant expression of
+the output packer), so the four-state run uses the synthesized netlist.
+``make checks-faults`` builds three faulty netlists and each was rejected::
+
+    scan_shift: FAIL, chain 3: scan_out[3] is x after shift 1181
+    scan_shift: FAIL, chain 8: stage 100 is u_fabric_stage.out_data[124]$_SDFF_PN0_ in the netlist,
+                u_fabric_stage.out_data[123]$_SDFF_PN0_ recorded
+    reset_sim: FAIL, out_tvalid unknown in 3398 samples after the end of reset

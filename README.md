@@ -6,45 +6,53 @@ three AXI4-Stream inputs, copies matches from a 64 KB history held in sixteen SR
 to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 at 850 MHz with 19 SRAM macros and
 16 copy lanes, configured over the chip's register ring, and it carries the I/O fabric's 280-bit pipeline stage.
 
-![Placed slice](doc/layout.png)
+![Routed slice](doc/layout_routed.png)
 
-The picture shows the placed design of run p3: the history banks in two wings (even banks west, odd banks east),
-the three stream buffers at the north edge, the bank read registers in the pin channels (blue), the fabric stage
-fenced at the centre (green), the ring node at the northwest corner (orange) and the logic in the centre.
+The picture shows the routed M4 to M7 of run f1, the first pass to GDS: the history banks in two wings (even banks
+west, odd banks east) with M7 (green) in their pin channels, M6 (red) carrying the bank data and the fabric bus across
+both wings, and the three stream buffers at the north edge. The placed picture of run p3, `doc/layout.png`, shows
+the units by colour.
 
-**Cuero-LZD is not signed off.** The design is synthesized and placed on its floorplan, with the clock tree and
-global route tried once on an earlier placement (run g1). Setup at SS still misses by 197 ps on RTL paths at
-placement, and the full sign-off has not been run.
+**Cuero-LZD is not signed off.** The RTL is frozen at commit c424fcb. Its first full pass (run f2) reached detailed
+routing with setup at SS 46 ps short after repair on global routes. The first sign-off in full ran on an earlier
+placement (run f1) and failed on setup and hold slack, slew, clock slew and port skew, and IR drop, with LVS, grid,
+crossings, equivalence and the constraint checks passing. `make signoff` has not yet run to its end on the frozen
+RTL.
 
 ## Targets and results
 
-Each figure names the run and the commit that made it. Runs are recorded in `runs/`. Slack at placement is at SS
-with placement parasitics and ideal clocks; it is a step towards sign-off, not a sign-off figure.
+Each figure names the run and the commit that made it. Runs are recorded in `runs/`, and `runs/signoff.csv` holds the
+sign-off figures. Slack before routing is a step towards sign-off, not a sign-off figure. Figures that rest on the SRAM
+models, which have a typical view only, are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate on the workload | at least 8 bytes per cycle | 9.59 bytes per cycle | b1, 7537f1d |
-| Far-match latency | at most 14 cycles | 13 cycles | b1, 7537f1d |
-| Bench under sign-off | BENCH PASS on every run | 16 of 16 items | b1, 7537f1d |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | b1, 7537f1d |
-| Core clock, setup | 850 MHz, 35 ps uncertainty | -197 ps at placement (open) | p3, 7537f1d |
-| Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | +76 ps at placement | p2, b96d6d4 |
-| Hold at SS and FF | 8 ps uncertainty | +2.5 ps at placement | p3, 7537f1d |
-| Starting utilization | 52% | 52.00% | p3, 7537f1d |
-| Outline aspect ratio | about 1.6:1 | 1.602 (332.154 x 207.360 um) | p3, 7537f1d |
-| SLVT share | at most 32% of instances | 11.6% after synthesis | s3, 7537f1d |
-| Instances | about 81,000 (corrected from 50,000) | 82,381 after synthesis | s3, 7537f1d |
-| Global routing | no overflow | 0 overflow on the first placement | g1, d8f6cfb |
-| Port budgets, exceptions, constraints | as the specification's limits | early sign-off passes sdc, constrained, exceptions | p3, 7537f1d |
-| Static IR drop | 2.5% per rail | not run | |
-| Detailed routing, DRC, LVS, antennas | clean | not run | |
-| Kit update ECO | no banned instance, every limit met | not run | |
+| Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | b2, c424fcb |
+| Far-match latency | at most 14 cycles | 13 cycles | b2, c424fcb |
+| Bench under sign-off | BENCH PASS on every run | 17 of 17 items, 12 runs | b2, c424fcb |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | b2, c424fcb |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | b2, c424fcb |
+| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -46.2 ps on global routes after repair (open); -144.9 ps signed off on run f1's older netlist | f2, 97ca54f; f1, f4fddf6 |
+| Hold at SS and FF | 8 ps uncertainty | +15.0 ps on global routes; -7.3 ps at FF signed off on run f1 (1 endpoint) | f2, 97ca54f; f1 |
+| Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | +26.9 ps at SS, extracted | f1, f4fddf6 |
+| Starting utilization | 52% | 52.00% | f2, 97ca54f |
+| Outline aspect ratio | about 1.6:1 | 1.601 (334.530 x 208.980 um) | f2, 97ca54f |
+| SLVT share | at most 32% of instances | 9.8% after synthesis | f2, 97ca54f |
+| Instances | about 88,000 (corrected from 50,000) | 87,839 after synthesis | f2, 97ca54f |
+| Global routing | no overflow | 0 overflow | f2, 97ca54f |
+| Detailed routing | no violation | 1 violation (older netlist); frozen RTL in progress | f1, f4fddf6 |
+| Static IR drop | 2.5% per rail | VDD 4.16%, VSS 3.19% (estimate, open) | f1, f4fddf6 |
+| LVS, power grid, crossings, equivalence | clean | pass | f1, f4fddf6 |
+| Port budgets, exceptions, constraints | as the specification's limits | sdc, constrained, exceptions pass | f1, f4fddf6 |
+| DRC, antennas | clean | not recorded | |
+| Kit update ECO | no banned instance, every limit met | not run; 4,834 banned instances counted on p3 | k1, 7537f1d |
 
-The checks that the project writes itself are `flow/scripts/check_floorplan.tcl` (utilization, outline, pin sides,
-macro orientation and keep-outs, the fabric fence, routing layers and scan chains; passed in run p3, seen to fail on
-a database with a flipped bank and a moved pin and on wrong settings) and the model's self-test
-`model/test_model.py`. The scan shift simulation, the four-state reset simulation and the banned-cell count come
-with the first full pass and are not written yet.
+The checks that the project writes itself run under `make signoff` after the sign-off command:
+`flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
+orientation, keep-outs, chains, routing layers, SLVT share, fabric stage; both pass on run f2's placement),
+`checks/scan_shift.py` (a shift through all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus
+run of the synthesized netlist in which no control output is unknown after reset) and `flow/scripts/banned_cells.tcl`.
+Each was seen to fail on a faulty input (run k1).
 
 ## Layout of the repository
 
@@ -71,11 +79,16 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, lock, design, bench and mutants under sign-off, and beside it synthesis, floorplan and placement with the floorplan check and the early sign-off (about 45 minutes on six threads, over the 20 minutes aimed at) |
+| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (about 45 minutes, over the 20 minutes aimed at) |
 | `make bench` | the bench under sign-off |
 | `make synth` | synthesis to `build/cuero_lzd/1_synth.v` |
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
 | `make cts grt` | clock tree and global route from the placed database |
+| `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
+| `make signoff` | every stage from a clean checkout to GDS, the sign-off command in full, then the project's own checks |
+| `make handoff` | abstract, timing models per corner, netlist, SPEF and SDC under `build/cuero_lzd/handoff` |
+| `make kit_update` | the late kit update's platform under `build/kit_update` |
+| `make lint` | Verilator lint of the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
