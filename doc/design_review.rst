@@ -10,7 +10,8 @@ reviewed before any design work by reviewers who had no part in it, and it was
 then fixed. The reviewers worked concrete cases through the plan and reported
 only faults that they could show. No requirement was eased. Each finding is
 listed below with its failing case, its severity, the fix and the bench run or
-sign-off run that covers it.
+sign-off run that covers it. Every bench run named in the tables passed on
+the frozen RTL of commit c424fcb (run b2, repeated on that commit).
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +79,7 @@ sign-off run that covers it.
      - Each chunk tells the packer whether the next chunk continues its line,
        and the packer releases a partial line at once.
      - ``+test=latency``, figure ``match_latency_cycles``, 13 cycles at
-       commit 179e249
+       commit 179e249 and on the frozen RTL (run b2)
    * - R7
      - Reads that keep banks 0 and 1 busy hold lines 16 and 17 in a write
        queue that writes any free bank first, so line 16 leaves the recent-line
@@ -99,7 +100,8 @@ sign-off run that covers it.
        of the next. The model gave 8.90 without joins, so the planner joins
        commands.
      - The model's rate of 9.87 bytes per cycle, and figure
-       ``bytes_per_cycle`` of ``+test=workload``, 9.59 at commit 179e249
+       ``bytes_per_cycle`` of ``+test=workload``, 9.59 at commit 179e249 and
+       9.58 on the frozen RTL (run b2)
    * - R9
      - With ``scan_en`` and ``test_mode`` held at 1, OpenSTA passes no clock
        edge through the ASAP7 clock gates, so about 4,700 core flops are
@@ -110,7 +112,9 @@ sign-off run that covers it.
        shift paths get hold repair. Sign-off's ``func`` mode leaves
        ``scan_en`` free as well, so those paths are signed off at speed.
        Only sign-off's ``shift`` mode holds both at 1.
-     - Sign-off hold in ``func`` mode at FF, not yet run
+     - Run f1, sign-off hold at FF in ``func`` and ``shift``: every path
+       between scan flops passes, and the one miss (-7.3 ps) is a bank
+       address from the write queue
 
 2 Review of the Changes
 =======================
@@ -231,8 +235,8 @@ timing check and run on the design. The table below gives the outcome.
      - None needed in the design. The sign-off command times registers
        behind a clock gate whose test enable is held, and its constrained
        check fails on any register without a clock in either mode.
-     - Sign-off ``shift`` mode at SS and FF (section 13.3 of the Cuero-LZD
-       Specification)
+     - Run f1, sign-off ``shift`` mode (register paths through the gated
+       clocks timed at SS and FF)
    * - R18
      - A job ends during a ring reset, or START is written during a core
        reset. DONE is a level in the core domain, so the ring copies show it

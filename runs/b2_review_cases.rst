@@ -38,6 +38,11 @@ Mutants, control logic            20 of 20    20 of 20    14 of 20
 Coverage, lines and branches      passed      passed      90%
 ================================  ==========  ==========  ============
 
+The same run repeated on the frozen RTL of commit c424fcb, after the fourth
+timing round, gave the same figures: bench 17 of 17, 9.58 bytes per cycle,
+13 cycles, 99.41% of lines and 99.37% of branches, mutants 27 of 30 and 20
+of 20.
+
 The rate moved from 9.59 to 9.58 with the timing change of commit e75da72,
 whose join test uses the planner position of the cycle before.
 

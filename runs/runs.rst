@@ -95,6 +95,66 @@ record in this folder.
      - -
      - 35,696
      - RTL timing rounds 1 and 2; early sign-off PARTIAL, all its checks pass
+   * - p4
+     - e75da72
+     - placement
+     - -220.5
+     - -44.7
+     - +4.0
+     - -
+     - -
+     - 35,641
+     - RTL timing round 3 with a one-hot near select, taken out after
+   * - b2
+     - fa8a7dc
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - second review's cases; 12 runs pass, mutants 27 of 30, coverage 99.4%
+   * - p5
+     - 1526711
+     - placement
+     - -135.9
+     - -1.7
+     - +5.7
+     - -
+     - -
+     - 36,176
+     - merge loop from the last merge; worst path in the literal buffer
+   * - k1
+     - 7537f1d
+     - checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - own target checks, scan shift and reset simulations; 4,834 banned instances
+   * - f1
+     - f4fddf6
+     - sign-off
+     - -144.9
+     - -21.0
+     - -7.3
+     - 0
+     - 1
+     - 36,409
+     - p3 netlist to GDS; sign-off FAIL on slack, slew, clocks, IR
+   * - f2
+     - 97ca54f
+     - global route
+     - -46.2
+     - -1.4
+     - +15.0
+     - 0
+     - -
+     - 37,099
+     - frozen RTL, repaired on global routes; detailed routing not ended
 
 2 RTL Freeze
 ============
