@@ -66,3 +66,7 @@ so ``make signoff`` has not yet run to its end on the frozen RTL. Setup at SS
 is 46.2 ps short on global routes, and run f1 shows what the sign-off still
 finds on an older netlist of the same flow: slew, clock slew, port skew and IR
 drop.
+
+The IR sources in the sign-off configuration follow the M9 strap positions of
+the p3 floorplan, and this pass's die is 2.4 um wider and 1.6 um taller, so
+the points must be checked against its straps before its IR result is read.
