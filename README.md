@@ -86,7 +86,7 @@ off.
 | `make cts grt` | clock tree and global route from the placed database |
 | `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command in full, then the project's own checks |
-| `make handoff` | abstract, timing models per corner, netlist, SPEF and SDC under `build/cuero_lzd/handoff` |
+| `make handoff` | abstract, timing models per corner, netlist, SPEF and SDC under `build/cuero_lzd/handoff` (written, not yet run) |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
