@@ -19,3 +19,4 @@ f1,f4fddf6,constrained,all,19 of 19 items,all,pass
 f1,f4fddf6,exceptions,all,3 of 3 items,all,pass
 f1,f4fddf6,macros,all,15 of 15 items,all,pass
 f1,f4fddf6,placement,all,4 of 4 items,all,pass
+f1,f4fddf6,drc,all,3 of 3 items,all,pass

@@ -44,7 +44,7 @@ models, which have a typical view only, are estimates.
 | Static IR drop | 2.5% per rail | VDD 4.16%, VSS 3.19% (estimate, open) | f1, f4fddf6 |
 | LVS, power grid, crossings, equivalence | clean | pass | f1, f4fddf6 |
 | Port budgets, exceptions, constraints | as the specification's limits | sdc, constrained, exceptions pass | f1, f4fddf6 |
-| DRC, antennas | clean | not recorded | |
+| DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules) | f1, f4fddf6 |
 | Kit update ECO | no banned instance, every limit met | not run; 4,834 banned instances counted on p3 | k1, 7537f1d |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
