@@ -60,7 +60,7 @@ module cuero_literal_buffer (
     return result;
   endfunction
 
-  function automatic logic [255:0] align_down_64(input logic [511:0] value, input logic [3:0] byte_step,
+  function automatic logic [127:0] align_down_64(input logic [511:0] value, input logic [3:0] byte_step,
                                                  input logic [15:0] word_step);
     logic [511:0] partial;
     logic [511:0] result;
@@ -72,12 +72,20 @@ module cuero_literal_buffer (
     for (int step = 0; step < 16; step++) begin
       result = result | (((partial >> (32 * step)) | (partial << (512 - 32 * step))) & {512{word_step[step]}});
     end
-    return result[255:0];
+    return result[127:0];
   endfunction
 
   function automatic logic [255:0] byte_mask(input logic [31:0] lanes);
     logic [255:0] result;
     for (int lane = 0; lane < 32; lane++) begin
+      result[8*lane +: 8] = {8{lanes[lane]}};
+    end
+    return result;
+  endfunction
+
+  function automatic logic [127:0] window_mask(input logic [15:0] lanes);
+    logic [127:0] result;
+    for (int lane = 0; lane < 16; lane++) begin
       result[8*lane +: 8] = {8{lanes[lane]}};
     end
     return result;
@@ -136,10 +144,19 @@ module cuero_literal_buffer (
   logic [11:0]  remaining_held;
   logic [11:0]  remaining_taken;
   logic [11:0]  remaining;
-  logic [255:0] prefetch_aligned;
-  logic [255:0] candidate;
-  logic [255:0] candidate_shifted;
-  logic [31:0]  window_lanes;
+  logic         taken_carry;
+  logic [15:0]  word_turned;
+  logic [3:0]   taken_byte_step;
+  logic [15:0]  taken_word_step;
+  logic [127:0] prefetch_held;
+  logic [127:0] prefetch_taken;
+  logic [127:0] window_shifted;
+  logic [15:0]  window_lanes;
+  logic [15:0]  taken_lanes;
+  logic [127:0] held_mask;
+  logic [127:0] taken_mask;
+  logic [127:0] held_data;
+  logic [127:0] taken_data;
 
   // ---------------------------------------------------------------------------
   // Stream input and block counts
@@ -304,22 +321,29 @@ module cuero_literal_buffer (
   assign remaining_taken  = remaining_held - 12'(take_amount);
   assign remaining        = took ? remaining_taken : remaining_held;
   assign window_count_next = (remaining >= 12'd16) ? 5'd16 : remaining[4:0];
-  assign prefetch_aligned = align_down_64({prefetch_odd, prefetch_even}, consume_byte_step, consume_word_step);
-  assign window_lanes     = (32'd1 << window_count) - 32'd1;
-  assign candidate        = ({128'd0, window_data} & byte_mask(window_lanes))
-                          | (prefetch_aligned & ~byte_mask(window_lanes));
 
-  always_comb begin
-    candidate_shifted = candidate;
-    for (int level = 0; level < 5; level++) begin
-      if (take_amount[level]) begin
-        candidate_shifted = candidate_shifted >> (8 << level);
-      end
-    end
-  end
+  // Window kept
+  assign prefetch_held = align_down_64({prefetch_odd, prefetch_even}, consume_byte_step, consume_word_step);
+  assign window_lanes  = 16'((17'd1 << window_count) - 17'd1);
+  assign held_mask     = window_mask(window_lanes);
+  assign held_data     = (window_data & held_mask) | (prefetch_held & ~held_mask);
+
+  // Window after a take
+  // The prefetch is aligned once, at the read position after the take, and
+  // not aligned at the read position and then shifted by the take. Its steps
+  // are the registered steps turned by the take, so no adder comes first.
+  assign taken_carry     = (3'(consume[1:0]) + 3'(take_amount[1:0])) >= 3'd4;
+  assign taken_byte_step = 4'(8'({consume_byte_step, consume_byte_step} << take_amount[1:0]) >> 4);
+  assign word_turned     = 16'(32'({consume_word_step, consume_word_step} << take_amount[4:2]) >> 16);
+  assign taken_word_step = taken_carry ? {word_turned[14:0], word_turned[15]} : word_turned;
+  assign prefetch_taken  = align_down_64({prefetch_odd, prefetch_even}, taken_byte_step, taken_word_step);
+  assign window_shifted  = window_data >> {take_amount, 3'b000};
+  assign taken_lanes     = window_lanes >> take_amount;
+  assign taken_mask      = window_mask(taken_lanes);
+  assign taken_data      = (window_shifted & taken_mask) | (prefetch_taken & ~taken_mask);
 
   always_ff @(posedge clk) begin
-    window_data <= took ? candidate_shifted[127:0] : candidate[127:0];
+    window_data <= took ? taken_data : held_data;
   end
 
   // The alignment steps of the next read position are decoded a cycle early
