@@ -15,6 +15,10 @@ export CTS_CLUSTER_SIZE     := 20
 export CTS_CLUSTER_DIAMETER := 50
 export CTS_SRAM_BUFFER      := BUFx4_ASAP7_75t_L
 
+# Clock pin slew at SS, in ps, that a clock gate or buffer is sized up to meet
+# on estimated wires, with room under the 60 ps allowed at TT for extraction
+export CTS_CLOCK_SLEW_TARGET := 60
+
 # Repair after the tree, times in ps
 export SETUP_REPAIR_TNS    := 0
 export SETUP_REPAIR_PASSES := 100
@@ -24,12 +28,22 @@ export HOLD_MARGIN         := 15
 export ROUTING_ADJUSTMENTS := 0.45 0.30 0.20 0.10 0.05 0.10
 
 # Repair on global routes: slew and capacitance margins in percent, share of
-# the failing endpoints that setup repair works on in percent, hold margin in ps
-export SLEW_MARGIN             := 20
+# the failing endpoints that setup repair works on in percent, hold margin in
+# ps. Extraction read slews up to 40% over the global-route estimate on repair
+# buffers' nets and took 22 ps from the hold margin (run f1), so the margins
+# cover that step.
+export SLEW_MARGIN             := 40
 export CAP_MARGIN              := 20
 export GRT_SETUP_REPAIR_TNS    := 5
 export GRT_SETUP_REPAIR_PASSES := 100
-export GRT_HOLD_MARGIN         := 15
+export GRT_HOLD_MARGIN         := 25
+
+# Repair on extracted parasitics after detailed routing: slew and capacitance
+# margins in percent for the new nets, which carry no parasitics until the next
+# extraction, and hold margin in ps
+export ECO_SLEW_MARGIN := 10
+export ECO_CAP_MARGIN  := 10
+export ECO_HOLD_MARGIN := 8
 
 # Detailed routing and fill
 export DETAILED_ROUTE_ITERATIONS := 64
@@ -49,7 +63,8 @@ GDS_EMPTY_CELLS := fakeram.*
 # -----------------------------------------------------------------------------
 
 INPUTS_4_cts    := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/cts.tcl
-SETTINGS_4_cts   = $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUFFER) $(SETUP_REPAIR_TNS) \
+SETTINGS_4_cts   = $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUFFER) $(CTS_CLOCK_SLEW_TARGET) \
+                   $(SETUP_REPAIR_TNS) \
                    $(SETUP_REPAIR_PASSES) $(HOLD_MARGIN) $(SETTINGS_3_1_gpl)
 
 INPUTS_5_1_grt  := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/global_route.tcl
@@ -63,6 +78,10 @@ SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT
 
 INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl
 SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
+
+INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/route_eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+SETTINGS_5_4_eco    = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_HOLD_MARGIN) $(GRT_SETUP_REPAIR_TNS) \
+                      $(GRT_SETUP_REPAIR_PASSES) $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
 
 INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
 SETTINGS_6_1_fill   = $(FILL_CELLS)
@@ -92,7 +111,10 @@ $(LAYOUT_BUILD)/5_2_repair.odb: $(LAYOUT_BUILD)/5_1_grt.odb $(LAYOUT_BUILD)/5_2_
 $(LAYOUT_BUILD)/5_3_route.odb: $(LAYOUT_BUILD)/5_2_repair.odb $(LAYOUT_BUILD)/5_3_route.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_3_route.log -exit $(FLOW_SCRIPTS)/detail_route.tcl
 
-$(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/6_1_fill.inputs
+$(LAYOUT_BUILD)/5_4_eco.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/5_4_eco.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_4_eco.log -exit $(FLOW_SCRIPTS)/route_eco.tcl
+
+$(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/5_4_eco.odb $(LAYOUT_BUILD)/6_1_fill.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/6_1_fill.log -exit $(FLOW_SCRIPTS)/fill.tcl
 
 $(LAYOUT_BUILD)/6_final.odb $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_final.v $(LAYOUT_BUILD)/6_final.sdc \
@@ -123,7 +145,7 @@ $(LAYOUT_BUILD)/6_final.gds: $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_gds.i
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: cts grt grt_repair route fill final gds
+.PHONY: cts grt grt_repair route route_eco fill final gds
 
 cts: $(LAYOUT_BUILD)/4_cts.odb
 
@@ -132,6 +154,8 @@ grt: $(LAYOUT_BUILD)/5_1_grt.odb
 grt_repair: $(LAYOUT_BUILD)/5_2_repair.odb
 
 route: $(LAYOUT_BUILD)/5_3_route.odb
+
+route_eco: $(LAYOUT_BUILD)/5_4_eco.odb
 
 fill: $(LAYOUT_BUILD)/6_1_fill.odb
 

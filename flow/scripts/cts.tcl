@@ -86,6 +86,47 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Clock pin slew
+# -----------------------------------------------------------------------------
+
+# The tree builder leaves a clock gate with a small, spread group of registers
+# unbuffered, and an ICGx1 then drives them with up to 115 ps of slew at TT
+# against the 60 ps allowed (run f1). Each driver of a clock pin that is over
+# the target at SS steps up its own family until every pin it drives is under
+# the target or the family ends.
+set clock_slew_target $::env(CTS_CLOCK_SLEW_TARGET)
+set size_steps {
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+lappend size_steps {*}{BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc worst_sink_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set resized 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_target} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set instance [get_cells -of_objects $driver]
+  set master [get_property $instance ref_name]
+  while {[worst_sink_slew [get_full_name $driver]] > $clock_slew_target} {
+    set step [lsearch -exact $size_steps $master]
+    set next [lindex $size_steps [expr {$step + 1}]]
+    if {$step < 0 || $next eq "" || [string range $next 0 2] ne [string range $master 0 2]} break
+    replace_cell $instance $next
+    set master $next
+    incr resized
+  }
+}
+puts "Clock pin slew: $resized size steps, target $clock_slew_target ps at SS"
+
+# -----------------------------------------------------------------------------
 # Clock arrivals by sink group
 # -----------------------------------------------------------------------------
 
@@ -115,6 +156,7 @@ proc arrival_figures {corner values} {
 }
 
 set arrivals {}
+set register_arrivals {}
 sta::worst_slack_cmd max
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -128,6 +170,9 @@ foreach pin [all_registers -clock_pins] {
   dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
     dict for {corner time} $corners {
       dict lappend arrivals [list "$clock: $group" $corner] $time
+      if {![string match "* sram" $group] && ![string match "* clock gate" $group]} {
+        dict set register_arrivals $clock $corner [get_full_name [get_cells -of_objects $pin]] $time
+      }
     }
   }
 }
@@ -139,6 +184,43 @@ foreach key [lsort [dict keys $arrivals]] {
   set line [format "%-28s %5d sinks  %s" $group [llength $values] [arrival_figures $corner $values]]
   puts $line
   puts $report $line
+}
+close $report
+
+# -----------------------------------------------------------------------------
+# Port registers against the mean arrival
+# -----------------------------------------------------------------------------
+
+# Sign-off holds each register on a port path within 5% of the period of its
+# clock's mean arrival at every corner
+set port_registers {}
+foreach cell [concat \
+    [all_fanout -from [get_ports {lit_* cmd_* ofs_* fab_in_*}] -endpoints_only -only_cells] \
+    [all_fanin -to [get_ports {out_* fab_out_*}] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set report [open $reports/4_cts_clock.rpt a]
+dict for {clock corners} $register_arrivals {
+  set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  dict for {corner times} $corners {
+    set values [dict values $times]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set worst 0.0
+    set outside 0
+    set count 0
+    dict for {name time} $times {
+      if {![dict exists $port_registers $name]} continue
+      incr count
+      set offset [sta::time_sta_ui [expr {$time - $mean}]]
+      if {abs($offset) > abs($worst)} { set worst $offset }
+      if {abs($offset) > $window} { incr outside }
+    }
+    if {$count == 0} continue
+    set line [format "%-9s %-3s port registers %5d  worst %+6.1f ps from the mean, %d beyond %.1f ps" \
+      $clock $corner $count $worst $outside $window]
+    puts $line
+    puts $report $line
+  }
 }
 close $report
 
