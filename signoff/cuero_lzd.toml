@@ -2,7 +2,7 @@
 # cuero_lzd.toml : sign-off configuration of the closed slice
 # =============================================================================
 
-include  = "signoff/cuero_lzd.limits.toml"
+include  = ["signoff/cuero_lzd.limits.toml", "signoff/cuero_lzd_bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -34,17 +34,25 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # -----------------------------------------------------------------------------
 
+# Sign-off adds the specification's power for each SRAM (power.macro_mw in the limits) to the power of its
+# Liberty view. The kit's fakeram views carry power tables of their own (2.42 mW a macro on the workload of
+# run f1), so each view is replaced by a copy with zero power tables and leakage, written by
+# flow/scripts/macro_power_view.py, and its timing is the kit's.
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
+lib   = "$build/macro_views/fakeram_256x128.lib"
 
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+lib   = "$build/macro_views/fakeram_256x64.lib"
 
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+lib   = "$build/macro_views/fakeram7_64x256.lib"
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -116,91 +124,8 @@ to_ns    = "workload_end_ns"
 mode     = "func"
 corner   = "SS"
 
-# Flip-chip bumps, one of each rail every 50 um in both directions with a 16 um pad, VSS offset from VDD by
-# 25 um in x and y, centred on the die (6 x 4 bumps of each rail). M9 is thin, so each bump feeds the M9
-# straps under its pad at five points 3.6 um apart, not one point at its centre. The points follow the
-# floorplan's strap positions (VSS at 4.91 um + 10.8 um k, VDD at 10.31 um + 10.8 um k).
-sources.VDD = [
-  # bumps at y 16.2, x 28.6, 78.6, 128.6, 178.6, 228.6, 278.6
-  ["M9",  21.11,   9.0], ["M9",  21.11,  12.6], ["M9",  21.11,  16.2], ["M9",  21.11,  19.8], ["M9",  21.11,  23.4],
-  ["M9",  31.91,   9.0], ["M9",  31.91,  12.6], ["M9",  31.91,  16.2], ["M9",  31.91,  19.8], ["M9",  31.91,  23.4],
-  ["M9",  75.11,   9.0], ["M9",  75.11,  12.6], ["M9",  75.11,  16.2], ["M9",  75.11,  19.8], ["M9",  75.11,  23.4],
-  ["M9",  85.91,   9.0], ["M9",  85.91,  12.6], ["M9",  85.91,  16.2], ["M9",  85.91,  19.8], ["M9",  85.91,  23.4],
-  ["M9", 129.11,   9.0], ["M9", 129.11,  12.6], ["M9", 129.11,  16.2], ["M9", 129.11,  19.8], ["M9", 129.11,  23.4],
-  ["M9", 172.31,   9.0], ["M9", 172.31,  12.6], ["M9", 172.31,  16.2], ["M9", 172.31,  19.8], ["M9", 172.31,  23.4],
-  ["M9", 183.11,   9.0], ["M9", 183.11,  12.6], ["M9", 183.11,  16.2], ["M9", 183.11,  19.8], ["M9", 183.11,  23.4],
-  ["M9", 226.31,   9.0], ["M9", 226.31,  12.6], ["M9", 226.31,  16.2], ["M9", 226.31,  19.8], ["M9", 226.31,  23.4],
-  ["M9", 280.31,   9.0], ["M9", 280.31,  12.6], ["M9", 280.31,  16.2], ["M9", 280.31,  19.8], ["M9", 280.31,  23.4],
-  # bumps at y 66.2, x 28.6, 78.6, 128.6, 178.6, 228.6, 278.6
-  ["M9",  21.11,  59.0], ["M9",  21.11,  62.6], ["M9",  21.11,  66.2], ["M9",  21.11,  69.8], ["M9",  21.11,  73.4],
-  ["M9",  31.91,  59.0], ["M9",  31.91,  62.6], ["M9",  31.91,  66.2], ["M9",  31.91,  69.8], ["M9",  31.91,  73.4],
-  ["M9",  75.11,  59.0], ["M9",  75.11,  62.6], ["M9",  75.11,  66.2], ["M9",  75.11,  69.8], ["M9",  75.11,  73.4],
-  ["M9",  85.91,  59.0], ["M9",  85.91,  62.6], ["M9",  85.91,  66.2], ["M9",  85.91,  69.8], ["M9",  85.91,  73.4],
-  ["M9", 129.11,  59.0], ["M9", 129.11,  62.6], ["M9", 129.11,  66.2], ["M9", 129.11,  69.8], ["M9", 129.11,  73.4],
-  ["M9", 172.31,  59.0], ["M9", 172.31,  62.6], ["M9", 172.31,  66.2], ["M9", 172.31,  69.8], ["M9", 172.31,  73.4],
-  ["M9", 183.11,  59.0], ["M9", 183.11,  62.6], ["M9", 183.11,  66.2], ["M9", 183.11,  69.8], ["M9", 183.11,  73.4],
-  ["M9", 226.31,  59.0], ["M9", 226.31,  62.6], ["M9", 226.31,  66.2], ["M9", 226.31,  69.8], ["M9", 226.31,  73.4],
-  ["M9", 280.31,  59.0], ["M9", 280.31,  62.6], ["M9", 280.31,  66.2], ["M9", 280.31,  69.8], ["M9", 280.31,  73.4],
-  # bumps at y 116.2, x 28.6, 78.6, 128.6, 178.6, 228.6, 278.6
-  ["M9",  21.11, 109.0], ["M9",  21.11, 112.6], ["M9",  21.11, 116.2], ["M9",  21.11, 119.8], ["M9",  21.11, 123.4],
-  ["M9",  31.91, 109.0], ["M9",  31.91, 112.6], ["M9",  31.91, 116.2], ["M9",  31.91, 119.8], ["M9",  31.91, 123.4],
-  ["M9",  75.11, 109.0], ["M9",  75.11, 112.6], ["M9",  75.11, 116.2], ["M9",  75.11, 119.8], ["M9",  75.11, 123.4],
-  ["M9",  85.91, 109.0], ["M9",  85.91, 112.6], ["M9",  85.91, 116.2], ["M9",  85.91, 119.8], ["M9",  85.91, 123.4],
-  ["M9", 129.11, 109.0], ["M9", 129.11, 112.6], ["M9", 129.11, 116.2], ["M9", 129.11, 119.8], ["M9", 129.11, 123.4],
-  ["M9", 172.31, 109.0], ["M9", 172.31, 112.6], ["M9", 172.31, 116.2], ["M9", 172.31, 119.8], ["M9", 172.31, 123.4],
-  ["M9", 183.11, 109.0], ["M9", 183.11, 112.6], ["M9", 183.11, 116.2], ["M9", 183.11, 119.8], ["M9", 183.11, 123.4],
-  ["M9", 226.31, 109.0], ["M9", 226.31, 112.6], ["M9", 226.31, 116.2], ["M9", 226.31, 119.8], ["M9", 226.31, 123.4],
-  ["M9", 280.31, 109.0], ["M9", 280.31, 112.6], ["M9", 280.31, 116.2], ["M9", 280.31, 119.8], ["M9", 280.31, 123.4],
-  # bumps at y 166.2, x 28.6, 78.6, 128.6, 178.6, 228.6, 278.6
-  ["M9",  21.11, 159.0], ["M9",  21.11, 162.6], ["M9",  21.11, 166.2], ["M9",  21.11, 169.8], ["M9",  21.11, 173.4],
-  ["M9",  31.91, 159.0], ["M9",  31.91, 162.6], ["M9",  31.91, 166.2], ["M9",  31.91, 169.8], ["M9",  31.91, 173.4],
-  ["M9",  75.11, 159.0], ["M9",  75.11, 162.6], ["M9",  75.11, 166.2], ["M9",  75.11, 169.8], ["M9",  75.11, 173.4],
-  ["M9",  85.91, 159.0], ["M9",  85.91, 162.6], ["M9",  85.91, 166.2], ["M9",  85.91, 169.8], ["M9",  85.91, 173.4],
-  ["M9", 129.11, 159.0], ["M9", 129.11, 162.6], ["M9", 129.11, 166.2], ["M9", 129.11, 169.8], ["M9", 129.11, 173.4],
-  ["M9", 172.31, 159.0], ["M9", 172.31, 162.6], ["M9", 172.31, 166.2], ["M9", 172.31, 169.8], ["M9", 172.31, 173.4],
-  ["M9", 183.11, 159.0], ["M9", 183.11, 162.6], ["M9", 183.11, 166.2], ["M9", 183.11, 169.8], ["M9", 183.11, 173.4],
-  ["M9", 226.31, 159.0], ["M9", 226.31, 162.6], ["M9", 226.31, 166.2], ["M9", 226.31, 169.8], ["M9", 226.31, 173.4],
-  ["M9", 280.31, 159.0], ["M9", 280.31, 162.6], ["M9", 280.31, 166.2], ["M9", 280.31, 169.8], ["M9", 280.31, 173.4],
-]
-sources.VSS = [
-  # bumps at y 41.2, x 53.6, 103.6, 153.6, 203.6, 253.6, 303.6
-  ["M9",  48.11,  34.0], ["M9",  48.11,  37.6], ["M9",  48.11,  41.2], ["M9",  48.11,  44.8], ["M9",  48.11,  48.4],
-  ["M9",  58.91,  34.0], ["M9",  58.91,  37.6], ["M9",  58.91,  41.2], ["M9",  58.91,  44.8], ["M9",  58.91,  48.4],
-  ["M9", 102.11,  34.0], ["M9", 102.11,  37.6], ["M9", 102.11,  41.2], ["M9", 102.11,  44.8], ["M9", 102.11,  48.4],
-  ["M9", 156.11,  34.0], ["M9", 156.11,  37.6], ["M9", 156.11,  41.2], ["M9", 156.11,  44.8], ["M9", 156.11,  48.4],
-  ["M9", 199.31,  34.0], ["M9", 199.31,  37.6], ["M9", 199.31,  41.2], ["M9", 199.31,  44.8], ["M9", 199.31,  48.4],
-  ["M9", 210.11,  34.0], ["M9", 210.11,  37.6], ["M9", 210.11,  41.2], ["M9", 210.11,  44.8], ["M9", 210.11,  48.4],
-  ["M9", 253.31,  34.0], ["M9", 253.31,  37.6], ["M9", 253.31,  41.2], ["M9", 253.31,  44.8], ["M9", 253.31,  48.4],
-  ["M9", 296.51,  34.0], ["M9", 296.51,  37.6], ["M9", 296.51,  41.2], ["M9", 296.51,  44.8], ["M9", 296.51,  48.4],
-  ["M9", 307.31,  34.0], ["M9", 307.31,  37.6], ["M9", 307.31,  41.2], ["M9", 307.31,  44.8], ["M9", 307.31,  48.4],
-  # bumps at y 91.2, x 53.6, 103.6, 153.6, 203.6, 253.6, 303.6
-  ["M9",  48.11,  84.0], ["M9",  48.11,  87.6], ["M9",  48.11,  91.2], ["M9",  48.11,  94.8], ["M9",  48.11,  98.4],
-  ["M9",  58.91,  84.0], ["M9",  58.91,  87.6], ["M9",  58.91,  91.2], ["M9",  58.91,  94.8], ["M9",  58.91,  98.4],
-  ["M9", 102.11,  84.0], ["M9", 102.11,  87.6], ["M9", 102.11,  91.2], ["M9", 102.11,  94.8], ["M9", 102.11,  98.4],
-  ["M9", 156.11,  84.0], ["M9", 156.11,  87.6], ["M9", 156.11,  91.2], ["M9", 156.11,  94.8], ["M9", 156.11,  98.4],
-  ["M9", 199.31,  84.0], ["M9", 199.31,  87.6], ["M9", 199.31,  91.2], ["M9", 199.31,  94.8], ["M9", 199.31,  98.4],
-  ["M9", 210.11,  84.0], ["M9", 210.11,  87.6], ["M9", 210.11,  91.2], ["M9", 210.11,  94.8], ["M9", 210.11,  98.4],
-  ["M9", 253.31,  84.0], ["M9", 253.31,  87.6], ["M9", 253.31,  91.2], ["M9", 253.31,  94.8], ["M9", 253.31,  98.4],
-  ["M9", 296.51,  84.0], ["M9", 296.51,  87.6], ["M9", 296.51,  91.2], ["M9", 296.51,  94.8], ["M9", 296.51,  98.4],
-  ["M9", 307.31,  84.0], ["M9", 307.31,  87.6], ["M9", 307.31,  91.2], ["M9", 307.31,  94.8], ["M9", 307.31,  98.4],
-  # bumps at y 141.2, x 53.6, 103.6, 153.6, 203.6, 253.6, 303.6
-  ["M9",  48.11, 134.0], ["M9",  48.11, 137.6], ["M9",  48.11, 141.2], ["M9",  48.11, 144.8], ["M9",  48.11, 148.4],
-  ["M9",  58.91, 134.0], ["M9",  58.91, 137.6], ["M9",  58.91, 141.2], ["M9",  58.91, 144.8], ["M9",  58.91, 148.4],
-  ["M9", 102.11, 134.0], ["M9", 102.11, 137.6], ["M9", 102.11, 141.2], ["M9", 102.11, 144.8], ["M9", 102.11, 148.4],
-  ["M9", 156.11, 134.0], ["M9", 156.11, 137.6], ["M9", 156.11, 141.2], ["M9", 156.11, 144.8], ["M9", 156.11, 148.4],
-  ["M9", 199.31, 134.0], ["M9", 199.31, 137.6], ["M9", 199.31, 141.2], ["M9", 199.31, 144.8], ["M9", 199.31, 148.4],
-  ["M9", 210.11, 134.0], ["M9", 210.11, 137.6], ["M9", 210.11, 141.2], ["M9", 210.11, 144.8], ["M9", 210.11, 148.4],
-  ["M9", 253.31, 134.0], ["M9", 253.31, 137.6], ["M9", 253.31, 141.2], ["M9", 253.31, 144.8], ["M9", 253.31, 148.4],
-  ["M9", 296.51, 134.0], ["M9", 296.51, 137.6], ["M9", 296.51, 141.2], ["M9", 296.51, 144.8], ["M9", 296.51, 148.4],
-  ["M9", 307.31, 134.0], ["M9", 307.31, 137.6], ["M9", 307.31, 141.2], ["M9", 307.31, 144.8], ["M9", 307.31, 148.4],
-  # bumps at y 191.2, x 53.6, 103.6, 153.6, 203.6, 253.6, 303.6
-  ["M9",  48.11, 184.0], ["M9",  48.11, 187.6], ["M9",  48.11, 191.2], ["M9",  48.11, 194.8], ["M9",  48.11, 198.4],
-  ["M9",  58.91, 184.0], ["M9",  58.91, 187.6], ["M9",  58.91, 191.2], ["M9",  58.91, 194.8], ["M9",  58.91, 198.4],
-  ["M9", 102.11, 184.0], ["M9", 102.11, 187.6], ["M9", 102.11, 191.2], ["M9", 102.11, 194.8], ["M9", 102.11, 198.4],
-  ["M9", 156.11, 184.0], ["M9", 156.11, 187.6], ["M9", 156.11, 191.2], ["M9", 156.11, 194.8], ["M9", 156.11, 198.4],
-  ["M9", 199.31, 184.0], ["M9", 199.31, 187.6], ["M9", 199.31, 191.2], ["M9", 199.31, 194.8], ["M9", 199.31, 198.4],
-  ["M9", 210.11, 184.0], ["M9", 210.11, 187.6], ["M9", 210.11, 191.2], ["M9", 210.11, 194.8], ["M9", 210.11, 198.4],
-  ["M9", 253.31, 184.0], ["M9", 253.31, 187.6], ["M9", 253.31, 191.2], ["M9", 253.31, 194.8], ["M9", 253.31, 198.4],
-  ["M9", 296.51, 184.0], ["M9", 296.51, 187.6], ["M9", 296.51, 191.2], ["M9", 296.51, 194.8], ["M9", 296.51, 198.4],
-  ["M9", 307.31, 184.0], ["M9", 307.31, 187.6], ["M9", 307.31, 191.2], ["M9", 307.31, 194.8], ["M9", 307.31, 198.4],
-]
+# The IR sources stand in signoff/cuero_lzd_bumps.toml, written from the layout's M9 straps by
+# flow/scripts/bump_sources.tcl. Flip-chip bumps are one of each rail every 50 um in both directions with a
+# 16 um pad, VSS offset from VDD by 25 um in x and y, and the lattice is centred on the die. M9 is thin, so a
+# bump feeds every M9 strap of its rail under its pad at five points 3.6 um apart, not one point at its centre,
+# and a pad that overhangs the die edge feeds the straps beneath it.
