@@ -117,8 +117,10 @@ each rail every 50 um in both directions, each with a pad of 16 um, landing on
 the slice's supply pins. These are the M9 straps of the grid, 1.6 um wide,
 with one VDD and one VSS strap every 10.8 um across the whole die. The VSS
 bumps sit 25 um from the VDD bumps in both directions, and the array is
-centred on the die, which gives 6 x 4 = 24 bumps of each rail. Each bump feeds
-the one or two straps of its rail that run under its pad. The SoC's bump map
+centred on the die, with a VSS bump 12.5 um south-west and a VDD bump 12.5 um
+north-east of the centre. Each bump feeds the one or two straps of its rail
+that run under its pad, and a pad that overhangs the die edge feeds the
+straps beneath it, which gives 28 bumps of each rail. The SoC's bump map
 must give the slice at least this density over its outline. The static
 drop within the slice is held to 2.5% of the supply on each rail, measured
 from the bumps. This is the slice's share of the SoC's budget, and the drop in
