@@ -216,7 +216,8 @@ timing check and run on the design. The table below gives the outcome.
      - START no longer empties the buffers, block FIFOs or keep-error flags.
        Beats taken after a job's last block are decoded by the next job, and
        only ABORT and a core reset empty the slice.
-     - ``+test=consecutive`` (cases early_a and early_b)
+     - ``+test=consecutive`` (cases early_a and early_b, and err_keep_lit,
+       err_keep_cmd and err_keep_ofs behind early_a)
    * - R16
      - ABORT is written while the entropy stage has stopped in mid-block, or
        while the slice is idle. The design already ended a starved job with

@@ -820,7 +820,9 @@ Run                            Covers
                                fabric stage data, ending with ``test_mode`` at 1
 ``+test=consecutive``          jobs whose successor's first blocks are taken while the job still waits
                                under back-pressure, then started and checked, with random ``out_tready``
-                               and input gaps
+                               and input gaps, and successors whose beat with an illegal ``tkeep`` on
+                               each input stream is taken before their START, so that the job ends DONE
+                               and its successor with the keep error
 =============================  =============================================================================
 
 After every job the bench checks OUT_BYTES and OUTPUT_STALLS exactly,

@@ -238,6 +238,7 @@ module cuero_lzd_tb;
   int     latency_max        = 0;
   int     latency_inside     = 0;
   int     latency_boundary   = 0;
+  longint illegal_keep_cycle [3];
 
   // Interrupt rule
   int     irq_rule     = IRQ_FREE;
@@ -298,6 +299,25 @@ module cuero_lzd_tb;
       CMD:     return cmd_beat[index][72];
       default: return ofs_beat[index][72];
     endcase
+  endfunction
+
+  // Keep rule of the interface
+  function automatic logic beat_keep_illegal(input int stream, input int index);
+    logic [15:0] keep;
+    logic [15:0] full;
+    case (stream)
+      LIT:     keep = lit_beat[index][143:128];
+      CMD:     keep = {8'b0, cmd_beat[index][71:64]};
+      default: keep = {8'b0, ofs_beat[index][71:64]};
+    endcase
+    full = (stream == LIT) ? 16'hFFFF : 16'h00FF;
+    if ((keep & (keep + 16'd1)) != 16'd0) begin
+      return 1'b1;
+    end
+    if (!beat_last(stream, index) && keep != full) begin
+      return 1'b1;
+    end
+    return (stream == OFS) && (keep_count(keep) % 2 != 0);
   endfunction
 
   // Block tables for the counters and the latency figure
@@ -632,6 +652,9 @@ module cuero_lzd_tb;
         if (stream == CMD && source_blocks[CMD] < MAX_BLOCKS
             && source_index[CMD] == cmd_block_first[source_blocks[CMD]]) begin
           block_cmd_cycle[source_blocks[CMD]] = core_cycle;
+        end
+        if (beat_keep_illegal(stream, source_index[stream])) begin
+          illegal_keep_cycle[stream] = core_cycle;
         end
         if (beat_last(stream, source_index[stream])) begin
           source_blocks[stream]++;
@@ -1261,7 +1284,9 @@ module cuero_lzd_tb;
     end
     clear_sink();
     sink_total    = int'(meta[3]);
-    job_out_limit = meta[3];
+
+    // An error case keeps its own limit, so that no limit error competes
+    job_out_limit = (case_error != 0) ? meta[6] : meta[3];
   endtask
 
   // ===========================================================================
@@ -2179,13 +2204,28 @@ module cuero_lzd_tb;
 
   // The second job's beats follow the first job's on every stream. With the
   // output held, the first job stays BUSY after its last block has entered,
-  // and the second job's first block enters behind it.
+  // and the second job's first block enters behind it. A second job with an
+  // illegal tkeep must have that beat taken before its START, so that the
+  // keep error is carried across DONE and START into the second job.
   task automatic back_to_back(input string first, input string second, input logic hold);
     logic [31:0] status;
     int          taken [3];
+    int          illegal [3];
     configure(ORDER_PARALLEL, hold ? 0 : 20, hold ? 0 : 60, 1'b0);
     job_prepare(first);
     append_case(second);
+
+    // First illegal beat of the second job on each stream
+    for (int stream = 0; stream < 3; stream++) begin
+      illegal[stream]            = -1;
+      illegal_keep_cycle[stream] = 0;
+      for (int index = next_base[stream]; index < source_count[stream]; index++) begin
+        if (beat_keep_illegal(stream, index)) begin
+          illegal[stream] = index;
+          break;
+        end
+      end
+    end
     job_program();
     ring_idle(2);
     job_send_start();
@@ -2211,6 +2251,17 @@ module cuero_lzd_tb;
     end
     $display("case %s: %0d literal, %0d command and %0d offset beats taken before its START", second, taken[LIT],
              taken[CMD], taken[OFS]);
+    for (int stream = 0; stream < 3; stream++) begin
+      if (illegal[stream] < 0) begin
+        continue;
+      end
+      if (source_index[stream] <= illegal[stream]) begin
+        fail($sformatf("case %s: %s beat %0d with an illegal tkeep not taken before its START", second,
+                       stream_name(stream), illegal[stream] - next_base[stream]));
+      end
+      $display("case %s: %s beat %0d with an illegal tkeep taken in core cycle %0d, before its START", second,
+               stream_name(stream), illegal[stream] - next_base[stream], illegal_keep_cycle[stream]);
+    end
 
     // The beats wait through DONE and are decoded after START
     ring_idle(20);
@@ -2218,13 +2269,22 @@ module cuero_lzd_tb;
     job_program();
     ring_idle(2);
     job_send_start();
+    if (case_error != 0) begin
+      $display("case %s: START sent in core cycle %0d, error %0d at position %0d expected", second, job_start_cycle,
+               case_error, meta[5]);
+    end
     job_finish();
   endtask
 
+  // The keep error cases have their bad beat first in block 1. Behind the
+  // two blocks of early_a the block FIFOs still take that block.
   task automatic test_consecutive();
     back_to_back("early_a", "early_b", 1'b1);
     back_to_back("early_b", "early_a", 1'b0);
     back_to_back("partial", "near", 1'b0);
+    back_to_back("early_a", "err_keep_lit", 1'b1);
+    back_to_back("early_a", "err_keep_cmd", 1'b1);
+    back_to_back("early_a", "err_keep_ofs", 1'b1);
   endtask
 
   // ===========================================================================
@@ -2263,15 +2323,16 @@ module cuero_lzd_tb;
     fab_in_data   = '0;
     fab_in_ctrl   = '0;
     for (int stream = 0; stream < 3; stream++) begin
-      source_index[stream]  = 0;
-      source_count[stream]  = 0;
-      source_blocks[stream] = 0;
-      source_valid[stream]  = 1'b0;
-      source_taken[stream]  = 1'b0;
-      source_open[stream]   = 1'b0;
-      source_hold[stream]   = 1'b0;
-      source_limit[stream]  = MAX_BEATS;
-      case_beats[stream]    = 0;
+      source_index[stream]       = 0;
+      source_count[stream]       = 0;
+      source_blocks[stream]      = 0;
+      source_valid[stream]       = 1'b0;
+      source_taken[stream]       = 1'b0;
+      source_open[stream]        = 1'b0;
+      source_hold[stream]        = 1'b0;
+      source_limit[stream]       = MAX_BEATS;
+      case_beats[stream]         = 0;
+      illegal_keep_cycle[stream] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
