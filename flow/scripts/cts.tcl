@@ -58,6 +58,61 @@ foreach inst [$block getInsts] {
 global_connect
 
 # -----------------------------------------------------------------------------
+# Clock pin slew
+# -----------------------------------------------------------------------------
+
+# The tree builder leaves a clock gate with a small, spread group of registers
+# unbuffered, and an ICGx1 then drove nine registers with 115 ps of slew at TT
+# against the 60 ps allowed (run f1). Each clock gate with no more registers
+# than a cluster steps up its family before the tree is built, so that the
+# builder balances the stronger gate, until the pins it drives are under the
+# target at SS. Sized after the tree, 25 steps widened the gated spread at SS
+# from 89 to 124 ps (run f3). The same rule runs again on the built tree.
+set clock_slew_target $::env(CTS_CLOCK_SLEW_TARGET)
+set size_steps {
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+
+proc sink_pins {driver} {
+  get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"
+}
+
+proc worst_sink_slew {driver} {
+  set worst 0.0
+  foreach pin [sink_pins $driver] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Steps one driver up its family until its pins meet the target
+proc size_clock_driver {driver} {
+  set instance [get_cells -of_objects $driver]
+  set master [get_property $instance ref_name]
+  set steps 0
+  while {[worst_sink_slew $driver] > $::clock_slew_target} {
+    set step [lsearch -exact $::size_steps $master]
+    set next [lindex $::size_steps [expr {$step + 1}]]
+    if {$step < 0 || $next eq "" || [string range $next 0 2] ne [string range $master 0 2]} break
+    replace_cell $instance $next
+    set master $next
+    incr steps
+  }
+  return $steps
+}
+
+estimate_parasitics -placement
+set resized 0
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  if {[llength [sink_pins $output]] <= $::env(CTS_CLUSTER_SIZE)} {
+    incr resized [size_clock_driver $output]
+  }
+}
+puts "Clock pin slew: $resized size steps on small clock gates before the tree"
+
+# -----------------------------------------------------------------------------
 # Tree build
 # -----------------------------------------------------------------------------
 
@@ -85,46 +140,15 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# -----------------------------------------------------------------------------
-# Clock pin slew
-# -----------------------------------------------------------------------------
-
-# The tree builder leaves a clock gate with a small, spread group of registers
-# unbuffered, and an ICGx1 then drives them with up to 115 ps of slew at TT
-# against the 60 ps allowed (run f1). Each driver of a clock pin that is over
-# the target at SS steps up its own family until every pin it drives is under
-# the target or the family ends.
-set clock_slew_target $::env(CTS_CLOCK_SLEW_TARGET)
-set size_steps {
-  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-}
-lappend size_steps {*}{BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-
-proc worst_sink_slew {driver} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
 set resized 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_target} continue
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set instance [get_cells -of_objects $driver]
-  set master [get_property $instance ref_name]
-  while {[worst_sink_slew [get_full_name $driver]] > $clock_slew_target} {
-    set step [lsearch -exact $size_steps $master]
-    set next [lindex $size_steps [expr {$step + 1}]]
-    if {$step < 0 || $next eq "" || [string range $next 0 2] ne [string range $master 0 2]} break
-    replace_cell $instance $next
-    set master $next
-    incr resized
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    incr resized [size_clock_driver $driver]
   }
 }
-puts "Clock pin slew: $resized size steps, target $clock_slew_target ps at SS"
+puts "Clock pin slew: $resized size steps on the built tree, target $clock_slew_target ps at SS"
 
 # -----------------------------------------------------------------------------
 # Clock arrivals by sink group
@@ -194,11 +218,18 @@ close $report
 # Sign-off holds each register on a port path within 5% of the period of its
 # clock's mean arrival at every corner
 set port_registers {}
-foreach cell [concat \
-    [all_fanout -from [get_ports {lit_* cmd_* ofs_* fab_in_*}] -endpoints_only -only_cells] \
-    [all_fanin -to [get_ports {out_* fab_out_*}] -startpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $cell] 1
+foreach {side ports end} {
+  -from {lit_* cmd_* ofs_* fab_in_*} endpoint
+  -to   {out_* fab_out_*}           startpoint
+} {
+  foreach path [find_timing_paths $side [get_ports $ports] -scenes SS -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path $end]
+    if {[get_property $pin is_port]} continue
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
 }
+puts "Port registers: [dict size $port_registers]"
 set report [open $reports/4_cts_clock.rpt a]
 dict for {clock corners} $register_arrivals {
   set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
