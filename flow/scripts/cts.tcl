@@ -149,6 +149,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "Clock pin slew: $resized size steps on the built tree, target $clock_slew_target ps at SS"
+estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Clock arrivals by sink group
