@@ -45,6 +45,11 @@ export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN  := 10
 export ECO_HOLD_MARGIN := 8
 
+# Fill follows the repaired database; ROUTE_ECO=0 takes the detailed route as
+# it is
+ROUTE_ECO          ?= 1
+export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_route)
+
 # Detailed routing and fill
 export DETAILED_ROUTE_ITERATIONS := 64
 export FILL_CELLS                := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -84,7 +89,7 @@ SETTINGS_5_4_eco    = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_HOLD_MARGIN) $(
                       $(GRT_SETUP_REPAIR_PASSES) $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
 
 INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
-SETTINGS_6_1_fill   = $(FILL_CELLS)
+SETTINGS_6_1_fill   = $(FILL_CELLS) $(FILL_SOURCE)
 
 INPUTS_6_final     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/final.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 SETTINGS_6_final    = $(SETTINGS_3_1_gpl)
@@ -114,7 +119,7 @@ $(LAYOUT_BUILD)/5_3_route.odb: $(LAYOUT_BUILD)/5_2_repair.odb $(LAYOUT_BUILD)/5_
 $(LAYOUT_BUILD)/5_4_eco.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/5_4_eco.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_4_eco.log -exit $(FLOW_SCRIPTS)/route_eco.tcl
 
-$(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/5_4_eco.odb $(LAYOUT_BUILD)/6_1_fill.inputs
+$(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/$(FILL_SOURCE).odb $(LAYOUT_BUILD)/6_1_fill.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/6_1_fill.log -exit $(FLOW_SCRIPTS)/fill.tcl
 
 $(LAYOUT_BUILD)/6_final.odb $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_final.v $(LAYOUT_BUILD)/6_final.sdc \

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
-read_db $::env(LAYOUT_BUILD)/5_4_eco.odb
+read_db $::env(LAYOUT_BUILD)/$::env(FILL_SOURCE).odb
 
 # Plain fillers only: decap cells placed after routing carry M1 shapes that can
 # break spacing to the finished wires
