@@ -134,7 +134,7 @@ check_targets:
 
 # Constraints and taps of the placed database in every mode and corner
 signoff_early: $(LAYOUT_BUILD)/3_place.odb
-	signoff run signoff/cuero_lzd.toml --early $< --out $(LAYOUT_BUILD)/signoff_early
+	signoff run signoff/cuero_lzd.toml -D build=$(LAYOUT_BUILD) --early $< --out $(LAYOUT_BUILD)/signoff_early
 
 # Continuous integration: floorplan to placement, then both checks
 ci-flow: check_floorplan signoff_early
