@@ -30,13 +30,15 @@ export ROUTING_ADJUSTMENTS := 0.45 0.30 0.20 0.10 0.05 0.10
 # Repair on global routes: slew and capacitance margins in percent, share of
 # the failing endpoints that setup repair works on in percent, hold margin in
 # ps. Extraction read slews up to 40% over the global-route estimate on repair
-# buffers' nets and took 22 ps from the hold margin (run f1), so the margins
-# cover that step.
+# buffers' nets (run f1), so the slew margin covers that step. A hold margin of
+# 25 ps took 4,483 buffers and 65 minutes, and the global route then
+# overflowed (run f3), so hold stays at 15 ps here and the last misses are
+# repaired on extracted parasitics.
 export SLEW_MARGIN             := 40
 export CAP_MARGIN              := 20
 export GRT_SETUP_REPAIR_TNS    := 5
 export GRT_SETUP_REPAIR_PASSES := 100
-export GRT_HOLD_MARGIN         := 25
+export GRT_HOLD_MARGIN         := 15
 
 # Repair on extracted parasitics after detailed routing: slew and capacitance
 # margins in percent for the new nets, which carry no parasitics until the next
