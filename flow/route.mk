@@ -47,9 +47,10 @@ export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN  := 10
 export ECO_HOLD_MARGIN := 8
 
-# Fill follows the repaired database; ROUTE_ECO=0 takes the detailed route as
-# it is
-ROUTE_ECO          ?= 1
+# With ROUTE_ECO=1 fill follows the repair on extracted parasitics; by
+# default it takes the detailed route as it is, since that stage has not yet
+# run on a full pass
+ROUTE_ECO          ?= 0
 export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_route)
 
 # Detailed routing and fill

@@ -171,4 +171,7 @@ Commit     Change                                                      Reason
 =========  ==========================================================  =========================
 425a921    literal window selected from the prefetch in parallel       worst path of run p5,
            with the take, no shifter after the 64:1 select             -135.9 ps at SS
+97ca54f    change of 425a921 taken out for run f2                      f2 lays out c424fcb
+417f368    change of 425a921 brought back for run f3                   worst placed path of
+                                                                       runs p5 and f2
 =========  ==========================================================  =========================
