@@ -16,7 +16,7 @@ Its pipeline stage sits inside the slice and is exactly one register on
 ``fab_clk``. The neighbouring blocks' timing rests on that single stage, so it
 must not be changed at integration.
 
-The die is 334.530 um east-west by 208.980 um north-south (Run f2: First
+The die is 334.908 um east-west by 209.250 um north-south (Run f3: Second
 Full Pass, section 2). Its pins are on the sides that the
 Cuero-LZD Interface Specification, section 2, gives.
 

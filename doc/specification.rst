@@ -580,20 +580,22 @@ Total                    19                         25,432.3
 =======================  =====  ==================  ==============
 
 The plan estimated the standard cells at 7,000 um2, which gave a core of
-about 62,400 um2. The frozen RTL synthesizes to cells that cover 9,709 um2
-once the scan flops have replaced the plain flops, which happens before the
-floorplan is sized. The core area is then (25,432 + 9,709) / 0.52, about
-67,580 um2. The die is 1.6 times as wide as it is high, with a margin of
-2.16 um around the core, and the core is rounded to whole sites and rows. The
-outline that results is given below (Run f2: First Full Pass, section 2).
+about 62,400 um2. The RTL of the second full pass synthesizes to cells that
+cover 9,795 um2 once the scan flops have replaced the plain flops, which
+happens before the floorplan is sized. The core area is then
+(25,432 + 9,795) / 0.52, about 67,740 um2. The die is 1.6 times as wide as
+it is high, with a margin of 2.16 um around the core, and the core is rounded
+to whole sites and rows. The outline that results is given below (Run f3:
+Second Full Pass, section 2). The frozen RTL alone gave a die of
+334.530 x 208.980 um (Run f2: First Full Pass, section 2).
 The floorplan check holds the utilization to 52% within 1 point and the
 aspect ratio to 1.6 within 0.1.
 
 ======================  ======================
 Quantity                Value
 ======================  ======================
-Core                    330.210 x 204.660 um
-Die                     334.530 x 208.980 um
+Core                    330.588 x 204.930 um
+Die                     334.908 x 209.250 um
 Utilization             52.00%
 Die aspect ratio        1.601
 ======================  ======================

@@ -155,6 +155,26 @@ record in this folder.
      - -
      - 37,099
      - frozen RTL, repaired on global routes; detailed routing not ended
+   * - b3
+     - c4a8fa1
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - CI in a clean checkout; keep error before START on each stream; 9.58 bytes per cycle, latency 13, mutants 27 of 30 and 20 of 20, coverage 99.4%
+   * - f3
+     - efa9a70
+     - detailed route
+     - -49.7
+     - -2.1
+     - +15.0
+     - 0
+     - 299
+     - 37,319
+     - make signoff; router held 299 markers at the literal buffer's read-data pins; sign-off not reached
 
 2 RTL Freeze
 ============

@@ -13,11 +13,12 @@ west, odd banks east) with M7 (green) in their pin channels, M6 (red) carrying t
 both wings, and the three stream buffers at the north edge. The placed picture of run p3, `doc/layout.png`, shows
 the units by colour.
 
-**Cuero-LZD is not signed off.** The RTL is frozen at commit c424fcb. Its first full pass (run f2) reached detailed
-routing with setup at SS 46 ps short after repair on global routes. The first sign-off in full ran on an earlier
-placement (run f1) and failed on setup and hold slack, slew, clock slew and port skew, and IR drop, with LVS, grid,
-crossings, equivalence and the constraint checks passing. `make signoff` has not yet run to its end on the frozen
-RTL.
+**Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb, and one change after the freeze (the literal
+window, commit 417f368) is in. `make signoff` has not yet run to its end on the whole design. Its second full pass
+(run f3) reached detailed routing with setup at SS 49.7 ps short and hold met on global routes, and the router held
+299 markers at the literal buffer's read-data pins when the session ended. The only sign-off in full ran on an older
+netlist (run f1) and failed on setup and hold slack, slew, clock slew and port skew, and IR drop, with LVS, grid,
+crossings, equivalence and the constraint checks passing. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,20 +28,20 @@ models, which have a typical view only, are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | b2, c424fcb |
-| Far-match latency | at most 14 cycles | 13 cycles | b2, c424fcb |
-| Bench under sign-off | BENCH PASS on every run | 17 of 17 items, 12 runs | b2, c424fcb |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | b2, c424fcb |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | b2, c424fcb |
-| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -46.2 ps on global routes after repair (open); -144.9 ps signed off on run f1's older netlist | f2, 97ca54f; f1, f4fddf6 |
-| Hold at SS and FF | 8 ps uncertainty | +15.0 ps on global routes; -7.3 ps at FF signed off on run f1 (1 endpoint) | f2, 97ca54f; f1 |
+| Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | b3, c4a8fa1 |
+| Far-match latency | at most 14 cycles | 13 cycles | b3, c4a8fa1 |
+| Bench under sign-off | BENCH PASS on every run | 17 of 17 items, 12 runs | b3, c4a8fa1 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | b3, c4a8fa1 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | b3, c4a8fa1 |
+| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -49.7 ps on global routes after repair (open); -144.9 ps signed off on run f1's older netlist | f3, efa9a70; f1, f4fddf6 |
+| Hold at SS and FF | 8 ps uncertainty | +15.0 ps at FF on global routes; -7.3 ps at FF signed off on run f1 (1 endpoint) | f3, efa9a70; f1 |
 | Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | +26.9 ps at SS, extracted | f1, f4fddf6 |
-| Starting utilization | 52% | 52.00% | f2, 97ca54f |
-| Outline aspect ratio | about 1.6:1 | 1.601 (334.530 x 208.980 um) | f2, 97ca54f |
-| SLVT share | at most 32% of instances | 9.8% after synthesis | f2, 97ca54f |
-| Instances | about 88,000 (corrected from 50,000) | 87,839 after synthesis | f2, 97ca54f |
-| Global routing | no overflow | 0 overflow | f2, 97ca54f |
-| Detailed routing | no violation | 1 violation (older netlist); frozen RTL in progress | f1, f4fddf6 |
+| Starting utilization | 52% | 52.00% | f3, cbbe090 |
+| Outline aspect ratio | about 1.6:1 | 1.601 (334.908 x 209.250 um) | f3, cbbe090 |
+| SLVT share | at most 32% of instances | 7.91% of logic cells after placement | f3, cbbe090 |
+| Instances | about 88,000 (corrected from 50,000) | 88,389 after synthesis | f3, cbbe090 |
+| Global routing | no overflow | 0 overflow | f3, efa9a70 |
+| Detailed routing | no violation | 1 violation (older netlist); 299 after 9 iterations, not converged (open) | f1, f4fddf6; f3, efa9a70 |
 | Static IR drop | 2.5% per rail | VDD 4.16%, VSS 3.19% (estimate, open) | f1, f4fddf6 |
 | LVS, power grid, crossings, equivalence | clean | pass | f1, f4fddf6 |
 | Port budgets, exceptions, constraints | as the specification's limits | sdc, constrained, exceptions pass | f1, f4fddf6 |
@@ -49,7 +50,7 @@ models, which have a typical view only, are estimates.
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
-orientation, keep-outs, chains, routing layers, SLVT share, fabric stage; both pass on run f2's placement),
+orientation, keep-outs, chains, routing layers, SLVT share, fabric stage; both pass on run f3's placement),
 `checks/scan_shift.py` (a shift through all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus
 run of the synthesized netlist in which no control output is unknown after reset) and `flow/scripts/banned_cells.tcl`.
 Each was seen to fail on a faulty input (run k1).
@@ -79,13 +80,15 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (about 45 minutes, over the 20 minutes aimed at) |
+| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (58 minutes at the last landing, over the 20 minutes aimed at) |
 | `make bench` | the bench under sign-off |
 | `make synth` | synthesis to `build/cuero_lzd/1_synth.v` |
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
 | `make cts grt` | clock tree and global route from the placed database |
 | `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
-| `make signoff` | every stage from a clean checkout to GDS, the sign-off command in full, then the project's own checks |
+| `make route_eco` | repair on extracted parasitics after detailed routing, rerouted (written, not yet run; `ROUTE_ECO=1` puts it ahead of fill) |
+| `make signoff` | every stage from a clean checkout to GDS, the sign-off command in full, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
 | `make handoff` | abstract, timing models per corner, netlist, SPEF and SDC under `build/cuero_lzd/handoff` (written, not yet run) |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
 | `make lint` | Verilator lint of the RTL |
