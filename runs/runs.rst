@@ -155,6 +155,16 @@ record in this folder.
      - -
      - 37,099
      - frozen RTL, repaired on global routes; detailed routing not ended
+   * - p6
+     - 56ca2d7
+     - placement
+     - -116.9
+     - -4.0
+     - +5.0
+     - -
+     - -
+     - -
+     - merge loop narrowed, packer one cycle behind (latency 14 across a line); four threads; taken out again in 1cf360e
    * - b3
      - c4a8fa1
      - bench
