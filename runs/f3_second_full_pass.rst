@@ -88,6 +88,17 @@ that edge cleanly, so the cause is the cells placed against it in this pass.
 The literal-window change takes the read data into a new prefetch select,
 and the 40% slew margin adds repair buffers there.
 
+The banned-cell count of the late kit update on the database repaired on
+global routes (``make banned_cells BANNED_DATABASE=build/cuero_lzd/5_2_repair.odb``)
+is 5,400 instances, against 4,834 on run p3's placement::
+
+    type                RVT    LVT   SLVT  total
+    A2O1A1O1Ixp25       988      6    187   1181
+    OAI311xp33          558      0    122    680
+    XNOR2xp5            643     93    653   1389
+    XOR2xp5             172     50    174    396
+    total              3851    157   1392   5400
+
 4 Open
 ======
 

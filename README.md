@@ -46,7 +46,7 @@ models, which have a typical view only, are estimates.
 | LVS, power grid, crossings, equivalence | clean | pass | f1, f4fddf6 |
 | Port budgets, exceptions, constraints | as the specification's limits | sdc, constrained, exceptions pass | f1, f4fddf6 |
 | DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules) | f1, f4fddf6 |
-| Kit update ECO | no banned instance, every limit met | not run; 4,834 banned instances counted on p3 | k1, 7537f1d |
+| Kit update ECO | no banned instance, every limit met | not run; 5,400 banned instances on the database repaired on global routes | f3, efa9a70 |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
