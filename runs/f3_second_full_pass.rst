@@ -104,9 +104,15 @@ is 5,400 instances, against 4,834 on run p3's placement::
 
 The router had not converged when this record was written, so fill, the
 final views, the GDS and the sign-off command did not run, and ``make
-signoff`` has still not run to its end. The next pass needs a keep-out in
-front of the literal buffer's pin edge (a partial placement blockage) before
-global placement, and the repair on extracted
+signoff`` has still not run to its end. The markers name read-data bits
+from all over the bus (7, 13, 15, 70, 111), so the nets leave the west pin
+edge and turn round the macro's south-west corner at (155.8, 159.8) um
+towards their loads, which are placed below the macro up to 43 um east of
+the pin edge (read_data[7] at 198.8, 155.5 um), while global routing saw no
+overflow there. The next pass needs a reduced global-routing capacity round
+that corner (set_global_routing_region_adjustment) or a partial placement
+blockage that moves the read logic beside the pin edge, and the repair on
+extracted
 parasitics (``make route_eco``) has to run once before it joins the chain.
 
 Not run in this pass: the repair on extracted parasitics, the sign-off
