@@ -71,8 +71,10 @@ the run.
 
 Detailed routing ran with twelve threads. Its first iterations went from
 54,953 markers to 13,612 and 11,498, and then to 348 after the sixth and 299
-after the eighth and ninth. From the eighth iteration on, each took about
-3.5 minutes on one thread, since every marker lies in one window::
+after the eighth and ninth, 154 after the tenth and 116 after the eleventh.
+The eighth iteration took 3.5 minutes on one thread, since every marker lies
+in one window, and the tenth and eleventh about ten minutes each. The
+markers after the eighth iteration were::
 
     Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     CutSpcTbl            0      0      0      8      0      8      0      8      0      3      0
@@ -102,7 +104,8 @@ is 5,400 instances, against 4,834 on run p3's placement::
 4 Open
 ======
 
-The router had not converged when this record was written, so fill, the
+The router had not converged when this record was written, at 116 markers
+after eleven of its 64 iterations, so fill, the
 final views, the GDS and the sign-off command did not run, and ``make
 signoff`` has still not run to its end. The markers name read-data bits
 from all over the bus (7, 13, 15, 70, 111), so the nets leave the west pin

@@ -182,9 +182,9 @@ record in this folder.
      - -2.1
      - +15.0
      - 0
-     - 299
+     - 116
      - 37,319
-     - make signoff; router held 299 markers at the literal buffer's read-data pins; sign-off not reached
+     - make signoff; router at 116 markers after 11 iterations, all at the literal buffer's read-data pins; sign-off not reached
 
 2 RTL Freeze
 ============

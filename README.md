@@ -15,8 +15,8 @@ the units by colour.
 
 **Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb, and one change after the freeze (the literal
 window, commit 417f368) is in. `make signoff` has not yet run to its end on the whole design. Its second full pass
-(run f3) reached detailed routing with setup at SS 49.7 ps short and hold met on global routes, and the router held
-299 markers at the literal buffer's read-data pins when the session ended. The only sign-off in full ran on an older
+(run f3) reached detailed routing with setup at SS 49.7 ps short and hold met on global routes, and the router was
+at 116 markers, all at the literal buffer's read-data pins, after 11 of its 64 iterations when the session ended. The only sign-off in full ran on an older
 netlist (run f1) and failed on setup and hold slack, slew, clock slew and port skew, and IR drop, with LVS, grid,
 crossings, equivalence and the constraint checks passing. Each miss stands in `signoff/pending`.
 
@@ -41,7 +41,7 @@ models, which have a typical view only, are estimates.
 | SLVT share | at most 32% of instances | 7.91% of logic cells after placement | f3, cbbe090 |
 | Instances | about 88,000 (corrected from 50,000) | 88,389 after synthesis | f3, cbbe090 |
 | Global routing | no overflow | 0 overflow | f3, efa9a70 |
-| Detailed routing | no violation | 1 violation (older netlist); 299 after 9 iterations, not converged (open) | f1, f4fddf6; f3, efa9a70 |
+| Detailed routing | no violation | 1 violation (older netlist); 116 after 11 iterations, not converged (open) | f1, f4fddf6; f3, efa9a70 |
 | Static IR drop | 2.5% per rail | VDD 4.16%, VSS 3.19% (estimate, open) | f1, f4fddf6 |
 | LVS, power grid, crossings, equivalence | clean | pass | f1, f4fddf6 |
 | Port budgets, exceptions, constraints | as the specification's limits | sdc, constrained, exceptions pass | f1, f4fddf6 |
