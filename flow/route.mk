@@ -24,8 +24,11 @@ export SETUP_REPAIR_TNS    := 0
 export SETUP_REPAIR_PASSES := 100
 export HOLD_MARGIN         := 15
 
-# Global routing: capacity kept back on each layer, from M2 to M7
+# Global routing: capacity kept back on each layer, from M2 to M7, and the
+# further share of M3, M5 and M7 kept back in the pin channel between the
+# command and literal buffers (flow script routing_capacity.tcl)
 export ROUTING_ADJUSTMENTS := 0.45 0.30 0.20 0.10 0.05 0.10
+export CHANNEL_ADJUSTMENT  := 0.40
 
 # Repair on global routes: slew and capacitance margins in percent, share of
 # the failing endpoints that setup repair works on in percent, hold margin in
@@ -75,20 +78,24 @@ SETTINGS_4_cts   = $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(C
                    $(SETUP_REPAIR_TNS) \
                    $(SETUP_REPAIR_PASSES) $(HOLD_MARGIN) $(SETTINGS_3_1_gpl)
 
-INPUTS_5_1_grt  := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/global_route.tcl
-SETTINGS_5_1_grt = $(ROUTING_ADJUSTMENTS) $(SETTINGS_3_1_gpl)
+INPUTS_5_1_grt  := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/global_route.tcl \
+                   $(FLOW_SCRIPTS)/routing_capacity.tcl
+SETTINGS_5_1_grt = $(ROUTING_ADJUSTMENTS) $(CHANNEL_ADJUSTMENT) $(SETTINGS_3_1_gpl)
 
 ROUTE_COMMON := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/route_setup.tcl
 
-INPUTS_5_2_repair  := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/grt_repair.tcl
+INPUTS_5_2_repair  := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/grt_repair.tcl \
+                      $(FLOW_SCRIPTS)/routing_capacity.tcl
 SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT_SETUP_REPAIR_PASSES) $(GRT_HOLD_MARGIN) \
                       $(SETTINGS_5_1_grt)
 
 INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl
 SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
 
-INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/route_eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/route_eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+                      $(FLOW_SCRIPTS)/routing_capacity.tcl
 SETTINGS_5_4_eco    = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_HOLD_MARGIN) $(GRT_SETUP_REPAIR_TNS) \
+                      $(ROUTING_ADJUSTMENTS) $(CHANNEL_ADJUSTMENT) \
                       $(GRT_SETUP_REPAIR_PASSES) $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
 
 INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
@@ -110,17 +117,25 @@ $(LAYOUT_BUILD)/4_cts.odb: $(LAYOUT_BUILD)/3_place.odb $(LAYOUT_BUILD)/4_cts.inp
 	@if grep -E "WARNING STA-[0-9]+.*not found" $(LAYOUT_BUILD)/logs/4_cts.log; then \
 	  echo "cts: the constraints name objects that do not exist"; rm -f $@; exit 1; fi
 
+# A capacity reduction that wraps round (GRT-0114) leaves a routing cell with
+# unlimited room, so the stage fails on it
 $(LAYOUT_BUILD)/5_1_grt.odb: $(LAYOUT_BUILD)/4_cts.odb $(LAYOUT_BUILD)/5_1_grt.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_1_grt.log -exit $(FLOW_SCRIPTS)/global_route.tcl
+	@if grep "GRT-0114" $(LAYOUT_BUILD)/logs/5_1_grt.log; then \
+	  echo "global route: a capacity reduction wrapped round"; rm -f $@; exit 1; fi
 
 $(LAYOUT_BUILD)/5_2_repair.odb: $(LAYOUT_BUILD)/5_1_grt.odb $(LAYOUT_BUILD)/5_2_repair.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_2_repair.log -exit $(FLOW_SCRIPTS)/grt_repair.tcl
+	@if grep "GRT-0114" $(LAYOUT_BUILD)/logs/5_2_repair.log; then \
+	  echo "repair: a capacity reduction wrapped round"; rm -f $@; exit 1; fi
 
 $(LAYOUT_BUILD)/5_3_route.odb: $(LAYOUT_BUILD)/5_2_repair.odb $(LAYOUT_BUILD)/5_3_route.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_3_route.log -exit $(FLOW_SCRIPTS)/detail_route.tcl
 
 $(LAYOUT_BUILD)/5_4_eco.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/5_4_eco.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_4_eco.log -exit $(FLOW_SCRIPTS)/route_eco.tcl
+	@if grep "GRT-0114" $(LAYOUT_BUILD)/logs/5_4_eco.log; then \
+	  echo "route eco: a capacity reduction wrapped round"; rm -f $@; exit 1; fi
 
 $(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/$(FILL_SOURCE).odb $(LAYOUT_BUILD)/6_1_fill.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/6_1_fill.log -exit $(FLOW_SCRIPTS)/fill.tcl

@@ -27,12 +27,8 @@ proc report_corner {corner stage} {
 # Global routing
 # =============================================================================
 
-# The lower layers are kept back for pin access and the detailed router's
-# detours. M6 is the only horizontal signal layer over the SRAM wings, where
-# the fabric bus and the bank data cross, so it keeps nearly all its tracks.
-foreach layer {M2 M3 M4 M5 M6 M7} adjustment $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(FLOW_SCRIPTS)/routing_capacity.tcl
+set_routing_capacity
 
 global_route \
   -guide_file              $::env(LAYOUT_BUILD)/5_1_grt.guide \

@@ -9,9 +9,8 @@ check_constrained $reports/5_2_repair_check_setup.rpt
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global routes"
 }
-foreach layer {M2 M3 M4 M5 M6 M7} adjustment $::env(ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(FLOW_SCRIPTS)/routing_capacity.tcl
+set_routing_capacity
 
 estimate_parasitics -global_routing
 report_corner SS routed

@@ -39,7 +39,9 @@ foreach net [$block getNets] {
 # =============================================================================
 
 # The routes of untouched nets stay as they are, so the incremental router
-# follows every edit from here on
+# follows every edit from here on, with the capacities of global routing
+source $::env(FLOW_SCRIPTS)/routing_capacity.tcl
+set_routing_capacity
 global_route -start_incremental
 
 # New nets carry no parasitics until the next extraction, so slew and
