@@ -217,7 +217,8 @@ timing check and run on the design. The table below gives the outcome.
        Beats taken after a job's last block are decoded by the next job, and
        only ABORT and a core reset empty the slice.
      - ``+test=consecutive`` (cases early_a and early_b, and err_keep_lit,
-       err_keep_cmd and err_keep_ofs behind early_a)
+       err_keep_cmd, err_keep_ofs and their err_keep_first variants behind
+       early_a)
    * - R16
      - ABORT is written while the entropy stage has stopped in mid-block, or
        while the slice is idle. The design already ended a starved job with

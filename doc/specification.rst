@@ -824,14 +824,18 @@ Run                            Covers
                                under back-pressure, then started and checked, with random ``out_tready``
                                and input gaps, and successors whose beat with an illegal ``tkeep`` on
                                each input stream is taken before their START, so that the job ends DONE
-                               and its successor with the keep error
+                               and its successor with the keep error. The bad beat lies in the
+                               successor's second block, or in its first block, where the error comes at
+                               position 0 with no byte out
 =============================  =============================================================================
 
 After every job the bench checks OUT_BYTES and OUTPUT_STALLS exactly,
 BUSY_CYCLES against the cycles from the first accepted beat and from the START
 frame to the ``out_tlast`` handshake, and BANK_STALLS against BUSY_CYCLES. On a
-job that ends DONE it also checks COMMANDS and BLOCKS exactly. The workload run
-prints ``FIGURE bytes_per_cycle`` and fails below 8.0, and the latency run
+job that ends DONE it also checks COMMANDS and BLOCKS exactly. A successor in
+the consecutive run that stops on a keep error in its first block must read
+BLOCKS 0, because none of its blocks has passed the end checks. The workload
+run prints ``FIGURE bytes_per_cycle`` and fails below 8.0, and the latency run
 prints ``FIGURE match_latency_cycles`` and fails above 14.
 
 13.3 Sign-off

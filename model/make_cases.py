@@ -684,6 +684,43 @@ def case_early(rng):
     write_case("early_b", job.streams(), job.output)
 
 
+def case_keep_first(rng):
+    """Successors of early_a whose second beat of block 0 on one stream has an
+    illegal tkeep. The first beat already lets the first commands decode, but
+    the keep error must come at block 0's header, at position 0 and with no
+    byte out."""
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 6), 10, 3)
+    job.command(random_bytes(rng, 5), 8, 7)
+    job.command(random_bytes(rng, 6), 12, 16)
+    job.command(random_bytes(rng, 4), 9, 30)
+    job.command(random_bytes(rng, 6), 5, 11)
+    job.command(random_bytes(rng, 3), 14, 45)
+    job.command(random_bytes(rng, 6), 7)
+    job.command(random_bytes(rng, 2), 16, 60)
+    job.command(random_bytes(rng, 5), 4, 33)
+    job.begin(last=True)
+    job.command(random_bytes(rng, 20), 12, 40)
+    job.command(random_bytes(rng, 3), 6)
+    blocks = job.streams()
+
+    # Three beats of literals, two of commands and two of offsets
+    assert [len(blocks[0].literals), len(blocks[0].commands), len(blocks[0].offsets)] == [43, 10, 8]
+
+    # A partial literal beat without tlast, a gap in the command keep, and an
+    # odd offset byte count on the offsets' tlast beat
+    for stream, keep in (("lit", 0x00FF), ("cmd", 0x0D), ("ofs", 0x07)):
+
+        def corrupt(beats, stream=stream, keep=keep):
+            lines = beats[stream]
+            assert not lines[0].last
+            lines[1].keep = keep
+            del lines[2:]
+
+        write_case(f"err_keep_first_{stream}", blocks, job.output, model.ERROR_KEEP, 0, mutate=corrupt)
+
+
 # ==============================================================================
 # Workload
 # ==============================================================================
@@ -713,6 +750,7 @@ CASES = {
     "ahead":       case_ahead,
     "surplus":     case_surplus,
     "early":       case_early,
+    "keep_first":  case_keep_first,
     "workload":    case_workload,
 }
 

@@ -184,6 +184,7 @@ module cuero_lzd_tb;
   int    case_commands      = 0;
   logic  case_far           = 1'b0;
   logic  expect_bank_stalls = 1'b0;
+  logic  expect_no_blocks   = 1'b0;
   logic  case_parsed        = 1'b0;
   int    case_beats [3];
   int    next_base  [3];
@@ -1150,6 +1151,8 @@ module cuero_lzd_tb;
     if (complete) begin
       check_read(REG_COMMANDS, case_commands, "COMMANDS");
       check_read(REG_BLOCKS, case_blocks, "BLOCKS");
+    end else if (expect_no_blocks) begin
+      check_read(REG_BLOCKS, 32'd0, "BLOCKS");
     end
   endtask
 
@@ -2211,19 +2214,30 @@ module cuero_lzd_tb;
     logic [31:0] status;
     int          taken [3];
     int          illegal [3];
+    int          illegal_block [3];
+    int          expected_blocks;
+    logic        first_block_bad;
     configure(ORDER_PARALLEL, hold ? 0 : 20, hold ? 0 : 60, 1'b0);
     job_prepare(first);
     append_case(second);
 
-    // First illegal beat of the second job on each stream
+    // First illegal beat of the second job on each stream, and its block
+    first_block_bad = 1'b0;
     for (int stream = 0; stream < 3; stream++) begin
       illegal[stream]            = -1;
+      illegal_block[stream]      = 0;
       illegal_keep_cycle[stream] = 0;
       for (int index = next_base[stream]; index < source_count[stream]; index++) begin
         if (beat_keep_illegal(stream, index)) begin
           illegal[stream] = index;
           break;
         end
+        if (beat_last(stream, index)) begin
+          illegal_block[stream]++;
+        end
+      end
+      if (illegal[stream] >= 0 && illegal_block[stream] == 0) begin
+        first_block_bad = 1'b1;
       end
     end
     job_program();
@@ -2231,10 +2245,13 @@ module cuero_lzd_tb;
     job_send_start();
     if (hold) begin
       wait_quiet(200, 1'b0, "input behind a held output");
+
+      // A stream whose bad beat lies in the second job's block 0 ends no block of it
       for (int stream = 0; stream < 3; stream++) begin
-        if (source_blocks[stream] < case_blocks + 1) begin
-          fail($sformatf("%s stream took %0d blocks with the output held, expected the %0d of case %s and one of %s",
-                         stream_name(stream), source_blocks[stream], case_blocks, first, second));
+        expected_blocks = case_blocks + ((illegal[stream] >= 0 && illegal_block[stream] == 0) ? 0 : 1);
+        if (source_blocks[stream] < expected_blocks) begin
+          fail($sformatf("%s stream took %0d blocks with the output held, expected %0d of cases %s and %s",
+                         stream_name(stream), source_blocks[stream], expected_blocks, first, second));
         end
       end
       job_status(status);
@@ -2259,8 +2276,9 @@ module cuero_lzd_tb;
         fail($sformatf("case %s: %s beat %0d with an illegal tkeep not taken before its START", second,
                        stream_name(stream), illegal[stream] - next_base[stream]));
       end
-      $display("case %s: %s beat %0d with an illegal tkeep taken in core cycle %0d, before its START", second,
-               stream_name(stream), illegal[stream] - next_base[stream], illegal_keep_cycle[stream]);
+      $display("case %s: %s beat %0d with an illegal tkeep (block %0d) taken in core cycle %0d, before its START",
+               second, stream_name(stream), illegal[stream] - next_base[stream], illegal_block[stream],
+               illegal_keep_cycle[stream]);
     end
 
     // The beats wait through DONE and are decoded after START
@@ -2273,11 +2291,17 @@ module cuero_lzd_tb;
       $display("case %s: START sent in core cycle %0d, error %0d at position %0d expected", second, job_start_cycle,
                case_error, meta[5]);
     end
+
+    // With a bad beat in block 0, no block of the second job passes its end checks
+    expect_no_blocks = first_block_bad;
     job_finish();
+    expect_no_blocks = 1'b0;
   endtask
 
-  // The keep error cases have their bad beat first in block 1. Behind the
-  // two blocks of early_a the block FIFOs still take that block.
+  // The err_keep cases have their bad beat first in block 1. Behind the two
+  // blocks of early_a the block FIFOs still take that block. The
+  // err_keep_first cases have it second in block 0, so the job ends at
+  // block 0's header with no byte out.
   task automatic test_consecutive();
     back_to_back("early_a", "early_b", 1'b1);
     back_to_back("early_b", "early_a", 1'b0);
@@ -2285,6 +2309,9 @@ module cuero_lzd_tb;
     back_to_back("early_a", "err_keep_lit", 1'b1);
     back_to_back("early_a", "err_keep_cmd", 1'b1);
     back_to_back("early_a", "err_keep_ofs", 1'b1);
+    back_to_back("early_a", "err_keep_first_lit", 1'b1);
+    back_to_back("early_a", "err_keep_first_cmd", 1'b1);
+    back_to_back("early_a", "err_keep_first_ofs", 1'b1);
   endtask
 
   // ===========================================================================
