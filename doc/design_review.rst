@@ -112,9 +112,11 @@ the frozen RTL of commit c424fcb (run b2, repeated on that commit).
        shift paths get hold repair. Sign-off's ``func`` mode leaves
        ``scan_en`` free as well, so those paths are signed off at speed.
        Only sign-off's ``shift`` mode holds both at 1.
-     - Run f1, sign-off hold at FF in ``func`` and ``shift``: every path
-       between scan flops passes, and the one miss (-7.3 ps) is a bank
-       address from the write queue
+     - Run f4, sign-off hold at FF in ``func`` and ``shift``: every
+       endpoint passes. At SS one endpoint misses by 2.9 ps in both modes,
+       the input port ``scan_in[5]`` to its chain's first register; every
+       path between scan flops passes. Run f1 had one FF miss (-7.3 ps), a
+       bank address from the write queue
 
 2 Review of the Changes
 =======================

@@ -185,6 +185,46 @@ record in this folder.
      - 116
      - 37,319
      - make signoff; router at 116 markers after 11 iterations, all at the literal buffer's read-data pins; sign-off not reached
+   * - g2
+     - e56b41d
+     - global route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - probe on f3's tree: buffer channel's M3, M5 and M7 at 25-30 guides per routing cell against about 30 tracks; a 40% cut moves the read data over the literal buffer
+   * - p7
+     - 4aa5575
+     - detailed route
+     - -87.3
+     - -2.4
+     - +15.0
+     - 0
+     - -
+     - 37,462
+     - buffer channel 20 um (branch fp-channel, not merged); placed -177.6 ps; repaired on global routes; stopped in the router's first iteration
+   * - f4
+     - e56b41d
+     - sign-off
+     - -45.4
+     - -0.80
+     - -2.9
+     - 0
+     - 0
+     - 37,343
+     - make signoff on f3's tree; router clean after 10 iterations; slack at sign-off (62 endpoints), hold -2.9 ps SS on scan_in[5]; FF hold met
+   * - e1
+     - 19d98b6
+     - route ECO
+     - -15.1
+     - -0.02
+     - +8.5
+     - 0
+     - -
+     - -
+     - repair on f4's extracted parasitics (714 cells); the router then routed every net over the kept wires (2.9 million markers) and was stopped
 
 2 RTL Freeze
 ============

@@ -8,17 +8,18 @@ to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 
 
 ![Routed slice](doc/layout_routed.png)
 
-The picture shows the routed M4 to M7 of run f1, the first pass to GDS: the history banks in two wings (even banks
-west, odd banks east) with M7 (green) in their pin channels, M6 (red) carrying the bank data and the fabric bus across
-both wings, and the three stream buffers at the north edge. The placed picture of run p3, `doc/layout.png`, shows
-the units by colour.
+The picture shows the routed M4 to M7 of run f4, the first pass through the whole sign-off: the history banks in
+two wings (even banks west, odd banks east) with M7 (green) in their pin channels and in the stream buffers' pin
+channel at the north edge, and M6 (red) carrying the bank data and the fabric bus across both wings. The placed
+picture of run p3, `doc/layout.png`, shows the units by colour.
 
 **Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb, and one change after the freeze (the literal
-window, commit 417f368) is in. `make signoff` has not yet run to its end on the whole design. Its second full pass
-(run f3) reached detailed routing with setup at SS 49.7 ps short and hold met on global routes, and the router was
-at 116 markers, all at the literal buffer's read-data pins, after 11 of its 64 iterations when the session ended. The only sign-off in full ran on an older
-netlist (run f1) and failed on setup and hold slack, slew, clock slew and port skew, and IR drop, with LVS, grid,
-crossings, equivalence and the constraint checks passing. Each miss stands in `signoff/pending`.
+window, commit 417f368) is in. Run f4 (commit e56b41d, on run f3's placement and clock tree) is the first `make
+signoff` on the whole design to pass detailed routing, clean after ten iterations, and to run the sign-off command
+over the final database. At this landing the command had reported every section but clocks, routing and record, and
+was still running. Its misses so far: setup at SS by 45.4 ps on 62 endpoints in the merge loop, a fabric output port
+by 5.7 ps and one scan input's hold at SS by 2.9 ps. Hold at FF, slew, IR drop, LVS, DRC, grid, crossings,
+equivalence, gate simulation and power pass. Each miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,20 +34,20 @@ models, which have a typical view only, are estimates.
 | Bench under sign-off | BENCH PASS on every run | 17 of 17 items, 12 runs | b3, c4a8fa1 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | b3, c4a8fa1 |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | b3, c4a8fa1 |
-| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -49.7 ps on global routes after repair (open); -144.9 ps signed off on run f1's older netlist | f3, efa9a70; f1, f4fddf6 |
-| Hold at SS and FF | 8 ps uncertainty | +15.0 ps at FF on global routes; -7.3 ps at FF signed off on run f1 (1 endpoint) | f3, efa9a70; f1 |
-| Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | +26.9 ps at SS, extracted | f1, f4fddf6 |
+| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -45.4 ps at sign-off on 62 of 34,325 endpoints, 0.80 ns in all (open) | f4, e56b41d |
+| Hold at SS and FF | 8 ps uncertainty | FF met at sign-off in both modes; -2.9 ps at SS on one endpoint, port scan_in[5] (open) | f4, e56b41d |
+| Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | -5.7 ps at SS at sign-off on the output budget of port fab_out_data[76] (open) | f4, e56b41d |
 | Starting utilization | 52% | 52.00% | f3, cbbe090 |
 | Outline aspect ratio | about 1.6:1 | 1.601 (334.908 x 209.250 um) | f3, cbbe090 |
 | SLVT share | at most 32% of instances | 7.91% of logic cells after placement | f3, cbbe090 |
 | Instances | about 88,000 (corrected from 50,000) | 88,389 after synthesis | f3, cbbe090 |
-| Global routing | no overflow | 0 overflow | f3, efa9a70 |
-| Detailed routing | no violation | 1 violation (older netlist); 116 after 11 iterations, not converged (open) | f1, f4fddf6; f3, efa9a70 |
-| Static IR drop | 2.5% per rail | VDD 4.16%, VSS 3.19% (estimate, open) | f1, f4fddf6 |
-| LVS, power grid, crossings, equivalence | clean | pass | f1, f4fddf6 |
-| Port budgets, exceptions, constraints | as the specification's limits | sdc, constrained, exceptions pass | f1, f4fddf6 |
-| DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules) | f1, f4fddf6 |
-| Kit update ECO | no banned instance, every limit met | not run; 5,400 banned instances on the database repaired on global routes | f3, efa9a70 |
+| Global routing | no overflow | 0 overflow | f4, e56b41d |
+| Detailed routing | no violation | 0 violations after 10 iterations | f4, e56b41d |
+| Static IR drop | 2.5% per rail | VDD 1.73%, VSS 1.74% (estimate: SRAM power is the specification's figure, not a model's) | f4, e56b41d |
+| LVS, power grid, crossings, equivalence | clean | pass | f4, e56b41d |
+| Port budgets, exceptions, constraints | as the specification's limits | design checks pass (14 of 14) | f4, e56b41d |
+| DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules) | f4, e56b41d |
+| Kit update ECO | no banned instance, every limit met | not run; 5,401 banned instances on the routed database | f4, e56b41d |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
@@ -86,10 +87,10 @@ off.
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
 | `make cts grt` | clock tree and global route from the placed database |
 | `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
-| `make route_eco` | repair on extracted parasitics after detailed routing, rerouted (written, not yet run; `ROUTE_ECO=1` puts it ahead of fill) |
+| `make route_eco` | repair on extracted parasitics after detailed routing, rerouted; its one run (e1) repaired but the router did not serve, so `ROUTE_ECO=0` stays the default |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command in full, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
-| `make handoff` | abstract, timing models per corner, netlist, SPEF and SDC under `build/cuero_lzd/handoff` (written, not yet run) |
+| `make handoff` | abstract, timing models per corner, netlist, SPEF and SDC under `build/cuero_lzd/handoff` (ran on run f4's final database) |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
