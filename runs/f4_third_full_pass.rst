@@ -5,8 +5,7 @@ Run f4: Third Full Pass
 1 Purpose
 =========
 
-The first run of ``make signoff`` through the sign-off command on the whole
-design. Run f3
+The first run of ``make signoff`` to its end on the whole design. Run f3
 stopped in detailed routing at the literal buffer's corner, so this pass
 takes f3's databases up to the clock tree and reruns every stage from global
 routing on with the channel capacity cut of commit e56b41d (run g2). It ran
@@ -151,19 +150,57 @@ signoff/pending.
    * - antenna, frozen, rebuilt
      - N/A
      - the kit has no antenna rules; nothing frozen or rebuilt
+   * - routing, sdc, constrained, exceptions, goals
+     - pass
+     - routing rules clean (the M1 row of run f1 no longer fails); sdc 24
+       of 24, constrained 19 of 19, exceptions 3 of 3
+   * - clocks
+     - fail
+     - port_skew/func/SS and TT on core_clk: 98.0 and 72.0 ps against
+       58.8 ps on 1 of 927 port registers, gen_bank[0].captured[5] early;
+       slew/func/TT and slew/shift/TT: 120.4 ps against 60 ps on 35 of
+       10,557 clock pins, worst u_history.east_line[126]
+   * - record
+     - open
+     - runs/signoff.csv held the run table in another format, so --record
+       did not write it
 
-The sections clocks, routing and record had not reported when this record
-was written, and the command was still running its timing audits in mode
-``shift``.
+The command took 2 h 31 min with eight jobs and ended::
+
+    SIGNOFF FAIL cuero_lzd (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings,
+    routing, power, ir, parasitics, slack, clocks, electrical; open: record; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its figures line read::
+
+    synth_cells=88370 die_area_um2=70079 core_area_um2=67747 cell_area_um2=11550 wire_length_um=1.1441e+06
+    power_mw=79.113 period_ns=1.176 setup_slack_ns=-0.045381 hold_slack_ns=-0.002852 timed_endpoints=59079
+
+The project's own checks then ran on the final database and all passed::
+
+    check_floorplan: PASS
+    check_targets: PASS
+    scan_shift: PASS, 10 chains, 10543 flops, 1320 shifts, 167 s
+    reset_sim: PASS, 74 s
+
+and the banned-cell count read 5,401 instances. ``make signoff`` ended with
+error 1, as it does when a check fails.
 
 4 Open
 ======
 
-The setup miss lies in the merge loop, as in every pass since p5; run p6
+The clock slew at TT and the port register's skew repeat run f1's misses:
+the tree's drivers were sized to 60 ps at SS on estimated wires, which
+extraction does not hold, and one port register, a bank-0 capture register,
+arrives 98 ps before its clock's mean at SS; on estimated wires after the
+tree every port register lay within 23 ps of the mean (run f3). The setup miss lies in the merge loop, as in every pass since p5; run p6
 measured a narrower loop at placement and run e1 a repair on extracted
 parasitics, which reached -15.1 ps before its reroute failed. The fabric
 output port misses its budget by 5.7 ps and the scan input's hold misses by
 2.9 ps, each on a single endpoint. The kit update's ECO has not run (5,401 banned instances). The
 hand-off views (``make handoff``) were written from this run's final
 database: abstract, netlist, GDS, SDC, and a Liberty model and SPEF for each
-corner, each model written in a session of its own.
+corner, each model written in a session of its own. runs/signoff.csv was
+removed so that the next full run with ``--record`` writes it; a trial with
+``--only size,goals --record`` in a scratch checkout wrote the file in the
+tool's format.

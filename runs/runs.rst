@@ -214,7 +214,7 @@ record in this folder.
      - 0
      - 0
      - 37,343
-     - make signoff on f3's tree; router clean after 10 iterations; slack at sign-off (62 endpoints), hold -2.9 ps SS on scan_in[5]; FF hold met
+     - make signoff to its end on f3's tree; router clean after 10 iterations; SIGNOFF FAIL on slack (62 endpoints), hold -2.9 ps SS on scan_in[5], clock slew and port skew; FF hold, slew and IR met
    * - e1
      - 19d98b6
      - route ECO

@@ -14,17 +14,19 @@ channel at the north edge, and M6 (red) carrying the bank data and the fabric bu
 picture of run p3, `doc/layout.png`, shows the units by colour.
 
 **Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb, and one change after the freeze (the literal
-window, commit 417f368) is in. Run f4 (commit e56b41d, on run f3's placement and clock tree) is the first `make
-signoff` on the whole design to pass detailed routing, clean after ten iterations, and to run the sign-off command
-over the final database. At this landing the command had reported every section but clocks, routing and record, and
-was still running. Its misses so far: setup at SS by 45.4 ps on 62 endpoints in the merge loop, a fabric output port
-by 5.7 ps and one scan input's hold at SS by 2.9 ps. Hold at FF, slew, IR drop, LVS, DRC, grid, crossings,
-equivalence, gate simulation and power pass. Each miss stands in `signoff/pending`.
+window, commit 417f368) is in. `make signoff` ran to its end on the whole design for the first time in run f4 (commit
+e56b41d, on run f3's placement and clock tree), with the detailed router clean after ten iterations. The sign-off
+command's verdict is SIGNOFF FAIL. Its misses: setup at SS by 45.4 ps on 62 endpoints in the merge loop, a fabric
+output port by 5.7 ps, one scan input's hold at SS by 2.9 ps, clock slew at TT (120.4 ps against 60 ps on 35 pins),
+port skew on one port register (98.0 ps against 58.8 ps at SS), and the record, which the old format of
+`runs/signoff.csv` kept from being written. Hold at FF, slew, IR drop, LVS, DRC, routing, grid, crossings,
+equivalence, gate simulation and power pass, and so do the project's own checks after it. Each miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run and the commit that made it. Runs are recorded in `runs/`, and `runs/signoff.csv` holds the
-sign-off figures. Slack before routing is a step towards sign-off, not a sign-off figure. Figures that rest on the SRAM
+Each figure names the run and the commit that made it. Runs are recorded in `runs/`, and `runs/signoff.csv`, written by
+`make signoff SIGNOFF_ARGS=--record`, holds the sign-off figures (not yet written, see `signoff/pending`). Slack before routing is a step towards sign-off, not a sign-off figure. Figures that rest on the SRAM
 models, which have a typical view only, are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -37,6 +39,8 @@ models, which have a typical view only, are estimates.
 | Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -45.4 ps at sign-off on 62 of 34,325 endpoints, 0.80 ns in all (open) | f4, e56b41d |
 | Hold at SS and FF | 8 ps uncertainty | FF met at sign-off in both modes; -2.9 ps at SS on one endpoint, port scan_in[5] (open) | f4, e56b41d |
 | Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | -5.7 ps at SS at sign-off on the output budget of port fab_out_data[76] (open) | f4, e56b41d |
+| Clock pin slew | at most 60 ps at TT | 120.4 ps on 35 of 10,557 clock pins (open) | f4, e56b41d |
+| Port register skew | within 58.8 ps of the mean (core_clk) | 98.0 ps at SS on 1 of 927 port registers (open) | f4, e56b41d |
 | Starting utilization | 52% | 52.00% | f3, cbbe090 |
 | Outline aspect ratio | about 1.6:1 | 1.601 (334.908 x 209.250 um) | f3, cbbe090 |
 | SLVT share | at most 32% of instances | 7.91% of logic cells after placement | f3, cbbe090 |
@@ -44,17 +48,18 @@ models, which have a typical view only, are estimates.
 | Global routing | no overflow | 0 overflow | f4, e56b41d |
 | Detailed routing | no violation | 0 violations after 10 iterations | f4, e56b41d |
 | Static IR drop | 2.5% per rail | VDD 1.73%, VSS 1.74% (estimate: SRAM power is the specification's figure, not a model's) | f4, e56b41d |
-| LVS, power grid, crossings, equivalence | clean | pass | f4, e56b41d |
-| Port budgets, exceptions, constraints | as the specification's limits | design checks pass (14 of 14) | f4, e56b41d |
+| LVS, power grid, crossings, equivalence, routing rules | clean | pass | f4, e56b41d |
+| Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | f4, e56b41d |
 | DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules) | f4, e56b41d |
 | Kit update ECO | no banned instance, every limit met | not run; 5,401 banned instances on the routed database | f4, e56b41d |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
-orientation, keep-outs, chains, routing layers, SLVT share, fabric stage; both pass on run f3's placement),
-`checks/scan_shift.py` (a shift through all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus
-run of the synthesized netlist in which no control output is unknown after reset) and `flow/scripts/banned_cells.tcl`.
-Each was seen to fail on a faulty input (run k1).
+orientation, keep-outs, chains, routing layers, SLVT share, fabric stage), `checks/scan_shift.py` (a shift through
+all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus run of the synthesized netlist in which no
+control output is unknown after reset) and `flow/scripts/banned_cells.tcl`. Each was seen to fail on a faulty input
+(run k1). In run f4 all pass on the final database: both layout checks, the shift through 10 chains and 10,543 flops
+of the final netlist, and the reset run with no control output unknown; the banned-cell count is 5,401.
 
 ## Layout of the repository
 
