@@ -92,3 +92,9 @@ min = 8.0
 [[goal]]
 figure = "bench_max_match_latency_cycles"
 max = 14
+
+# Outline at the starting utilization of 52% with the frozen RTL: 334.9 x 209.3 um (70,080 um2),
+# with 0.6% for the cell area of later changes that a report calls for
+[[goal]]
+figure = "die_area_um2"
+max = 70500
