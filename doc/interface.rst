@@ -563,10 +563,10 @@ command in its beat, after at most its block's header, it has no literal run, it
 than 64 bytes back, no chunk is in flight, no bank conflict occurs and
 ``out_tready`` is high. Cycle 1 is the ``core_clk`` cycle whose closing edge
 accepts the command beat. The latency is the number of the cycle whose closing
-edge accepts the output beat that holds the match's last byte. It is 12 cycles
+edge accepts the output beat that holds the match's last byte. It is 13 cycles
 by design for a match whose bytes lie within one 16-byte output line. A match
 that crosses a line boundary leaves in two beats on consecutive cycles, and
-its latency is 13 cycles. The specification's limit is 14.
+its latency is 14 cycles. The specification's limit is 14.
 
 The throughput of a job is the number of output bytes divided by the number of
 ``core_clk`` cycles from the cycle that accepts the first input beat to the

@@ -42,7 +42,7 @@ Sustained rate                 8 bytes per cycle required, 9.87 estimated
 History                        64 KB in sixteen 256 x 128 banks
 Offsets                        1 to 65,535 bytes
 Literal run and match length   0 to 65,535 bytes each
-Far match latency              12 cycles, 13 across a line boundary, limit 14
+Far match latency              13 cycles, 14 across a line boundary, limit 14
 SRAM macros                    19
 Instances                      about 88,000
 Signal routing                 M1 to M7
@@ -319,7 +319,12 @@ adds delta literals, merges the chunk's literal bytes and far source bytes,
 and shifts the window by the chunk's length. Every select in the loop is
 decoded one cycle ahead from registered command fields, so only data and the
 chunk length travel around the loop. A match that reads bytes produced by the
-command just before it is therefore issued in the next cycle.
+command just before it is therefore issued in the next cycle. Only a lane whose
+source byte the previous merge produced is on the loop. Its byte is selected
+from the previous merge's 16 bytes and added to its delta literal, and every
+other lane's byte is prepared beside the loop. The output packer takes the
+merged bytes from its own register one cycle later, so none of its selects
+hang on the loop.
 
 6.4 Far match pipeline
 ----------------------
@@ -342,27 +347,28 @@ Cycle    Stage                                                       Width
 8        wing select registers at each wing's inner edge             2 x 128 bits
 9        forward and order                                           32 bytes
 10       aligned source and literal take                             16 bytes
-11       merge into the window and load of the output register       512 + 128 bits
-12       ``out_tvalid`` high, beat accepted                          128 bits
+11       merge into the window and the packer's merge register       512 + 128 bits
+12       load of the output register                                 128 bits
+13       ``out_tvalid`` high, beat accepted                          128 bits
 =======  ==========================================================  ================
 
 The latency of a match is the number of the cycle whose closing edge accepts
-the output beat holding its last byte. The design gives 12 cycles for a match
+the output beat holding its last byte. The design gives 13 cycles for a match
 whose bytes lie within one 16-byte output line. A match that crosses a line
 boundary leaves in two beats on consecutive cycles, because the output carries
-one line per beat, so its last byte is accepted in cycle 13. The requirement is
-14 cycles. The margin is therefore two cycles for a match within one line and
-one cycle for a match that crosses a line boundary. Register stages that the
+one line per beat, so its last byte is accepted in cycle 14. The requirement is
+14 cycles. The margin is therefore one cycle for a match within one line and
+none for a match that crosses a line boundary. A register stage that the
 floorplan adds, such as a repeater stage between a wing's select register and
-the centre, spend this margin.
+the centre, must be paid for by a stage taken out elsewhere.
 
 These counts hold only because each chunk tells the packer whether the next
 chunk continues its line, so a partial line leaves at once when no chunk
 follows. A block header and a first command of up to 6 bytes that arrive in
 one beat are decoded in one cycle, so a lone far match at the start of a block
-also leaves in cycle 12. The bench's latency figure is the largest over lone
-far matches that end inside a line and on a line boundary, and it was 13
-cycles at commit 179e249.
+also leaves in cycle 13. The bench's latency figure is the largest over lone
+far matches that end inside a line and on a line boundary. It was 13 cycles at
+commit 179e249 and is 14 cycles with the packer's merge register.
 
 6.5 Far and near sources
 ------------------------
@@ -424,7 +430,8 @@ a beat always carries a byte whose position is ``i`` modulo 16. A beat leaves
 when its line is full, when no chunk follows in the next cycle, or at the job
 end. Its ``out_tkeep`` marks the bytes that it carries. Beats wait for
 ``out_tready`` in a four-beat output FIFO, and the merge stalls while the FIFO
-cannot take the beats of another chunk. Every output byte is sent exactly once
+cannot take the beats of another chunk besides those of the chunk in the
+packer's merge register. Every output byte is sent exactly once
 and in order. When the beat with the job's final byte has already been
 presented before the job's end reaches the packer, a further beat with
 ``out_tkeep`` all zero carries ``out_tlast``.

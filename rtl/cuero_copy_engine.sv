@@ -23,7 +23,9 @@ module cuero_copy_engine (
   input  logic [15:0]           lane_far,
   input  logic [15:0]           lane_first_line,
   input  logic [15:0][3:0]      lane_near_column,
-  input  logic [15:0][3:0]      lane_literal_index,
+  input  logic [3:0]            literal_rotate_first,
+  input  logic [3:0]            literal_rotate_next,
+  input  logic [15:0]           lane_next_literal,
   input  logic [63:0]           window_write,
   input  logic [15:0][7:0]      far_data,
 
@@ -86,22 +88,44 @@ module cuero_copy_engine (
   // ---------------------------------------------------------------------------
   // Merge
   // ---------------------------------------------------------------------------
+  // Only a lane whose source byte the previous merge produced is on the merge
+  // loop. Its byte is selected from the merged lanes and added to its delta
+  // literal, while every other lane's byte is prepared beside the loop.
   logic [15:0][7:0]  literal_bytes;
-  logic [15:0][7:0]  source_bytes;
-  logic [15:0][7:0]  near_bytes;
+  logic [15:0][7:0]  literal_first;
+  logic [15:0][7:0]  literal_next;
+  logic [15:0][7:0]  early_source;
+  logic [15:0][7:0]  early_merge;
+  logic [15:0][7:0]  loop_addend;
+  logic [15:0]       loop_lane;
   logic [127:0]      completed_line;
+
+  // Literal window turned for each command, lane l taking byte l - amount
+  assign literal_first = 128'(({lit_window_data, lit_window_data} << {literal_rotate_first, 3'b000}) >> 128);
+  assign literal_next = 128'(({lit_window_data, lit_window_data} << {literal_rotate_next, 3'b000}) >> 128);
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      literal_bytes[lane] = lit_window_data[8 * lane_literal_index[lane] +: 8];
-      near_bytes[lane] = near_recent[lane] ? merged_lanes[lane_near_column[lane]] : near_early[lane];
-      source_bytes[lane] = lane_far[lane] ? far_data[lane] : near_bytes[lane];
+      literal_bytes[lane] = lane_next_literal[lane] ? literal_next[lane] : literal_first[lane];
+      early_source[lane] = lane_far[lane] ? far_data[lane] : near_early[lane];
       if (!lane_literal[lane]) begin
-        merge_data[lane] = source_bytes[lane];
+        early_merge[lane] = early_source[lane];
       end else if (lane_delta[lane]) begin
-        merge_data[lane] = literal_bytes[lane] + source_bytes[lane];
+        early_merge[lane] = literal_bytes[lane] + early_source[lane];
       end else begin
-        merge_data[lane] = literal_bytes[lane];
+        early_merge[lane] = literal_bytes[lane];
+      end
+      loop_lane[lane] = near_recent[lane] & ~lane_far[lane] & (~lane_literal[lane] | lane_delta[lane]);
+      loop_addend[lane] = lane_literal[lane] ? literal_bytes[lane] : 8'h00;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (loop_lane[lane]) begin
+        merge_data[lane] = merged_lanes[lane_near_column[lane]] + loop_addend[lane];
+      end else begin
+        merge_data[lane] = early_merge[lane];
       end
     end
   end

@@ -318,7 +318,9 @@ module cuero_datapath
   logic [1:0]        order_row;
   logic [15:0][5:0]  order_near_index;
   logic [15:0][3:0]  lane_near_column;
-  logic [15:0][3:0]  lane_literal_index;
+  logic [3:0]        literal_rotate_first;
+  logic [3:0]        literal_rotate_next;
+  logic [15:0]       lane_next_literal;
   logic [63:0]       window_write;
   logic [15:0][7:0]  far_data;
 
@@ -352,7 +354,9 @@ module cuero_datapath
     .lane_far        (lane_far),
     .lane_first_line (lane_first_line),
     .lane_near_column (lane_near_column),
-    .lane_literal_index (lane_literal_index),
+    .literal_rotate_first (literal_rotate_first),
+    .literal_rotate_next (literal_rotate_next),
+    .lane_next_literal (lane_next_literal),
     .window_write    (window_write),
     .far_data        (far_data)
   );
@@ -379,7 +383,9 @@ module cuero_datapath
     .lane_far        (lane_far),
     .lane_first_line (lane_first_line),
     .lane_near_column (lane_near_column),
-    .lane_literal_index (lane_literal_index),
+    .literal_rotate_first (literal_rotate_first),
+    .literal_rotate_next (literal_rotate_next),
+    .lane_next_literal (lane_next_literal),
     .window_write    (window_write),
     .far_data        (far_data),
     .lit_window_data (lit_window_data),

@@ -44,7 +44,9 @@ module cuero_forward_align
   output logic [15:0]           lane_far,
   output logic [15:0]           lane_first_line,
   output logic [15:0][3:0]      lane_near_column,
-  output logic [15:0][3:0]      lane_literal_index,
+  output logic [3:0]            literal_rotate_first,
+  output logic [3:0]            literal_rotate_next,
+  output logic [15:0]           lane_next_literal,
   output logic [63:0]           window_write,
   output logic [15:0][7:0]      far_data
 );
@@ -239,9 +241,9 @@ module cuero_forward_align
   // Lane decode (cycle 10)
   // ---------------------------------------------------------------------------
   // Lane l carries the chunk byte j = l - position modulo 16. The second
-  // command's literals follow the first command's in the literal window.
+  // command's literals follow the first command's in the literal window, so
+  // each command's literals are the window turned by its own amount.
   logic [15:0][3:0] chunk_byte;
-  logic [15:0][3:0] literal_index;
   logic [15:0]      active;
   logic [15:0]      in_first_literal;
   logic [15:0]      in_first_match;
@@ -281,11 +283,6 @@ module cuero_forward_align
                  | (in_first_match[lane] & order_chunk.far_parts[1])
                  | (in_next_literal[lane] & order_chunk.far_parts[2])
                  | (in_next_match[lane] & order_chunk.far_parts[3]));
-      if (in_next_literal[lane]) begin
-        literal_index[lane] = chunk_byte[lane] - literal_gap;
-      end else begin
-        literal_index[lane] = chunk_byte[lane];
-      end
       first_row[lane] = 4'(lane) >= start_lane;
       window_row[lane] = order_chunk.position[5:4] + {1'b0, ~first_row[lane]};
       row_write[16 * window_row[lane] + lane] = active[lane];
@@ -335,7 +332,9 @@ module cuero_forward_align
     lane_literal <= literal;
     lane_delta <= delta;
     lane_far <= far;
-    lane_literal_index <= literal_index;
+    literal_rotate_first <= start_lane;
+    literal_rotate_next <= start_lane + literal_gap;
+    lane_next_literal <= in_next_literal;
     lane_first_line <= first_row;
     for (int lane = 0; lane < 16; lane++) begin
       lane_near_column[lane] <= order_near_index[lane][3:0];

@@ -52,32 +52,85 @@ module cuero_output_packer
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Merge output register
+  // ---------------------------------------------------------------------------
+  // The packer works one cycle behind the merge, so the merged bytes reach it
+  // from a register of their own and not through the merge loop.
+  logic             merge;
+  logic             finish;
+  logic             follows;
+  logic             end_follows;
+  logic             completes_line;
+  logic [15:0]      first_lanes;
+  logic [15:0]      second_lanes;
+  logic [15:0][7:0] chunk_data;
+  logic             chunk_enable;
+  logic             chunk_clk;
+
+  assign chunk_enable = advance & align_valid & ~align_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || job_clear) begin
+      merge <= 1'b0;
+      finish <= 1'b0;
+    end else begin
+      merge <= chunk_enable;
+      finish <= advance & align_valid & align_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      follows <= order_valid & ~order_end;
+      end_follows <= order_valid & order_end;
+      completes_line <= align_completes_line;
+      first_lanes <= lane_active & lane_first_line;
+      second_lanes <= lane_active & ~lane_first_line;
+    end
+  end
+
+  cuero_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk_data <= merge_data;
+  end
+
+  // Beats that the registered chunk will push, at most, for the FIFO limit
+  logic [1:0]       incoming_count;
+  logic             incoming_split;
+
+  assign incoming_split = align_completes_line & ((lane_active & ~lane_first_line) != 16'd0)
+                        & ~(order_valid & ~order_end);
+
+  always_comb begin
+    if (!(advance && align_valid)) begin
+      incoming_count = 2'd0;
+    end else if (incoming_split && !align_end) begin
+      incoming_count = 2'd2;
+    end else begin
+      incoming_count = 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Open line
   // ---------------------------------------------------------------------------
   logic [15:0][7:0] partial_data;
   logic [15:0]      partial_keep;
   logic             last_attached;
-
-  logic             merge;
-  logic             finish;
-  logic             follows;
-  logic             end_follows;
-  logic [15:0]      first_lanes;
-  logic [15:0]      second_lanes;
   logic [15:0][7:0] line_data;
   logic [15:0]      line_keep;
 
-  assign merge = advance & align_valid & ~align_end;
-  assign finish = advance & align_valid & align_end;
-  assign follows = order_valid & ~order_end;
-  assign end_follows = order_valid & order_end;
-  assign first_lanes = lane_active & lane_first_line;
-  assign second_lanes = lane_active & ~lane_first_line;
   assign line_keep = partial_keep | first_lanes;
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      line_data[lane] = first_lanes[lane] ? merge_data[lane] : partial_data[lane];
+      line_data[lane] = first_lanes[lane] ? chunk_data[lane] : partial_data[lane];
     end
   end
 
@@ -101,18 +154,18 @@ module cuero_output_packer
     first_beat = '0;
     second_beat = '0;
     keep_partial = 1'b0;
-    next_partial_data = merge_data;
+    next_partial_data = chunk_data;
     next_partial_keep = '0;
     attach_last = 1'b0;
     first_beat.data = line_data;
     first_beat.keep = line_keep;
     first_beat.bytes = byte_count(line_keep);
-    second_beat.data = merge_data;
+    second_beat.data = chunk_data;
     second_beat.keep = second_lanes;
     second_beat.bytes = byte_count(second_lanes);
     second_beat.last = end_follows;
     if (merge) begin
-      if (align_completes_line) begin
+      if (completes_line) begin
         push_count = 2'd1;
         first_beat.last = end_follows & (second_lanes == 16'd0);
         if (second_lanes != 16'd0) begin
@@ -182,6 +235,13 @@ module cuero_output_packer
   assign count_held = count + 3'(push_count);
   assign count_popped = count_held - 3'd1;
   assign next_count = pop ? count_popped : count_held;
+
+  // The FIFO holds every beat of a chunk that merges while almost_full is low
+  logic [3:0]              limit_held;
+  logic [3:0]              limit_popped;
+
+  assign limit_held = 4'(count_held) + 4'(incoming_count);
+  assign limit_popped = 4'(count_popped) + 4'(incoming_count);
   assign fifo_enable = pop | (push_count != 2'd0) | ~rst_n;
 
   // Last flags move with their beats; the job end may mark the newest beat
@@ -214,7 +274,7 @@ module cuero_output_packer
     end else begin
       count <= next_count;
       head_valid <= pop ? (count_popped != 3'd0) : (count_held != 3'd0);
-      almost_full <= pop ? (count_popped >= 3'(DEPTH - 1)) : (count_held >= 3'(DEPTH - 1));
+      almost_full <= pop ? (limit_popped >= 4'(DEPTH - 1)) : (limit_held >= 4'(DEPTH - 1));
       entry_last <= next_last;
     end
   end
