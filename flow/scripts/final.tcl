@@ -29,13 +29,13 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_only $final.v
-write_sdc -no_timestamp $final.sdc
 
 # =============================================================================
 # Extracted timing
 # =============================================================================
 
 extract_to $final.spef
+write_sdc -no_timestamp $final.sdc
 report_corner SS final
 report_corner FF final
 report_size final

@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/layout_setup.tcl
 read_timing_views
 read_db $::env(LAYOUT_BUILD)/4_cts.odb
 
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set_layout_parasitics
@@ -75,6 +75,7 @@ close $report
 # =============================================================================
 
 estimate_parasitics -global_routing
+read_constraints
 report_corner SS routed
 report_corner FF routed
 

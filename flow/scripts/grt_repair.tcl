@@ -13,6 +13,7 @@ source $::env(FLOW_SCRIPTS)/routing_capacity.tcl
 set_routing_capacity
 
 estimate_parasitics -global_routing
+read_constraints
 report_corner SS routed
 report_corner FF routed
 report_size routed

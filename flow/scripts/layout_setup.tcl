@@ -76,6 +76,17 @@ proc apply_dont_use {} {
   }
 }
 
+# Port budgets count from the register at the mean clock arrival, which the SDC
+# picks on the parasitics in place when it is read. Read on the wires of an
+# earlier step, the flow's reference sat 36 ps from sign-off's at SS (run f4),
+# so each stage reads the SDC again once it has its own parasitics. A second
+# read replaces each port delay.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # -----------------------------------------------------------------------------
 # Constraint coverage
 # -----------------------------------------------------------------------------

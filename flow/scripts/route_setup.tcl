@@ -11,11 +11,13 @@ set reports    $::env(LAYOUT_BUILD)/reports
 # Stage database
 # -----------------------------------------------------------------------------
 
-# Port budgets count from the mean arrival on the built tree
+# Port budgets count from the clock edge until read_constraints measures the
+# built tree on the stage's parasitics. The sign-off SDC helper stops on a
+# reference pin replaced by another clock's, so the first read sets none.
 proc load_stage {odb} {
   read_timing_views
   read_db $::env(LAYOUT_BUILD)/$odb
-  set ::clock_tree_built 1
+  set ::clock_tree_built 0
   read_sdc $::env(LAYOUT_SDC)
   set_propagated_clock [all_clocks]
   set_layout_parasitics
@@ -39,6 +41,7 @@ proc extract_to {spef} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
+  read_constraints
 }
 
 # -----------------------------------------------------------------------------
@@ -70,19 +73,31 @@ proc report_corner {corner stage} {
 
 # Instances, standard cells without the physical-only ones, and cell area
 proc report_size {stage} {
-  set instances 0
-  set logic     0
-  set fill      0
+  set instances  0
+  set logic      0
+  set fill       0
+  set slvt       0
+  set logic_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     incr instances
-    switch [[$inst getMaster] getType] {
+    set master [$inst getMaster]
+    switch [$master getType] {
       CORE_SPACER  { incr fill }
       CORE_WELLTAP {}
-      default      { if {![[$inst getMaster] isBlock]} { incr logic } }
+      default {
+        if {![$master isBlock]} {
+          incr logic
+          set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight]}]
+          if {[string match *_SL [$master getName]]} { incr slvt }
+        }
+      }
     }
   }
-  puts [format "Size   %-8s: %d instances, %d logic cells, %d fill cells, area %.0f um2, utilization %.1f%%" \
-    $stage $instances $logic $fill [expr {[rsz::design_area] * 1e12}] [expr {[rsz::utilization] * 100}]]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "Size   %-8s: %d instances, %d logic cells, %d fill cells, SLVT %.2f%% of logic cells" \
+    $stage $instances $logic $fill [expr {$logic > 0 ? 100.0 * $slvt / $logic : 0.0}]]
+  puts [format "Area   %-8s: logic cells %.0f um2, cells and macros %.0f um2, utilization %.1f%%" \
+    $stage [expr {$logic_area / $dbu / $dbu}] [expr {[rsz::design_area] * 1e12}] [expr {[rsz::utilization] * 100}]]
 }
 
 # Ends an incremental global route and prints the number of overflowed routing
