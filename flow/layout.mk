@@ -32,6 +32,12 @@ export CORE_MARGIN       := 2.16
 export EDGE_COLUMN := 15
 export MACRO_HALO  := 1.08
 
+# Fabric stage fence: its centre east of the centre between the wings, in um.
+# Output slack fell by 0.92 ps and input slack by 0.45 ps for each um from the
+# port edge (run f4), so the stage sits nearer the east edge, where the bus
+# leaves.
+export FABRIC_OFFSET := 45
+
 # Placement
 export PLACE_DENSITY           := 0.55
 export PLACE_TIMING_OVERFLOW   := 64 20
@@ -63,7 +69,7 @@ SETTINGS_2_1_floorplan  = $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO)
 
 INPUTS_2_2_macros      := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/pins.tcl \
                           $(FLOW_SCRIPTS)/tapcell.tcl
-SETTINGS_2_2_macros     = $(EDGE_COLUMN) $(MACRO_HALO)
+SETTINGS_2_2_macros     = $(EDGE_COLUMN) $(MACRO_HALO) $(FABRIC_OFFSET)
 
 INPUTS_2_3_pdn         := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/pdn.tcl
 SETTINGS_2_3_pdn        = $(MACRO_HALO)

@@ -205,9 +205,10 @@ puts [format "Macros: wings %.2f to %.2f and %.2f to %.2f um, %.2f um tall; buff
 # -----------------------------------------------------------------------------
 
 # The bus enters on the west edge, crosses the wings on M6 and leaves on the
-# east edge, so its one register stage is fenced at the core's centre at
-# mid-height. The fence holds the registers at half density and is exclusive,
-# so the datapath around it cannot crowd them.
+# east edge, so its one register stage is fenced between the wings at
+# mid-height, east of the centre by the offset. The fence holds the registers
+# at half density and is exclusive, so the datapath around it cannot crowd
+# them.
 set fabric_registers [lmap inst [$block getInsts] {
   expr {[string match u_fabric_stage.* [$inst getName]] ? $inst : [continue]}
 }]
@@ -222,8 +223,12 @@ foreach inst $fabric_registers {
 set fabric_density 0.5
 set fabric_height  [expr {40 * $row_height}]
 set fabric_width   [expr {$fabric_area / $fabric_density / $fabric_height}]
-set fabric_x0 [snap_down [expr {($west_wing_inner + $east_wing_inner - $fabric_width) / 2.0}] $core_x0 $site_width]
-set fabric_x1 [snap_up   [expr {($west_wing_inner + $east_wing_inner + $fabric_width) / 2.0}] $core_x0 $site_width]
+set fabric_centre [expr {($west_wing_inner + $east_wing_inner) / 2.0 + $::env(FABRIC_OFFSET)}]
+set fabric_x0 [snap_down [expr {$fabric_centre - $fabric_width / 2.0}] $core_x0 $site_width]
+set fabric_x1 [snap_up   [expr {$fabric_centre + $fabric_width / 2.0}] $core_x0 $site_width]
+if {$fabric_x1 > $east_wing_inner - 5.0} {
+  error "macros: the fabric fence ends at $fabric_x1 um, too close to the east wing at $east_wing_inner um"
+}
 set fabric_y0 [snap_down [expr {($core_y0 + $core_y1 - $fabric_height) / 2.0}] $core_y0 $row_height]
 set fabric_y1 [expr {$fabric_y0 + $fabric_height}]
 
