@@ -71,6 +71,7 @@ ci-layout: synth
 -include flow/route.mk
 -include flow/signoff.mk
 -include flow/kit_update.mk
+-include eco/eco.mk
 -include checks/checks.mk
 
 clean:
