@@ -225,6 +225,16 @@ record in this folder.
      - -
      - -
      - repair on f4's extracted parasitics (714 cells); the router then routed every net over the kept wires (2.9 million markers) and was stopped
+   * - k2
+     - 59ee35c
+     - ECO swap
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - kit update cell swap on f4's database; 5,401 banned instances to 0, netlists proved equal; not legalized or routed
 
 2 RTL Freeze
 ============
