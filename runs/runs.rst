@@ -225,6 +225,16 @@ record in this folder.
      - -
      - -
      - repair on f4's extracted parasitics (714 cells); the router then routed every net over the kept wires (2.9 million markers) and was stopped
+   * - b4
+     - f0e6867
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - surviving mutants 3, 13 and 21 traced against the design over 48 runs each; 21 equivalent, 3 and 13 differ only in values the interface leaves undefined; mutants 27 of 30 and 20 of 20
 
 2 RTL Freeze
 ============
