@@ -235,6 +235,16 @@ record in this folder.
      - -
      - -
      - kit update cell swap on f4's database; 5,401 banned instances to 0, netlists proved equal; not legalized or routed
+   * - b4
+     - f0e6867
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - surviving mutants 3, 13 and 21 traced against the design over 48 runs each; 21 equivalent, 3 and 13 differ only in values the interface leaves undefined; mutants 27 of 30 and 20 of 20
 
 2 RTL Freeze
 ============
