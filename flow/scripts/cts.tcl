@@ -133,12 +133,8 @@ clock_tree_synthesis \
 # Constraints on the built tree
 # =============================================================================
 
-# Port budgets count from the mean arrival at the port registers, which the
-# SDC measures on the propagated tree
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 set resized 0
 foreach pin [all_registers -clock_pins] {
@@ -150,6 +146,185 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Clock pin slew: $resized size steps on the built tree, target $clock_slew_target ps at SS"
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Wide leaves
+# -----------------------------------------------------------------------------
+
+# The builder leaves a few leaves whose registers spread far beyond the cluster
+# diameter, where it gathered the registers that the placer put in the narrow
+# channels between SRAM columns. One such leaf spread over 178 um, and its far
+# pins read 120 ps of slew at TT on extracted wires, which no drive strength
+# mends (run f4). Each leaf wider than the limit keeps the group of registers
+# nearest its driver, and every other group gets a buffer of its own at its
+# centre.
+set leaf_span  [expr {$::env(CTS_LEAF_SPAN) * 1000}]
+set group_span [expr {$::env(CTS_LEAF_GROUP) * 1000}]
+
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set split_leaves 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads {}
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set only_registers 0
+      break
+    }
+    lappend loads [list $iterm {*}[iterm_centre $iterm]]
+  }
+  if {!$only_registers || [llength $loads] < 2} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $leaf_span} continue
+
+  # Groups grow from the load farthest from the driver
+  lassign [iterm_centre $driver] driver_x driver_y
+  set loads [lsort -integer -decreasing -index 3 [lmap load $loads {
+    lassign $load iterm x y
+    list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }]]
+  set groups {}
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} { lappend group $load } else { lappend rest $load }
+    }
+    lappend groups $group
+    set loads $rest
+  }
+
+  # The last group holds the load nearest the driver and stays on it
+  foreach group [lrange $groups 0 end-1] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+    set count [llength $group]
+    insert_buffer \
+      -buffer_cell $::env(CTS_LEAF_BUFFER) \
+      -load_pins   $pins \
+      -location    [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+      -buffer_name leaf_split_buffer_$leaf_buffers \
+      -net_name    leaf_split_$leaf_buffers
+    incr leaf_buffers
+  }
+  incr split_leaves
+}
+puts "Wide leaves: $split_leaves split, $leaf_buffers buffers added"
+estimate_parasitics -placement
+
+set at_largest 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_target} { incr at_largest }
+}
+puts "Clock pin slew: $at_largest clock pins over the target after sizing"
+
+# -----------------------------------------------------------------------------
+# Early clock gates
+# -----------------------------------------------------------------------------
+
+# The builder balances the clock gates' inputs coarsely against the free
+# registers. Bank 0's capture gate sat on a leaf with no delay buffer, and its
+# registers came 98 ps before the mean at SS, where sign-off allows a port
+# register 58.8 ps (run f4). A gate whose registers come more than the limit
+# below before the mean of its clock at SS gets delay buffers ahead of its
+# clock pin, one in each pass, until they are within it.
+set early_limit [expr {$::env(CTS_GATE_EARLY_LIMIT) * 1e-12}]
+
+# Register clock pins behind a clock gate, through the tree's buffers
+proc gate_registers {gate} {
+  set pins {}
+  set output [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "name == GCLK"]]
+  set nets   [list [$output getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [sta::find_pin [$iterm getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean arrival at SS of a clock at some register clock pins, in seconds
+proc mean_arrival {clock pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock SS]} continue
+    set total [expr {$total + [dict get $arrivals $clock SS]}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set gates {}
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set pins [gate_registers $gate]
+  if {[llength $pins]} { lappend gates [list $gate $pins] }
+}
+
+# Each pass measures every gate once and gives each early one a buffer more
+set delay_buffers 0
+for {set pass 0} {$pass < $::env(CTS_GATE_DELAY_STEPS)} {incr pass} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure core_clk] name all_pins means
+  set early {}
+  foreach entry $gates {
+    lassign $entry gate pins
+    set gate_mean [mean_arrival core_clk $pins]
+    if {$gate_mean ne "" && [dict get $means SS] - $gate_mean > $early_limit} { lappend early $gate }
+  }
+  if {![llength $early]} break
+  foreach gate $early {
+    set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+    set box [[[sta::sta_to_db_pin $clock_pin] getInst] getBBox]
+    insert_buffer \
+      -buffer_cell $::env(CTS_DELAY_BUFFER) \
+      -load_pins   $clock_pin \
+      -location    [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name gate_delay_buffer_$delay_buffers \
+      -net_name    gate_delay_$delay_buffers
+    incr delay_buffers
+  }
+  puts "Early clock gates: pass $pass, [llength $early] gates, [join [lmap gate $early {get_full_name $gate}] {, }]"
+  estimate_parasitics -placement
+}
+puts "Early clock gates: $delay_buffers delay buffers"
+
+# Port budgets count from the mean arrival at the port registers, which the
+# SDC measures on the propagated tree
+read_constraints
 
 # -----------------------------------------------------------------------------
 # Clock arrivals by sink group
@@ -217,11 +392,12 @@ close $report
 # -----------------------------------------------------------------------------
 
 # Sign-off holds each register on a port path within 5% of the period of its
-# clock's mean arrival at every corner
+# clock's mean arrival at every corner. Every data port counts, scan ports too,
+# but not the clocks, the resets and scan_en.
 set port_registers {}
 foreach {side ports end} {
-  -from {lit_* cmd_* ofs_* fab_in_*} endpoint
-  -to   {out_* fab_out_*}           startpoint
+  -from {lit_t* cmd_t* ofs_t* out_tready fab_in_* ring_in_* ring_node_id* scan_in* test_mode} endpoint
+  -to   {out_t* lit_tready cmd_tready ofs_tready irq fab_out_* ring_out_* scan_out*}  startpoint
 } {
   foreach path [find_timing_paths $side [get_ports $ports] -scenes SS -path_delay max \
                   -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -284,6 +460,16 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "Hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 report_corner SS hold
 report_corner FF hold
+
+set logic 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  incr logic
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+puts [format "SLVT share after repair: %d of %d logic cells, %.2f%%" $slvt $logic [expr {100.0 * $slvt / $logic}]]
 
 # =============================================================================
 # Detailed placement
