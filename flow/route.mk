@@ -15,6 +15,19 @@ export CTS_CLUSTER_SIZE     := 20
 export CTS_CLUSTER_DIAMETER := 50
 export CTS_SRAM_BUFFER      := BUFx4_ASAP7_75t_L
 
+# Leaves wider than the span, in um of half-perimeter, are split into groups
+# of that reach, each but the nearest on a buffer of its own
+export CTS_LEAF_SPAN   := 60
+export CTS_LEAF_GROUP  := 25
+export CTS_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+
+# Clock gates whose registers come early: the limit before the clock's mean at
+# SS in ps, under sign-off's 58.8 ps for port registers with room for
+# extraction, the delay buffer and the most buffers a gate gets
+export CTS_GATE_EARLY_LIMIT := 25
+export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
+export CTS_GATE_DELAY_STEPS := 6
+
 # Clock pin slew at SS, in ps, that a clock gate or buffer is sized up to meet
 # on estimated wires, with room under the 60 ps allowed at TT for extraction
 export CTS_CLOCK_SLEW_TARGET := 60
@@ -35,25 +48,21 @@ export CHANNEL_ADJUSTMENT  := 0.40
 # ps. Extraction read slews up to 40% over the global-route estimate on repair
 # buffers' nets (run f1), so the slew margin covers that step. A hold margin of
 # 25 ps took 4,483 buffers and 65 minutes, and the global route then
-# overflowed (run f3), so hold stays at 15 ps here and the last misses are
-# repaired on extracted parasitics.
+# overflowed (run f3), so hold stays at 15 ps here. No hold repair follows the
+# detailed route.
 export SLEW_MARGIN             := 40
 export CAP_MARGIN              := 20
 export GRT_SETUP_REPAIR_TNS    := 5
 export GRT_SETUP_REPAIR_PASSES := 100
 export GRT_HOLD_MARGIN         := 15
 
-# Repair on extracted parasitics after detailed routing: slew and capacitance
-# margins in percent for the new nets, which carry no parasitics until the next
-# extraction, and hold margin in ps
-export ECO_SLEW_MARGIN := 10
-export ECO_CAP_MARGIN  := 10
-export ECO_HOLD_MARGIN := 8
-
-# With ROUTE_ECO=1 fill follows the repair on extracted parasitics; by
-# default it takes the detailed route as it is, since that stage has not yet
-# run on a full pass
-ROUTE_ECO          ?= 0
+# Repair on extracted parasitics after detailed routing, by threshold swaps
+# alone on the worst path of every failing endpoint, and its most passes. The
+# repair on global routes reaches only the worst 5% of the endpoints, and the
+# fabric outputs were not among them (run f4). Fill takes the repaired
+# database; with ROUTE_ECO=0 it takes the detailed route as it is.
+export ECO_SETUP_REPAIR_PASSES := 20
+ROUTE_ECO                      ?= 1
 export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_route)
 
 # Detailed routing and fill
@@ -75,6 +84,8 @@ GDS_EMPTY_CELLS := fakeram.*
 
 INPUTS_4_cts    := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/cts.tcl
 SETTINGS_4_cts   = $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUFFER) $(CTS_CLOCK_SLEW_TARGET) \
+                   $(CTS_LEAF_SPAN) $(CTS_LEAF_GROUP) $(CTS_LEAF_BUFFER) $(CTS_GATE_EARLY_LIMIT) \
+                   $(CTS_DELAY_BUFFER) $(CTS_GATE_DELAY_STEPS) \
                    $(SETUP_REPAIR_TNS) \
                    $(SETUP_REPAIR_PASSES) $(HOLD_MARGIN) $(SETTINGS_3_1_gpl)
 
@@ -92,11 +103,8 @@ SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT
 INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl
 SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
 
-INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/route_eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-                      $(FLOW_SCRIPTS)/routing_capacity.tcl
-SETTINGS_5_4_eco    = $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_HOLD_MARGIN) $(GRT_SETUP_REPAIR_TNS) \
-                      $(ROUTING_ADJUSTMENTS) $(CHANNEL_ADJUSTMENT) \
-                      $(GRT_SETUP_REPAIR_PASSES) $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
+INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+SETTINGS_5_4_eco    = $(ECO_SETUP_REPAIR_PASSES) $(SETTINGS_3_1_gpl)
 
 INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
 SETTINGS_6_1_fill   = $(FILL_CELLS) $(FILL_SOURCE)
@@ -133,9 +141,7 @@ $(LAYOUT_BUILD)/5_3_route.odb: $(LAYOUT_BUILD)/5_2_repair.odb $(LAYOUT_BUILD)/5_
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_3_route.log -exit $(FLOW_SCRIPTS)/detail_route.tcl
 
 $(LAYOUT_BUILD)/5_4_eco.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/5_4_eco.inputs
-	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_4_eco.log -exit $(FLOW_SCRIPTS)/route_eco.tcl
-	@if grep "GRT-0114" $(LAYOUT_BUILD)/logs/5_4_eco.log; then \
-	  echo "route eco: a capacity reduction wrapped round"; rm -f $@; exit 1; fi
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_4_eco.log -exit $(FLOW_SCRIPTS)/vt_repair.tcl
 
 $(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/$(FILL_SOURCE).odb $(LAYOUT_BUILD)/6_1_fill.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/6_1_fill.log -exit $(FLOW_SCRIPTS)/fill.tcl
@@ -168,7 +174,7 @@ $(LAYOUT_BUILD)/6_final.gds: $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_gds.i
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: cts grt grt_repair route route_eco fill final gds
+.PHONY: cts grt grt_repair route vt_repair fill final gds
 
 cts: $(LAYOUT_BUILD)/4_cts.odb
 
@@ -178,7 +184,7 @@ grt_repair: $(LAYOUT_BUILD)/5_2_repair.odb
 
 route: $(LAYOUT_BUILD)/5_3_route.odb
 
-route_eco: $(LAYOUT_BUILD)/5_4_eco.odb
+vt_repair: $(LAYOUT_BUILD)/5_4_eco.odb
 
 fill: $(LAYOUT_BUILD)/6_1_fill.odb
 

@@ -1,0 +1,115 @@
+# =============================================================================
+# vt_repair.tcl : threshold swaps on extracted parasitics, no reroute
+# =============================================================================
+
+source $::env(FLOW_SCRIPTS)/route_setup.tcl
+load_stage 5_3_route.odb
+check_constrained $reports/5_4_eco_check_setup.rpt
+
+set block [ord::get_db_block]
+extract_to $::env(LAYOUT_BUILD)/5_4_eco_routed.spef
+report_corner SS routed
+report_corner FF routed
+report_size routed
+
+# -----------------------------------------------------------------------------
+# State before the repair
+# -----------------------------------------------------------------------------
+
+# The swap may change a cell's threshold flavour and nothing else: the three
+# flavours of a cell share its layout, so the wires stay as they are.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  list $name [$master getWidth] [$master getHeight]
+}
+
+proc connections {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient] \
+    [connections $inst] [[$inst getMaster] getName]]
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Run e2's repair reached -15.1 ps from -45.4 ps with 701 of its 705 changes
+# made by threshold swaps, and the router could not take the rest back in
+# without laying every wire again (runs e1 and e2). Only swaps are made here.
+# The resizer's own swap move stops the tool in this session (run e3), because
+# it calls the global router, which holds no routes here. Each pass therefore
+# takes the worst path of every failing endpoint at SS and swaps each of its
+# cells that is not yet SLVT to its SLVT twin.
+proc slvt_twin {master} {
+  if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
+  set twin [[ord::get_db] findMaster $name]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+
+set swaps 0
+for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
+  set paths [find_timing_paths -path_delay max -scenes SS -slack_max 0 \
+               -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {![llength $paths]} break
+  set chosen {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set twin [slvt_twin [$inst getMaster]]
+      if {$twin ne ""} { dict set chosen [$inst getName] [list $inst $twin] }
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {name entry} $chosen {
+    lassign $entry inst twin
+    $inst swapMaster $twin
+  }
+  incr swaps [dict size $chosen]
+  puts [format "ECO: pass %d, %d failing endpoints, %d cells swapped to SLVT" $pass [llength $paths] [dict size $chosen]]
+}
+
+report_corner SS repaired
+report_corner FF repaired
+report_size repaired
+
+# -----------------------------------------------------------------------------
+# Check of the swaps
+# -----------------------------------------------------------------------------
+
+set swapped 0
+set changed {}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  lappend changed "[expr {[llength [$block getInsts]] - [dict size $before]}] instances added"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed "$name new"
+    continue
+  }
+  lassign [dict get $before $name] print location orient pins master
+  if {$print ne [footprint [$inst getMaster]] || $location ne [$inst getLocation] || \
+      $orient ne [$inst getOrient] || $pins ne [connections $inst]} {
+    lappend changed "$name changed"
+  }
+  if {$master ne [[$inst getMaster] getName]} { incr swapped }
+}
+if {[llength $changed]} {
+  error "the repair changed more than thresholds: [lrange $changed 0 9]"
+}
+puts "ECO: $swapped threshold swaps, no cell moved, resized or added, no net changed"
+
+write_db $::env(LAYOUT_BUILD)/5_4_eco.odb
+
+# The wires are those just extracted, so the parasitics in place still hold
+write_timing_report $reports/5_4_eco_timing.rpt
