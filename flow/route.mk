@@ -186,7 +186,7 @@ final: $(LAYOUT_BUILD)/6_final.odb
 
 gds: $(LAYOUT_BUILD)/6_final.gds
 
-# Picture of the routed slice, M4 to M7, from the GDS
+# Picture of the signal routing, M2 to M7, from the GDS
 routed_picture: $(LAYOUT_BUILD)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/routed_picture.py $< $(LAYOUT_BUILD)/layout_routed.png
 

@@ -35,12 +35,10 @@ figures (-465.6 ps) came from the scan enable's old constraint, which counted
 the tree's latency at the launch only. The constraint was corrected (commit
 a9d7933) before the repair.
 
-The routed layout, M4 to M7, is shown in the picture below. M6 (red) carries
-the bank data and the fabric bus across both wings, and M7 (green) runs in the
-wings' pin channels and over the stream buffers.
-
-.. image:: ../doc/layout_routed.png
-   :width: 600
+The routed picture of this run showed M4 to M7. M6 carried the bank data and
+the fabric bus across both wings, and M7 ran in the wings' pin channels and
+over the stream buffers. The picture in doc/ has since been made from a later
+run.
 
 3 Sign-off
 ==========

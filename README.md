@@ -6,12 +6,16 @@ three AXI4-Stream inputs, copies matches from a 64 KB history held in sixteen SR
 to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 at 850 MHz with 19 SRAM macros and
 16 copy lanes, configured over the chip's register ring, and it carries the I/O fabric's 280-bit pipeline stage.
 
-![Routed slice](doc/layout_routed.png)
+![Floorplan of the placed slice](doc/layout.png)
 
-The picture shows the routed M4 to M7 of run f4, the first pass through the whole sign-off: the history banks in
-two wings (even banks west, odd banks east) with M7 (green) in their pin channels and in the stream buffers' pin
-channel at the north edge, and M6 (red) carrying the bank data and the fabric bus across both wings. The placed
-picture of run p3, `doc/layout.png`, shows the units by colour.
+The picture shows the placed slice of run f4 (commit e56b41d, on run f3's placement). The sixteen history banks stand
+in two wings (even banks west, odd banks east) with their read registers in the wings' pin channels, and the literal,
+command and offset buffer macros stand at the north edge. The standard cells are coloured by unit, and the 280
+registers of the fabric stage (magenta) sit in the centre at mid-height. Synthesis keeps hierarchical names on flops
+only, so each other cell takes the unit of the flops that it drives. Ticks outside the outline mark the pins by
+interface. `doc/layout_routed.png` shows the signal routing of run f4's GDS, one panel for each layer from M2 to M7,
+with the power rails and straps left out. Both pictures are generated files, which `make layout_picture` and
+`make routed_picture` write to the build folder.
 
 **Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb, and one change after the freeze (the literal
 window, commit 417f368) is in. `make signoff` ran to its end on the whole design for the first time in run f4 (commit
