@@ -57,10 +57,11 @@ export GRT_SETUP_REPAIR_PASSES := 100
 export GRT_HOLD_MARGIN         := 15
 
 # Repair on extracted parasitics after detailed routing, by threshold swaps
-# alone on the worst path of every failing endpoint, and its most passes. The
-# repair on global routes reaches only the worst 5% of the endpoints, and the
-# fabric outputs were not among them (run f4). Fill takes the repaired
-# database; with ROUTE_ECO=0 it takes the detailed route as it is.
+# alone on the worst path of every endpoint under the margin in ps, and its
+# most passes. The repair on global routes reaches only the worst 5% of the
+# endpoints, and the fabric outputs were not among them (run f4). Fill takes
+# the repaired database; with ROUTE_ECO=0 it takes the detailed route as it is.
+export ECO_SETUP_MARGIN        := 5
 export ECO_SETUP_REPAIR_PASSES := 20
 ROUTE_ECO                      ?= 1
 export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_route)
@@ -104,7 +105,7 @@ INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route
 SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
 
 INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-SETTINGS_5_4_eco    = $(ECO_SETUP_REPAIR_PASSES) $(SETTINGS_3_1_gpl)
+SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(SETTINGS_3_1_gpl)
 
 INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
 SETTINGS_6_1_fill   = $(FILL_CELLS) $(FILL_SOURCE)

@@ -45,17 +45,18 @@ foreach inst [$block getInsts] {
 # without laying every wire again (runs e1 and e2). Only swaps are made here.
 # The resizer's own swap move stops the tool in this session (run e3), because
 # it calls the global router, which holds no routes here. Each pass therefore
-# takes the worst path of every failing endpoint at SS and swaps each of its
-# cells that is not yet SLVT to its SLVT twin.
+# takes the worst path at SS of every endpoint under the margin and swaps each
+# of its cells that is not yet SLVT to its SLVT twin.
 proc slvt_twin {master} {
   if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
   set twin [[ord::get_db] findMaster $name]
   expr {$twin eq "NULL" ? "" : $twin}
 }
 
+set margin $::env(ECO_SETUP_MARGIN)
 set swaps 0
 for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
-  set paths [find_timing_paths -path_delay max -scenes SS -slack_max 0 \
+  set paths [find_timing_paths -path_delay max -scenes SS -slack_max $margin \
                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {![llength $paths]} break
   set chosen {}
@@ -75,7 +76,7 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
     $inst swapMaster $twin
   }
   incr swaps [dict size $chosen]
-  puts [format "ECO: pass %d, %d failing endpoints, %d cells swapped to SLVT" $pass [llength $paths] [dict size $chosen]]
+  puts [format "ECO: pass %d, %d endpoints under the margin, %d cells swapped to SLVT" $pass [llength $paths] [dict size $chosen]]
 }
 
 report_corner SS repaired
