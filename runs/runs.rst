@@ -8,6 +8,8 @@ Cuero-LZD Runs
 Every run that decided something is listed below with the stage it reached.
 Slack is at the SS corner with 5% derates and the specification's
 uncertainty unless the note says otherwise. Hold is the worst of SS and FF.
+Area is that of the standard cells together with the 19 SRAM macros, whose
+own area is 25,432 um2.
 A dash marks a figure that the stage does not give. Each run has its own
 record in this folder.
 
@@ -235,6 +237,26 @@ record in this folder.
      - -
      - -
      - kit update cell swap on f4's database; 5,401 banned instances to 0, netlists proved equal; not legalized or routed
+   * - e2
+     - 6e3c8c2
+     - route ECO
+     - -15.1
+     - -0.02
+     - +8.5
+     - 0
+     - -
+     - -
+     - e1's repair with the guides of kept nets cut; the router's first pass still found 4.65 million markers and crashed
+   * - e3
+     - 8f29914
+     - threshold swaps
+     - +0.2
+     - 0
+     - -1.9
+     - -
+     - -
+     - 37,343
+     - 628 SLVT swaps on f4's extracted parasitics, no cell moved; hold is scan_in[5] at SS, read with the reference fix of 36223fe
    * - b4
      - f0e6867
      - bench
@@ -264,4 +286,7 @@ Commit     Change                                                      Reason
 97ca54f    change of 425a921 taken out for run f2                      f2 lays out c424fcb
 417f368    change of 425a921 brought back for run f3                   worst placed path of
                                                                        runs p5 and f2
+9235e1f    merge loop narrowed and the output packer fed from a        run f4's 62 failing
+           registered copy of the merge (prepared at 6c25717,          endpoints at sign-off,
+           placed in run p6), far-match latency 14 cycles              all in the merge loop
 =========  ==========================================================  =========================
