@@ -64,9 +64,9 @@ and FF).
      - +7.3 FF
      - 1,081,564
 
-The standard cells and the 19 SRAM macros together take 37,343 um2 (55.1% of
-the core), of which the standard cells take 11,550 um2 and the macros
-25,432 um2. Each repair step
+The cells and the 19 SRAM macros together take 37,343 um2 (55.1% of the
+core): 11,550 um2 of logic cells, 25,432 um2 of macros and 361 um2 of taps
+and end caps. Each repair step
 rerouted with no overflow, and no net breaks an antenna rule.
 
 2.2 Detailed Routing

@@ -8,8 +8,8 @@ Cuero-LZD Runs
 Every run that decided something is listed below with the stage it reached.
 Slack is at the SS corner with 5% derates and the specification's
 uncertainty unless the note says otherwise. Hold is the worst of SS and FF.
-Area is that of the standard cells together with the 19 SRAM macros, whose
-own area is 25,432 um2.
+Area is that of every cell together with the 19 SRAM macros, whose own area
+is 25,432 um2.
 A dash marks a figure that the stage does not give. Each run has its own
 record in this folder.
 
