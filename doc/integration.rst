@@ -13,33 +13,123 @@ node adds one ``ring_clk`` cycle to the ring's path.
 
 The I/O fabric's bus crosses each slice from the west edge to the east edge.
 Its pipeline stage sits inside the slice and is exactly one register on
-``fab_clk``. The neighbouring blocks' timing rests on that single stage, so it
-must not be changed at integration.
+``fab_clk`` (section 6). The neighbouring blocks' timing rests on that single
+stage, so it must not be changed at integration.
 
-The die is 334.908 um east-west by 209.250 um north-south (Run f3: Second
-Full Pass, section 2). Its pins are on the sides that the
-Cuero-LZD Interface Specification, section 2, gives.
+In run f4 the die is 334.908 um east-west by 209.250 um north-south, on the
+floorplan of run f3. Signals route on M1
+to M7 inside the slice, and M8 and M9 carry only power. The abstract
+obstructs every metal layer over the whole outline, so the top routes no wire
+across the slice and reaches it only at its pins.
 
-2 Clocks and resets
+The figures in these notes are those of run f4 at commit e56b41d (Run f4:
+Third Full Pass), the latest full pass, unless a figure names another source.
+The slice is not signed off. The misses of run f4 that the top sees are named
+where they apply, and a later closure pass replaces these figures.
+
+2 Pins
+======
+
+The final database of run f4 holds 1,135 signal pins and the two supply nets.
+Each signal pin is a bar 0.024 um wide and 0.5 um long that reaches in from
+the die edge on a routing track. The north and south pins are on M5, and the
+west and east pins on M4. The groups are listed below by edge, with their
+extent along the edge measured from the die's south-west corner.
+
+=====  =====  ====  ================  =========================================
+Edge   Layer  Pins  Extent (um)       Ports, in order along the edge
+=====  =====  ====  ================  =========================================
+north  M5     105   1.020 to 30.972   ``ring_clk``, ``ring_rst_n``,
+                                      ``ring_in_valid``, ``ring_in_data``,
+                                      ``ring_out_valid``, ``ring_out_data``,
+                                      ``ring_node_id``, ``irq``, 0.288 um apart
+north  M5     75    129.084 to        command stream
+                    155.292
+north  M5     149   155.772 to        literal stream, with ``core_clk`` at
+                    189.036           167.484 and ``core_rst_n`` at 167.676
+north  M5     75    189.564 to        offset stream
+                    205.788
+south  M5     147   110.172 to        output stream
+                    224.700
+west   M4     282   3.180 to 169.404  ``fab_in_data``, ``fab_in_ctrl``, with
+                                      ``fab_clk`` at 85.980 and ``fab_rst_n``
+                                      at 86.556
+west   M4     22    202.188 to        ``scan_en``, ``test_mode``, ``scan_in``,
+                    208.236           ``scan_out``, 0.288 um apart
+east   M4     280   3.180 to 169.404  ``fab_out_data``, ``fab_out_ctrl``
+=====  =====  ====  ================  =========================================
+
+Each bus runs in ascending bit order, west to east on the north and south
+edges and south to north on the west and east edges. Each stream's pins follow
+the order ``tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``. Bit k of
+``fab_out_data`` and ``fab_out_ctrl`` leaves at the same height as bit k of
+``fab_in_data`` and ``fab_in_ctrl`` enters, about 0.59 um apart, so the top
+can route the bus straight through. The two slots that ``fab_clk`` and
+``fab_rst_n`` take on the west edge stay empty on the east edge. The supply
+pins are the M9 straps of section 5.
+
+3 Clocks and resets
 ===================
+
+3.1 Clocks
+----------
 
 The slice takes the three clocks below, each with its own reset. The clocks
 are asynchronous to each other and need no phase relation.
 
-============  =========  ===============  =================  ===================
-Clock         Frequency  Reset            Pin side           Source
-============  =========  ===============  =================  ===================
-``core_clk``  850 MHz    ``core_rst_n``   north, centre      SoC core clock
-``fab_clk``   1.0 GHz    ``fab_rst_n``    west               I/O fabric clock
-``ring_clk``  100 MHz    ``ring_rst_n``   northwest corner   register ring clock
-============  =========  ===============  =================  ===================
+============  =========  ===============  ==================  ===================
+Clock         Frequency  Reset            Pin                 Source
+============  =========  ===============  ==================  ===================
+``core_clk``  850 MHz    ``core_rst_n``   north, x 167.484    SoC core clock
+``fab_clk``   1.0 GHz    ``fab_rst_n``    west, y 85.980      I/O fabric clock
+``ring_clk``  100 MHz    ``ring_rst_n``   north, x 1.020      register ring clock
+============  =========  ===============  ==================  ===================
 
-Each reset is active low and may be asserted asynchronously. The end of reset
-is the second rising edge of the domain's clock after the reset pin rises. No
-port of a domain completes a transfer between the assertion of its reset and
-the end of reset, and each port can transfer in the first cycle after it. The
-outcome of each reset alone is given in the Cuero-LZD Interface Specification,
+The insertion delays of the three trees are listed below. They run from the
+clock pin to the clock pins of the flops, and for ``core_clk`` also to those
+of the 19 SRAM macros. The mean is taken midway between the early and the
+late arrival at each sink, as the port budgets of section 4 take it. The
+figures were measured on run f4's final database with OpenSTA, one session per
+corner, with the parasitics that sign-off extracted and the ``func``
+constraints without their on-chip variation derates. At every corner each
+mean lies within 0.4 ps of the mean over the same sinks in sign-off's own
+timing run of run f4.
+
+============  ======  =====  =====================  =====================  =====================
+Clock         Sinks   Count  SS min / mean / max    TT min / mean / max    FF min / mean / max
+============  ======  =====  =====================  =====================  =====================
+``core_clk``  flops   9,914  400.6 / 513.4 / 593.9  284.9 / 368.4 / 427.3  220.9 / 288.8 / 338.0
+``core_clk``  SRAMs   19     449.7 / 493.2 / 534.3  326.2 / 350.9 / 378.1  253.4 / 272.9 / 300.0
+``fab_clk``   flops   282    213.4 / 227.1 / 249.3  149.6 / 159.5 / 179.0  115.7 / 123.7 / 140.7
+``ring_clk``  flops   361    87.9 / 125.2 / 133.7   62.1 / 90.1 / 96.9     48.1 / 70.6 / 76.6
+============  ======  =====  =====================  =====================  =====================
+
+The delays are in ps. The port budgets count from the mean over the flops,
+the mean of the table. The top's clock tree
+should therefore reach each clock pin of the slice earlier than the top's
+own registers on that clock by the mean insertion delay, so that the budgets
+hold from the top's register clocks. The Liberty models carry the insertion
+delay in their arcs (section 9).
+
+3.2 Resets
+----------
+
+Each reset is active low and may be asserted asynchronously. It clears a
+two-stage synchronizer of flops with an asynchronous clear in its own domain.
+The synchronizer flops are kept off the scan chains, and the domain's logic is
+reset synchronously from the synchronizer's output. The end of reset is the
+second rising edge of the domain's clock after the reset pin rises. No port of
+a domain completes a transfer between the assertion of its reset and the end
+of reset, and each port can transfer in the first cycle after it. The outcome
+of each reset alone is given in the Cuero-LZD Interface Specification,
 section 3.
+
+The constraints bound each reset pin to 1,176 ps from the pin to its
+endpoints, without clock latency and without a hold or removal check, because
+assertion is asynchronous and release is synchronized. The top therefore needs
+no timing relation between a reset and its clock, but each reset must be free
+of glitches. While ``test_mode`` is 1, each reset pin acts on its domain's
+logic directly in place of the synchronizer (section 8).
 
 The ring master must send no frame to a node whose ring reset is asserted or
 has not yet ended. Such frames are lost. After a ring reset, the ring side's
@@ -50,41 +140,122 @@ that ended during the ring reset then reads as DONE or ERROR. A core reset
 ends a running job at once, without ``out_tlast``, so the DMA write engine's
 job must be reset with it.
 
-``scan_en`` comes from the SoC's test controller. It is 0 in functional
-operation and held at 1 through scan shift. It changes only between shift and
-capture, and the test controller must hold it stable for a whole shift period
-around each capture edge. Inside the slice it is bounded to one core period
-from the pin. ``test_mode`` is static. It is 0 in functional operation
-and 1 in scan, where each reset pin acts on its domain directly. In scan shift
-every clock runs at 10 ns.
-
-3 Port budgets
+4 Port budgets
 ==============
 
 The budgets below are the external delays that the slice allows at its ports.
-Each is counted from the mean clock arrival at the slice's port registers, and
-the SoC's paths to and from the slice's pins must fit within them.
+Each is counted from the mean clock arrival over the flops of its clock
+(section 3.1), and the SoC's paths to and from the slice's pins must fit
+within them. The clock tree holds every port register within 5% of the
+period of that mean, 58.8 ps on ``core_clk`` and 50 ps on ``fab_clk``. Every
+minimum external delay is 0, so the slice assumes that an input changes no
+earlier than the mean clock arrival. Each scan port is timed on the clock of
+its chain (section 8).
 
-=========================  ==========  ==========  ==========
-Ports                      Clock       Input       Output
-=========================  ==========  ==========  ==========
-Literal, command, offset   core_clk    470 ps
-Output stream              core_clk                530 ps
-Fabric bus                 fab_clk     500 ps      500 ps
-Register ring              ring_clk    4 ns        4 ns
-Scan enable                core_clk    470 ps
-Scan, shift mode           all clocks  4 ns        4 ns
-=========================  ==========  ==========  ==========
+=========================================  ==========  ===========  ===========
+Ports                                      Clock       ``func``     ``shift``
+=========================================  ==========  ===========  ===========
+Stream inputs, ``out_tready``              core_clk    470 ps in    470 ps in
+Stream ``tready``, output stream, ``irq``  core_clk    530 ps out   530 ps out
+``fab_in_data``, ``fab_in_ctrl``           fab_clk     500 ps in    470 ps in
+``fab_out_data``, ``fab_out_ctrl``         fab_clk     500 ps out   530 ps out
+``ring_in_valid``, ``ring_in_data``        ring_clk    4 ns in      470 ps in
+``ring_out_valid``, ``ring_out_data``      ring_clk    4 ns out     530 ps out
+``ring_node_id``                           ring_clk    470 ps in    470 ps in
+``scan_in``                                its chain   470 ps in    4 ns in
+``scan_out``                               its chain   530 ps out   4 ns out
+=========================================  ==========  ===========  ===========
 
-The table gives the ``func`` mode, apart from the last row. In the ``shift``
-mode every port other than the scan ports takes 470 ps in and 530 ps out.
+The remaining inputs carry no budget. ``core_rst_n``, ``fab_rst_n`` and
+``ring_rst_n`` are bounded to 1,176 ps from the pin in both modes
+(section 3.2). ``scan_en`` is bounded the same way in ``func`` and held at 1
+in ``shift``, and ``test_mode`` is held at 0 in ``func`` and at 1 in
+``shift`` (section 8). The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each
+input and a load of 4 fF on each output.
 
 Every stream, output and fabric port is registered at the boundary. The
 ``irq`` output is registered on ``core_clk`` and is a level, so it can be
-synchronized at the interrupt controller. The Liberty model of the slice gives
+synchronized at the interrupt controller. The Liberty models of the slice give
 the timing arcs at its pins.
 
-4 Software sequence
+In run f4 every budget is met at every corner with two exceptions.
+``fab_out_data[76]`` misses its output budget by 5.7 ps at SS, and
+``scan_in[5]`` misses hold by 2.9 ps at SS in both modes. One of the 927 port
+registers, ``gen_bank[0].captured[5]``, arrives 98.0 ps at SS and 72.0 ps at
+TT before the mean of ``core_clk``, where 58.8 ps is allowed.
+
+5 Power and IR drop
+===================
+
+The slice is fed from flip-chip bumps. Its IR analysis assumes one bump of
+each rail every 50 um in both directions, each with a square pad of 16 um,
+landing on the slice's supply pins. The VSS bumps sit 25 um from the VDD bumps
+in both directions, and the array is centred on the die, with a VSS bump
+12.5 um south-west and a VDD bump 12.5 um north-east of the centre at
+167.454, 104.625 um. Each bump feeds every M9 strap of its rail under its pad,
+at five points 3.6 um apart along the strap, and a pad that overhangs the die
+edge feeds the straps beneath it. The bumps that reach a strap are listed
+below.
+
+=====  ====================================  ============================  =====  ===========
+Rail   Bump columns x (um)                   Bump rows y (um)              Bumps  Feed points
+=====  ====================================  ============================  =====  ===========
+VDD    30, 80, 130, 180, 230, 280, 330       17.1, 67.1, 117.1, 167.1      28     200
+VSS    5, 55, 105, 155, 205, 255, 305        42.1, 92.1, 142.1, 192.1      28     220
+=====  ====================================  ============================  =====  ===========
+
+The SoC's bump map must give the slice at least this density over its
+outline. The static drop within the slice is held to 2.5% of the supply on
+each rail, measured from the bumps. This is the slice's share of the SoC's
+budget, and the drop in the top's grid, the bumps and the package adds to it.
+In run f4 the drop at SS (0.63 V) on the workload's activity, with 79.1 mW in
+all, is 10.9 mV (1.73%) on VDD and 11.0 mV (1.74%) on VSS. The SRAM power in
+these figures is the specification's assumption of 3 mW for each of the
+sixteen history banks and 1.5 mW for each of the three buffer macros, not a
+model's, so both figures are estimates.
+
+The grid is built from the layers below. Each layer carries one VDD and one
+VSS strap within each pitch.
+
+=====  ==========  ========  ========  ==============================================
+Layer  Direction   Width     Pitch     Use
+=====  ==========  ========  ========  ==============================================
+M1     horizontal  0.018 um  0.54 um   kit rails along the rows
+M2     horizontal  0.018 um  0.54 um   kit rails along the rows
+M5     vertical    0.12 um   5.4 um    straps, also joined to the SRAMs' M4 pins
+M6     horizontal  0.288 um  5.4 um    straps
+M8     horizontal  0.288 um  10.8 um   straps, reaching the M5 straps through stacked
+                                       vias
+M9     vertical    1.6 um    10.8 um   straps, the slice's supply pins
+=====  ==========  ========  ========  ==============================================
+
+The top joins the slice at the M9 straps alone. These are 30 VDD straps
+centred at x = 10.31 + 10.8 n um (n = 0 to 29) and 31 VSS straps centred at
+x = 4.91 + 10.8 n um (n = 0 to 30), each 1.6 um wide, running from y = 2.151
+to 207.099 um. They end inside the outline and stand in the abstract as the
+pins ``VDD`` and ``VSS``, so the top joins them from above through its bump
+pads. The IR analysis feeds 10 of the VDD straps and 11 of the VSS straps,
+those under the pads of the map, and every one of them must be joined. The
+other straps draw their current through the slice's M8 straps.
+
+6 Fabric stage
+==============
+
+The fabric stage holds exactly one register for each of the 280 bits of
+``fab_in_data`` and ``fab_in_ctrl`` on ``fab_clk``, so each bit leaves on
+``fab_out_data`` or ``fab_out_ctrl`` one ``fab_clk`` cycle after it enters.
+The stage has no handshake. ``fab_rst_n`` clears it, so the outputs read zero
+from the first ``fab_clk`` edge after assertion. Its registers form scan
+chain 8.
+
+The bus crosses both wings of history banks on M6. In run f4 the registers
+sit in a fence of 157.95 to 176.90 um by 99.09 to 109.89 um at the centre at
+mid-height, about 160 um from the ports on either edge. The floorplan of
+commit 4de9a79 moves the fence 45 um east, nearer the output edge, because
+in run f4 the outputs missed their budget by 5.7 ps while the inputs kept
+103.6 ps. The budgets are 500 ps in and out (section 4).
+
+7 Software sequence
 ===================
 
 A job is started by writing START to CONTROL over the ring, after OUT_LIMIT and
@@ -109,49 +280,87 @@ does not take them until the next START. Software must therefore flush the
 entropy stage's queues to the slice before it writes that START. Otherwise the
 next job takes the old beats as its own data.
 
-5 Power and IR drop
-===================
+8 Test modes and scan chains
+============================
 
-The slice is fed from flip-chip bumps. Its IR analysis assumes one bump of
-each rail every 50 um in both directions, each with a pad of 16 um, landing on
-the slice's supply pins. These are the M9 straps of the grid, 1.6 um wide,
-with one VDD and one VSS strap every 10.8 um across the whole die. The VSS
-bumps sit 25 um from the VDD bumps in both directions, and the array is
-centred on the die, with a VSS bump 12.5 um south-west and a VDD bump 12.5 um
-north-east of the centre. Each bump feeds the one or two straps of its rail
-that run under its pad, and a pad that overhangs the die edge feeds the
-straps beneath it, which gives 28 bumps of each rail. The SoC's bump map
-must give the slice at least this density over its outline. The static
-drop within the slice is held to 2.5% of the supply on each rail, measured
-from the bumps. This is the slice's share of the SoC's budget, and the drop in
-the package and bumps adds to it.
+The slice is timed in two modes, set by ``scan_en`` and ``test_mode`` from the
+SoC's test controller as listed below.
 
-The macro power assumed in the analysis is 3 mW for each of the sixteen
-history banks and 1.5 mW for each of the three buffer macros. Signals route on
-M1 to M7, and M8 and M9 carry only power.
+=========  ===========  =============  ==================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ==================================
+``func``   0            0              850 MHz, 1.0 GHz and 100 MHz
+``shift``  1            1              every clock at 10 ns
+=========  ===========  =============  ==================================
 
-6 Hand-off views
+``scan_en`` is the scan enable of every flop and the test enable of every
+clock gate, so gated clocks run in shift. It changes only between shift and
+capture, and the test controller must hold it stable for a whole shift period
+around each capture edge. Inside the slice it is bounded to one core period
+from the pin, and the shift paths behind the clock gates are timed at speed in
+the ``func`` mode. ``test_mode`` is static. With ``test_mode`` at 1 each reset
+pin acts on its domain directly, so scan patterns control every reset.
+
+Every flop is on a chain except the reset and data synchronizers. No chain
+crosses a clock domain. The chains of run f4, stitched in placement order
+after global placement, are listed below. ``scan_in[k]`` and ``scan_out[k]``
+belong to chain k.
+
+=======  ============  ==============  ==========================================
+Chain    Clock         Flops           Contents
+=======  ============  ==============  ==========================================
+0 to 7   ``core_clk``  1,238 or 1,239  all core flops, 1,239 on the odd chains
+8        ``fab_clk``   280             the fabric stage
+9        ``ring_clk``  355             ring node and configuration registers
+=======  ============  ==============  ==========================================
+
+The chains hold 10,543 flops in all, so one load at 100 MHz takes 1,239
+cycles, about 12.4 us. In run f4 a shift simulation of the final netlist
+passed through all ten chains.
+
+9 Hand-off views
 ================
 
-The slice is handed over as the views listed below, for the closed design and
-for the design after the kit update ECO.
+``make handoff`` writes the views below from the final database into
+``build/cuero_lzd/handoff``. Each Liberty model is written in an OpenROAD
+session of its own, from the ``func`` constraints and their derates without
+``set_driving_cell``, and carries the trees' insertion delay with no source
+latency. The views of run f4 were written from its final database.
 
-============  ========================================================
-View          Content
-============  ========================================================
-GDS           the layout, with the macros' abstract layout
-LEF           the abstract, with the pins and the routing blockages
-Liberty       the timing model at the SS and FF corners
-Netlist       the gate-level netlist, closed and after the ECO
-SPEF          the extracted parasitics
-SDC           the constraints of the ``func`` and ``shift`` modes
-============  ========================================================
+=======  ========================  ==============  ===============================================
+View     File                      Corner or mode  Content
+=======  ========================  ==============  ===============================================
+GDS      ``cuero_lzd.gds``         none            the layout with fill, and the SRAMs as empty
+                                                   cells of their names, because the kit has no
+                                                   SRAM layout
+LEF      ``cuero_lzd.lef``         none            the abstract, class BLOCK, 334.908 by
+                                                   209.25 um, with the signal pins on M4 and M5,
+                                                   ``VDD`` and ``VSS`` on M9, and obstructions
+                                                   over the whole outline on M1 to M9
+Liberty  ``cuero_lzd_SS.lib``      SS, 0.63 V,     the timing model of the ``func`` mode
+                                   100 C
+Liberty  ``cuero_lzd_FF.lib``      FF, 0.77 V,     the timing model of the ``func`` mode
+                                   0 C
+Netlist  ``cuero_lzd.v``           none            the gate-level netlist of the closed design
+SPEF     ``cuero_lzd_SS.spef``,    SS, FF          the extracted parasitics
+         ``cuero_lzd_FF.spef``
+SDC      ``cuero_lzd.sdc``         ``func``        the constraints, with each budget resolved to
+                                                   the reference register of the routed tree
+=======  ========================  ==============  ===============================================
 
-The SRAM macros have only a typical timing view. Paths through them are timed
-with that view and a 10% derate, so every figure that rests on those paths,
-including the Liberty arcs through the macros, is an estimate.
+The kit has one set of extraction rules, so the SPEF of each corner is the
+same extraction. The views of run f4 cover the SS and FF corners and the
+``func`` mode of the closed design. A TT model and SPEF, an SDC of the
+``shift`` mode and the views of the design after the kit update ECO are not
+among them.
 
-The slice is placed but not yet routed, so none of these views has been
-produced yet. Run s1: First Synthesis of the Slice and Run p1: First
-Placement of the Slice give the figures reached so far. At placement the core
-clock was not yet met.
+10 Estimates
+============
+
+The SRAM macros have only a typical timing view. Paths into and out of them
+are timed with that view at every corner with a 10% derate, so their slack is
+an estimate. The stream, output and fabric ports are registered at the
+boundary, so their arcs in the Liberty models do not pass through an SRAM,
+and the clock insertion delays of section 3 run through standard cells alone. The IR drop and power figures of
+section 5 are estimates, because they rest on the specification's SRAM power
+and not on a model's.
