@@ -8,9 +8,11 @@ CUERO_ROOT_DIR := $(abspath $(CUERO_FLOW_DIR)/..)
 include $(CUERO_FLOW_DIR)/dont_use.mk
 
 # ORFS invocation
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one ungrouped rule, so under make -j each target
+# starts its own Yosys run on the same files. Its make is therefore kept to one job.
 CUERO_BUILD ?= build/cuero_lzd
 CUERO_WORK   = $(abspath $(CUERO_BUILD))/orfs
-CUERO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+CUERO_ORFS   = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CUERO_ROOT_DIR)/flow/config.mk \
                WORK_HOME=$(CUERO_WORK)
 CUERO_SYNTH_RESULTS = $(CUERO_WORK)/results/asap7/cuero_lzd/base
