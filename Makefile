@@ -52,15 +52,20 @@ coverage:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# The function checks and the layout run side by side
+# The function checks run beside synthesis, which uses one core. The layout chain then takes its threads,
+# and the early sign-off its jobs beside detailed placement.
+CI_FUNCTION_JOBS  := 6
+CI_LAYOUT_THREADS := 8
+CI_EARLY_JOBS     := 4
+
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: model-test
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci
 
 ci-layout: synth
-	$(MAKE) ci-flow THREADS=8
+	$(MAKE) -j 2 ci-flow THREADS=$(CI_LAYOUT_THREADS) EARLY_JOBS=$(CI_EARLY_JOBS)
 
 # -----------------------------------------------------------------------------
 # Implementation stages

@@ -38,8 +38,8 @@ signoff: $(LAYOUT_BUILD)/6_final.gds $(MACRO_VIEWS) bump_sources_check
 	exit $$status
 
 # SRAM views without power tables, since sign-off adds the specification's
-# macro power to the view's own. The early run reads them too.
-signoff_early: $(MACRO_VIEWS)
+# macro power to the view's own. The early runs read them too.
+signoff_early ci-early: $(MACRO_VIEWS)
 
 $(LAYOUT_BUILD)/macro_views/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib $(FLOW_SCRIPTS)/macro_power_view.py
 	@mkdir -p $(@D)
