@@ -86,7 +86,7 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (58 minutes at the last landing, over the 20 minutes aimed at) |
+| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (about 58 minutes, see below) |
 | `make bench` | the bench under sign-off |
 | `make synth` | synthesis to `build/cuero_lzd/1_synth.v` |
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
@@ -101,3 +101,37 @@ off.
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` holds every result and is never committed; `make` rebuilds it from the committed files.
+
+## Continuous integration
+
+`.ci/run` installs what it lacks and runs `make ci`, which runs the function checks and the layout side by side.
+The function checks (6 jobs) run beside synthesis, which uses one core. The layout chain then runs with 8 threads,
+and the early sign-off judges the global placement (4 jobs) while detailed placement runs. The floorplan and target
+checks need legal rows, so they read the detailed placement. The table below gives the minutes of each part in two
+clean checkouts, before and after these changes, on 15 cores shared with other runs (load average 3.7 to 19.4,
+10.7 on average, in the second). The cores are those of the second run.
+
+| Part | Cores | 6e3c8c2 | 416044e |
+|---|---|---|---|
+| Function checks (lock, design, bench, coverage, mutants) | 6 jobs | 5.8 | 7.5 |
+| Synthesis | 1 | 13.1 | 9.4 |
+| Floorplan and macros | 8 threads | 0.3 | 0.3 |
+| Power grid (most of it `check_power_grid`) | 8 threads | 3.2 | 2.9 |
+| Global placement, timing-driven | 8 threads | 28.6 | 35.4 |
+| Detailed placement with repair | 8 threads | 5.4 | 8.9 |
+| Early sign-off | 4 jobs | 3.9 after placement | 6.0 beside placement |
+| Floorplan and target checks | 8 threads | 0.6 | 0.6 |
+| Whole run | | about 58 | 57.5 |
+
+Synthesis ran Yosys twice before, since ORFS's make made both outputs of one rule under the jobserver. It now runs
+once, and the early sign-off no longer follows detailed placement. The two changes take about 9 minutes off the
+critical path (5.6 for the second Yosys run and 3.9 for the early sign-off), which the heavier load of the second
+run took back in placement. Both runs of the layout gave bit-identical databases.
+
+Global placement sets the time. Each of its two timing-driven rounds rebuffers the whole netlist, mostly on one core,
+so its time follows the machine's load and not the thread count. From the same power grid database it took 27.3
+minutes at 4 threads and 29.3 at 2, and gave the same database as at 8 threads. The critical path of synthesis,
+power grid, global and detailed placement is 40 to 45 minutes on a quiet machine, so CI does not reach the 20
+minutes aimed at while it places as `make signoff` does. Without the timing-driven rounds, global placement took 2.7
+minutes and detailed placement 9.9 (the floorplan check passes on it), but CI would then judge a placement that
+`make signoff` never builds.
