@@ -64,8 +64,10 @@ ci:
 ci-function: model-test
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/signoff/ci
 
+# CI places without the timing-driven rounds of global placement, which take
+# about 30 of its minutes and decide slack, which CI does not judge.
 ci-layout: synth
-	$(MAKE) -j 2 ci-flow THREADS=$(CI_LAYOUT_THREADS) EARLY_JOBS=$(CI_EARLY_JOBS)
+	$(MAKE) -j 2 ci-flow THREADS=$(CI_LAYOUT_THREADS) EARLY_JOBS=$(CI_EARLY_JOBS) GPL_TIMING_DRIVEN=0
 
 # -----------------------------------------------------------------------------
 # Implementation stages

@@ -41,6 +41,7 @@ export FABRIC_OFFSET := 45
 # Placement
 export PLACE_DENSITY           := 0.55
 export PLACE_TIMING_OVERFLOW   := 64 20
+export GPL_TIMING_DRIVEN       ?= 1
 export MIN_ROUTING_LAYER       := M2
 export MIN_CLOCK_ROUTING_LAYER := M4
 export MAX_ROUTING_LAYER       := M7
@@ -77,7 +78,8 @@ SETTINGS_2_3_pdn        = $(MACRO_HALO)
 INPUTS_3_1_gpl         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS)/global_place.tcl
 SETTINGS_3_1_gpl        = $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
                           $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-                          $(FANOUT_LIMIT) $(FANOUT_LEAF_LOADS) $(FANOUT_BRANCH_LOADS)
+                          $(FANOUT_LIMIT) $(FANOUT_LEAF_LOADS) $(FANOUT_BRANCH_LOADS) \
+                          $(if $(filter 0,$(GPL_TIMING_DRIVEN)),untimed)
 
 INPUTS_3_place         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/place.tcl
 SETTINGS_3_place        = $(SETTINGS_3_1_gpl)

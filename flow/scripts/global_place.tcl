@@ -40,10 +40,14 @@ foreach net [high_fanout_nets $::env(FANOUT_LIMIT)] {
 # congestion, which sits at the macro pin edges, and it tripled the run time.
 # Each timing-driven round repairs and rebuffers the whole netlist, which takes
 # most of the stage. One round at 30% overflow saved a fifth of the stage's time
-# but lost 50 ps of setup slack at SS, so the two rounds stay.
-global_placement \
-  -timing_driven \
-  -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW) \
+# but lost 50 ps of setup slack at SS, so the two rounds stay. CI, which judges
+# the constraints, supplies, macros and legality of the placement and not its
+# slack, places without them (GPL_TIMING_DRIVEN=0).
+set timing_options {}
+if {$::env(GPL_TIMING_DRIVEN)} {
+  set timing_options [list -timing_driven -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)]
+}
+global_placement {*}$timing_options \
   -density   $::env(PLACE_DENSITY) \
   -pad_left  1 \
   -pad_right 1
