@@ -57,7 +57,20 @@ timing and sign-off's has room. It does not touch hold: the hold at
 sign-off does. A swap leaves the wires as they are, so the stage fails if any
 cell moved, changed its footprint or changed a connection.
 
-4 Not Checked
-=============
+4 Sign-off
+==========
 
-Sign-off's slack on the swapped database is in section 5 when it has run.
+The swapped database went through fill, the final views and GDS, and the
+sign-off command's slack and clock checks ran on it
+(``signoff run signoff/cuero_lzd.toml --only slack,clocks``, four jobs). Its
+worst setup slack at SS in func mode was +0.218 ps, against +0.2 ps in the
+flow, and both setup rows of the pending list (the merge loop and
+``fab_out_data[76]``) were reported as no longer failing::
+
+    fail pending/setup/func/SS: nothing fails under the pending row cuero_lzd:slack:setup/func/SS: remove the row
+    fail pending/output_setup/func/SS: nothing fails under the pending row cuero_lzd:slack:output_setup/func/SS: remove the row
+    fail hold/func/SS: -0.002852 ns (at least 0), scan_in[5] to u_datapath.u_history.waiting_chunk[21]$_DFF_P_/SI
+
+The hold at ``scan_in[5]`` and the clock misses of run f4 remain on this
+database, since the swaps touch neither. They are repaired in the clock tree
+and the repair on global routes of the next full pass.
