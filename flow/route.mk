@@ -198,3 +198,9 @@ routed_picture: $(LAYOUT_BUILD)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/routed_picture.py $< $(LAYOUT_BUILD)/layout_routed.png
 
 .PHONY: routed_picture
+
+# Setup and hold slack of every fabric bit at SS and FF on the final database
+fabric_report: $(LAYOUT_BUILD)/6_final.odb
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/fabric_report.log -exit $(FLOW_SCRIPTS)/fabric_report.tcl
+
+.PHONY: fabric_report
