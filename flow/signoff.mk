@@ -15,14 +15,6 @@ SIGNOFF_MACROS := fakeram7_64x256 fakeram_256x64 fakeram_256x128
 MACRO_VIEWS    := $(foreach macro,$(SIGNOFF_MACROS),$(LAYOUT_BUILD)/macro_views/$(macro).lib)
 BUMP_SOURCES   := signoff/cuero_lzd_bumps.toml
 
-HANDOFF         := $(LAYOUT_BUILD)/handoff
-HANDOFF_CORNERS := SS FF
-HANDOFF_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash
-
-export HANDOFF
-export HANDOFF_MODE_SDC := constraints/func.sdc
-export HANDOFF_SDC      := $(HANDOFF)/model.sdc
-
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
@@ -69,37 +61,135 @@ bump_sources_check: $(LAYOUT_BUILD)/bump_sources.toml
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-HANDOFF_VIEWS := $(HANDOFF)/cuero_lzd.lef $(HANDOFF)/cuero_lzd.sdc $(HANDOFF)/cuero_lzd.v $(HANDOFF)/cuero_lzd.gds \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cuero_lzd_$(corner).lib $(HANDOFF)/cuero_lzd_$(corner).spef)
+# The views come from the closed database; the ECO's final database takes its
+# place once it exists (HANDOFF_SOURCE, a path without suffix). The closed
+# netlist is handed over beside it in either case.
+HANDOFF         := $(LAYOUT_BUILD)/handoff
+HANDOFF_SOURCE  ?= $(LAYOUT_BUILD)/6_final
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_CHECKS  := $(HANDOFF)/readback
+HANDOFF_OPENROAD = openroad -threads $(THREADS) -no_init -no_splash
+HANDOFF_STA      = sta -threads $(THREADS) -no_init -no_splash
 
-handoff: $(HANDOFF_VIEWS)
+export HANDOFF HANDOFF_SOURCE HANDOFF_CORNERS
+export HANDOFF_MACROS    := $(SIGNOFF_MACROS)
+export HANDOFF_MODEL_SDC := $(HANDOFF)/model.sdc
+export HANDOFF_TOP       := tests/cases/handoff_top.v
 
-$(HANDOFF)/cuero_lzd.lef $(HANDOFF)/cuero_lzd.sdc &: $(LAYOUT_BUILD)/6_final.odb $(LAYOUT_BUILD)/6_final.spef \
-                                                  $(FLOW_SCRIPTS)/handoff_abstract.tcl $(HANDOFF_MODE_SDC)
-	@mkdir -p $(HANDOFF)
+HANDOFF_SETUP := $(FLOW_SCRIPTS)/handoff_setup.tcl
+
+HANDOFF_VIEWS := $(HANDOFF)/cuero_lzd.gds $(HANDOFF)/cuero_lzd.lef \
+                 $(HANDOFF)/cuero_lzd.v $(HANDOFF)/cuero_lzd_closed.v \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cuero_lzd_$(corner).lib $(HANDOFF)/cuero_lzd_$(corner).spef) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cuero_lzd_$(mode).sdc)
+
+HANDOFF_READBACK := $(HANDOFF_CHECKS)/gds.rpt $(HANDOFF_CHECKS)/abstract.rpt $(HANDOFF_CHECKS)/closed.rpt \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/spef_$(corner).rpt) \
+                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc_$(mode).rpt)
+
+handoff: $(HANDOFF)/handoff.rpt
+
+# The record lists each view and the read-back lines, which are written only
+# when every check of their session has passed
+$(HANDOFF)/handoff.rpt: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
+	{ echo "Hand-off views of $(HANDOFF_SOURCE), closed netlist from $(LAYOUT_BUILD)/6_final.v"; \
+	  echo; for view in $(notdir $(HANDOFF_VIEWS)); do \
+	    printf 'view      %-20s %11d bytes\n' $$view $$(stat -c %s $(HANDOFF)/$$view); done; \
+	  echo; cat $(HANDOFF_READBACK); } > $@.new
+	mv $@.new $@
+	cat $@
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+$(HANDOFF)/cuero_lzd.gds: $(HANDOFF_SOURCE).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cuero_lzd.v: $(HANDOFF_SOURCE).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cuero_lzd_closed.v: $(LAYOUT_BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/cuero_lzd.lef: $(HANDOFF_SOURCE).odb $(FLOW_SCRIPTS)/handoff_abstract.tcl
+	@mkdir -p $(@D)
 	$(HANDOFF_OPENROAD) -log $(LAYOUT_BUILD)/logs/handoff_abstract.log -exit $(FLOW_SCRIPTS)/handoff_abstract.tcl
+
+# Each mode's constraints are written with every port budget resolved to a
+# register of the routed tree
+$(HANDOFF)/cuero_lzd_%.sdc: constraints/%.sdc $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef \
+                            $(FLOW_SCRIPTS)/handoff_sdc.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(@D)
+	HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< $(HANDOFF_OPENROAD) -log $(LAYOUT_BUILD)/logs/handoff_sdc_$*.log \
+	  -exit $(FLOW_SCRIPTS)/handoff_sdc.tcl
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the models are written from the functional constraints without it
-$(HANDOFF_SDC): $(HANDOFF_MODE_SDC)
-	@mkdir -p $(HANDOFF)
+$(HANDOFF_MODEL_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/cuero_lzd_%.lib: $(LAYOUT_BUILD)/6_final.odb $(LAYOUT_BUILD)/6_final.spef $(HANDOFF_SDC) \
-                            $(FLOW_SCRIPTS)/handoff_model.tcl
+# One corner a session, each from the kit's own libraries of that corner
+$(HANDOFF)/cuero_lzd_%.lib: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef $(HANDOFF_MODEL_SDC) \
+                            $(FLOW_SCRIPTS)/handoff_model.tcl $(HANDOFF_SETUP)
 	HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) -log $(LAYOUT_BUILD)/logs/handoff_$*.log -exit $(FLOW_SCRIPTS)/handoff_model.tcl
 
-# The kit has one extraction rule set, so both corners take the same SPEF
-$(HANDOFF)/cuero_lzd_%.spef: $(LAYOUT_BUILD)/6_final.spef
-	@mkdir -p $(HANDOFF)
+# The kit has one extraction rule set, so every corner's SPEF is the same
+# extraction, written once a corner for the top to name
+$(HANDOFF)/cuero_lzd_%.spef: $(HANDOFF_SOURCE).spef
+	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/cuero_lzd.v: $(LAYOUT_BUILD)/6_final.v
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# -----------------------------------------------------------------------------
+# Read-back
+# -----------------------------------------------------------------------------
 
-$(HANDOFF)/cuero_lzd.gds: $(LAYOUT_BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Each view is read once by the tool that uses it at the top: KLayout for the
+# GDS, OpenROAD for the abstract and models, OpenSTA for the netlists, SPEF
+# and constraints. A failed read fails the hand-off.
+$(HANDOFF_CHECKS)/gds.rpt: $(HANDOFF)/cuero_lzd.gds $(HANDOFF)/cuero_lzd.lef $(FLOW_SCRIPTS)/handoff_read_gds.py
+	@mkdir -p $(@D)
+	rm -f $@
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/handoff_read_gds.py $(HANDOFF)/cuero_lzd.gds $(HANDOFF)/cuero_lzd.lef $@
+
+$(HANDOFF_CHECKS)/abstract.rpt: $(HANDOFF)/cuero_lzd.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cuero_lzd_$(corner).lib) \
+                                $(HANDOFF_TOP) $(FLOW_SCRIPTS)/handoff_read_abstract.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_RECORD=$@ $(HANDOFF_OPENROAD) -log $(LAYOUT_BUILD)/logs/handoff_read_abstract.log \
+	  -exit $(FLOW_SCRIPTS)/handoff_read_abstract.tcl
+
+$(HANDOFF_CHECKS)/closed.rpt: $(HANDOFF)/cuero_lzd_closed.v $(FLOW_SCRIPTS)/handoff_read_netlist.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_RECORD=$@ HANDOFF_CORNER=SS HANDOFF_NETLIST=$< \
+	  $(HANDOFF_STA) -exit $(FLOW_SCRIPTS)/handoff_read_netlist.tcl > $(LAYOUT_BUILD)/logs/handoff_read_closed.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BUILD)/logs/handoff_read_closed.log; exit 1; }
+
+$(HANDOFF_CHECKS)/spef_%.rpt: $(HANDOFF)/cuero_lzd_%.spef $(HANDOFF)/cuero_lzd.v \
+                              $(FLOW_SCRIPTS)/handoff_read_netlist.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_RECORD=$@ HANDOFF_CORNER=$* HANDOFF_NETLIST=$(HANDOFF)/cuero_lzd.v HANDOFF_SPEF=$< \
+	  $(HANDOFF_STA) -exit $(FLOW_SCRIPTS)/handoff_read_netlist.tcl > $(LAYOUT_BUILD)/logs/handoff_read_spef_$*.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BUILD)/logs/handoff_read_spef_$*.log; exit 1; }
+
+# The constraints are timed on the SS parasitics. A constraint that matches
+# nothing is only a warning in the timer, so the log is searched.
+$(HANDOFF_CHECKS)/sdc_%.rpt: $(HANDOFF)/cuero_lzd_%.sdc $(HANDOFF)/cuero_lzd_SS.spef $(HANDOFF)/cuero_lzd.v \
+                             $(FLOW_SCRIPTS)/handoff_read_netlist.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_RECORD=$@ HANDOFF_CORNER=SS HANDOFF_NETLIST=$(HANDOFF)/cuero_lzd.v HANDOFF_SPEF=$(HANDOFF)/cuero_lzd_SS.spef \
+	  HANDOFF_MODE=$* $(HANDOFF_STA) -exit $(FLOW_SCRIPTS)/handoff_read_netlist.tcl \
+	  > $(LAYOUT_BUILD)/logs/handoff_read_sdc_$*.log 2>&1 \
+	  || { tail -5 $(LAYOUT_BUILD)/logs/handoff_read_sdc_$*.log; exit 1; }
+	@if grep -E "^Warning.* not found" $(LAYOUT_BUILD)/logs/handoff_read_sdc_$*.log; then \
+	  echo "handoff: cuero_lzd_$*.sdc names objects that the netlist does not hold"; rm -f $@; exit 1; fi
 
 .PHONY: signoff handoff bump_sources bump_sources_check

@@ -2,29 +2,45 @@
 # handoff_model.tcl : Liberty timing model of the routed slice, one corner
 # =============================================================================
 
-source $::env(FLOW_SCRIPTS)/layout_setup.tcl
+source $::env(FLOW_SCRIPTS)/handoff_setup.tcl
 
-# One corner a session: with both loaded, the fast model took the slow
+# One corner a session: with several loaded, the fast model took the slow
 # clock-to-output delays, which hides hold misses at the top
-set corner  $::env(HANDOFF_CORNER)
-set library $::platform_dir/lib/NLDM
-define_corners $corner
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
-    read_liberty $library/asap7sc7p5t_[format $group $vt $corner].lib.gz
-  }
-  read_liberty $library/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty $library/$macro.lib
-}
-
-read_db $::env(LAYOUT_BUILD)/6_final.odb
+set corner $::env(HANDOFF_CORNER)
+read_corner_libraries $corner
+read_db $::env(HANDOFF_SOURCE).odb
+read_spef $::env(HANDOFF_SOURCE).spef
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(LAYOUT_BUILD)/6_final.spef
 
 # The model carries the tree's insertion delay and no source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cuero_lzd_$corner $::env(HANDOFF)/cuero_lzd_$corner.lib
+set model $::env(HANDOFF)/cuero_lzd_$corner.lib
+write_timing_model -library_name cuero_lzd_$corner $model
+
+# -----------------------------------------------------------------------------
+# Arcs through the SRAMs
+# -----------------------------------------------------------------------------
+
+# The SRAM views are typical at every corner. Ports whose worst path reaches
+# or leaves an SRAM carry an estimate in the model, and the model says so.
+set srams [get_cells -filter "ref_name =~ fakeram*"]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+set into [find_timing_paths -from [all_inputs -no_clocks] -to $sram_inputs -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1]
+set out_of [find_timing_paths -from $srams -to [all_outputs] -path_delay max \
+              -group_path_count 100000 -endpoint_path_count 1]
+set estimate "standard cells at $corner, SRAM macros at their typical-only view with a 10% derate:\
+ [llength $into] SRAM input pins timed from ports and [llength $out_of] ports timed from SRAMs carry estimates"
+
+set channel [open $model]
+set text [read $channel]
+close $channel
+if {[regsub {comment\s*: "";} $text "comment : \"$estimate\";" text] != 1} {
+  error "no empty library comment in $model"
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+puts "model $corner: $estimate"
