@@ -321,38 +321,134 @@ passed through all ten chains.
 9 Hand-off views
 ================
 
-``make handoff`` writes the views below from the final database into
-``build/cuero_lzd/handoff``. Each Liberty model is written in an OpenROAD
-session of its own, from the ``func`` constraints and their derates without
-``set_driving_cell``, and carries the trees' insertion delay with no source
-latency. The views of run f4 were written from its final database.
+9.1 Views
+---------
 
-=======  ========================  ==============  ===============================================
-View     File                      Corner or mode  Content
-=======  ========================  ==============  ===============================================
-GDS      ``cuero_lzd.gds``         none            the layout with fill, and the SRAMs as empty
-                                                   cells of their names, because the kit has no
-                                                   SRAM layout
-LEF      ``cuero_lzd.lef``         none            the abstract, class BLOCK, 334.908 by
-                                                   209.25 um, with the signal pins on M4 and M5,
-                                                   ``VDD`` and ``VSS`` on M9, and obstructions
-                                                   over the whole outline on M1 to M9
-Liberty  ``cuero_lzd_SS.lib``      SS, 0.63 V,     the timing model of the ``func`` mode
-                                   100 C
-Liberty  ``cuero_lzd_FF.lib``      FF, 0.77 V,     the timing model of the ``func`` mode
-                                   0 C
-Netlist  ``cuero_lzd.v``           none            the gate-level netlist of the closed design
-SPEF     ``cuero_lzd_SS.spef``,    SS, FF          the extracted parasitics
-         ``cuero_lzd_FF.spef``
-SDC      ``cuero_lzd.sdc``         ``func``        the constraints, with each budget resolved to
-                                                   the reference register of the routed tree
-=======  ========================  ==============  ===============================================
+``make handoff`` writes the views below into ``build/cuero_lzd/handoff``. They
+are taken from the final database that ``HANDOFF_SOURCE`` names, which is the
+closed database (``build/cuero_lzd/6_final``) until the kit update ECO gives
+its own final database. The closed database's netlist is handed over beside
+them in either case, so while the source is the closed database the two
+netlists are the same file.
 
-The kit has one set of extraction rules, so the SPEF of each corner is the
-same extraction. The views of run f4 cover the SS and FF corners and the
-``func`` mode of the closed design. A TT model and SPEF, an SDC of the
-``shift`` mode and the views of the design after the kit update ECO are not
-among them.
+=======  =========================  ==============  ================================================
+View     File                       Corner or mode  Content
+=======  =========================  ==============  ================================================
+GDS      ``cuero_lzd.gds``          none            the layout with fill, and the SRAMs as empty
+                                                    cells of their names, because the kit has no
+                                                    SRAM layout
+LEF      ``cuero_lzd.lef``          none            the abstract, class BLOCK, 334.908 by
+                                                    209.25 um, with the signal pins on M4 and M5,
+                                                    ``VDD`` and ``VSS`` on M9, and obstructions
+                                                    over the whole outline on M1 to M9
+Liberty  ``cuero_lzd_SS.lib``       SS              timing model of the ``func`` mode
+Liberty  ``cuero_lzd_TT.lib``       TT              timing model of the ``func`` mode
+Liberty  ``cuero_lzd_FF.lib``       FF              timing model of the ``func`` mode
+Netlist  ``cuero_lzd.v``            none            gate-level netlist of the source database,
+                                                    without filler and tap cells
+Netlist  ``cuero_lzd_closed.v``     none            gate-level netlist of the closed database
+SPEF     ``cuero_lzd_SS.spef``      SS              extracted parasitics
+SPEF     ``cuero_lzd_TT.spef``      TT              extracted parasitics
+SPEF     ``cuero_lzd_FF.spef``      FF              extracted parasitics
+SDC      ``cuero_lzd_func.sdc``     ``func``        constraints of the mode, resolved
+SDC      ``cuero_lzd_shift.sdc``    ``shift``       constraints of the mode, resolved
+=======  =========================  ==============  ================================================
+
+The corners of the models are the three corners of sign-off, each with the
+kit's own standard-cell libraries of that corner, as listed below.
+
+======  ================  ==========  ===========
+Corner  Sign-off role     Supply      Temperature
+======  ================  ==========  ===========
+SS      slow              0.63 V      100 C
+TT      typical           0.70 V      25 C
+FF      fast              0.77 V      0 C
+======  ================  ==========  ===========
+
+Each Liberty model is written in an OpenROAD session of its own, with only
+that corner's libraries loaded, because with several corners in one session
+the fast model takes the slow clock-to-output delays and hides hold misses at
+the top. The model is written from the ``func`` constraints and their
+derates without ``set_driving_cell``, since the timer counts the clock port's
+driving cell into every arc. It carries the trees' insertion delay in its
+arcs and no source latency. The SRAM macros have a typical view only, which
+serves every corner (section 10). Each model states in its library comment
+how many SRAM pins are timed from its input ports and how many of its output
+ports are timed from an SRAM, since those arcs are estimates. In the models
+written from run f4's database both counts are 0.
+
+The kit has one set of extraction rules, so the SPEF of every corner is the
+same extraction, copied once for each corner name so that the top can name a
+file per corner.
+
+Each mode's SDC is written by ``write_sdc`` after the mode's constraints are
+read on the routed database with its extracted parasitics at SS, TT and FF.
+Each port budget then names the register clock pin nearest the tree's mean
+arrival at all three corners as its ``-reference_pin``, so the top reads
+plain SDC and needs no script of this project. The register names are those
+of the netlist in the same folder. OpenSTA passes no clock edge through a
+clock gate whose test enable is held at 1, so under the ``shift`` mode's case
+analysis the registers behind the clock gates would drop out of the mean and
+the ``core_clk`` reference would move 29 ps late at SS. The case analysis is
+therefore applied only after each mode's constraints are read, and it holds
+test inputs alone, which set no clock. For the same reason OpenSTA leaves the
+gated registers untimed in ``shift`` at the top, while sign-off times them.
+
+9.2 Read-back
+-------------
+
+Each view is read back once by the tool that uses it at the top, and a read
+that fails stops ``make handoff``. The checks are listed below.
+
+===================  ==========  ===========================================================
+Views                Tool        Check
+===================  ==========  ===========================================================
+GDS                  KLayout     one top cell ``cuero_lzd`` with the abstract's outline, and
+                                 no empty cell other than the SRAMs
+LEF, Liberty         OpenROAD    the technology LEF and the abstract, all three models with
+                                 one corner each, and a small top that instantiates the
+                                 slice (``tests/cases/handoff_top.v``) linked. The abstract
+                                 must give a BLOCK macro, each model must name exactly the
+                                 abstract's pins, a clock-to-output arc and a setup arc
+                                 must be timed at every corner, and the clock-to-output
+                                 delay must fall from SS to TT to FF
+Netlists             OpenSTA     each netlist linked with no black box
+SPEF                 OpenSTA     the netlist and each corner's SPEF, with every driven net
+                                 annotated and none partly
+SDC                  OpenSTA     each mode on the netlist and the SS parasitics, with the
+                                 three clocks defined, no object left unmatched, and a
+                                 setup and a hold path timed
+===================  ==========  ===========================================================
+
+The read-back lines and the size of each view are written to
+``build/cuero_lzd/handoff/handoff.rpt``. The lines of the views written from
+run f4's final database are below.
+
+.. code-block:: text
+
+   gds       cuero_lzd.gds        top cell cuero_lzd 334.908 x 209.250 um as the abstract, 324 cells, 43 layers, SRAMs empty (fakeram7_64x256, fakeram_256x128, fakeram_256x64), read OK
+   abstract  cuero_lzd.lef       BLOCK 334.908 x 209.250 um, 1135 signal pins and 2 supply pins, read OK
+   model     cuero_lzd_SS.lib    1137 pins as in the abstract, out_tvalid 873.8 ps after core_clk, lit_tvalid required 1027.6 ps after it, read OK
+   model     cuero_lzd_TT.lib    1137 pins as in the abstract, out_tvalid 650.6 ps after core_clk, lit_tvalid required 1069.5 ps after it, read OK
+   model     cuero_lzd_FF.lib    1137 pins as in the abstract, out_tvalid 522.7 ps after core_clk, lit_tvalid required 1076.7 ps after it, read OK
+   netlist   cuero_lzd_closed.v   102880 instances, 105628 nets, linked at SS, read OK
+   netlist   cuero_lzd.v          102880 instances, 105628 nets, linked at SS, read OK
+   spef      cuero_lzd_SS.spef    every driven net annotated at SS, none partly; 311 cell outputs without a net, read OK
+   netlist   cuero_lzd.v          102880 instances, 105628 nets, linked at TT, read OK
+   spef      cuero_lzd_TT.spef    every driven net annotated at TT, none partly; 311 cell outputs without a net, read OK
+   netlist   cuero_lzd.v          102880 instances, 105628 nets, linked at FF, read OK
+   spef      cuero_lzd_FF.spef    every driven net annotated at FF, none partly; 311 cell outputs without a net, read OK
+   sdc       cuero_lzd_func.sdc   clocks core_clk,fab_clk,ring_clk, worst setup -45.4 ps and hold -1.9 ps at SS, read OK
+   sdc       cuero_lzd_shift.sdc  clocks core_clk,fab_clk,ring_clk, worst setup 94.6 ps and hold 33.7 ps at SS, read OK
+
+The clock tree's dummy loads drive no net, so their outputs carry no
+parasitics and are counted apart in the SPEF lines. The slacks in the SDC
+lines are timed by OpenSTA alone at SS on the hand-off netlist and SPEF. The
+``func`` setup slack of -45.4 ps equals sign-off's in run f4, and its hold
+slack of -1.9 ps lies 1 ps from sign-off's -2.9 ps at ``scan_in[5]``. The
+``shift`` slacks leave out the registers behind the clock gates, which
+OpenSTA does not time in that mode (section 9.1), and sign-off's ``shift``
+hold miss of -2.9 ps at ``scan_in[5]`` does not appear in them.
 
 10 Estimates
 ============
