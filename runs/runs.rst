@@ -235,6 +235,16 @@ record in this folder.
      - -
      - -
      - kit update cell swap on f4's database; 5,401 banned instances to 0, netlists proved equal; not legalized or routed
+   * - k3
+     - e06a8f1
+     - ECO global route
+     - -238.5
+     - -23.5
+     - -0.8
+     - 0
+     - -
+     - 11,983
+     - kit update ECO on f4's database to global route, 4 threads; 5,401 banned to 0; repaired on incremental routes to -15.5 ps / +15.0 ps hold, lost on the fresh global route (81 slew violators); area is logic cells; detailed route not run
    * - b4
      - f0e6867
      - bench
