@@ -257,6 +257,16 @@ record in this folder.
      - -
      - 37,343
      - 628 SLVT swaps on f4's extracted parasitics, no cell moved; hold is scan_in[5] at SS, read with the reference fix of 36223fe
+   * - k3
+     - e06a8f1
+     - ECO global route
+     - -238.5
+     - -23.5
+     - -0.8
+     - 0
+     - -
+     - -
+     - kit update ECO on f4's database to global route, 4 threads; 5,401 banned to 0; repaired on incremental routes to -15.5 ps / +15.0 ps hold, lost on the fresh global route (81 slew violators), 11,983 um2 of logic cells; detailed route not run
    * - b4
      - f0e6867
      - bench
