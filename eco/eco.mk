@@ -25,12 +25,12 @@ eco_mappings: $(KIT_UPDATE_REPORT)
 # Repair at the raised capacitance: slew and capacitance margins in percent,
 # setup margin in ps, share of the failing endpoints that setup repair works
 # on in percent, and hold margin in ps. The margins are the closed flow's
-# repair on global routes; setup repair reaches further, because the
-# fabric outputs lay outside the closed flow's worst 5% (run f4).
+# repair on global routes. Setup repair works on every failing endpoint,
+# because at 10% it left 32 endpoints failing at SS (run k3).
 export ECO_REPAIR_SLEW_MARGIN   := $(SLEW_MARGIN)
 export ECO_REPAIR_CAP_MARGIN    := $(CAP_MARGIN)
 export ECO_REPAIR_SETUP_MARGIN  := 0
-export ECO_REPAIR_SETUP_TNS     := 10
+export ECO_REPAIR_SETUP_TNS     := 100
 export ECO_REPAIR_SETUP_PASSES  := $(GRT_SETUP_REPAIR_PASSES)
 export ECO_REPAIR_HOLD_MARGIN   := $(GRT_HOLD_MARGIN)
 
@@ -57,8 +57,8 @@ ECO_SETTINGS_2_repair = $(ECO_REPAIR_SLEW_MARGIN) $(ECO_REPAIR_CAP_MARGIN) $(ECO
                         $(ECO_REPAIR_SETUP_TNS) $(ECO_REPAIR_SETUP_PASSES) $(ECO_REPAIR_HOLD_MARGIN) \
                         $(SETTINGS_5_1_grt)
 
-ECO_INPUTS_3_grt     := $(ECO_COMMON) $(LAYOUT_SDC) eco/eco_global_route.tcl $(FLOW_SCRIPTS)/routing_capacity.tcl
-ECO_SETTINGS_3_grt    = $(SETTINGS_5_1_grt)
+ECO_INPUTS_3_guides  := $(ECO_COMMON) $(LAYOUT_SDC) eco/eco_guides.tcl
+ECO_SETTINGS_3_guides =
 
 ECO_INPUTS_4_route   := $(ECO_COMMON) $(LAYOUT_SDC) eco/eco_detail_route.tcl
 ECO_SETTINGS_4_route  = $(SETTINGS_5_3_route)
@@ -100,13 +100,15 @@ $(ECO_BUILD)/2_repair.odb: $(ECO_SWAP) $(ECO_BUILD)/2_repair.inputs
 	@if grep "GRT-0114" $(ECO_BUILD)/logs/2_repair.log; then \
 	  echo "eco repair: a capacity reduction wrapped round"; rm -f $@; exit 1; fi
 
-$(ECO_BUILD)/3_grt.odb: $(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/3_grt.inputs
-	$(ECO_UPDATED_OPENROAD) -log $(ECO_BUILD)/logs/3_grt.log -exit eco/eco_global_route.tcl
-	@if grep "GRT-0114" $(ECO_BUILD)/logs/3_grt.log; then \
-	  echo "eco global route: a capacity reduction wrapped round"; rm -f $@; exit 1; fi
+# The repair's own routes are kept as the guides of the detailed route. The
+# check writes them out once every signal net has guides and timing is read on
+# them.
+$(ECO_BUILD)/3_guides.guide: $(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/3_guides.inputs
+	$(ECO_UPDATED_OPENROAD) -log $(ECO_BUILD)/logs/3_guides.log -exit eco/eco_guides.tcl
 
-# Full detailed route; the markers of each iteration are taken from its log
-$(ECO_BUILD)/4_route.odb: $(ECO_BUILD)/3_grt.odb $(ECO_BUILD)/4_route.inputs
+# Full detailed route from the repair's guides; the markers of each iteration
+# are taken from its log
+$(ECO_BUILD)/4_route.odb: $(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/3_guides.guide $(ECO_BUILD)/4_route.inputs
 	$(ECO_UPDATED_OPENROAD) -log $(ECO_BUILD)/logs/4_route.log -exit eco/eco_detail_route.tcl
 	@grep -E "Start [0-9]+(st|nd|rd|th) optimization iteration|Number of violations" \
 	  $(ECO_BUILD)/logs/4_route.log | sed -E 's/.*Start ([0-9]+).*/iteration \1/; s/.*Number of violations = /  markers /'
@@ -169,7 +171,7 @@ eco_equiv: $(ECO_BUILD)/0_start.v $(ECO_BUILD)/1_swap.v
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: eco eco_mappings eco_swap eco_repair eco_grt eco_route eco_vt eco_final eco_equiv
+.PHONY: eco eco_mappings eco_swap eco_repair eco_guides eco_route eco_vt eco_final eco_equiv
 
 # The whole ECO from the closed database, which make builds first
 eco: kit_update $(ECO_BUILD)/6_final.gds
@@ -178,7 +180,7 @@ eco_swap: $(ECO_SWAP)
 
 eco_repair: $(ECO_BUILD)/2_repair.odb
 
-eco_grt: $(ECO_BUILD)/3_grt.odb
+eco_guides: $(ECO_BUILD)/3_guides.guide
 
 eco_route: $(ECO_BUILD)/4_route.odb
 

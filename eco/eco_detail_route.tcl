@@ -3,12 +3,13 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] eco_setup.tcl]
-load_stage 3_grt.odb
+load_stage 2_repair.odb
 check_constrained $reports/4_route_check_setup.rpt
-require_no_banned routed
+require_no_banned repaired
 
+# The guides are the repair's incremental routes, checked in 3_guides
 if {![grt::have_routes]} {
-  error "3_grt.odb holds no global routes"
+  error "2_repair.odb holds no global routes"
 }
 
 # The repair removed every wire, so none should be left; any found goes too
