@@ -267,6 +267,16 @@ record in this folder.
      - -
      - -
      - kit update ECO on f4's database to global route, 4 threads; 5,401 banned to 0; repaired on incremental routes to -15.5 ps / +15.0 ps hold, lost on the fresh global route (81 slew violators), 11,983 um2 of logic cells; detailed route not run
+   * - k4
+     - 168d4e3
+     - ECO guides
+     - -12.7
+     - -0.02
+     - +15.0
+     - 0
+     - -
+     - 37,776
+     - k3's swap repaired on every failing endpoint (727) and kept as the detailed route's guides, no fresh global route; 3 endpoints fail at SS, no slew violator, guides on all 110,303 signal nets; overflow is the repair's last incremental route's; detailed route not run
    * - b4
      - f0e6867
      - bench
