@@ -46,8 +46,12 @@ foreach inst [$block getInsts] {
 # The resizer's own swap move stops the tool in this session (run e3), because
 # it calls the global router, which holds no routes here. Each pass therefore
 # takes the worst path at SS of every endpoint under the margin and swaps each
-# of its cells that is not yet SLVT to its SLVT twin.
+# of its cells that is not yet SLVT to its SLVT twin. Clock gates and the
+# tree's buffers are left alone: a faster gate moves the clock of every
+# register behind it, and run f5 swapped two gates at the end of their enable
+# paths.
 proc slvt_twin {master} {
+  if {[string match ICG* [$master getName]]} { return "" }
   if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
   set twin [[ord::get_db] findMaster $name]
   expr {$twin eq "NULL" ? "" : $twin}
@@ -66,6 +70,13 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
       if {$iterm eq "NULL" || $iterm eq ""} continue
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} continue
+      set on_clock 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {$on_clock} continue
       set twin [slvt_twin [$inst getMaster]]
       if {$twin ne ""} { dict set chosen [$inst getName] [list $inst $twin] }
     }
