@@ -227,6 +227,16 @@ record in this folder.
      - -
      - -
      - repair on f4's extracted parasitics (714 cells); the router then routed every net over the kept wires (2.9 million markers) and was stopped
+   * - p8
+     - 6e58808
+     - repair on global routes
+     - -23.6
+     - -0.35
+     - +14.8
+     - 0
+     - -
+     - 37,155
+     - f5's netlist placed at a density of 0.60 against 0.55; placed -100.7 ps against -154.4 ps; 596 port registers beyond 58.8 ps after the tree; not routed
    * - k2
      - 59ee35c
      - ECO swap
