@@ -231,6 +231,56 @@ foreach net [$block getNets] {
   incr split_leaves
 }
 puts "Wide leaves: $split_leaves split, $leaf_buffers buffers added"
+
+# A register that the builder hangs on a branch net, beside the next level's
+# buffers, sees the branch's long wire: run f5's select_chunk[37] read 99 ps
+# of clock pin slew at TT on a BUFx24 branch 104 um wide. Such registers get a
+# buffer of their own, one for each group within the group reach.
+set branch_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lappend registers [list $iterm {*}[iterm_centre $iterm]]
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  if {!$buffers || ![llength $registers]} continue
+  while {[llength $registers]} {
+    lassign [lindex $registers 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $registers {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} { lappend group $load } else { lappend rest $load }
+    }
+    set registers $rest
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+    set count [llength $group]
+    insert_buffer \
+      -buffer_cell $::env(CTS_LEAF_BUFFER) \
+      -load_pins   $pins \
+      -location    [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+      -buffer_name branch_register_buffer_$branch_buffers \
+      -net_name    branch_register_$branch_buffers
+    incr branch_buffers
+  }
+}
+puts "Registers on branch nets: $branch_buffers buffers added"
 estimate_parasitics -placement
 
 set at_largest 0
