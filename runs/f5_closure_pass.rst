@@ -61,3 +61,81 @@ repair on global routes 308 (f4: 600), with no overflow. After that repair,
 hold was +23.6 ps at SS and +15.0 ps at FF, now read as sign-off reads it,
 and the SLVT share was 9.53% of logic cells. The global route had no
 overflow.
+
+2.2 Detailed Routing and Threshold Swaps
+----------------------------------------
+
+The router reached no violation after eight iterations in 1 h 57 min with
+eight threads, with a peak of 19.7 GB, and no net broke an antenna rule::
+
+    Number of violations: 50725 -> 11390 -> 9763 -> 448 -> 43 -> 2 -> 2 -> 0
+    Timing extracted SS: setup WNS -55.6 ps, TNS -364.0 ps, hold WNS 17.3 ps
+    Timing extracted FF: setup WNS 229.4 ps, TNS 0.0 ps, hold WNS 6.3 ps
+
+Hold at SS now reads +17.3 ps on extracted wires, with ``scan_in[5]`` among
+the ports that the repair on global routes covered. The threshold swaps of
+stage 5_4_eco took setup at SS to +1.1 ps with 164 swaps in one pass, and
+the fill, final views and GDS followed. The project's scan shift check then
+failed on that database::
+
+    scan_shift: FAIL, ICGx1_ASAP7_75t_SL: output GCLK has no function
+
+The swaps had taken two of the 32 clock gates to SLVT, because the gates end
+their enable paths. A faster gate moves the clock of every register behind
+it, and the check models only the gates that the tree uses. Commit 61fb23b
+keeps clock gates and clock-tree cells out of the swaps, and the stage ran
+again from the routed database in a copy of the build folder (run f5b, with
+the 5 ps margin of commit c98a051)::
+
+    ECO: pass 0, 26 endpoints under the margin, 241 cells swapped to SLVT
+    ECO: pass 1, 2 endpoints under the margin, 7 cells swapped to SLVT
+    Timing final    SS: setup WNS 4.6 ps, TNS 0.0 ps, hold WNS 17.3 ps
+    Timing final    FF: setup WNS 229.4 ps, TNS 0.0 ps, hold WNS 6.3 ps
+    Size   final   : 1086850 instances, 101267 logic cells, 973224 fill cells, SLVT 9.77% of logic cells
+    Area   final   : logic cells 11401 um2, cells and macros 37193 um2, utilization 54.9%
+
+The stage figures after the route are listed below with run f4's.
+
+===============================  ==================  ==================
+Figure                           f4                  f5b
+===============================  ==================  ==================
+Router iterations, time          10, 1 h 55 min      8, 1 h 57 min
+Extracted, SS setup WNS / TNS    -45.4 / -1.10 ns    -55.6 / -0.36 ns
+After threshold swaps            not run             +4.6 ps, 248 swaps
+Final hold, SS / FF              +16.0 / +7.3 ps     +17.3 / +6.3 ps
+Instances without fill           115,220             113,626
+Logic cells, area                102,861, 11,550     101,267, 11,401 um2
+SLVT share of logic cells        10.26%              9.77%
+===============================  ==================  ==================
+
+2.3 Fabric Stage
+----------------
+
+``make fabric_report`` lists the setup and hold slack of each of the 560
+fabric ports at SS and FF on the final database. On run f5's final database
+the worst bits were::
+
+    Fabric input  SS setup: worst 60.1 ps at fab_in_data[31]
+    Fabric output SS setup: worst 64.4 ps at fab_out_data[11]
+    Fabric input  FF hold: worst 60.2 ps at fab_in_data[187]
+    Fabric output FF hold: worst 83.1 ps at fab_out_data[137]
+
+Run f4 had -5.7 ps on the output side and +102.8 ps on the input side, so the
+fence 45 um east gave both budgets room. check_targets still finds exactly
+one register on each of the 280 bits.
+
+2.4 Clock Tree
+--------------
+
+A one-corner session at TT on run f5's final database and SPEF, loaded as
+sign-off loads it (the same script read run f4's 120.4 ps on 35 pins, as
+sign-off did), found one register clock pin over 60 ps::
+
+    CLOCK PIN SLEW TT: worst 99.296295 ps at u_datapath.u_history.select_chunk[37]$_DFF_P_/CLK, 1 of 10700 pins over 60 ps
+
+The builder had hung that register on a BUFx24 branch of ``field_clk``,
+104 um wide, beside nine leaf buffers, where neither the leaf split nor the
+sizing reaches it. Commit ba78e41 gives each register on a branch net a
+buffer of its own; on f5's tree that took four buffers, after which no
+register clock pin read over 55 ps at SS on estimated wires. It takes effect
+in the next pass.
