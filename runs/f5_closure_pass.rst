@@ -139,3 +139,34 @@ sizing reaches it. Commit ba78e41 gives each register on a branch net a
 buffer of its own; on f5's tree that took four buffers, after which no
 register clock pin read over 55 ps at SS on estimated wires. It takes effect
 in the next pass.
+
+3 Sign-off
+==========
+
+The sign-off command's slack and clock checks ran on run f5's final
+database (``signoff run signoff/cuero_lzd.toml --only slack,clocks``, ten
+jobs, from commit 7f57a5a's configuration). Every timing item passed at SS,
+TT and FF in both modes, and the slack section failed only on the three
+pending rows of run f4's setup and hold misses, which sign-off reported as
+no longer failing::
+
+    FAIL  slack        45 of 48 items passed, 2461 s
+            fail pending/setup/func/SS: nothing fails under the pending row cuero_lzd:slack:setup/func/SS: remove the row
+            fail pending/output_setup/func/SS: nothing fails under the pending row cuero_lzd:slack:output_setup/func/SS: remove the row
+            fail pending/hold/*/SS: nothing fails under the pending row cuero_lzd:slack:hold/*/SS: remove the row
+
+The worst slacks of its timing runs were setup +1.147 ps and hold +17.3 ps at
+SS, and setup +227.9 ps and hold +6.7 ps at FF, in func mode, with the flow
+at +1.1 ps at SS. The rows are removed. The clock check had not finished
+when this record was written. The project's checks on the final database
+gave check_floorplan and check_targets PASS, the reset run PASS, and 5,106
+banned instances of the kit update; the scan shift failed as section 2.2
+says, and passed on run f5b's database (10 chains, 10,667 flops).
+
+4 Not Checked
+=============
+
+Sign-off's checks other than slack and clocks (DRC, LVS, IR drop, power,
+equivalence and the rest) did not run on run f5; they ran on run f4. Sign-off
+did not run on run f5b's database before this record landed, and no
+``make signoff`` ran from a clean checkout.

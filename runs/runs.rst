@@ -227,6 +227,26 @@ record in this folder.
      - -
      - -
      - repair on f4's extracted parasitics (714 cells); the router then routed every net over the kept wires (2.9 million markers) and was stopped
+   * - f5
+     - 6e58808
+     - final, sign-off slack
+     - +1.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 37,193
+     - closure pass: merge loop narrowed, budgets on each stage's parasitics, fabric fence 45 um east, tree leaves split and gates delayed, threshold swaps; sign-off slack passes; two clock gates swapped to SLVT broke the scan shift check
+   * - f5b
+     - 61fb23b
+     - final
+     - +4.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 37,193
+     - f5's routed database with the swap stage fixed (no clock gate swapped, 5 ps margin, 248 swaps); scan shift PASS; one clock pin 99.3 ps at TT in a one-corner session
    * - p8
      - 6e58808
      - repair on global routes

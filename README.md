@@ -17,15 +17,21 @@ interface. `doc/layout_routed.png` shows the signal routing of run f4's GDS, one
 with the power rails and straps left out. Both pictures are generated files, which `make layout_picture` and
 `make routed_picture` write to the build folder.
 
-**Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb, and one change after the freeze (the literal
-window, commit 417f368) is in. `make signoff` ran to its end on the whole design for the first time in run f4 (commit
-e56b41d, on run f3's placement and clock tree), with the detailed router clean after ten iterations. The sign-off
-command's verdict is SIGNOFF FAIL. Its misses: setup at SS by 45.4 ps on 62 endpoints in the merge loop, a fabric
-output port by 5.7 ps, one scan input's hold at SS by 2.9 ps, clock slew at TT (120.4 ps against 60 ps on 35 pins),
-port skew on one port register (98.0 ps against 58.8 ps at SS), and the record, which the old format of
-`runs/signoff.csv` kept from being written. Hold at FF, slew, IR drop, LVS, DRC, routing, grid, crossings,
-equivalence, gate simulation and power pass, and so do the project's own checks after it. Each miss stands in
-`signoff/pending`.
+**Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb; two changes after the freeze are in, the
+literal window (commit 417f368) and the narrowed merge loop (commit 9235e1f, far-match latency 14 cycles, the
+specification's limit). Run f5, the first closure pass after run f4, took the whole design from synthesis to its
+final views (checkout at commit 6e58808) with the port budgets measured on each stage's own parasitics, the fabric
+stage fenced 45 um east of the centre, the clock tree's wide leaves split and early clock gates delayed, and a
+repair by threshold swaps on extracted parasitics after the detailed route. On run f5's final database the sign-off
+command's slack check passed every timing item at every corner in both modes: setup at SS +1.1 ps, hold at SS
++17.3 ps and at FF +6.7 ps. Its only failures were the three pending rows of run f4's setup and hold misses, which
+are now removed. The threshold swaps had taken two clock gates to SLVT, which the project's scan shift check does not
+model, so the swap stage was fixed (commit 61fb23b) and run again on the routed database (run f5b: setup +4.6 ps in
+the flow, scan shift PASS). One register clock pin still reads 99.3 ps at TT against 60 ps in a one-corner session
+loaded as sign-off loads it; the fix (commit ba78e41) is not yet in a pass. Sign-off's clock check of run f5 had not
+finished when this state landed. No `make signoff` from a clean checkout has run on this flow, so
+`runs/signoff.csv` is not written, and the kit update ECO has reached the guides of its detailed route on run f4's
+database (runs k2 to k4) but no routed database. Each open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,35 +41,36 @@ models, which have a typical view only, are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | b3, c4a8fa1 |
-| Far-match latency | at most 14 cycles | 13 cycles | b3, c4a8fa1 |
-| Bench under sign-off | BENCH PASS on every run | 17 of 17 items, 12 runs | b3, c4a8fa1 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | b3, c4a8fa1 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.4% of branches | b3, c4a8fa1 |
-| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | -45.4 ps at sign-off on 62 of 34,325 endpoints, 0.80 ns in all (open) | f4, e56b41d |
-| Hold at SS and FF | 8 ps uncertainty | FF met at sign-off in both modes; -2.9 ps at SS on one endpoint, port scan_in[5] (open) | f4, e56b41d |
-| Fabric clock, setup | 1.0 GHz, 30 ps uncertainty | -5.7 ps at SS at sign-off on the output budget of port fab_out_data[76] (open) | f4, e56b41d |
-| Clock pin slew | at most 60 ps at TT | 120.4 ps on 35 of 10,557 clock pins (open) | f4, e56b41d |
-| Port register skew | within 58.8 ps of the mean (core_clk) | 98.0 ps at SS on 1 of 927 port registers (open) | f4, e56b41d |
-| Starting utilization | 52% | 52.00% | f3, cbbe090 |
-| Outline aspect ratio | about 1.6:1 | 1.601 (334.908 x 209.250 um) | f3, cbbe090 |
-| SLVT share | at most 32% of instances | 7.91% of logic cells after placement | f3, cbbe090 |
-| Instances | about 88,000 (corrected from 50,000) | 88,389 after synthesis | f3, cbbe090 |
-| Global routing | no overflow | 0 overflow | f4, e56b41d |
-| Detailed routing | no violation | 0 violations after 10 iterations | f4, e56b41d |
-| Static IR drop | 2.5% per rail | VDD 1.73%, VSS 1.74% (estimate: SRAM power is the specification's figure, not a model's) | f4, e56b41d |
-| LVS, power grid, crossings, equivalence, routing rules | clean | pass | f4, e56b41d |
-| Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | f4, e56b41d |
-| DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules) | f4, e56b41d |
-| Kit update ECO | no banned instance, every limit met | not run; 5,401 banned instances on the routed database | f4, e56b41d |
+| Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | ci7, 2166f1c |
+| Far-match latency | at most 14 cycles | 14 cycles | ci7, 2166f1c |
+| Bench under sign-off | BENCH PASS on every run | 17 of 17 items, 12 runs | ci7, 2166f1c |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors traced (run b4) | ci7, 2166f1c |
+| Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | ci7, 2166f1c |
+| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | +1.1 ps at sign-off in both modes | f5, 6e58808 |
+| Hold at SS and FF | 8 ps uncertainty | +17.3 ps at SS and +6.7 ps at FF at sign-off | f5, 6e58808 |
+| Fabric clock, port budgets | 500 ps each way at 1.0 GHz | worst input +60.1 ps, worst output +64.4 ps at SS (flow's extracted timing, `make fabric_report`); met at sign-off | f5, 6e58808 |
+| Clock pin slew | at most 60 ps at TT | 99.3 ps on 1 of 10,700 clock pins in a one-corner session (open, sign-off figure not yet read) | f5, 6e58808 |
+| Port register skew | within 58.8 ps of the mean (core_clk) | within 44.2 ps at SS on estimated wires after the tree; sign-off figure not yet read (open) | f5, 6e58808 |
+| Starting utilization | 52% | 52.00% | f5, 4de9a79 |
+| Outline | at most 70,500 um2, about 1.6:1 | 335.178 x 209.250 um, 70,136 um2, 1.602 | f5, 4de9a79 |
+| SLVT share | at most 32% of instances | 9.77% of logic cells on the final database | f5b, 61fb23b |
+| Instances | about 88,000 (corrected from 50,000) | 88,592 after synthesis; 101,267 logic cells routed | f5, 9235e1f |
+| Global routing | no overflow | 0 overflow | f5, 6e58808 |
+| Detailed routing | no violation | 0 violations after 8 iterations | f5, 6e58808 |
+| Static IR drop | 2.5% per rail | VDD 1.73%, VSS 1.74% (estimate: SRAM power is the specification's figure, not a model's); not yet read on run f5 | f4, e56b41d |
+| LVS, power grid, crossings, equivalence, routing rules | clean | pass; not yet run on run f5 | f4, e56b41d |
+| Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | ci7, 2166f1c |
+| DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules); not yet run on run f5 | f4, e56b41d |
+| Kit update ECO | no banned instance, every limit met | 5,401 banned instances to 0, netlists proved equal (k2); repaired to -12.7 ps at SS on the guides of its detailed route (k4); not routed | k4, 7c7c838 |
+| CI | about 20 minutes | 25.0 minutes | ci7, 2166f1c |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
 orientation, keep-outs, chains, routing layers, SLVT share, fabric stage), `checks/scan_shift.py` (a shift through
 all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus run of the synthesized netlist in which no
 control output is unknown after reset) and `flow/scripts/banned_cells.tcl`. Each was seen to fail on a faulty input
-(run k1). In run f4 all pass on the final database: both layout checks, the shift through 10 chains and 10,543 flops
-of the final netlist, and the reset run with no control output unknown; the banned-cell count is 5,401.
+(run k1). On run f5's final database check_floorplan and check_targets pass; after the swap stage's fix (run f5b)
+the scan shift passes through 10 chains and 10,667 flops, and the reset run of the synthesized netlist passes.
 
 ## Layout of the repository
 
