@@ -107,7 +107,9 @@ off.
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command in full, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
 | `make handoff` | GDS, abstract, Liberty models at SS, TT and FF, the netlists, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run f4's final database) |
+| `make fabric_report` | setup and hold slack of each fabric port at SS and FF on the final database, in `reports/6_final_fabric.rpt` |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
+| `make eco` | the kit update ECO from the final database: cell swap with proved mappings, repair at the raised capacitance, detailed route from the repair's guides, threshold swaps, fill and final views under `build/eco` (run to the guides only, runs k2 to k4) |
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 
