@@ -62,7 +62,7 @@ models, which have a typical view only, are estimates.
 | Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | ci7, 2166f1c |
 | DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules); not yet run on run f5 | f4, e56b41d |
 | Kit update ECO | no banned instance, every limit met | 5,401 banned instances to 0, netlists proved equal (k2); repaired to -12.7 ps at SS on the guides of its detailed route (k4); not routed | k4, 7c7c838 |
-| CI | about 20 minutes | 25.0 minutes | ci7, 2166f1c |
+| CI | about 20 minutes | 21.8 minutes | ci8, cc43332 |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
@@ -142,4 +142,5 @@ HOME, on 15 cores shared with other runs.
 Synthesis ran Yosys twice before ci6, since ORFS's make made both outputs of one rule under the jobserver; it now
 runs once. Detailed placement and its repair are now the longest part, and synthesis the next. Run ci7 ended with
 rc 0; the function checks gave design 14 of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2, and the layout
-gave check_floorplan and check_targets PASS and the early sign-off 4 of 4 groups passed.
+gave check_floorplan and check_targets PASS and the early sign-off 4 of 4 groups passed. Run ci8, of commit cc43332
+in the same way, ended with rc 0 after 21.8 minutes.
