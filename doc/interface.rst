@@ -57,9 +57,9 @@ Name                Dir  Width  Clock         Edge                Description
 ``ring_in_data``    in   48     ``ring_clk``  northwest corner    ring frame in
 ``ring_out_valid``  out  1      ``ring_clk``  northwest corner    ring frame valid
 ``ring_out_data``   out  48     ``ring_clk``  northwest corner    ring frame out
-``ring_node_id``    in   4      static        northwest corner    node number of this slice, a strap
+``ring_node_id``    in   4      ``ring_clk``  northwest corner    node number of this slice, a strap
 ``irq``             out  1      ``core_clk``  northwest corner    interrupt, active high level
-``scan_en``         in   1      ``core_clk``  west, north end     scan enable and clock gate test enable
+``scan_en``         in   1      static        west, north end     scan enable and clock gate test enable
 ``test_mode``       in   1      static        west, north end     selects the reset ports in place of the
                                                                   synchronizers
 ``scan_in``         in   10     shift clocks  west, north end     scan chain inputs
@@ -67,10 +67,14 @@ Name                Dir  Width  Clock         Edge                Description
 ==================  ===  =====  ============  ==================  ==================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. In scan
-shift both are held at 1. ``scan_en`` is timed as a ``core_clk`` input with
-the 470 ps budget of the stream inputs, while ``test_mode`` is static. Scan
-chains 0 to 7 are clocked by ``core_clk``, chain 8 by ``fab_clk`` and chain 9
-by ``ring_clk``.
+shift both are held at 1. ``scan_en`` changes only between shift and capture,
+and the test controller holds it stable for a whole shift period around each
+capture edge. It carries no port budget. Like the reset ports, it is bounded
+to 1,176 ps from the pin without clock latency and without a hold check.
+``test_mode`` is static. ``ring_node_id`` is a strap that must be stable from
+power-up, and it is timed as a ``ring_clk`` input with an external delay of
+470 ps in both modes. Scan chains 0 to 7 are clocked by ``core_clk``, chain 8
+by ``fab_clk`` and chain 9 by ``ring_clk``.
 
 3 Clocks and resets
 ===================

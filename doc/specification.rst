@@ -69,8 +69,9 @@ Clock         Frequency  Period    Reset            Setup  Hold   Logic
 ============  =========  ========  ===============  =====  =====  ==========================
 
 Timing is closed at the SS corner (0.63 V, 100 C) with 5% on-chip variation on
-cells and nets, and hold is also closed at the FF corner. In scan shift every
-clock runs at 10 ns with the uncertainties of ``ring_clk``.
+cells and nets, and hold is also closed at the FF corner. Sign-off checks setup
+and hold in both modes at the SS, TT and FF corners (section 13.3). In scan
+shift every clock runs at 10 ns with the uncertainties of ``ring_clk``.
 
 The fabric domain only passes the I/O fabric's bus through one register stage.
 The two other crossings are between ``ring_clk`` and ``core_clk``. Commands go
@@ -114,10 +115,16 @@ On ASAP7, OpenSTA propagates no clock edge through a clock gate whose test
 enable is held at a constant 1. The implementation flow's constraints therefore
 leave ``scan_en`` and ``test_mode`` free, so that the gated branches are clocked
 in shift timing and their hold paths are repaired. Sign-off's ``func`` mode
-holds ``test_mode`` at 0 and leaves ``scan_en`` free as a ``core_clk`` input
-with the 470 ps budget of the stream inputs, so the shift paths behind the
-clock gates are also timed at speed for setup and hold. Only sign-off's
+holds ``test_mode`` at 0 and leaves ``scan_en`` free, so the shift paths behind
+the clock gates are also timed at speed for setup and hold. Only sign-off's
 ``shift`` mode holds both at 1.
+
+``scan_en`` carries no port budget. It is static in functional operation and
+changes only in test, between shift and capture, and the tester holds it for a
+whole shift period around each capture edge, so no functional clock launches
+it. The ``func`` constraints therefore bound it like the reset ports, to
+1,176 ps from the port with the clock latencies left out, and give it no hold
+check. The written reason stands beside the exception.
 
 3 Interfaces
 ============
@@ -544,19 +551,48 @@ and a 10% derate, and their slack is an estimate.
 7.2 Port budgets
 ----------------
 
-Each port budget is an external delay counted from the mean clock arrival at
-the port registers. The remainder of the period is left for the path inside
-the slice, as derived below.
+Each port budget is an external delay counted from the mean clock arrival over
+all the registers of its clock. The arrival at each register is taken midway
+between its early and its late arrival, and clock gates and SRAM macros are
+not counted. The clock tree holds every port register within 5% of the period
+of that mean, 58.8 ps on ``core_clk`` and 50 ps on ``fab_clk`` (section 10).
+Every minimum external delay is 0. The remainder of the period is left for the
+path inside the slice, as derived below for the ``func`` mode. Each scan port
+is timed on the clock of its chain (section 11).
 
-====================  ========  =========  ===========  ===========  ================
-Ports                 Period    External   Uncertainty  Inside       Inside, derated
-====================  ========  =========  ===========  ===========  ================
-Stream inputs         1,176 ps  470 ps     35 ps        671 ps       639 ps
-Output stream         1,176 ps  530 ps     35 ps        611 ps       582 ps
-Fabric in and out     1,000 ps  500 ps     30 ps        470 ps       448 ps
-Ring in and out       10 ns     4 ns       35 ps        5,965 ps     5,681 ps
-Scan in and out       10 ns     4 ns       35 ps        5,965 ps     5,681 ps
-====================  ========  =========  ===========  ===========  ================
+=========================================  ============  ========  ========  ===========  ========  ================
+Ports                                      Clock         Period    External  Uncertainty  Inside    Inside, derated
+=========================================  ============  ========  ========  ===========  ========  ================
+Stream inputs, ``out_tready``              ``core_clk``  1,176 ps  470 ps    35 ps        671 ps    639 ps
+Stream ``tready``, output stream, ``irq``  ``core_clk``  1,176 ps  530 ps    35 ps        611 ps    582 ps
+Fabric in and out                          ``fab_clk``   1,000 ps  500 ps    30 ps        470 ps    448 ps
+Ring in and out                            ``ring_clk``  10 ns     4 ns      35 ps        5,965 ps  5,681 ps
+``ring_node_id``                           ``ring_clk``  10 ns     470 ps    35 ps        9,495 ps  9,043 ps
+``scan_in[0]`` to ``scan_in[7]``           ``core_clk``  1,176 ps  470 ps    35 ps        671 ps    639 ps
+``scan_out[0]`` to ``scan_out[7]``         ``core_clk``  1,176 ps  530 ps    35 ps        611 ps    582 ps
+``scan_in[8]``                             ``fab_clk``   1,000 ps  470 ps    30 ps        500 ps    476 ps
+``scan_out[8]``                            ``fab_clk``   1,000 ps  530 ps    30 ps        440 ps    419 ps
+``scan_in[9]``                             ``ring_clk``  10 ns     470 ps    35 ps        9,495 ps  9,043 ps
+``scan_out[9]``                            ``ring_clk``  10 ns     530 ps    35 ps        9,435 ps  8,986 ps
+=========================================  ============  ========  ========  ===========  ========  ================
+
+In the ``shift`` mode every clock runs at 10 ns with 35 ps of setup
+uncertainty. The scan ports then take 4 ns, and every other input and output,
+the fabric and ring ports included, takes the 470 ps or 530 ps of the stream
+ports in ``func``. The budgets of that mode are derived below.
+
+=========================================  =============  ========  ========  ================
+Ports                                      Clock          External  Inside    Inside, derated
+=========================================  =============  ========  ========  ================
+Stream, fabric and ring inputs             its own        470 ps    9,495 ps  9,043 ps
+Stream, fabric and ring outputs, ``irq``   its own        530 ps    9,435 ps  8,986 ps
+``scan_in``, ``scan_out``                  its chain's    4 ns      5,965 ps  5,681 ps
+=========================================  =============  ========  ========  ================
+
+The remaining inputs carry no budget. The three reset ports are bounded to
+1,176 ps from the port in both modes, and so is ``scan_en`` in ``func``
+(section 2.3). ``test_mode`` is held at 0 in ``func`` and at 1 in ``shift``,
+where ``scan_en`` is also held at 1.
 
 For an input the inside time covers the input buffer, the wire and the setup
 of the first register. For an output it covers clock-to-output, the wire and
@@ -564,9 +600,7 @@ the output buffer. The stream registers sit at the north edge beside their
 ports and the output registers at the south edge, so their wires are short. The
 fabric registers sit at mid-height in the centre, about 160 um from the ports
 on either edge, and the fabric paths are the longest of the port paths. The
-port registers are kept close to the mean clock arrival by the clock tree
-(section 10). The timing run in the project's run records gives the slack of
-each budget.
+timing run in the project's run records gives the slack of each budget.
 
 8 Floorplan
 ===========
@@ -655,12 +689,16 @@ of 48 nm, and the 170 um beside a wing leaves room to spread them.
 8.4 Pins and layers
 -------------------
 
-The pins are placed on the sides given in section 3. The north edge holds the
-297 stream input pins, with ``core_clk`` and ``core_rst_n`` at its centre, and
-the south edge the 147 output pins. The 105 pins of the ring, its clock and
-reset, ``ring_node_id`` and ``irq`` stand at the northwest corner. The 22 test
-pins are at the north end of the west edge. Signals route on M1 to M7, and M8
-and M9 carry power alone.
+The pins are placed on the sides given in section 3. The north edge holds
+404 pins. At its centre stand the 297 pins of the three input streams, three
+``tready`` outputs among them, with ``core_clk`` and ``core_rst_n`` among the
+literal stream's pins. At its west end, the northwest corner, stand the 105
+pins of the ring, its clock and reset, ``ring_node_id`` and ``irq``. The south
+edge holds the 147 pins of the output stream. The west edge holds the 280
+fabric inputs with ``fab_clk`` and ``fab_rst_n``, and the 22 test pins at its
+north end. The east edge holds the 280 fabric outputs. The Cuero-LZD
+Integration Notes, section 2, list the 1,135 signal pins by edge. Signals
+route on M1 to M7, and M8 and M9 carry power alone.
 
 9 Power grid and IR drop
 ========================
@@ -685,7 +723,8 @@ straps are kept narrow to leave its tracks free. The SoC feeds the slice from
 flip-chip bumps, assumed to be one bump of each rail every 50 um in both
 directions with a pad of 16 um. The IR analysis takes its sources from this
 bump map, and the Cuero-LZD Integration Notes, section 5, state it. Over the
-die of 330 x 207 um the map gives about 6 x 4 = 24 bumps of each rail.
+die of about 335 x 209 um the map places 28 bumps of each rail, in seven
+columns and four rows, whose pads reach the slice's M9 straps.
 
 The power assumed for the macros is listed below.
 
@@ -698,27 +737,39 @@ Macros                 19                  52.5 mW
 =====================  =====  ===========  ==========
 
 The standard-cell power comes from the power run on the workload's activity,
-which the run records give. The limit is a static drop of 2.5% on each rail,
-17.5 mV at the nominal 0.7 V. This is the slice's share of the SoC's drop,
-measured from its bumps. The wings carry the densest load. One wing draws
-24 mW, 34 mA, over about 87 x 170 um, which holds about 6 bump sites of each
-rail. A bump near a wing therefore supplies about 5.7 mA, and the grid must
-keep the effective resistance from a bump to the macro pins that it feeds
-below 17.5 mV / 5.7 mA, about 3 ohm. The IR run in the run records gives the
-measured drop.
+which the run records give. The limit is a static drop of 2.5% of the supply
+on each rail. This is the slice's share of the SoC's drop, measured from its
+bumps. Sign-off takes the workload's power and the drop at the SS corner,
+where the supply is 0.63 V and the limit is therefore 15.75 mV. The wings carry
+the densest load. One wing draws 24 mW, 38 mA at 0.63 V, over about
+87 x 170 um, which holds about 6 bump sites of each rail. A bump near a wing
+therefore supplies about 6.3 mA, and the grid must keep the effective
+resistance from a bump to the macro pins that it feeds below
+15.75 mV / 6.3 mA, about 2.5 ohm. In run f4 the drop at SS was 10.9 mV (1.73%)
+on VDD and 11.0 mV (1.74%) on VSS (Run f4: Third Full Pass, section 3). These
+figures are estimates, because the SRAM power is the assumption above.
 
 10 Clock tree
 =============
 
-``core_clk`` enters at the centre of the north edge. Its tree feeds about 9,100
-flops and the 19 macros. Thirty clock gates cover each bank's read registers,
-the wing selects, the stage fields of the history pipeline, the forward and
-align stages, the window, the recent-line buffer, the write queue head, the
-two literal prefetch slots, the output FIFO, the counters and the status
-holding register. Each bank's 128 read registers sit in the channel beside the
-bank and have their own clock gate. The tree is balanced so that the stream input registers
-at the north edge and the output registers at the south edge sit close to the
-mean clock arrival, from which the port budgets count.
+``core_clk`` enters at the centre of the north edge. In run f5 its tree feeds
+10,038 flops and the 19 macros. These are the 9,914 flops of run f4
+(Cuero-LZD Integration Notes, section 3.1) and 124 that the narrowed merge
+loop adds. All of them are on the core chains, which held 9,908 flops in
+run f4 (Cuero-LZD Integration Notes, section 8) and hold 10,032 in run f5
+(section 11). Synthesis in run f5 gave 10,681 flops in all, on the three
+clocks.
+
+Thirty clock gates cover each bank's read registers, the wing selects, the
+stage fields of the history pipeline, the forward and align stages, the
+window, the recent-line buffer, the write queue head, the two literal prefetch
+slots, the output FIFO, the counters and the status holding register. Each
+bank's 128 read registers sit in the channel beside the bank and have their
+own clock gate. The port budgets count from the mean clock arrival over all
+the flops of the clock (section 7.2). The tree is balanced so that every port
+register, the stream input registers at the north edge and the output
+registers at the south edge among them, sits within 5% of the period of that
+mean.
 
 ``fab_clk`` enters on the west edge and feeds only the 280 fabric registers in
 the centre. ``ring_clk`` enters at the northwest corner and stays within the
@@ -748,11 +799,11 @@ Chains      Clock         Contents
 9           ``ring_clk``  ring node and configuration registers
 ==========  ============  ========================================
 
-The first placement stitched 1,139 or 1,140 flops into each core chain, 280
-into chain 8 and 355 into chain 9 (Run p1: First Placement of the Slice,
-section 2), so one load at 100 MHz takes about 11.4 us. The scan ports stand in
-the RTL from the start, with ``scan_out`` tied low until the chains are
-stitched.
+In run f5 the chains hold 10,667 flops, 1,254 in each core chain, 280 in
+chain 8 and 355 in chain 9 (Run f5: First Closure Pass, section 3). The
+longest chain sets the load time, so one load with the shift clocks at
+100 MHz takes 1,254 cycles, about 12.5 us. The scan ports stand in the RTL
+from the start, with ``scan_out`` tied low until the chains are stitched.
 
 12 Kit update ECO
 =================
@@ -851,7 +902,7 @@ prints ``FIGURE match_latency_cycles`` and fails above 14.
 Sign-off runs the ``signoff`` command on two configurations with locked
 limits, ``cuero_lzd`` for the closed slice and ``cuero_lzd_eco`` after the ECO.
 It covers function, equivalence, clock-domain crossings, timing in both modes
-at the slow and fast corners, port budgets, electrical limits, layout, the
+at the SS, TT and FF corners, port budgets, electrical limits, layout, the
 power grid, static IR drop, DRC and LVS. The project's own short scripts add a
 scan shift simulation through every chain and a four-state simulation in which
 no control output is unknown after reset. They also measure the targets that
