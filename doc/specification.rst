@@ -760,10 +760,11 @@ run f4 (Cuero-LZD Integration Notes, section 8) and hold 10,032 in run f5
 (section 11). Synthesis in run f5 gave 10,681 flops in all, on the three
 clocks.
 
-Thirty clock gates cover each bank's read registers, the wing selects, the
-stage fields of the history pipeline, the forward and align stages, the
-window, the recent-line buffer, the write queue head, the two literal prefetch
-slots, the output FIFO, the counters and the status holding register. Each
+Thirty-two clock gates cover each bank's read registers, the wing selects,
+the stage fields of the history pipeline, the forward and align stages, the
+window selects taken a cycle ahead, the window, the recent-line buffer, the
+write queue head, the two literal prefetch slots, the packer's merge register,
+the output FIFO, the counters and the status holding register. Each
 bank's 128 read registers sit in the channel beside the bank and have their
 own clock gate. The port budgets count from the mean clock arrival over all
 the flops of the clock (section 7.2). The tree is balanced so that every port
