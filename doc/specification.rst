@@ -598,8 +598,11 @@ For an input the inside time covers the input buffer, the wire and the setup
 of the first register. For an output it covers clock-to-output, the wire and
 the output buffer. The stream registers sit at the north edge beside their
 ports and the output registers at the south edge, so their wires are short. The
-fabric registers sit at mid-height in the centre, about 160 um from the ports
-on either edge, and the fabric paths are the longest of the port paths. The
+fabric registers sit at mid-height between the wings, 45 um east of the
+centre, about 120 um from the output ports on the east edge and 210 um from
+the input ports on the west edge. The output paths lose about twice as much
+slack per um as the input paths (run f4), so the stage sits nearer the east
+edge, and the fabric paths are the longest of the port paths. The
 timing run in the project's run records gives the slack of each budget.
 
 8 Floorplan
@@ -680,8 +683,9 @@ edge.
 8.3 Fabric bus
 --------------
 
-The fabric bus crosses both wings on M6 and passes the centre at mid-height,
-where its 280 registers sit. Its ports are on M4 in cell columns of at least
+The fabric bus crosses both wings on M6 and passes between them at
+mid-height, where its 280 registers sit in a fence 45 um east of the centre
+(x 203 to 222 um in run f5). Its ports are on M4 in cell columns of at least
 15 um between each wing and the die edge. These columns carry tap cells and
 the port buffers. The 280 pins of one edge need 13.4 um of edge at the M4 pitch
 of 48 nm, and the 170 um beside a wing leaves room to spread them.
