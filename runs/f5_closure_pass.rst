@@ -157,8 +157,14 @@ no longer failing::
 
 The worst slacks of its timing runs were setup +1.147 ps and hold +17.3 ps at
 SS, and setup +227.9 ps and hold +6.7 ps at FF, in func mode, with the flow
-at +1.1 ps at SS. The rows are removed. The clock check had not finished
-when this record was written. The project's checks on the final database
+at +1.1 ps at SS. The rows are removed. The clock check passed port skew at
+every corner, so its pending row is removed too, and failed only on the one
+clock pin of section 2.4, at the figure of the project's own session::
+
+    FAIL  clocks       20 of 23 items passed, 5240 s
+            fail pending/port_skew/func/*/core_clk: nothing fails under the pending row cuero_lzd:clocks:port_skew/func/*/core_clk: remove the row
+            fail slew/func/TT: 99.296 ps (at most 60), u_datapath.u_history.select_chunk[37]$_DFF_P_/CLK; 1 of 10681 pins over
+ The project's checks on the final database
 gave check_floorplan and check_targets PASS, the reset run PASS, and 5,106
 banned instances of the kit update; the scan shift failed as section 2.2
 says, and passed on run f5b's database (10 chains, 10,667 flops).

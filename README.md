@@ -27,9 +27,8 @@ command's slack check passed every timing item at every corner in both modes: se
 +17.3 ps and at FF +6.7 ps. Its only failures were the three pending rows of run f4's setup and hold misses, which
 are now removed. The threshold swaps had taken two clock gates to SLVT, which the project's scan shift check does not
 model, so the swap stage was fixed (commit 61fb23b) and run again on the routed database (run f5b: setup +4.6 ps in
-the flow, scan shift PASS). One register clock pin still reads 99.3 ps at TT against 60 ps in a one-corner session
-loaded as sign-off loads it; the fix (commit ba78e41) is not yet in a pass. Sign-off's clock check of run f5 had not
-finished when this state landed. No `make signoff` from a clean checkout has run on this flow, so
+the flow, scan shift PASS). Sign-off's clock check of run f5 passed port skew and every other item but one: one register clock pin
+reads 99.3 ps at TT against 60 ps. The fix (commit ba78e41) is not yet in a routed pass. No `make signoff` from a clean checkout has run on this flow, so
 `runs/signoff.csv` is not written, and the kit update ECO has reached the guides of its detailed route on run f4's
 database (runs k2 to k4) but no routed database. Each open item stands in `signoff/pending`.
 
@@ -49,8 +48,8 @@ models, which have a typical view only, are estimates.
 | Core clock, setup at SS | 850 MHz, 35 ps uncertainty | +1.1 ps at sign-off in both modes | f5, 6e58808 |
 | Hold at SS and FF | 8 ps uncertainty | +17.3 ps at SS and +6.7 ps at FF at sign-off | f5, 6e58808 |
 | Fabric clock, port budgets | 500 ps each way at 1.0 GHz | worst input +60.1 ps, worst output +64.4 ps at SS (flow's extracted timing, `make fabric_report`); met at sign-off | f5, 6e58808 |
-| Clock pin slew | at most 60 ps at TT | 99.3 ps on 1 of 10,700 clock pins in a one-corner session (open, sign-off figure not yet read) | f5, 6e58808 |
-| Port register skew | within 58.8 ps of the mean (core_clk) | within 44.2 ps at SS on estimated wires after the tree; sign-off figure not yet read (open) | f5, 6e58808 |
+| Clock pin slew | at most 60 ps at TT | 99.3 ps at sign-off on 1 of 10,681 clock pins, u_history.select_chunk[37] (open) | f5, 6e58808 |
+| Port register skew | within 58.8 ps of the mean (core_clk) | met at sign-off at every corner | f5, 6e58808 |
 | Starting utilization | 52% | 52.00% | f5, 4de9a79 |
 | Outline | at most 70,500 um2, about 1.6:1 | 335.178 x 209.250 um, 70,136 um2, 1.602 | f5, 4de9a79 |
 | SLVT share | at most 32% of instances | 9.77% of logic cells on the final database | f5b, 61fb23b |
