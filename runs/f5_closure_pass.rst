@@ -137,8 +137,20 @@ The builder had hung that register on a BUFx24 branch of ``field_clk``,
 104 um wide, beside nine leaf buffers, where neither the leaf split nor the
 sizing reaches it. Commit ba78e41 gives each register on a branch net a
 buffer of its own; on f5's tree that took four buffers, after which no
-register clock pin read over 55 ps at SS on estimated wires. It takes effect
-in the next pass.
+register clock pin read over 55 ps at SS on estimated wires. The next pass
+(run f6, ``make gds`` with eight threads at commit 06be604, in the main
+checkout's build folder) repeated run f5's placement exactly (-154.4 ps,
+-7.51 ns) and built the tree with that fix::
+
+    Wide leaves: 2 split, 3 buffers added
+    Registers on branch nets: 4 buffers added
+    Clock pin slew: 0 clock pins over the target after sizing
+    core_clk: gated               7219 sinks  SS  min  416.4  mean  455.4  max  499.7  spread   83.3 ps
+    core_clk  SS  port registers  1678  worst  +44.3 ps from the mean, 0 beyond 58.8 ps
+
+against 12 clock pins over the target and a gated spread of 109.5 ps in run
+f5. Its global route had no overflow (-306.9 ps at SS before repair). Run f6
+was still in the repair on global routes when this record landed.
 
 3 Sign-off
 ==========
