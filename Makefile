@@ -76,9 +76,9 @@ ci-layout: synth
 -include flow/synth.mk
 -include flow/layout.mk
 -include flow/route.mk
--include flow/signoff.mk
 -include flow/kit_update.mk
 -include eco/eco.mk
+-include flow/signoff.mk
 -include checks/checks.mk
 
 clean:

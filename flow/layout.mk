@@ -131,13 +131,16 @@ check_floorplan: $(LAYOUT_BUILD)/3_place.odb
 	CHECK_DATABASE=$< $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_targets_placed.log \
 	  -exit $(FLOW_SCRIPTS)/check_targets.tcl
 
-# Targets that sign-off does not measure, on the final database unless another is named
+# Targets that sign-off does not measure, on the final database unless another is named. The floorplan
+# check compares the macros with this build's macro stage, which holds another build's database, such
+# as the ECO's, to the closed places.
 CHECK_DATABASE ?= $(LAYOUT_BUILD)/6_final.odb
+CHECK_LOG      ?= check_targets
 
 check_targets:
-	CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_targets_floorplan.log \
+	CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/$(CHECK_LOG)_floorplan.log \
 	  -exit $(FLOW_SCRIPTS)/check_floorplan.tcl
-	CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/check_targets.log \
+	CHECK_DATABASE=$(CHECK_DATABASE) $(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/$(CHECK_LOG).log \
 	  -exit $(FLOW_SCRIPTS)/check_targets.tcl
 
 # Constraints and taps of the placed database in every mode and corner

@@ -4,12 +4,20 @@
 
 # Read after route.mk, whose stages and build folder it uses
 
-SIGNOFF_OUT  ?= build/signoff/full
-SIGNOFF_JOBS ?= 4
-SIGNOFF_ARGS ?=
+SIGNOFF_OUT     ?= build/signoff/full
+SIGNOFF_ECO_OUT ?= build/signoff/eco
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_ARGS    ?=
 
-# The project's own check targets, run after the sign-off command
-SIGNOFF_CHECKS := check_targets scan-shift reset-sim banned_cells
+# The project's own checks, run after the sign-off command on each final
+# database. On the ECO's database the floorplan check compares the macros
+# with the closed floorplan, the chains are those stitched in the closed
+# flow, and no banned instance may remain.
+SIGNOFF_CHECKS     := check_targets scan-shift reset-sim banned_cells
+SIGNOFF_ECO_CHECKS := check_targets scan-shift banned_cells_none
+SIGNOFF_ECO_VARS    = CHECK_DATABASE=$(ECO_BUILD)/6_final.odb CHECK_LOG=check_targets_eco \
+                      SCAN_NETLIST=$(ECO_BUILD)/6_final.v CHECKS_BUILD=$(BUILD)/checks_sim_eco \
+                      BANNED_DATABASE=$(ECO_BUILD)/6_final.odb
 
 SIGNOFF_MACROS := fakeram7_64x256 fakeram_256x64 fakeram_256x128
 MACRO_VIEWS    := $(foreach macro,$(SIGNOFF_MACROS),$(LAYOUT_BUILD)/macro_views/$(macro).lib)
@@ -19,14 +27,29 @@ BUMP_SOURCES   := signoff/cuero_lzd_bumps.toml
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Every stage from synthesis to GDS is rebuilt where its inputs changed, which
-# from a clean checkout is all of them. A failing check does not stop the
-# others; the target fails at the end if any did.
-signoff: $(LAYOUT_BUILD)/6_final.gds $(MACRO_VIEWS) bump_sources_check
+# Both configurations: the closed design against the kit, and the kit update
+# ECO on the closed database. Every stage from synthesis to GDS, and the ECO's
+# stages, are rebuilt where their inputs changed, which from a clean checkout
+# is all of them. The closed design's sign-off runs beside the ECO round. A
+# failing check does not stop the others; the target fails at the end if any
+# did.
+signoff:
+	$(MAKE) -k -j 2 signoff_closed signoff_eco
+
+# Every stage from synthesis to GDS is rebuilt where its inputs changed
+signoff_closed: $(LAYOUT_BUILD)/6_final.gds $(MACRO_VIEWS) bump_sources_check
 	status=0; \
 	signoff run signoff/cuero_lzd.toml -D build=$(LAYOUT_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# The ECO's round runs on the closed final database, which make builds first
+signoff_eco: eco $(MACRO_VIEWS) bump_sources_check
+	status=0; \
+	signoff run signoff/cuero_lzd_eco.toml -D build=$(ECO_BUILD) -D closed=$(LAYOUT_BUILD) \
+	  -D kit=$(KIT_UPDATE_PLATFORM) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	for check in $(SIGNOFF_ECO_CHECKS); do $(MAKE) $$check $(SIGNOFF_ECO_VARS) || status=1; done; \
 	exit $$status
 
 # SRAM views without power tables, since sign-off adds the specification's
@@ -61,11 +84,12 @@ bump_sources_check: $(LAYOUT_BUILD)/bump_sources.toml
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# The views come from the closed database; the ECO's final database takes its
-# place once it exists (HANDOFF_SOURCE, a path without suffix). The closed
-# netlist is handed over beside it in either case.
+# The views come from the kit update ECO's final database, which make builds
+# with the closed one first; HANDOFF_SOURCE (a path without suffix) names
+# another. The closed netlist is handed over beside it. The cells' Liberty is
+# the kit's, which the update leaves as it was for every cell not banned.
 HANDOFF         := $(LAYOUT_BUILD)/handoff
-HANDOFF_SOURCE  ?= $(LAYOUT_BUILD)/6_final
+HANDOFF_SOURCE  ?= $(ECO_BUILD)/6_final
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_CHECKS  := $(HANDOFF)/readback
@@ -192,4 +216,4 @@ $(HANDOFF_CHECKS)/sdc_%.rpt: $(HANDOFF)/cuero_lzd_%.sdc $(HANDOFF)/cuero_lzd_SS.
 	@if grep -E "^Warning.* not found" $(LAYOUT_BUILD)/logs/handoff_read_sdc_$*.log; then \
 	  echo "handoff: cuero_lzd_$*.sdc names objects that the netlist does not hold"; rm -f $@; exit 1; fi
 
-.PHONY: signoff handoff bump_sources bump_sources_check
+.PHONY: signoff signoff_closed signoff_eco handoff bump_sources bump_sources_check

@@ -109,6 +109,28 @@ foreach inst [$block getInsts] {
 }
 check {[llength $macros] == 19} {[llength $macros] macros against 19}
 
+# Every macro stands where this build's macro stage placed it, with its
+# master and orientation. For a database of another build, such as the kit
+# update ECO's, that holds its macros to the closed places.
+set macro_db [odb::dbDatabase_create]
+odb::read_db $macro_db $::env(LAYOUT_BUILD)/2_2_macros.odb
+set placed_macros [dict create]
+foreach inst [[[$macro_db getChip] getBlock] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set placed_macros [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+odb::dbDatabase_destroy $macro_db
+set moved_macros {}
+foreach inst $macros {
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed_macros [$inst getName]] || [dict get $placed_macros [$inst getName]] ne $place} {
+    lappend moved_macros [$inst getName]
+  }
+}
+check {[llength $moved_macros] == 0 && [dict size $placed_macros] == [llength $macros]} \
+  {macros as placed by the macro stage: [llength $moved_macros] of [dict size $placed_macros] moved or changed[expr {[llength $moved_macros] ? ", first [lindex $moved_macros 0]" : ""}]}
+
 # Side of the signal pins, from the placed pin shapes
 proc pin_side {inst} {
   set box [$inst getBBox]

@@ -64,6 +64,17 @@ switch $fault {
     $copy setPlacementStatus PLACED
     puts "added [$copy getName] beside [$original getName]"
   }
+  macro_moved {
+    # bank 5 moved one row north, keeping its orientation, as an ECO's
+    # legalization might move a macro that it should hold
+    set inst [$block findInst {u_datapath.u_history.gen_bank\[5\].u_bank.u_macro}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $row_height}]
+    $inst setPlacementStatus FIRM
+    puts "bank 5 now at [$inst getLocation]"
+  }
   utilization {
     # the floorplan database with a twentieth macro, a spare history bank
     set master [$db findMaster fakeram_256x128]

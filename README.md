@@ -65,7 +65,7 @@ models, which have a typical view only, are estimates.
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
-orientation, keep-outs, chains, routing layers, SLVT share, fabric stage), `checks/scan_shift.py` (a shift through
+places against the macro stage, macro orientation, keep-outs, chains, routing layers, SLVT share, fabric stage), `checks/scan_shift.py` (a shift through
 all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus run of the synthesized netlist in which no
 control output is unknown after reset) and `flow/scripts/banned_cells.tcl`. Each was seen to fail on a faulty input
 (run k1). On run f5's final database check_floorplan and check_targets pass; after the swap stage's fix (run f5b)
@@ -103,9 +103,9 @@ off.
 | `make cts grt` | clock tree and global route from the placed database |
 | `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
 | `make vt_repair` | repair on extracted parasitics after detailed routing by threshold swaps alone, with no cell moved and no wire changed; in the default chain (`ROUTE_ECO=1`), run e3 |
-| `make signoff` | every stage from a clean checkout to GDS, the sign-off command in full, then the project's own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | both configurations: every stage from a clean checkout to GDS with the sign-off command in full on `cuero_lzd` and the project's own checks (`make signoff_closed`), and beside it the kit update ECO on that final database with the sign-off command on `cuero_lzd_eco` and the own checks on the ECO's database (`make signoff_eco`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
-| `make handoff` | GDS, abstract, Liberty models at SS, TT and FF, the netlists, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run f4's final database) |
+| `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run f4's final database, before the views were taken from the ECO's) |
 | `make fabric_report` | setup and hold slack of each fabric port at SS and FF on the final database, in `reports/6_final_fabric.rpt` |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
 | `make eco` | the kit update ECO from the final database: cell swap with proved mappings, repair at the raised capacitance, detailed route from the repair's guides, threshold swaps, fill and final views under `build/eco` (run to the guides only, runs k2 to k4) |
