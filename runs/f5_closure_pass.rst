@@ -149,8 +149,21 @@ checkout's build folder) repeated run f5's placement exactly (-154.4 ps,
     core_clk  SS  port registers  1678  worst  +44.3 ps from the mean, 0 beyond 58.8 ps
 
 against 12 clock pins over the target and a gated spread of 109.5 ps in run
-f5. Its global route had no overflow (-306.9 ps at SS before repair). Run f6
-was still in the repair on global routes when this record landed.
+f5. Its global route had no overflow (-306.9 ps at SS before repair). The
+repair on global routes then gave::
+
+    SS: setup WNS -30.5 ps, TNS -788.7 ps, hold WNS +19.3 ps
+    FF: hold WNS +12.0 ps
+    113,759 instances, SLVT 9.35% of logic cells
+
+against -32.1 ps and -0.64 ns in run f5. The detailed route reported 41,286
+markers after iteration 0 and 11,268 after iteration 1 (f5: 50,725 and
+11,390), and then the machine was replaced, which ended the run and emptied
+the build folder. A clean clone at commit b5c212f with an empty build
+folder, run beside it with eight threads (run rel6), gave byte-identical
+databases from the floorplan to the global route and the same figures after
+the repair, and ended in its detailed route the same way. Neither run
+reached a routed database.
 
 3 Sign-off
 ==========

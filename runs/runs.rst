@@ -249,14 +249,14 @@ record in this folder.
      - f5's routed database with the swap stage fixed (no clock gate swapped, 5 ps margin, 248 swaps); scan shift PASS; one clock pin 99.3 ps at TT in a one-corner session
    * - f6
      - 06be604
-     - global route
-     - -306.9
-     - -46.3
-     - -22.3
+     - repair on global routes
+     - -30.5
+     - -0.79
+     - +12.0
      - 0
      - -
      - -
-     - next pass from main with registers on branch nets buffered (ba78e41); placement equal to f5's; no clock pin over 60 ps at SS on estimated wires after the tree (f5: 12); repair on global routes still running at landing
+     - next pass from main with registers on branch nets buffered (ba78e41); placement equal to f5's; no clock pin over 60 ps at SS on estimated wires after the tree (f5: 12); repaired on global routes to -30.5 ps, -0.79 ns, hold +19.3 ps at SS; ended in the detailed route (11,268 markers after iteration 1) when the machine was replaced
    * - p8
      - 6e58808
      - repair on global routes
