@@ -44,6 +44,24 @@ CORE_UTILIZATION=52%             Error: ... can't use non-numeric string as oper
 The bank turned by 180 degrees keeps its pins toward the channel, so only the
 orientation check sees it.
 
+Commit 518511c added the check that every macro stands as the macro stage
+placed it (master, place and orientation against ``2_2_macros.odb``), which
+holds the kit update ECO's macros to the closed floorplan. On a copy of run
+rel7's placed database with bank 5 moved one row north (fault
+``macro_moved``), ``make check_targets`` gave::
+
+    FAIL  macros as placed by the macro stage: 1 of 19 moved or changed, first u_datapath.u_history.gen_bank\[5\].u_bank.u_macro
+    FAIL  u_datapath.u_history.gen_bank\[13\].u_bank.u_macro clear of u_datapath.u_history.gen_bank\[5\].u_bank.u_macro
+    FAIL  east wing in two rows from the south core edge (rows at 2.16 2.43 86.4 um)
+    FAIL  east wing row at 2.16 um has 3 banks against 4
+    FAIL  east wing row at 2.43 um has 1 banks against 4
+    check_floorplan: FAIL (5)
+
+and PASS on the unchanged copy. The first such run, on run f5b's database,
+had stopped with a Tcl error after the row counts, since the channel check
+read a pair from a row of three; the channels are now read only in a row of
+four, whose count has its own line.
+
 2 Kit update
 ============
 

@@ -189,6 +189,8 @@ foreach wing {west east} parity {0 1} {
   foreach row $rows {
     set columns [lsort -real -index 2 [lmap entry $members {expr {[lindex $entry 3] == $row ? $entry : [continue]}}]]
     check {[llength $columns] == 4} {$wing wing row at $row um has [llength $columns] banks against 4}
+    # Channels are read only in a row of four, whose count the line above checks
+    if {[llength $columns] != 4} { continue }
     foreach {left right} $columns {
       set channel [expr {[lindex $right 2] - [lindex $left 4]}]
       check {[lindex $left 6] eq "east" && [lindex $right 6] eq "west"
