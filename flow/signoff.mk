@@ -216,4 +216,22 @@ $(HANDOFF_CHECKS)/sdc_%.rpt: $(HANDOFF)/cuero_lzd_%.sdc $(HANDOFF)/cuero_lzd_SS.
 	@if grep -E "^Warning.* not found" $(LAYOUT_BUILD)/logs/handoff_read_sdc_$*.log; then \
 	  echo "handoff: cuero_lzd_$*.sdc names objects that the netlist does not hold"; rm -f $@; exit 1; fi
 
-.PHONY: signoff signoff_closed signoff_eco handoff bump_sources bump_sources_check
+# -----------------------------------------------------------------------------
+# Clock insertion delays for the integration notes
+# -----------------------------------------------------------------------------
+
+# Each clock's insertion delay at SS, TT and FF, one corner a session, on the
+# final database and its parasitics; CLOCK_SOURCE (a path without suffix)
+# names another database
+CLOCK_SOURCE ?= $(LAYOUT_BUILD)/6_final
+
+clock_report: $(CLOCK_SOURCE).odb $(CLOCK_SOURCE).spef $(FLOW_SCRIPTS)/clock_report.tcl $(HANDOFF_SETUP)
+	@mkdir -p $(LAYOUT_BUILD)/reports $(LAYOUT_BUILD)/logs
+	for corner in $(HANDOFF_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_SOURCE=$(CLOCK_SOURCE) CLOCK_SDC=constraints/func.sdc \
+	    CLOCK_REPORT=$(LAYOUT_BUILD)/reports/6_final_clock_$$corner.rpt \
+	    $(HANDOFF_OPENROAD) -log $(LAYOUT_BUILD)/logs/clock_report_$$corner.log \
+	    -exit $(FLOW_SCRIPTS)/clock_report.tcl || exit 1; \
+	done
+
+.PHONY: signoff signoff_closed signoff_eco handoff bump_sources bump_sources_check clock_report

@@ -61,7 +61,7 @@ models, which have a typical view only, are estimates.
 | Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | ci7, 2166f1c |
 | DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules); not yet run on run f5 | f4, e56b41d |
 | Kit update ECO | no banned instance, every limit met | 5,401 banned instances to 0, netlists proved equal (k2); repaired to -12.7 ps at SS on the guides of its detailed route (k4); not routed | k4, 7c7c838 |
-| CI | about 20 minutes | 21.8 minutes | ci8, cc43332 |
+| CI | about 20 minutes | 15 minutes | ci10, 1c68b93 |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
@@ -96,7 +96,7 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (25 minutes in run ci7, see below) |
+| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (15 minutes in run ci10, see below) |
 | `make bench` | the bench under sign-off |
 | `make synth` | synthesis to `build/cuero_lzd/1_synth.v` |
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
@@ -107,6 +107,7 @@ off.
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
 | `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run f4's final database, before the views were taken from the ECO's) |
 | `make fabric_report` | setup and hold slack of each fabric port at SS and FF on the final database, in `reports/6_final_fabric.rpt` |
+| `make clock_report` | the insertion delay of each clock at SS, TT and FF (minimum, mean and maximum over its registers, and over the SRAM macros for `core_clk`), one corner a session on the final database's parasitics, in `reports/6_final_clock_<corner>.rpt`, for the integration notes |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
 | `make eco` | the kit update ECO from the final database: cell swap with proved mappings, repair at the raised capacitance, detailed route from the repair's guides, threshold swaps, fill and final views under `build/eco` (run to the guides only, runs k2 to k4) |
 | `make lint` | Verilator lint of the RTL |
@@ -142,4 +143,6 @@ Synthesis ran Yosys twice before ci6, since ORFS's make made both outputs of one
 runs once. Detailed placement and its repair are now the longest part, and synthesis the next. Run ci7 ended with
 rc 0; the function checks gave design 14 of 14, bench 17 of 17, coverage 3 of 3 and mutants 2 of 2, and the layout
 gave check_floorplan and check_targets PASS and the early sign-off 4 of 4 groups passed. Run ci8, of commit cc43332
-in the same way, ended with rc 0 after 21.8 minutes.
+in the same way, ended with rc 0 after 21.8 minutes. Runs ci9 (commit 53b14b8) and ci10 (commit 1c68b93) ended with
+rc 0 after 16 and 15 minutes, beside a layout run on the same machine, with the same verdicts and the bench at 9.58 bytes
+per cycle and a far-match latency of 14 cycles.
