@@ -3,10 +3,30 @@
 # =============================================================================
 
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
+
+# The router's patches in a block's signal wires: the small rectangles with
+# which it mends via enclosure and minimum area. Extraction re-encodes every
+# wire that it reads and leaves them out, so a database written after it
+# loses them (run rel7).
+proc patch_count {block} {
+  set count 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_RECT} { incr count }
+    }
+  }
+  return $count
+}
+
 load_stage 5_3_route.odb
 check_constrained $reports/5_4_eco_check_setup.rpt
 
 set block [ord::get_db_block]
+set routed_patches [patch_count $block]
 extract_to $::env(LAYOUT_BUILD)/5_4_eco_routed.spef
 report_corner SS routed
 report_corner FF routed
@@ -121,7 +141,42 @@ if {[llength $changed]} {
 }
 puts "ECO: $swapped threshold swaps, no cell moved, resized or added, no net changed"
 
-write_db $::env(LAYOUT_BUILD)/5_4_eco.odb
+# -----------------------------------------------------------------------------
+# The swaps on a fresh copy of the routed database
+# -----------------------------------------------------------------------------
+
+# The extraction above dropped the router's patches from this session's wires.
+# Run rel7 wrote them so, and its GDS failed sign-off's DRC (33,130 V1
+# enclosures on M2 and spacing on M2 and M3) and LVS. The swaps are therefore
+# made again on a copy of the routed database that no extraction has read, and
+# that copy is written.
+set routed_copy [odb::dbDatabase_create]
+odb::read_db $routed_copy $::env(LAYOUT_BUILD)/5_3_route.odb
+set copy_block [[$routed_copy getChip] getBlock]
+set copied 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before [$inst getName]] 4] eq $master} continue
+  set twin [$copy_block findInst [$inst getName]]
+  set copy_master [$routed_copy findMaster $master]
+  if {$twin eq "NULL" || $copy_master eq "NULL"} {
+    error "the routed copy lacks [$inst getName] or $master"
+  }
+  $twin swapMaster $copy_master
+  incr copied
+}
+foreach inst [$block getInsts] {
+  if {[[[$copy_block findInst [$inst getName]] getMaster] getName] ne [[$inst getMaster] getName]} {
+    error "the routed copy differs from the repair at [$inst getName]"
+  }
+}
+set written_patches [patch_count $copy_block]
+puts [format "ECO: patches %d routed, %d after extraction, %d written with %d swaps" \
+  $routed_patches [patch_count $block] $written_patches $copied]
+if {$written_patches != $routed_patches} {
+  error "the written database holds $written_patches of the router's $routed_patches patches"
+}
+odb::write_db $routed_copy $::env(LAYOUT_BUILD)/5_4_eco.odb
 
 # The wires are those just extracted, so the parasitics in place still hold
 write_timing_report $reports/5_4_eco_timing.rpt
