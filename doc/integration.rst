@@ -16,21 +16,23 @@ Its pipeline stage sits inside the slice and is exactly one register on
 ``fab_clk`` (section 6). The neighbouring blocks' timing rests on that single
 stage, so it must not be changed at integration.
 
-In run f4 the die is 334.908 um east-west by 209.250 um north-south, on the
-floorplan of run f3. Signals route on M1
+In run rel7 the die is 335.178 um east-west by 209.250 um north-south, on
+the floorplan of run f5. Signals route on M1
 to M7 inside the slice, and M8 and M9 carry only power. The abstract
 obstructs every metal layer over the whole outline, so the top routes no wire
 across the slice and reaches it only at its pins.
 
-The figures in these notes are those of run f4 at commit e56b41d (Run f4:
-Third Full Pass), the latest full pass, unless a figure names another source.
-The slice is not signed off. The misses of run f4 that the top sees are named
-where they apply, and a later closure pass replaces these figures.
+The figures in these notes are those of the closed design as signed off in
+run rel7b at commit 6899108 (Run rel7: Release Run of the Closed Design),
+unless a figure names another source. The views that the top reads come from
+the kit update ECO's database (run k5), which keeps the closed design's pins,
+outline, macros and clock trees' structure; section 9 says where its figures
+differ.
 
 2 Pins
 ======
 
-The final database of run f4 holds 1,135 signal pins and the two supply nets.
+The final database of run rel7 holds 1,135 signal pins and the two supply nets.
 Each signal pin is a bar 0.024 um wide and 0.5 um long that reaches in from
 the die edge on a routing track. The north and south pins are on M5, and the
 west and east pins on M4. The groups are listed below by edge, with their
@@ -43,14 +45,14 @@ north  M5     105   1.020 to 30.972   ``ring_clk``, ``ring_rst_n``,
                                       ``ring_in_valid``, ``ring_in_data``,
                                       ``ring_out_valid``, ``ring_out_data``,
                                       ``ring_node_id``, ``irq``, 0.288 um apart
-north  M5     75    129.084 to        command stream
-                    155.292
-north  M5     149   155.772 to        literal stream, with ``core_clk`` at
-                    189.036           167.484 and ``core_rst_n`` at 167.676
-north  M5     75    189.564 to        offset stream
-                    205.788
+north  M5     75    129.228 to        command stream
+                    155.436
+north  M5     149   155.964 to        literal stream, with ``core_clk`` at
+                    189.180           167.388 and ``core_rst_n`` at 167.628
+north  M5     75    189.708 to        offset stream
+                    205.932
 south  M5     147   110.172 to        output stream
-                    224.700
+                    224.988
 west   M4     282   3.180 to 169.404  ``fab_in_data``, ``fab_in_ctrl``, with
                                       ``fab_clk`` at 85.980 and ``fab_rst_n``
                                       at 86.556
@@ -80,7 +82,7 @@ are asynchronous to each other and need no phase relation.
 ============  =========  ===============  ==================  ===================
 Clock         Frequency  Reset            Pin                 Source
 ============  =========  ===============  ==================  ===================
-``core_clk``  850 MHz    ``core_rst_n``   north, x 167.484    SoC core clock
+``core_clk``  850 MHz    ``core_rst_n``   north, x 167.388    SoC core clock
 ``fab_clk``   1.0 GHz    ``fab_rst_n``    west, y 85.980      I/O fabric clock
 ``ring_clk``  100 MHz    ``ring_rst_n``   north, x 1.020      register ring clock
 ============  =========  ===============  ==================  ===================
@@ -89,19 +91,17 @@ The insertion delays of the three trees are listed below. They run from the
 clock pin to the clock pins of the flops, and for ``core_clk`` also to those
 of the 19 SRAM macros. The mean is taken midway between the early and the
 late arrival at each sink, as the port budgets of section 4 take it. The
-figures were measured on run f4's final database with OpenSTA, one session per
-corner, with the parasitics that sign-off extracted and the ``func``
-constraints without their on-chip variation derates. At every corner each
-mean lies within 0.4 ps of the mean over the same sinks in sign-off's own
-timing run of run f4.
+figures were measured on run rel7's final database by ``make clock_report``,
+one OpenROAD session per corner, with the flow's extracted parasitics and the
+``func`` constraints without their on-chip variation derates.
 
 ============  ======  =====  =====================  =====================  =====================
 Clock         Sinks   Count  SS min / mean / max    TT min / mean / max    FF min / mean / max
 ============  ======  =====  =====================  =====================  =====================
-``core_clk``  flops   9,914  400.6 / 513.4 / 593.9  284.9 / 368.4 / 427.3  220.9 / 288.8 / 338.0
-``core_clk``  SRAMs   19     449.7 / 493.2 / 534.3  326.2 / 350.9 / 378.1  253.4 / 272.9 / 300.0
-``fab_clk``   flops   282    213.4 / 227.1 / 249.3  149.6 / 159.5 / 179.0  115.7 / 123.7 / 140.7
-``ring_clk``  flops   361    87.9 / 125.2 / 133.7   62.1 / 90.1 / 96.9     48.1 / 70.6 / 76.6
+``core_clk``  flops   10,038 439.6 / 492.2 / 544.9  317.2 / 353.5 / 402.3  243.3 / 276.8 / 323.3
+``core_clk``  SRAMs   19     411.5 / 444.1 / 465.6  297.9 / 318.3 / 331.6  231.3 / 248.4 / 259.6
+``fab_clk``   flops   282    241.2 / 249.9 / 275.7  173.2 / 179.9 / 201.8  137.2 / 142.8 / 161.7
+``ring_clk``  flops   361    117.2 / 121.0 / 123.3  84.3 / 86.9 / 89.3     65.9 / 68.0 / 70.5
 ============  ======  =====  =====================  =====================  =====================
 
 The delays are in ps. The port budgets count from the mean over the flops,
@@ -178,11 +178,10 @@ Every stream, output and fabric port is registered at the boundary. The
 synchronized at the interrupt controller. The Liberty models of the slice give
 the timing arcs at its pins.
 
-In run f4 every budget is met at every corner with two exceptions.
-``fab_out_data[76]`` misses its output budget by 5.7 ps at SS, and
-``scan_in[5]`` misses hold by 2.9 ps at SS in both modes. One of the 927 port
-registers, ``gen_bank[0].captured[5]``, arrives 98.0 ps at SS and 72.0 ps at
-TT before the mean of ``core_clk``, where 58.8 ps is allowed.
+In run rel7b every budget is met at every corner in both modes, and every
+one of the 928 port registers of ``core_clk`` lies within 48.7 ps of the
+clock's mean arrival at SS (45.1 ps at TT, 43.6 ps at FF), where 58.8 ps is
+allowed.
 
 5 Power and IR drop
 ===================
@@ -208,8 +207,8 @@ The SoC's bump map must give the slice at least this density over its
 outline. The static drop within the slice is held to 2.5% of the supply on
 each rail, measured from the bumps. This is the slice's share of the SoC's
 budget, and the drop in the top's grid, the bumps and the package adds to it.
-In run f4 the drop at SS (0.63 V) on the workload's activity, with 79.1 mW in
-all, is 10.9 mV (1.73%) on VDD and 11.0 mV (1.74%) on VSS. The SRAM power in
+In run rel7b the drop at SS (0.63 V) on the workload's activity, with 78.6 mW
+in all, is 10.2 mV (1.62%) on VDD and 10.5 mV (1.67%) on VSS. The SRAM power in
 these figures is the specification's assumption of 3 mW for each of the
 sixteen history banks and 1.5 mW for each of the three buffer macros, not a
 model's, so both figures are estimates.
@@ -248,12 +247,13 @@ The stage has no handshake. ``fab_rst_n`` clears it, so the outputs read zero
 from the first ``fab_clk`` edge after assertion. Its registers form scan
 chain 8.
 
-The bus crosses both wings of history banks on M6. In run f4 the registers
-sit in a fence of 157.95 to 176.90 um by 99.09 to 109.89 um at the centre at
-mid-height, about 160 um from the ports on either edge. The floorplan of
-commit 4de9a79 moves the fence 45 um east, nearer the output edge, because
-in run f4 the outputs missed their budget by 5.7 ps while the inputs kept
-103.6 ps. The budgets are 500 ps in and out (section 4).
+The bus crosses both wings of history banks on M6. In run rel7 the registers
+sit in a fence of 203.31 to 221.94 um by 99.09 to 109.89 um, 45 um east of the
+centre at mid-height (commit 4de9a79), because in run f4, with the fence at
+the centre, the outputs missed their budget by 5.7 ps while the inputs kept
+103.6 ps. The budgets are 500 ps in and out (section 4). On run rel7's final
+database the worst input keeps 77.5 ps and the worst output 81.2 ps of setup
+at SS in the flow's timing, and sign-off meets both.
 
 7 Software sequence
 ===================
@@ -302,20 +302,20 @@ the ``func`` mode. ``test_mode`` is static. With ``test_mode`` at 1 each reset
 pin acts on its domain directly, so scan patterns control every reset.
 
 Every flop is on a chain except the reset and data synchronizers. No chain
-crosses a clock domain. The chains of run f4, stitched in placement order
+crosses a clock domain. The chains of run rel7, stitched in placement order
 after global placement, are listed below. ``scan_in[k]`` and ``scan_out[k]``
 belong to chain k.
 
 =======  ============  ==============  ==========================================
 Chain    Clock         Flops           Contents
 =======  ============  ==============  ==========================================
-0 to 7   ``core_clk``  1,238 or 1,239  all core flops, 1,239 on the odd chains
+0 to 7   ``core_clk``  1,254           all core flops
 8        ``fab_clk``   280             the fabric stage
 9        ``ring_clk``  355             ring node and configuration registers
 =======  ============  ==============  ==========================================
 
-The chains hold 10,543 flops in all, so one load at 100 MHz takes 1,239
-cycles, about 12.4 us. In run f4 a shift simulation of the final netlist
+The chains hold 10,667 flops in all, so one load at 100 MHz takes 1,254
+cycles, about 12.5 us. In run rel7b a shift simulation of the final netlist
 passed through all ten chains.
 
 9 Hand-off views

@@ -257,6 +257,26 @@ record in this folder.
      - -
      - -
      - next pass from main with registers on branch nets buffered (ba78e41); placement equal to f5's; no clock pin over 60 ps at SS on estimated wires after the tree (f5: 12); repaired on global routes to -30.5 ps, -0.79 ns, hold +19.3 ps at SS; ended in the detailed route (11,268 markers after iteration 1) when the machine was replaced
+   * - rel7
+     - 53b14b8
+     - final, sign-off
+     - +14.5
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 37,207
+     - release run from a clean clone with an empty build folder (make signoff_closed, 8 threads); stages to the route equal f6's; 9 router iterations in 56 min; sign-off failed DRC and LVS: the threshold stage wrote its database after extraction, which had dropped the router's 192,825 patches
+   * - rel7b
+     - 6899108
+     - final, sign-off
+     - +14.5
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 37,207
+     - rel7's build from the threshold stage on, with the patches kept; SIGNOFF PASS cuero_lzd (28 passed), setup +14.5 ps at SS, hold +4.6 ps at FF, clock pin slew 55.1 ps at TT, IR 1.67%; own checks pass; runs/signoff.csv written
    * - p8
      - 6e58808
      - repair on global routes

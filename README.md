@@ -8,59 +8,63 @@ to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 
 
 ![Floorplan of the placed slice](doc/layout.png)
 
-The picture shows the placed slice of run f4 (commit e56b41d, on run f3's placement). The sixteen history banks stand
+The picture shows the placed slice of run rel7 (commit 53b14b8), whose placement runs f5 and f6 gave too. The sixteen history banks stand
 in two wings (even banks west, odd banks east) with their read registers in the wings' pin channels, and the literal,
 command and offset buffer macros stand at the north edge. The standard cells are coloured by unit, and the 280
-registers of the fabric stage (magenta) sit in the centre at mid-height. Synthesis keeps hierarchical names on flops
+registers of the fabric stage (magenta) sit 45 um east of the centre at mid-height. Synthesis keeps hierarchical names on flops
 only, so each other cell takes the unit of the flops that it drives. Ticks outside the outline mark the pins by
 interface. `doc/layout_routed.png` shows the signal routing of run f4's GDS, one panel for each layer from M2 to M7,
 with the power rails and straps left out. Both pictures are generated files, which `make layout_picture` and
 `make routed_picture` write to the build folder.
 
-**Cuero-LZD is not signed off.** The RTL was frozen at commit c424fcb; two changes after the freeze are in, the
-literal window (commit 417f368) and the narrowed merge loop (commit 9235e1f, far-match latency 14 cycles, the
-specification's limit). Run f5, the first closure pass after run f4, took the whole design from synthesis to its
-final views (checkout at commit 6e58808) with the port budgets measured on each stage's own parasitics, the fabric
-stage fenced 45 um east of the centre, the clock tree's wide leaves split and early clock gates delayed, and a
-repair by threshold swaps on extracted parasitics after the detailed route. On run f5's final database the sign-off
-command's slack check passed every timing item at every corner in both modes: setup at SS +1.1 ps, hold at SS
-+17.3 ps and at FF +6.7 ps. Its only failures were the three pending rows of run f4's setup and hold misses, which
-are now removed. The threshold swaps had taken two clock gates to SLVT, which the project's scan shift check does not
-model, so the swap stage was fixed (commit 61fb23b) and run again on the routed database (run f5b: setup +4.6 ps in
-the flow, scan shift PASS). Sign-off's clock check of run f5 passed port skew and every other item but one: one register clock pin
-reads 99.3 ps at TT against 60 ps. The fix (commit ba78e41) is not yet in a routed pass. No `make signoff` from a clean checkout has run on this flow, so
-`runs/signoff.csv` is not written, and the kit update ECO has reached the guides of its detailed route on run f4's
-database (runs k2 to k4) but no routed database. Each open item stands in `signoff/pending`.
+**`cuero_lzd`, the closed design, is signed off: SIGNOFF PASS in run rel7b (commit 6899108).** The RTL was frozen at
+commit c424fcb; two changes after the freeze are in, the literal window (commit 417f368) and the narrowed merge loop
+(commit 9235e1f, far-match latency 14 cycles, the specification's limit). Run rel7 took the whole design from a clean
+clone at commit 53b14b8 with an empty build folder through every stage to GDS and the sign-off command in full
+(`make signoff_closed SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=10`). That sign-off failed DRC and LVS: the threshold
+stage after the detailed route had written its database after an extraction, which drops the router's patch shapes.
+Commit 6899108 writes the swaps on a copy of the routed database that keeps them, and the same build folder was run
+again from that stage (run rel7b): the sign-off command passed all 28 checks that apply, the project's own checks
+passed, and `runs/signoff.csv` holds its figures. It is therefore not one run from an empty build folder; every stage
+up to the detailed route ran from empty at commit 53b14b8, whose stage inputs differ from commit 6899108 only in the
+threshold stage's script.
+
+The kit update ECO (run k5) ran on that closed database: 5,104 banned instances to 0, every signal net routed again
+from the repair's guides (eight router iterations, no violation), setup +5.2 ps at SS and hold +8.9 ps at FF at the
+raised capacitance in the flow's extracted timing, with no macro, pin or outline moved. The sign-off of
+`cuero_lzd_eco` had not ended when this README was written; see `signoff/pending` and run k5. `make signoff`, which
+runs both configurations side by side, takes about ten hours on this machine and has not run as one command.
 
 ## Targets and results
 
 Each figure names the run and the commit that made it. Runs are recorded in `runs/`, and `runs/signoff.csv`, written by
-`make signoff SIGNOFF_ARGS=--record`, holds the sign-off figures (not yet written, see `signoff/pending`). Slack before routing is a step towards sign-off, not a sign-off figure. Figures that rest on the SRAM
-models, which have a typical view only, are estimates.
+the sign-off command's `--record` in run rel7b, holds its main figures. Figures that rest on the SRAM models, which have
+a typical view only, are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | ci7, 2166f1c |
-| Far-match latency | at most 14 cycles | 14 cycles | ci7, 2166f1c |
-| Bench under sign-off | BENCH PASS on every run | 17 of 17 items, 12 runs | ci7, 2166f1c |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors traced (run b4) | ci7, 2166f1c |
-| Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | ci7, 2166f1c |
-| Core clock, setup at SS | 850 MHz, 35 ps uncertainty | +1.1 ps at sign-off in both modes | f5, 6e58808 |
-| Hold at SS and FF | 8 ps uncertainty | +17.3 ps at SS and +6.7 ps at FF at sign-off | f5, 6e58808 |
-| Fabric clock, port budgets | 500 ps each way at 1.0 GHz | worst input +60.1 ps, worst output +64.4 ps at SS (flow's extracted timing, `make fabric_report`); met at sign-off | f5, 6e58808 |
-| Clock pin slew | at most 60 ps at TT | 99.3 ps at sign-off on 1 of 10,681 clock pins, u_history.select_chunk[37] (open) | f5, 6e58808 |
-| Port register skew | within 58.8 ps of the mean (core_clk) | met at sign-off at every corner | f5, 6e58808 |
-| Starting utilization | 52% | 52.00% | f5, 4de9a79 |
-| Outline | at most 70,500 um2, about 1.6:1 | 335.178 x 209.250 um, 70,136 um2, 1.602 | f5, 4de9a79 |
-| SLVT share | at most 32% of instances | 9.77% of logic cells on the final database | f5b, 61fb23b |
-| Instances | about 88,000 (corrected from 50,000) | 88,592 after synthesis; 101,267 logic cells routed | f5, 9235e1f |
-| Global routing | no overflow | 0 overflow | f5, 6e58808 |
-| Detailed routing | no violation | 0 violations after 8 iterations | f5, 6e58808 |
-| Static IR drop | 2.5% per rail | VDD 1.73%, VSS 1.74% (estimate: SRAM power is the specification's figure, not a model's); not yet read on run f5 | f4, e56b41d |
-| LVS, power grid, crossings, equivalence, routing rules | clean | pass; not yet run on run f5 | f4, e56b41d |
-| Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | ci7, 2166f1c |
-| DRC, antennas | clean | DRC passes; antennas N/A (the kit has no antenna rules); not yet run on run f5 | f4, e56b41d |
-| Kit update ECO | no banned instance, every limit met | 5,401 banned instances to 0, netlists proved equal (k2); repaired to -12.7 ps at SS on the guides of its detailed route (k4); not routed | k4, 7c7c838 |
+| Sign-off of `cuero_lzd` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | rel7b, 6899108 |
+| Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | rel7b, 6899108 |
+| Far-match latency | at most 14 cycles | 14 cycles | rel7b, 6899108 |
+| Bench under sign-off | BENCH PASS on every run | 17 of 17 items | rel7b, 6899108 |
+| Mutants | 85% of all, 70% in control | 27 of 30 (90%), 20 of 20; the three survivors traced (run b4) | rel7b, 6899108 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | rel7b, 6899108 |
+| Core clock, setup | 850 MHz, 35 ps uncertainty | +14.5 ps at SS, +175.9 ps at TT, +233.8 ps at FF (func); shift +71.5 ps at SS | rel7b, 6899108 |
+| Hold | 8 ps uncertainty | +14.9 ps at SS, +15.9 ps at TT, +4.6 ps at FF | rel7b, 6899108 |
+| Fabric clock, port budgets | 500 ps each way at 1.0 GHz | met at sign-off; worst input +77.5 ps and output +81.2 ps at SS in the flow's timing (`make fabric_report`) | rel7, 53b14b8 |
+| Clock pin slew | at most 60 ps at TT | 55.1 ps, 0 of 10,681 pins over | rel7b, 6899108 |
+| Port register skew | within 58.8 ps of the mean (core_clk) | 48.7 ps at SS, 45.1 ps at TT, 43.6 ps at FF | rel7b, 6899108 |
+| Starting utilization | 52% | 52.00% | rel7, 53b14b8 |
+| Outline | at most 70,500 um2, about 1.6:1 | 335.178 x 209.250 um, 70,136 um2, 1.602 | rel7b, 6899108 |
+| SLVT share | at most 32% of instances | 9.68% of logic cells | rel7b, 6899108 |
+| Instances | about 88,000 (corrected from 50,000) | 88,592 after synthesis (sign-off counts 88,573); 101,400 logic cells routed | rel7, 53b14b8 |
+| Global routing | no overflow | 0 overflow | rel7, 53b14b8 |
+| Detailed routing | no violation | 0 violations after 9 iterations; 0 at sign-off | rel7b, 6899108 |
+| Static IR drop | 2.5% per rail | VDD 1.62%, VSS 1.67% (estimate: SRAM power is the specification's figure) | rel7b, 6899108 |
+| Power | reported | 78.6 mW at SS on the workload, 52.5 mW of it the SRAMs' (estimate) | rel7b, 6899108 |
+| DRC, LVS, equivalence, crossings, routing rules | clean | pass; antennas N/A (the kit has no antenna rules) | rel7b, 6899108 |
+| Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | rel7b, 6899108 |
+| Kit update ECO | no banned instance, every limit met, no macro or pin moved | 5,104 banned instances to 0; +5.2 ps setup at SS, +8.9 ps hold at FF at the raised capacitance in the flow's timing; sign-off of `cuero_lzd_eco` not ended at landing | k5, 6899108 |
 | CI | about 20 minutes | 15 minutes | ci10, 1c68b93 |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
@@ -68,8 +72,8 @@ The checks that the project writes itself run under `make signoff` after the sig
 places against the macro stage, macro orientation, keep-outs, chains, routing layers, SLVT share, fabric stage), `checks/scan_shift.py` (a shift through
 all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus run of the synthesized netlist in which no
 control output is unknown after reset) and `flow/scripts/banned_cells.tcl`. Each was seen to fail on a faulty input
-(run k1). On run f5's final database check_floorplan and check_targets pass; after the swap stage's fix (run f5b)
-the scan shift passes through 10 chains and 10,667 flops, and the reset run of the synthesized netlist passes.
+(run k1). On run rel7b's final database check_floorplan, check_targets, the scan shift (10 chains, 10,667 flops) and
+the reset run pass, and `banned_cells` counts the 5,104 instances that the kit update ECO replaces.
 
 ## Layout of the repository
 
