@@ -13,7 +13,7 @@ in two wings (even banks west, odd banks east) with their read registers in the 
 command and offset buffer macros stand at the north edge. The standard cells are coloured by unit, and the 280
 registers of the fabric stage (magenta) sit 45 um east of the centre at mid-height. Synthesis keeps hierarchical names on flops
 only, so each other cell takes the unit of the flops that it drives. Ticks outside the outline mark the pins by
-interface. `doc/layout_routed.png` shows the signal routing of run f4's GDS, one panel for each layer from M2 to M7,
+interface. `doc/layout_routed.png` shows the signal routing of run rel7b's GDS (the closed design as signed off), one panel for each layer from M2 to M7,
 with the power rails and straps left out. Both pictures are generated files, which `make layout_picture` and
 `make routed_picture` write to the build folder.
 
@@ -65,7 +65,7 @@ a typical view only, are estimates.
 | DRC, LVS, equivalence, crossings, routing rules | clean | pass; antennas N/A (the kit has no antenna rules) | rel7b, 6899108 |
 | Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | rel7b, 6899108 |
 | Kit update ECO | no banned instance, every limit met, no macro or pin moved | 5,104 banned instances to 0; +5.2 ps setup at SS, +8.9 ps hold at FF at the raised capacitance in the flow's timing; sign-off of `cuero_lzd_eco` not ended at landing | k5, 6899108 |
-| CI | about 20 minutes | 15 minutes | ci10, 1c68b93 |
+| CI | about 20 minutes | 13 minutes | ci11, 6e00f3f |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
 `flow/scripts/check_floorplan.tcl` and `flow/scripts/check_targets.tcl` (utilization, outline, pin sides, macro
@@ -100,7 +100,7 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (15 minutes in run ci10, see below) |
+| `make ci` | the test command: model self-test, lock, design, bench, mutants and coverage under sign-off, and beside it synthesis, floorplan and placement with the floorplan and target checks and the early sign-off (13 minutes in run ci11, see below) |
 | `make bench` | the bench under sign-off |
 | `make synth` | synthesis to `build/cuero_lzd/1_synth.v` |
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
@@ -149,4 +149,5 @@ rc 0; the function checks gave design 14 of 14, bench 17 of 17, coverage 3 of 3 
 gave check_floorplan and check_targets PASS and the early sign-off 4 of 4 groups passed. Run ci8, of commit cc43332
 in the same way, ended with rc 0 after 21.8 minutes. Runs ci9 (commit 53b14b8) and ci10 (commit 1c68b93) ended with
 rc 0 after 16 and 15 minutes, beside a layout run on the same machine, with the same verdicts and the bench at 9.58 bytes
-per cycle and a far-match latency of 14 cycles.
+per cycle and a far-match latency of 14 cycles. Run ci11 (commit 6e00f3f), beside a sign-off run, ended with rc 0 after
+13 minutes.
