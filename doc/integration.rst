@@ -375,11 +375,15 @@ arcs and no source latency. The SRAM macros have a typical view only, which
 serves every corner (section 10). Each model states in its library comment
 how many SRAM pins are timed from its input ports and how many of its output
 ports are timed from an SRAM, since those arcs are estimates. In the models
-written from run f4's database both counts are 0.
+written from run k5's database both counts are 0.
 
-The kit has one set of extraction rules, so the SPEF of every corner is the
-same extraction, copied once for each corner name so that the top can name a
-file per corner.
+The views come from the kit update ECO's final database (run k5). Its cells
+are the kit's cells other than the banned ones, whose Liberty the update leaves
+as it was, and its SPEF is extracted with the update's rules, whose wire
+capacitance is 10% higher on M1 to M3 and 6% higher on M4 to M7. The update
+has one set of extraction rules, so the SPEF of every corner is the same
+extraction, copied once for each corner name so that the top can name a file
+per corner.
 
 Each mode's SDC is written by ``write_sdc`` after the mode's constraints are
 read on the routed database with its extracted parasitics at SS, TT and FF.
@@ -422,33 +426,32 @@ SDC                  OpenSTA     each mode on the netlist and the SS parasitics,
 
 The read-back lines and the size of each view are written to
 ``build/cuero_lzd/handoff/handoff.rpt``. The lines of the views written from
-run f4's final database are below.
+run k5's final database, with the closed netlist of run rel7b beside them,
+are below.
 
 .. code-block:: text
 
-   gds       cuero_lzd.gds        top cell cuero_lzd 334.908 x 209.250 um as the abstract, 324 cells, 43 layers, SRAMs empty (fakeram7_64x256, fakeram_256x128, fakeram_256x64), read OK
-   abstract  cuero_lzd.lef       BLOCK 334.908 x 209.250 um, 1135 signal pins and 2 supply pins, read OK
-   model     cuero_lzd_SS.lib    1137 pins as in the abstract, out_tvalid 873.8 ps after core_clk, lit_tvalid required 1027.6 ps after it, read OK
-   model     cuero_lzd_TT.lib    1137 pins as in the abstract, out_tvalid 650.6 ps after core_clk, lit_tvalid required 1069.5 ps after it, read OK
-   model     cuero_lzd_FF.lib    1137 pins as in the abstract, out_tvalid 522.7 ps after core_clk, lit_tvalid required 1076.7 ps after it, read OK
-   netlist   cuero_lzd_closed.v   102880 instances, 105628 nets, linked at SS, read OK
-   netlist   cuero_lzd.v          102880 instances, 105628 nets, linked at SS, read OK
-   spef      cuero_lzd_SS.spef    every driven net annotated at SS, none partly; 311 cell outputs without a net, read OK
-   netlist   cuero_lzd.v          102880 instances, 105628 nets, linked at TT, read OK
-   spef      cuero_lzd_TT.spef    every driven net annotated at TT, none partly; 311 cell outputs without a net, read OK
-   netlist   cuero_lzd.v          102880 instances, 105628 nets, linked at FF, read OK
-   spef      cuero_lzd_FF.spef    every driven net annotated at FF, none partly; 311 cell outputs without a net, read OK
-   sdc       cuero_lzd_func.sdc   clocks core_clk,fab_clk,ring_clk, worst setup -45.4 ps and hold -1.9 ps at SS, read OK
-   sdc       cuero_lzd_shift.sdc  clocks core_clk,fab_clk,ring_clk, worst setup 94.6 ps and hold 33.7 ps at SS, read OK
+   gds       cuero_lzd.gds        top cell cuero_lzd 335.178 x 209.250 um as the abstract, 293 cells, 43 layers, SRAMs empty (fakeram7_64x256, fakeram_256x128, fakeram_256x64), read OK
+   abstract  cuero_lzd.lef       BLOCK 335.178 x 209.250 um, 1135 signal pins and 2 supply pins, read OK
+   model     cuero_lzd_SS.lib    1137 pins as in the abstract, out_tvalid 797.0 ps after core_clk, lit_tvalid required 1007.6 ps after it, read OK
+   model     cuero_lzd_TT.lib    1137 pins as in the abstract, out_tvalid 604.5 ps after core_clk, lit_tvalid required 1053.5 ps after it, read OK
+   model     cuero_lzd_FF.lib    1137 pins as in the abstract, out_tvalid 493.9 ps after core_clk, lit_tvalid required 1074.7 ps after it, read OK
+   netlist   cuero_lzd_closed.v   101419 instances, 104198 nets, linked at SS, read OK
+   netlist   cuero_lzd.v          105605 instances, 108384 nets, linked at SS, read OK
+   spef      cuero_lzd_SS.spef    every driven net annotated at SS, none partly; 280 cell outputs without a net, read OK
+   netlist   cuero_lzd.v          105605 instances, 108384 nets, linked at TT, read OK
+   spef      cuero_lzd_TT.spef    every driven net annotated at TT, none partly; 280 cell outputs without a net, read OK
+   netlist   cuero_lzd.v          105605 instances, 108384 nets, linked at FF, read OK
+   spef      cuero_lzd_FF.spef    every driven net annotated at FF, none partly; 280 cell outputs without a net, read OK
+   sdc       cuero_lzd_func.sdc   clocks core_clk,fab_clk,ring_clk, worst setup 5.2 ps and hold 17.6 ps at SS, read OK
+   sdc       cuero_lzd_shift.sdc  clocks core_clk,fab_clk,ring_clk, worst setup 62.1 ps and hold 35.1 ps at SS, read OK
 
 The clock tree's dummy loads drive no net, so their outputs carry no
 parasitics and are counted apart in the SPEF lines. The slacks in the SDC
 lines are timed by OpenSTA alone at SS on the hand-off netlist and SPEF. The
-``func`` setup slack of -45.4 ps equals sign-off's in run f4, and its hold
-slack of -1.9 ps lies 1 ps from sign-off's -2.9 ps at ``scan_in[5]``. The
-``shift`` slacks leave out the registers behind the clock gates, which
-OpenSTA does not time in that mode (section 9.1), and sign-off's ``shift``
-hold miss of -2.9 ps at ``scan_in[5]`` does not appear in them.
+``func`` setup slack of +5.2 ps equals the ECO flow's own figure at SS on the
+same database (run k5). The ``shift`` slacks leave out the registers behind
+the clock gates, which OpenSTA does not time in that mode (section 9.1).
 
 10 Estimates
 ============

@@ -277,6 +277,16 @@ record in this folder.
      - 0
      - 37,207
      - rel7's build from the threshold stage on, with the patches kept; SIGNOFF PASS cuero_lzd (28 passed), setup +14.5 ps at SS, hold +4.6 ps at FF, clock pin slew 55.1 ps at TT, IR 1.67%; own checks pass; runs/signoff.csv written
+   * - k5
+     - 6899108
+     - ECO final, sign-off
+     - +5.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 37,592
+     - kit update ECO on rel7's closed database, whole round: 5,104 banned to 0, every net routed again from the repair's guides (8 iterations, 0 violations); cuero_lzd_eco sign-off: slack, DRC, LVS, frozen pass, electrical fails on 30 pins over the 320 ps slew limit on one net; hand-off views built and read back
    * - p8
      - 6e58808
      - repair on global routes

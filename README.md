@@ -31,9 +31,13 @@ threshold stage's script.
 
 The kit update ECO (run k5) ran on that closed database: 5,104 banned instances to 0, every signal net routed again
 from the repair's guides (eight router iterations, no violation), setup +5.2 ps at SS and hold +8.9 ps at FF at the
-raised capacitance in the flow's extracted timing, with no macro, pin or outline moved. The sign-off of
-`cuero_lzd_eco` had not ended when this README was written; see `signoff/pending` and run k5. `make signoff`, which
-runs both configurations side by side, takes about ten hours on this machine and has not run as one command.
+raised capacitance in the flow's extracted timing, with no macro, pin or outline moved. **`cuero_lzd_eco` is not
+signed off:** its sign-off passed every timing item at the raised capacitance, DRC, LVS and the frozen check, and failed
+the electrical check on 30 pins over the 320 ps slew limit at SS (353 ps at worst), all loads of one repair buffer's
+net that the detailed route lengthened (run k5); the rest of that sign-off had not ended when this README landed.
+The hand-off views were built from the ECO's database and each read back. `make signoff`, which runs both
+configurations side by side, takes about ten hours on this machine and has not run as one command. Release 1.0 is not
+marked.
 
 ## Targets and results
 
@@ -64,7 +68,7 @@ a typical view only, are estimates.
 | Power | reported | 78.6 mW at SS on the workload, 52.5 mW of it the SRAMs' (estimate) | rel7b, 6899108 |
 | DRC, LVS, equivalence, crossings, routing rules | clean | pass; antennas N/A (the kit has no antenna rules) | rel7b, 6899108 |
 | Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | rel7b, 6899108 |
-| Kit update ECO | no banned instance, every limit met, no macro or pin moved | 5,104 banned instances to 0; +5.2 ps setup at SS, +8.9 ps hold at FF at the raised capacitance in the flow's timing; sign-off of `cuero_lzd_eco` not ended at landing | k5, 6899108 |
+| Kit update ECO | no banned instance, every limit met, no macro or pin moved | 5,104 banned instances to 0; setup and hold met at sign-off at the raised capacitance (+5.2 ps at SS in the flow's timing); frozen check passes; slew: 30 pins over 320 ps at SS, 353 ps at worst (open) | k5, 6899108 |
 | CI | about 20 minutes | 13 minutes | ci11, 6e00f3f |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
@@ -109,11 +113,11 @@ off.
 | `make vt_repair` | repair on extracted parasitics after detailed routing by threshold swaps alone, with no cell moved and no wire changed; in the default chain (`ROUTE_ECO=1`), run e3 |
 | `make signoff` | both configurations: every stage from a clean checkout to GDS with the sign-off command in full on `cuero_lzd` and the project's own checks (`make signoff_closed`), and beside it the kit update ECO on that final database with the sign-off command on `cuero_lzd_eco` and the own checks on the ECO's database (`make signoff_eco`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
-| `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run f4's final database, before the views were taken from the ECO's) |
+| `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run k5's ECO database with run rel7b's closed netlist, every view read back) |
 | `make fabric_report` | setup and hold slack of each fabric port at SS and FF on the final database, in `reports/6_final_fabric.rpt` |
 | `make clock_report` | the insertion delay of each clock at SS, TT and FF (minimum, mean and maximum over its registers, and over the SRAM macros for `core_clk`), one corner a session on the final database's parasitics, in `reports/6_final_clock_<corner>.rpt`, for the integration notes |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
-| `make eco` | the kit update ECO from the final database: cell swap with proved mappings, repair at the raised capacitance, detailed route from the repair's guides, threshold swaps, fill and final views under `build/eco` (run to the guides only, runs k2 to k4) |
+| `make eco` | the kit update ECO from the final database: cell swap with proved mappings, repair at the raised capacitance, detailed route from the repair's guides, threshold swaps, fill and final views under `build/eco` (whole round in run k5, on run rel7's closed database) |
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 
