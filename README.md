@@ -29,14 +29,16 @@ passed, and `runs/signoff.csv` holds its figures. It is therefore not one run fr
 up to the detailed route ran from empty at commit 53b14b8, whose stage inputs differ from commit 6899108 only in the
 threshold stage's script.
 
-The kit update ECO (run k5) ran on that closed database: 5,104 banned instances to 0, every signal net routed again
+The kit update ECO (run k5) ran on run rel7's closed database (its first final database, which differs from rel7b's
+only in the router's patch shapes, which the ECO removes with every signal wire before it routes again): 5,104 banned instances to 0, every signal net routed again
 from the repair's guides (eight router iterations, no violation), setup +5.2 ps at SS and hold +8.9 ps at FF at the
 raised capacitance in the flow's extracted timing, with no macro, pin or outline moved. **`cuero_lzd_eco` is not
 signed off:** its sign-off passed every timing item at the raised capacitance, DRC, LVS and the frozen check, and failed
 the electrical check on 30 pins over the 320 ps slew limit at SS (353 ps at worst), all loads of one repair buffer's
 net that the detailed route lengthened (run k5); the rest of that sign-off had not ended when this README landed.
 The hand-off views were built from the ECO's database and each read back. `make signoff`, which runs both
-configurations side by side, takes about ten hours on this machine and has not run as one command. Release 1.0 is not
+configurations side by side, takes over six hours on this machine (flow 2.4 h, then the ECO round 1.9 h and its
+sign-off, still running after 1.3 h at landing, beside the closed sign-off's 1.6 h) and has not run as one command. Release 1.0 is not
 marked.
 
 ## Targets and results
