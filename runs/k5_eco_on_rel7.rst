@@ -136,14 +136,17 @@ gone on::
     Slew   extracted SS: 30 slew violators (worst slack -33.02), 0 capacitance violators (worst slack none)
 
 Every one of the 30 pins is a load of one net, ``net19499``, which the
-placement's repair buffer ``place19508`` (BUFx5_ASAP7_75t_SL, 35 loads)
-drives. On the guides the net met the limit with the repair's 40% slew
-margin; the detailed route at the raised capacitance took it to 353 ps at
-SS. The driver is already SLVT, so no threshold swap can mend it. A trial
-stage that swaps the driver of each violating pin to its SLVT twin, on the
-routed database with the route's own SPEF, found no driver to swap and was
-not kept. The fix needs the net split or its driver upsized before the
-detailed route, in the repair stage, and the round run again from there.
+placement's repair buffer ``place19508`` (BUFx5_ASAP7_75t_SL) drives. In the
+closed database that net has 7 loads; in the ECO's it has 35, and its pins'
+box grew from 74.7 x 30.5 um to 89.9 x 32.2 um: the replacements of banned
+gates that it fed read it several times each. On the guides the net met the
+limit with the repair's slew margin; on the extracted detailed route it reads
+353 ps at SS. The driver is already SLVT, so no threshold swap can mend it. A
+trial stage that swaps the driver of each violating pin to its SLVT twin, on
+the routed database with the route's own SPEF, found no driver to swap and
+was not kept. The fix needs the net split or its driver upsized in the
+repair stage, before the detailed route: a fanout bound on the nets that the
+swap widened is the likely form. The round then runs again from the repair.
 
 4 Hand-off Views
 ================

@@ -35,7 +35,7 @@ from the repair's guides (eight router iterations, no violation), setup +5.2 ps 
 raised capacitance in the flow's extracted timing, with no macro, pin or outline moved. **`cuero_lzd_eco` is not
 signed off:** its sign-off passed every timing item at the raised capacitance, DRC, LVS and the frozen check, and failed
 the electrical check on 30 pins over the 320 ps slew limit at SS (353 ps at worst), all loads of one repair buffer's
-net that the detailed route lengthened (run k5); the rest of that sign-off had not ended when this README landed.
+net, whose loads the ECO's replacement gates took from 7 to 35 (run k5); the rest of that sign-off had not ended when this README landed.
 The hand-off views were built from the ECO's database and each read back. `make signoff`, which runs both
 configurations side by side, takes over six hours on this machine (flow 2.4 h, then the ECO round 1.9 h and its
 sign-off, still running after 1.3 h at landing, beside the closed sign-off's 1.6 h) and has not run as one command. Release 1.0 is not
