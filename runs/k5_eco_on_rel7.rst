@@ -116,13 +116,27 @@ Slew violators at SS                 0                    30 at sign-off (sectio
 ===============================
 
 ``make signoff_eco SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=8 -o
-build/cuero_lzd/6_final.odb`` started on the ECO's final database beside the
-closed design's sign-off. By landing it had passed lock, size, structure,
-design, bench, coverage, placement, equivalence, mutants, frozen (ports,
-pins, pin order, outline and macros against the closed database), gate
-simulation, RTL, LVS, DRC, power, crossings, parasitics, slack, corners and
-the grid, with every timing item met at the raised capacitance. It failed
-the electrical check::
+build/cuero_lzd/6_final.odb`` ran on the ECO's final database beside the
+closed design's sign-off, in 1 h 33 min, and ended::
+
+    SIGNOFF FAIL cuero_lzd_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every timing item passed at the raised capacitance (setup +5.2 ps at SS,
++186.7 ps at TT, +249.4 ps at FF; hold +17.6, +15.4 and +8.9 ps), the clock
+check passed (clock pin slew 53.4 ps at TT, port skew 42.0 ps at SS), the
+frozen check found no change of ports, pins, pin order or outline against
+the closed database, DRC and LVS were clean, IR drop read 1.55% on VDD and
+1.61% on VSS and power 79.6 mW (both estimates). ``--record`` added the
+run's figures to ``runs/signoff.csv`` beside run rel7b's. The project's
+checks on the ECO's database then passed::
+
+    check_floorplan: PASS
+    check_targets: PASS
+    scan_shift: PASS, 10 chains, 10667 flops, 1335 shifts, 109 s
+    banned_cells: PASS (0 against at most 0)
+
+with check_floorplan holding every macro to the closed flow's macro stage.
+The one failure is the electrical check::
 
     FAIL  electrical   7 of 13 items passed, 2542 s
             fail slew/func/SS: 30 pins over; worst _132511_/A2 0.353 ns (at most 0.32), _131351_/A2 0.353 ns (at most 0.32)
@@ -172,6 +186,6 @@ net that fails the slew limit.
 ======
 
 ``cuero_lzd_eco`` is not signed off: the 30 slew violators of section 3
-remain, and the rest of its sign-off had not ended at landing. The
-``banned_cells`` row stays in ``signoff/pending`` until it signs off. Release
-1.0 is not marked.
+remain, on the first attempt. The banned-cell count reads zero on the ECO's
+database, so its row is taken out of ``signoff/pending``. Release 1.0 is not
+marked.

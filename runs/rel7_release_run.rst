@@ -20,9 +20,8 @@ was reckoned at about ten hours from run f4's stage times, more than a
 session of eight hours holds, so the ECO ran as ``make eco`` and ``make
 signoff_eco`` in the same checkout once the closed database existed (run
 k5). Measured here: the flow 2 h 26 min, the closed sign-off 1 h 37 min, the
-ECO round 1 h 54 min and its sign-off more than 1 h 15 min (still running
-when this record landed), over six hours in all with the two sign-offs side
-by side. Commit 53b14b8 differs from run f6's commit 06be604 in no
+ECO round 1 h 54 min and its sign-off 1 h 33 min, about six hours in all
+with the two sign-offs side by side. Commit 53b14b8 differs from run f6's commit 06be604 in no
 stage's input: the changes are the make targets of sign-off and its checks,
 the floorplan check, ``signoff/pending``, the specification, the interface
 notes, the records and the README. Stage for stage the run repeats run f6,
