@@ -52,15 +52,30 @@ end_incremental_route design $reports/2_repair_design_congestion.rpt
 # =============================================================================
 
 # Both corners are loaded, so setup at SS and hold at SS and FF are judged
-# together. Buffers are allowed, since every net is routed again.
+# together. Buffers may be added, since every net is routed again, but none
+# of the closed flow's buffers is removed: in run k5 the repair removed six,
+# one of them place19506, whose 29 loads, 70 to 90 um away, then hung on
+# place19508's net. The global routes put their slew at 305.8 ps at SS,
+# under the 320 ps limit, and extraction at 353.0 ps, the only miss of that
+# run's sign-off.
 estimate_parasitics -global_routing
 repair_timing -setup \
   -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN) \
   -repair_tns   $::env(ECO_REPAIR_SETUP_TNS) \
   -max_passes   $::env(ECO_REPAIR_SETUP_PASSES) \
+  -skip_buffer_removal \
   -skip_last_gasp
 report_corner SS setup
 report_corner FF setup
+
+# The timing repair judges slew against the limit itself, the electrical
+# repair against the limit less its margin, which covers the estimate's
+# error on long wires. Nets that the timing repair resized, cloned or
+# buffered are brought back inside the margin before the hold repair.
+repair_design \
+  -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN) \
+  -cap_margin  $::env(ECO_REPAIR_CAP_MARGIN)
+report_corner SS slew
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN)
