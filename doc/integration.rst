@@ -25,9 +25,9 @@ across the slice and reaches it only at its pins.
 The figures in these notes are those of the closed design as signed off in
 run rel7b at commit 6899108 (Run rel7: Release Run of the Closed Design),
 unless a figure names another source. The views that the top reads come from
-the kit update ECO's database (run k5), which keeps the closed design's pins,
-outline, macros and clock trees' structure; section 9 says where its figures
-differ.
+the kit update ECO's database (run k6 at commit 6f59227), which keeps the
+closed design's pins, outline, macros and clock trees' structure; section 9
+says where its figures differ.
 
 2 Pins
 ======
@@ -375,9 +375,9 @@ arcs and no source latency. The SRAM macros have a typical view only, which
 serves every corner (section 10). Each model states in its library comment
 how many SRAM pins are timed from its input ports and how many of its output
 ports are timed from an SRAM, since those arcs are estimates. In the models
-written from run k5's database both counts are 0.
+written from run k6's database both counts are 0.
 
-The views come from the kit update ECO's final database (run k5). Its cells
+The views come from the kit update ECO's final database (run k6). Its cells
 are the kit's cells other than the banned ones, whose Liberty the update leaves
 as it was, and its SPEF is extracted with the update's rules, whose wire
 capacitance is 10% higher on M1 to M3 and 6% higher on M4 to M7. The update
@@ -426,32 +426,35 @@ SDC                  OpenSTA     each mode on the netlist and the SS parasitics,
 
 The read-back lines and the size of each view are written to
 ``build/cuero_lzd/handoff/handoff.rpt``. The lines of the views written from
-run k5's final database, with the closed netlist of run rel7b beside them,
-are below.
+run k6's final database at commit 6f59227, with the closed netlist of run
+rel7b beside them, are below. Run rel8 rebuilt the closed design from an
+empty build folder at the same commit, and its final netlist and DEF are
+byte for byte those of run rel7b.
 
 .. code-block:: text
 
    gds       cuero_lzd.gds        top cell cuero_lzd 335.178 x 209.250 um as the abstract, 293 cells, 43 layers, SRAMs empty (fakeram7_64x256, fakeram_256x128, fakeram_256x64), read OK
    abstract  cuero_lzd.lef       BLOCK 335.178 x 209.250 um, 1135 signal pins and 2 supply pins, read OK
-   model     cuero_lzd_SS.lib    1137 pins as in the abstract, out_tvalid 797.0 ps after core_clk, lit_tvalid required 1007.6 ps after it, read OK
-   model     cuero_lzd_TT.lib    1137 pins as in the abstract, out_tvalid 604.5 ps after core_clk, lit_tvalid required 1053.5 ps after it, read OK
-   model     cuero_lzd_FF.lib    1137 pins as in the abstract, out_tvalid 493.9 ps after core_clk, lit_tvalid required 1074.7 ps after it, read OK
+   model     cuero_lzd_SS.lib    1137 pins as in the abstract, out_tvalid 795.7 ps after core_clk, lit_tvalid required 1003.4 ps after it, read OK
+   model     cuero_lzd_TT.lib    1137 pins as in the abstract, out_tvalid 603.6 ps after core_clk, lit_tvalid required 1048.5 ps after it, read OK
+   model     cuero_lzd_FF.lib    1137 pins as in the abstract, out_tvalid 493.1 ps after core_clk, lit_tvalid required 1068.9 ps after it, read OK
    netlist   cuero_lzd_closed.v   101419 instances, 104198 nets, linked at SS, read OK
-   netlist   cuero_lzd.v          105605 instances, 108384 nets, linked at SS, read OK
+   netlist   cuero_lzd.v          105614 instances, 108393 nets, linked at SS, read OK
    spef      cuero_lzd_SS.spef    every driven net annotated at SS, none partly; 280 cell outputs without a net, read OK
-   netlist   cuero_lzd.v          105605 instances, 108384 nets, linked at TT, read OK
+   netlist   cuero_lzd.v          105614 instances, 108393 nets, linked at TT, read OK
    spef      cuero_lzd_TT.spef    every driven net annotated at TT, none partly; 280 cell outputs without a net, read OK
-   netlist   cuero_lzd.v          105605 instances, 108384 nets, linked at FF, read OK
+   netlist   cuero_lzd.v          105614 instances, 108393 nets, linked at FF, read OK
    spef      cuero_lzd_FF.spef    every driven net annotated at FF, none partly; 280 cell outputs without a net, read OK
-   sdc       cuero_lzd_func.sdc   clocks core_clk,fab_clk,ring_clk, worst setup 5.2 ps and hold 17.6 ps at SS, read OK
-   sdc       cuero_lzd_shift.sdc  clocks core_clk,fab_clk,ring_clk, worst setup 62.1 ps and hold 35.1 ps at SS, read OK
+   sdc       cuero_lzd_func.sdc   clocks core_clk,fab_clk,ring_clk, worst setup 5.8 ps and hold 17.4 ps at SS, read OK
+   sdc       cuero_lzd_shift.sdc  clocks core_clk,fab_clk,ring_clk, worst setup 66.1 ps and hold 36.2 ps at SS, read OK
 
 The clock tree's dummy loads drive no net, so their outputs carry no
 parasitics and are counted apart in the SPEF lines. The slacks in the SDC
 lines are timed by OpenSTA alone at SS on the hand-off netlist and SPEF. The
-``func`` setup slack of +5.2 ps equals the ECO flow's own figure at SS on the
-same database (run k5). The ``shift`` slacks leave out the registers behind
-the clock gates, which OpenSTA does not time in that mode (section 9.1).
+``func`` setup slack of +5.8 ps and hold slack of +17.4 ps equal the ECO
+flow's own figures at SS on the same database (run k6). The ``shift`` slacks
+leave out the registers behind the clock gates, which OpenSTA does not time
+in that mode (section 9.1).
 
 10 Estimates
 ============

@@ -152,15 +152,18 @@ gone on::
 Every one of the 30 pins is a load of one net, ``net19499``, which the
 placement's repair buffer ``place19508`` (BUFx5_ASAP7_75t_SL) drives. In the
 closed database that net has 7 loads; in the ECO's it has 35, and its pins'
-box grew from 74.7 x 30.5 um to 89.9 x 32.2 um: the replacements of banned
-gates that it fed read it several times each. On the guides the net met the
-limit with the repair's slew margin; on the extracted detailed route it reads
-353 ps at SS. The driver is already SLVT, so no threshold swap can mend it. A
+box grew from 74.7 x 30.5 um to 89.9 x 32.2 um. This record first put the
+new loads down to the replacements of banned gates; run k6 found the cause
+instead in the repair stage, whose setup repair removed six buffers, one of
+them ``place19506``, a load of this net that drove the 29 others. On the
+global routes the merged net read 305.8 ps at SS, under the limit, and the
+repair's slew margin was not applied after the timing repair; on the
+extracted detailed route it reads 353 ps at SS. The driver is already SLVT, so no threshold swap can mend it. A
 trial stage that swaps the driver of each violating pin to its SLVT twin, on
 the routed database with the route's own SPEF, found no driver to swap and
-was not kept. The fix needs the net split or its driver upsized in the
-repair stage, before the detailed route: a fanout bound on the nets that the
-swap widened is the likely form. The round then runs again from the repair.
+was not kept. The fix belongs in the repair stage, before the detailed
+route; run k6 keeps the closed flow's buffers and repairs slew with its
+margin again after the timing repair.
 
 4 Hand-off Views
 ================

@@ -287,6 +287,16 @@ record in this folder.
      - 0
      - 37,592
      - kit update ECO on rel7's closed database, whole round: 5,104 banned to 0, every net routed again from the repair's guides (8 iterations, 0 violations); cuero_lzd_eco sign-off: slack, DRC, LVS, frozen pass, electrical fails on 30 pins over the 320 ps slew limit on one net; hand-off views built and read back
+   * - k6
+     - 6f59227
+     - ECO final, sign-off
+     - +5.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 37,593
+     - kit update ECO on rel7b's closed database with the repair keeping the closed flow's buffers and repairing slew with its margin after the timing repair; 0 slew violators after extraction (k5: 30); 6 router iterations to 0 in 32 min; SIGNOFF PASS cuero_lzd_eco (29 passed); own checks pass; runs/signoff.csv rows for cuero_lzd_eco written; hand-off views built and read back
    * - p8
      - 6e58808
      - repair on global routes
