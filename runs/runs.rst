@@ -13,6 +13,11 @@ is 25,432 um2.
 A dash marks a figure that the stage does not give. Each run has its own
 record in this folder.
 
+Release 1.0, tagged ``v1.0``, is the code of commit 6f59227: run rel8 built
+and signed off both configurations with the release bars at that commit,
+run k6 wrote the kit update ECO's figures into ``runs/signoff.csv``, and run
+rel7b the closed design's, which run rel8 repeats exactly.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 9 12 10 12 9 9 6 12 25
@@ -287,6 +292,16 @@ record in this folder.
      - 0
      - 37,592
      - kit update ECO on rel7's closed database, whole round: 5,104 banned to 0, every net routed again from the repair's guides (8 iterations, 0 violations); cuero_lzd_eco sign-off: slack, DRC, LVS, frozen pass, electrical fails on 30 pins over the 320 ps slew limit on one net; hand-off views built and read back
+   * - rel8
+     - 6f59227
+     - final, ECO final, sign-off with the release bars
+     - +14.5
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 37,207
+     - release run from a clean clone with an empty build folder: every stage to GDS in 1 h 41 min at 8 threads, final netlist and DEF byte for byte rel7b's; SIGNOFF PASS cuero_lzd with --release (29 passed, the record's 18 figures compared); own checks pass; the ECO's round in the same folder, its databases byte for byte k6's; SIGNOFF PASS cuero_lzd_eco with --release (30 passed) on them; release 1.0
    * - k6
      - 6f59227
      - ECO final, sign-off

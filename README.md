@@ -17,41 +17,46 @@ interface. `doc/layout_routed.png` shows the signal routing of run rel7b's GDS (
 with the power rails and straps left out. Both pictures are generated files, which `make layout_picture` and
 `make routed_picture` write to the build folder.
 
-**`cuero_lzd`, the closed design, is signed off: SIGNOFF PASS in run rel7b (commit 6899108).** The RTL was frozen at
-commit c424fcb; two changes after the freeze are in, the literal window (commit 417f368) and the narrowed merge loop
-(commit 9235e1f, far-match latency 14 cycles, the specification's limit). Run rel7 took the whole design from a clean
-clone at commit 53b14b8 with an empty build folder through every stage to GDS and the sign-off command in full
-(`make signoff_closed SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=10`). That sign-off failed DRC and LVS: the threshold
-stage after the detailed route had written its database after an extraction, which drops the router's patch shapes.
-Commit 6899108 writes the swaps on a copy of the routed database that keeps them, and the same build folder was run
-again from that stage (run rel7b): the sign-off command passed all 28 checks that apply, the project's own checks
-passed, and `runs/signoff.csv` holds its figures. It is therefore not one run from an empty build folder; every stage
-up to the detailed route ran from empty at commit 53b14b8, whose stage inputs differ from commit 6899108 only in the
-threshold stage's script.
+**Release 1.0, tagged `v1.0`: both configurations are signed off.** The release is the code of commit 6f59227, whose
+runs rel8 and k6 give the figures below; the tagged commit adds only their records. `cuero_lzd`, the closed design,
+ended SIGNOFF PASS in run rel7b (commit 6899108) and in the release run rel8 (commit 6f59227, with the release bars,
+`--release`). `cuero_lzd_eco`, the kit update ECO on the closed database, ended SIGNOFF PASS in run k6 (commit 6f59227)
+and in run rel8 with the release bars. The project's own checks pass on both final databases. Nothing is in
+`signoff/pending`.
 
-The kit update ECO (run k5) ran on run rel7's closed database (its first final database, which differs from rel7b's
-only in the router's patch shapes, which the ECO removes with every signal wire before it routes again): 5,104 banned instances to 0, every signal net routed again
-from the repair's guides (eight router iterations, no violation), setup +5.2 ps at SS and hold +8.9 ps at FF at the
-raised capacitance in the flow's extracted timing, with no macro, pin or outline moved. **`cuero_lzd_eco` is not
-signed off:** its sign-off ended SIGNOFF FAIL with 28 checks passed and one failed. Every timing item passed at the raised
-capacitance (setup +5.2 ps at SS, hold +8.9 ps at FF), and so did DRC, LVS, the clocks and the frozen check. The
-electrical check failed on 30 pins over the 320 ps slew limit at SS (353 ps at worst). All 30 are loads of one repair
-buffer's net, which had 7 loads in the closed design and has 35 after the ECO's replacement gates (run k5). The
-project's checks pass on the ECO's database, with no banned instance left.
-The hand-off views were built from the ECO's database and each read back. `make signoff`, which runs both
-configurations side by side, takes about six hours on this machine (flow 2.4 h, then the ECO round 1.9 h and its
-sign-off 1.6 h, beside the closed sign-off's 1.6 h) and has not run as one command. Release 1.0 is not
-marked.
+The RTL was frozen at commit c424fcb; two changes after the freeze are in, the literal window (commit 417f368) and the
+narrowed merge loop (commit 9235e1f, far-match latency 14 cycles, the specification's limit). Run rel8 took a clean
+clone of commit 6f59227 with an empty build folder through every stage to GDS (`make signoff_closed`, 1 h 41 min of
+flow with eight threads) and the project's checks. Its final netlist and DEF are byte for byte those of run rel7b,
+whose sign-off wrote the closed design's figures in `runs/signoff.csv`: the flow repeats exactly at eight threads. The
+sign-off command refuses `--record` and `--release` together, so in the same folder `make signoff_closed
+SIGNOFF_ARGS=--release` then ran the sign-off alone (make rebuilt nothing), and `make eco` and `make signoff_eco
+SIGNOFF_ARGS=--release` ran the ECO round and its sign-off. The ECO's databases there are byte for byte those of run k6,
+whose sign-off wrote the ECO's figures in `runs/signoff.csv`.
+
+Run k6 fixed the one miss of run k5, the ECO's first whole round: 30 pins over the 320 ps slew limit at SS (353 ps), all
+loads of one net. The ECO's setup repair had removed a buffer of the closed flow, which put its 29 loads about 80 um
+away on its driver's net, and the global routes' estimate put that net at 305.8 ps, under the limit, while extraction
+put it at 353 ps. Commit 6f59227 keeps every buffer of the closed flow and repairs slew with the electrical repair's
+margin again after the timing repair; the route stage then read no slew violator, and the sign-off's worst slew is
+274.5 ps. The hand-off views are built from run k6's ECO database and each read back.
+
+`make signoff` as one command, which runs both configurations side by side from an empty build folder, has run only in
+the parts named above, at one commit and in one build folder. Run rel9, one `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of commit 5374e1e (the code of 6f59227) with an empty build folder, was still running
+when this README landed: its closed flow had written the GDS after 1 h 39 min, with a final netlist and DEF byte for
+byte those of runs rel7b and rel8, and its two sign-offs and the ECO's round had not ended.
 
 ## Targets and results
 
 Each figure names the run and the commit that made it. Runs are recorded in `runs/`, and `runs/signoff.csv`, written by
-the sign-off command's `--record` in run rel7b, holds its main figures, and run k5's for `cuero_lzd_eco` beside them. Figures that rest on the SRAM models, which have
+the sign-off command's `--record` in run rel7b, holds its main figures, and run k6's for `cuero_lzd_eco` beside them. Figures that rest on the SRAM models, which have
 a typical view only, are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sign-off of `cuero_lzd` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | rel7b, 6899108 |
+| Sign-off of `cuero_lzd` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; with the release bars SIGNOFF PASS, 29 passed (the record's figures compared) | rel7b, 6899108; rel8, 6f59227 |
+| Sign-off of `cuero_lzd_eco` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; with the release bars SIGNOFF PASS, 30 passed (the record's figures compared) | k6, 6f59227; rel8, 6f59227 |
 | Sustained rate on the workload | at least 8 bytes per cycle | 9.58 bytes per cycle | rel7b, 6899108 |
 | Far-match latency | at most 14 cycles | 14 cycles | rel7b, 6899108 |
 | Bench under sign-off | BENCH PASS on every run | 17 of 17 items | rel7b, 6899108 |
@@ -72,7 +77,7 @@ a typical view only, are estimates.
 | Power | reported | 78.6 mW at SS on the workload, 52.5 mW of it the SRAMs' (estimate) | rel7b, 6899108 |
 | DRC, LVS, equivalence, crossings, routing rules | clean | pass; antennas N/A (the kit has no antenna rules) | rel7b, 6899108 |
 | Port budgets, exceptions, constraints | as the specification's limits | design 14 of 14, sdc 24 of 24, constrained 19 of 19, exceptions 3 of 3 | rel7b, 6899108 |
-| Kit update ECO | no banned instance, every limit met, no macro or pin moved | SIGNOFF FAIL, 28 passed: 5,104 banned instances to 0; setup +5.2 ps at SS and hold +8.9 ps at FF at the raised capacitance; frozen check passes; slew: 30 pins over 320 ps at SS, 353 ps at worst (open) | k5, 6899108 |
+| Kit update ECO | no banned instance, every limit met, no macro or pin moved | 5,104 banned instances to 0 (7,314 cells added, 3,119 removed, 2,155 resized); at the raised capacitance setup +5.8 ps at SS, +150.9 ps at TT, +213.1 ps at FF, hold +17.4 / +15.3 / +8.8 ps, worst slew 274.5 ps, clock pin slew 53.9 ps, port skew 42.9 ps; no port, pin, outline or macro moved; DRC and LVS clean; IR 1.61% and power 79.6 mW (estimates) | k6, 6f59227 |
 | CI | about 20 minutes | 13 minutes | ci11, 6e00f3f |
 
 The checks that the project writes itself run under `make signoff` after the sign-off command:
@@ -81,7 +86,9 @@ places against the macro stage, macro orientation, keep-outs, chains, routing la
 all ten chains of the netlist), `checks/reset_sim.py` (a four-state Icarus run of the synthesized netlist in which no
 control output is unknown after reset) and `flow/scripts/banned_cells.tcl`. Each was seen to fail on a faulty input
 (run k1). On run rel7b's final database check_floorplan, check_targets, the scan shift (10 chains, 10,667 flops) and
-the reset run pass, and `banned_cells` counts the 5,104 instances that the kit update ECO replaces.
+the reset run pass, and `banned_cells` counts the 5,104 instances that the kit update ECO replaces. On run k6's ECO
+database check_floorplan (against the closed macro stage), check_targets, the scan shift and `banned_cells` with a
+limit of 0 pass.
 
 ## Layout of the repository
 
@@ -117,11 +124,11 @@ off.
 | `make vt_repair` | repair on extracted parasitics after detailed routing by threshold swaps alone, with no cell moved and no wire changed; in the default chain (`ROUTE_ECO=1`), run e3 |
 | `make signoff` | both configurations: every stage from a clean checkout to GDS with the sign-off command in full on `cuero_lzd` and the project's own checks (`make signoff_closed`), and beside it the kit update ECO on that final database with the sign-off command on `cuero_lzd_eco` and the own checks on the ECO's database (`make signoff_eco`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
-| `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run k5's ECO database with run rel7b's closed netlist, every view read back) |
+| `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run k6's ECO database with run rel7b's closed netlist, every view read back) |
 | `make fabric_report` | setup and hold slack of each fabric port at SS and FF on the final database, in `reports/6_final_fabric.rpt` |
 | `make clock_report` | the insertion delay of each clock at SS, TT and FF (minimum, mean and maximum over its registers, and over the SRAM macros for `core_clk`), one corner a session on the final database's parasitics, in `reports/6_final_clock_<corner>.rpt`, for the integration notes |
 | `make kit_update` | the late kit update's platform under `build/kit_update` |
-| `make eco` | the kit update ECO from the final database: cell swap with proved mappings, repair at the raised capacitance, detailed route from the repair's guides, threshold swaps, fill and final views under `build/eco` (whole round in run k5, on run rel7's closed database) |
+| `make eco` | the kit update ECO from the final database: cell swap with proved mappings, repair at the raised capacitance, detailed route from the repair's guides, threshold swaps, fill and final views under `build/eco` (whole round in runs k5 and k6, on run rel7's closed database, and in run rel8) |
 | `make lint` | Verilator lint of the RTL |
 | `make cases` | regenerates `tests/cases/` from the model |
 
