@@ -145,3 +145,26 @@ This is release 1.0. The build ran as five make commands, not as one
 ``--release`` together, which it refuses, and the ECO's route was once
 stopped by the kernel. Each later command rebuilt nothing that an earlier
 one had built.
+
+7 Run rel9: ``make signoff`` as One Command
+===========================================
+
+A clean clone of commit 5374e1e, whose stage inputs are those of 6f59227,
+with ``build`` a link to an empty folder, ran::
+
+    nice -n 10 make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=6
+
+from 22:59, beside run rel8's sign-offs and a CI run. The closed flow wrote
+the GDS at 00:38. Its final netlist and DEF have the same MD5 sums as runs
+rel7b and rel8, and the detailed route read the same markers per iteration.
+The sign-off of ``cuero_lzd`` ended at 01:45::
+
+    SIGNOFF PASS cuero_lzd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Of its 110 figures 109 equal run rel8's (the RTL simulation's time
+differs), its ``--record`` left ``runs/signoff.csv`` unchanged, and the
+project's checks passed (check_floorplan, check_targets, the scan shift of
+10 chains and 10,667 flops, the reset run). The same command's ECO round,
+beside that sign-off, had routed its first iterations with run k6's markers
+(40194, 7935) and was still running, with the ECO's sign-off after it, when
+this record landed.

@@ -292,6 +292,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,592
      - kit update ECO on rel7's closed database, whole round: 5,104 banned to 0, every net routed again from the repair's guides (8 iterations, 0 violations); cuero_lzd_eco sign-off: slack, DRC, LVS, frozen pass, electrical fails on 30 pins over the 320 ps slew limit on one net; hand-off views built and read back
+   * - rel9
+     - 5374e1e
+     - final, sign-off
+     - +14.5
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 37,207
+     - one make signoff SIGNOFF_ARGS=--record from a clean clone with an empty build folder (code of 6f59227); final netlist and DEF byte for byte rel7b's and rel8's; SIGNOFF PASS cuero_lzd (28 passed), runs/signoff.csv unchanged by its --record; own checks pass; its ECO half still running at landing
    * - rel8
      - 6f59227
      - final, ECO final, sign-off with the release bars

@@ -41,11 +41,11 @@ put it at 353 ps. Commit 6f59227 keeps every buffer of the closed flow and repai
 margin again after the timing repair; the route stage then read no slew violator, and the sign-off's worst slew is
 274.5 ps. The hand-off views are built from run k6's ECO database and each read back.
 
-`make signoff` as one command, which runs both configurations side by side from an empty build folder, has run only in
-the parts named above, at one commit and in one build folder. Run rel9, one `make signoff SIGNOFF_ARGS=--record` from a
-clean clone of commit 5374e1e (the code of 6f59227) with an empty build folder, was still running
-when this README landed: its closed flow had written the GDS after 1 h 39 min, with a final netlist and DEF byte for
-byte those of runs rel7b and rel8, and its two sign-offs and the ECO's round had not ended.
+Run rel9 ran `make signoff SIGNOFF_ARGS=--record`, one command, from a clean clone of commit 5374e1e (the code of
+6f59227) with an empty build folder. Its closed flow gave a final netlist and DEF byte for byte those of runs rel7b and
+rel8, its sign-off of `cuero_lzd` ended SIGNOFF PASS with 28 checks passed, its `--record` left `runs/signoff.csv`
+unchanged, and the project's checks passed. The same command's ECO round and `cuero_lzd_eco` sign-off were still
+running when this README landed; run rel8 gives their verdict.
 
 ## Targets and results
 
