@@ -37,7 +37,7 @@ cases:
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
-	  checks/lint.vlt $(RTL_FILES) tb/macros/*.sv checks/clock_gate_cell.v
+	  checks/lint.vlt $(RTL_FILES) tb/macros/*.sv checks/clock_gate_cell.v checks/tie_cells.v
 
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench

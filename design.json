@@ -18,6 +18,7 @@
     "rtl/cuero_job_control.sv",
     "rtl/cuero_literal_buffer.sv",
     "rtl/cuero_lzd.sv",
+    "rtl/cuero_metal_revision.sv",
     "rtl/cuero_offset_buffer.sv",
     "rtl/cuero_output_packer.sv",
     "rtl/cuero_packed_fifo.sv",
@@ -76,6 +77,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "METAL_REVISION_EXPECTED": 0
+    },
     "plusargs": [
       "+test=workload",
       "+test=latency",

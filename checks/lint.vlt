@@ -21,3 +21,6 @@ lint_off -rule SYNCASYNCNET -file "*rtl/cuero_lzd.sv"
 // compare uses
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cuero_command_decoder.sv" -match "*'parsed'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cuero_command_decoder.sv" -match "*'lit_after'*"
+
+// The metal revision field's unconnected tie cells drive nothing until a metal-only ECO connects them
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cuero_metal_revision.sv" -match "*'tie_high'*"

@@ -43,6 +43,7 @@ module cuero_ring_node #(
   localparam logic [9:0]  ADDRESS_OUTPUT_STALLS  = 10'h009;
   localparam logic [9:0]  ADDRESS_BANK_STALLS    = 10'h00A;
   localparam logic [9:0]  ADDRESS_BLOCKS         = 10'h00B;
+  localparam logic [9:0]  ADDRESS_METAL_REVISION = 10'h00C;
   localparam logic [31:0] ID_VALUE               = {16'h4C5A, 8'h01, 8'(LANES)};
   localparam logic [2:0]  CONFIG_RESET           = 3'b011;
 
@@ -56,6 +57,7 @@ module cuero_ring_node #(
   logic        command_request;
   logic [31:0] read_value;
   logic [31:0] response_value;
+  logic [3:0]  metal_revision;
 
   // ---------------------------------------------------------------------------
   // Frame decode
@@ -110,6 +112,15 @@ module cuero_ring_node #(
   end
 
   // ---------------------------------------------------------------------------
+  // Metal revision
+  // ---------------------------------------------------------------------------
+
+  // Tie cells that a metal-only ECO reconnects; the field reads 0 in release 1.1
+  cuero_metal_revision u_metal_revision (
+    .revision (metal_revision)
+  );
+
+  // ---------------------------------------------------------------------------
   // Read and response
   // ---------------------------------------------------------------------------
 
@@ -127,6 +138,7 @@ module cuero_ring_node #(
       ADDRESS_OUTPUT_STALLS:  read_value = status_counters[127:96];
       ADDRESS_BANK_STALLS:    read_value = status_counters[159:128];
       ADDRESS_BLOCKS:         read_value = status_counters[191:160];
+      ADDRESS_METAL_REVISION: read_value = {28'd0, metal_revision};
       default:                read_value = '0;
     endcase
   end

@@ -18,6 +18,10 @@ module cuero_lzd_tb;
   localparam int IDLE_BEFORE    = 40;
   localparam int TIMED_CYCLES   = 8;
 
+  // The design file's bench defines give the revision that its layout ties.
+  // The macro has no default, so a design file without it does not build.
+  localparam logic [31:0] METAL_REVISION = 32'(`METAL_REVISION_EXPECTED);
+
   // ===========================================================================
   // Ports
   // ===========================================================================
@@ -1891,6 +1895,15 @@ module cuero_lzd_tb;
       expect_write(10'(address), $urandom, 32'd0, "read-only register");
     end
 
+    // Metal revision, read-only with bits 31:4 zero
+    $display("METAL_REVISION expected %0d", METAL_REVISION);
+    expect_read(REG_METAL_REVISION, METAL_REVISION, "METAL_REVISION");
+    expect_write(REG_METAL_REVISION, ~METAL_REVISION, METAL_REVISION, "METAL_REVISION is read-only");
+    expect_write(REG_METAL_REVISION, 32'hFFFF_FFFF, METAL_REVISION, "METAL_REVISION is read-only");
+    expect_write(REG_METAL_REVISION, 32'd0, METAL_REVISION, "METAL_REVISION is read-only");
+    expect_write(REG_METAL_REVISION, $urandom, METAL_REVISION, "METAL_REVISION is read-only");
+    expect_read(REG_METAL_REVISION, METAL_REVISION, "METAL_REVISION after writes");
+
     // Every writable bit
     expect_write(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_MASK, "CONFIG all ones");
     expect_read(REG_CONFIG, CONFIG_MASK, "CONFIG all ones");
@@ -1916,8 +1929,9 @@ module cuero_lzd_tb;
       expect_write(REG_OUT_LIMIT | 10'(1 << bit_index), $urandom, 32'd0, "unmapped write");
       expect_write(REG_CONTROL | 10'(1 << bit_index), CONTROL_START, 32'd0, "unmapped write");
       expect_read(REG_ID | 10'(1 << bit_index), 32'd0, "unmapped read");
+      expect_read(REG_METAL_REVISION | 10'(1 << bit_index), 32'd0, "unmapped read");
     end
-    for (int address = REG_BLOCKS + 1; address < 16; address++) begin
+    for (int address = REG_METAL_REVISION + 1; address < 16; address++) begin
       expect_write(10'(address), $urandom, 32'd0, "unmapped write");
       expect_read(10'(address), 32'd0, "unmapped read");
     end
@@ -1926,6 +1940,7 @@ module cuero_lzd_tb;
     expect_read(REG_CONFIG, CONFIG_DEFAULT, "CONFIG after unmapped writes");
     expect_read(REG_OUT_LIMIT, 32'd0, "OUT_LIMIT after unmapped writes");
     expect_read(REG_STATUS, 32'd0, "STATUS after unmapped writes");
+    expect_read(REG_METAL_REVISION, METAL_REVISION, "METAL_REVISION after unmapped writes");
 
     // Frames for other nodes and responses pass unchanged, back to back
     for (int round = 0; round < 4; round++) begin

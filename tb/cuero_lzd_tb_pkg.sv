@@ -20,6 +20,7 @@ package cuero_lzd_tb_pkg;
   localparam logic [9:0] REG_OUTPUT_STALLS  = 10'h009;
   localparam logic [9:0] REG_BANK_STALLS    = 10'h00A;
   localparam logic [9:0] REG_BLOCKS         = 10'h00B;
+  localparam logic [9:0] REG_METAL_REVISION = 10'h00C;
 
   localparam logic [31:0] ID_VALUE       = 32'h4C5A_0110;
   localparam logic [31:0] CONFIG_DEFAULT = 32'h0000_0003;
