@@ -505,10 +505,11 @@ Addr     Name                Access  Reset          Content
 0x00A    BANK_STALLS         RO      0x0000_0000    cycles in which a line-completing chunk
                                                     waited at the merge for a full write queue
 0x00B    BLOCKS              RO      0x0000_0000    blocks that passed their end checks
+0x00C    METAL_REVISION      RO      0x0000_0000    metal revision of the layout
 =======  ==================  ======  =============  ========================================
 
-The fields of ID, CONTROL, CONFIG and STATUS are given below. Bits not listed
-read 0.
+The fields of ID, CONTROL, CONFIG, STATUS and METAL_REVISION are given below.
+Bits not listed read 0.
 
 ================  =======  ===================  ====================================================
 Register          Bits     Field                Meaning
@@ -526,7 +527,13 @@ STATUS            2        irq                  level of ``irq``
 STATUS            3        REJECTED             a START was rejected or a CONTROL write dropped
 STATUS            7:4      error code           section 7
 STATUS            8        COMMAND_PENDING      a CONTROL command is in transfer to the core
+METAL_REVISION    3:0      revision             revision of the metal layers
 ================  =======  ===================  ====================================================
+
+METAL_REVISION is a constant of the layout, like ID, and no reset changes it.
+It reads 0 in release 1.1. Only a metal-only ECO changes it, and each
+released one sets the next value. Before release 1.1 the address was unmapped
+and read 0, so a read of 0 does not tell release 1.1 from release 1.0.
 
 The six counters are 32 bits wide, wrap at 2^32 and are cleared by an accepted
 START and by the core reset. BANK_STALLS counts the cycles in which a chunk

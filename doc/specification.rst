@@ -30,6 +30,13 @@ section 3, gives the counts and the reasoning. The timing rounds that
 followed added pipeline registers and parallel selects, and the frozen RTL
 synthesizes to 87,839 instances (Run f2: First Full Pass, section 2).
 
+Release 1.1 prepares the slice for fixes after tape-out that change only metal
+and vias. It adds spare cells and a metal revision field to the base layers
+(sections 8.5 and 8.6) and a metal-only ECO on the production database
+(section 13). The revision field is the one change of the RTL after its
+freeze, and release 1.1 is its reason. The function, ports, pins, outline,
+macro places and limits stay as in release 1.0.
+
 The main characteristics are listed below.
 
 =============================  ============================================
@@ -45,6 +52,8 @@ Literal run and match length   0 to 65,535 bytes each
 Far match latency              13 cycles, 14 across a line boundary, limit 14
 SRAM macros                    19
 Instances                      about 88,000
+Spare cells                    about 1% of the logic cells, 14 to a group
+Metal revision                 4 bits, 0 in release 1.1
 Signal routing                 M1 to M7
 =============================  ============================================
 
@@ -70,7 +79,7 @@ Clock         Frequency  Period    Reset            Setup  Hold   Logic
 
 Timing is closed at the SS corner (0.63 V, 100 C) with 5% on-chip variation on
 cells and nets, and hold is also closed at the FF corner. Sign-off checks setup
-and hold in both modes at the SS, TT and FF corners (section 13.3). In scan
+and hold in both modes at the SS, TT and FF corners (section 14.3). In scan
 shift every clock runs at 10 ns with the uncertainties of ``ring_clk``.
 
 The fabric domain only passes the I/O fabric's bus through one register stage.
@@ -183,7 +192,7 @@ Copy engine            near select, replication, delta add, literal merge, windo
 Output packer          128-bit beats placed by byte position, ``out_tkeep``,            open line,
                        ``out_tlast``, four-beat output FIFO                             four beats
 Ring node, counters    ring frames and registers on ``ring_clk``, counters on           about 1,000 flops
-                       ``core_clk``
+                       ``core_clk``, metal revision field
 Fabric stage           one register per bit of the fabric bus on ``fab_clk``            280 flops
 =====================  ===============================================================  ======================
 
@@ -644,6 +653,12 @@ Utilization             52.00%
 Die aspect ratio        1.601
 ======================  ======================
 
+Release 1.1 keeps this outline. The spare cells of section 8.5 are placed
+after global placement, so the starting utilization of the frozen RTL stays
+52%. A spare group covers 1.66 um2, and about 70 groups cover some 116 um2
+against the 9,795 um2 of synthesized cells. The spares therefore add about 1%
+of cell area to the placed utilization, less than 0.2 points.
+
 8.2 Placement of units
 ----------------------
 
@@ -703,6 +718,145 @@ fabric inputs with ``fab_clk`` and ``fab_rst_n``, and the 22 test pins at its
 north end. The east edge holds the 280 fabric outputs. The Cuero-LZD
 Integration Notes, section 2, list the 1,135 signal pins by edge. Signals
 route on M1 to M7, and M8 and M9 carry power alone.
+
+8.5 Spare cells and setup reserve
+---------------------------------
+
+A fix after tape-out that changes only metal and vias can use only cells that
+already stand in the base layers. From release 1.1 the layout therefore holds
+groups of spare cells over the whole standard-cell area. A group stands
+abutted in one row and holds the LVT cells listed below. None of them is a
+cell that the late kit update bans.
+
+====================  ===========  =====  ==============================================
+Members               Cell         Count  Connections
+====================  ===========  =====  ==============================================
+``inv0``, ``inv1``    ``INVx2``    2      A tied low, Y open
+``buf0``, ``buf1``    ``BUFx2``    2      A tied low, Y open
+``nand0``, ``nand1``  ``NAND2x1``  2      A and B tied low, Y open
+``nor0``, ``nor1``    ``NOR2x1``   2      A and B tied low, Y open
+``and0``              ``AND2x2``   1      A and B tied low, Y open
+``or0``               ``OR2x2``    1      A and B tied low, Y open
+``xor0``              ``XOR2x1``   1      A and B tied low, Y open
+``aoi0``              ``AOI22x1``  1      A1, A2, B1 and B2 tied low, Y open
+``oai0``              ``OAI22x1``  1      A1, A2, B1 and B2 tied low, Y open
+``flop0``             ``SDFHx1``   1      D tied low, CLK on the region's clock, SE on
+                                          ``scan_en``, SI and QN on a scan chain
+``tie``               ``TIELOx1``  1      drives every tied input of the group
+====================  ===========  =====  ==============================================
+
+Each instance is named ``spare_gNN_`` followed by its member name, where
+``NN`` numbers the groups from 00, and the net of the tie cell is
+``spare_gNN_tie_lo``. The flop of a group made for the ring node is clocked
+by ``ring_clk`` and every other by ``core_clk``, so a register that a fix adds
+needs no new clock wiring and crosses no clock domain. The flop is stitched
+into a chain of its own clock (section 11). A fix that uses it therefore
+changes only its data input and its output load, and the added register is
+scanned.
+
+The logic spares and the tie cell are FIRM, and they and the tie net are
+also ``dont_touch``, so timing repair, the tree builder and the kit update ECO
+neither move, resize nor remove them. The flop ends the group's row and is
+left placed but free of ``dont_touch``, because the tree builder connects its
+clock pin to the tree and the chain's buffering must be able to drive its scan
+input. Repair may therefore size it up, and detailed placement may then move
+it off the row's end. Threshold swaps leave every spare alone.
+
+The groups are denser over the five control units, which are the most likely
+to change. These are the command decoder, the chunk planner, job control, the
+output packer and the ring node. Each distance below is the Manhattan
+distance from the centre of a cell to the centre of its nearest group.
+
+=========================================  =====  ====================
+Cells                                      Reach  Setting
+=========================================  =====  ====================
+Registers of the five control units        20 um  ``SPARE_UNIT_REACH``
+Every standard cell                        40 um  ``SPARE_REACH``
+=========================================  =====  ====================
+
+The spares are placed within the global placement stage. Its steps are a
+quick initial placement, the fanout trees, timing-driven global placement,
+the spare cells and revision ties, scan stitching and the constraint check.
+Groups are placed first on a grid of bins at the reach pitch over each control
+unit's registers, then on the same grid over all cells, and then one at a
+time at the farthest uncovered point until every cell is within reach. The
+flow writes the groups to ``spare_groups.tsv`` in its build folder, with each
+group's centre, clock and unit.
+
+In run m1 these rules gave the groups below, 1,036 spares in all.
+
+=====================  ======
+Region                 Groups
+=====================  ======
+Command decoder        13
+Chunk planner          4
+Job control            1
+Output packer          13
+Ring node              2
+Rest of the area       41
+Total                  74
+=====================  ======
+
+A metal-only fix can neither buffer, resize nor swap threshold, so the path
+that it changes must already have the slack that the spare gate and its wires
+cost. That cost is derived with OpenSTA from the kit's SS LVT Liberty by the
+script ``spare_fix_cost.tcl``. In its test path a ``DFFHQNx1`` launches
+through an ``INVx2`` into a ``DFFHQNx1``, and the inverter's output carries
+1 fF. The fix taps the inverter's output with a spare ``NAND2x1`` at distance
+``d`` and routes the gate's output back over ``d`` to the capture flop. Each
+wire is a lumped load of the kit's signal wire estimate with the kit update's
+10% on M1 to M3, 0.1907 fF/um. Each also adds its own delay, half its
+resistance of 0.0323 kohm/um times its capacitance. Cell delays carry the
+late derate of 1.05 that the constraints apply at setup. The slack lost
+against the path as placed is listed below.
+
+========  =========  ==========
+Distance  Wire load  Slack lost
+========  =========  ==========
+10 um     1.91 fF    37.6 ps
+15 um     2.86 fF    47.0 ps
+20 um     3.81 fF    56.5 ps
+23 um     4.39 fF    62.3 ps
+25 um     4.77 fF    66.2 ps
+30 um     5.72 fF    76.5 ps
+40 um     7.63 fF    99.3 ps
+========  =========  ==========
+
+Every register of a control unit has a group centre within 20 um. A group
+is at most 6.2 um wide, so its farthest member stands at most 23 um away,
+where a one-gate fix costs 62.3 ps. The flow therefore holds a setup reserve
+of 65 ps on the registers of the five control units. Its constraints add the
+reserve to the clock's setup uncertainty of 35 ps at the clock pin of each of
+those registers, which then carries 100 ps. A pin's uncertainty replaces its
+clock's in OpenSTA, so the clock's own figure is counted in. Timing repair in
+the closed flow and in the kit update ECO works toward the reserve where the
+paths allow, and the run records list each control-unit endpoint that ends
+below it, with its slack. Sign-off's constraints carry no reserve.
+
+A fix elsewhere may find its nearest group 40 um away, where the same fix
+costs about 99 ps. No reserve is held for it, so such a fix must fit in the
+slack that its path already has.
+
+8.6 Metal revision field
+------------------------
+
+A four-bit revision field tells the metal-only releases of the slice apart.
+Software reads it in METAL_REVISION (Cuero-LZD Interface Specification,
+section 9). The wrapper ``cuero_metal_revision`` in the ring node holds one
+pair of tie cells for each bit ``N`` from 0 to 3, a ``TIEHIx1`` named
+``u_bit<N>_high`` and a ``TIELOx1`` named ``u_bit<N>_low``. Only one cell of a
+pair drives the bit, and the other's output is open. In release 1.1 every bit
+is driven by its ``TIELOx1``, so the field reads 0.
+
+Synthesis removes a cell whose output drives nothing, so both cells of each
+pair carry ``keep``. After synthesis they are named
+``u_ring_node.u_metal_revision.u_bit<N>_high`` (pin H) and
+``u_ring_node.u_metal_revision.u_bit<N>_low`` (pin L). The layout places the
+eight cells abutted in one row at the centre of the loads of the connected
+outputs, which lie in the ring node's read multiplexer, in the same step as
+the spare cells. They are ``dont_touch`` and FIRM. A metal-only ECO changes a
+bit by moving its net from one cell of the pair to the other, and each
+released metal-only ECO sets the next revision.
 
 9 Power grid and IR drop
 ========================
@@ -810,6 +964,11 @@ longest chain sets the load time, so one load with the shift clocks at
 100 MHz takes 1,254 cycles, about 12.5 us. The scan ports stand in the RTL
 from the start, with ``scan_out`` tied low until the chains are stitched.
 
+From release 1.1 the chains also hold the spare flops of section 8.5, one in
+each group. They are placed before the chains are stitched, and each joins a
+chain of its own clock, chain 9 for the groups of the ring node and chains 0
+to 7 for the others.
+
 12 Kit update ECO
 =================
 
@@ -831,10 +990,80 @@ table that holds the pins, their order and the outline to the closed database.
 The frozen design's RTL and scripts stay as they are, so the closed database
 can be rebuilt before the ECO is applied.
 
-13 Verification and sign-off
+From release 1.1 the ECO's repair reads the flow's constraints with the setup
+reserve of section 8.5, so it holds the reserve on the control units'
+registers where the paths allow, as the closed flow does. It touches no spare
+cell and no revision tie. None of them is a banned cell, so none is swapped,
+and ``dont_touch`` and FIRM keep the repair from moving, resizing or removing
+them. The ECO's final database is the production database on which every
+metal-only ECO starts (section 13).
+
+13 Metal-only ECO
+=================
+
+13.1 Production base
+--------------------
+
+A metal-only ECO changes the function after tape-out by reconnecting spare
+cells and revision ties in metal and vias alone, so the base masks of the
+released slice are used again. It starts from the production database, the
+final database of the kit update ECO. At the release a committed generator
+writes a digest of that database, which is committed with it. The digest holds
+each instance's name, master, origin and orientation, fillers included, and a
+hash of the GDS's base layers. The metal-only flow compares its start database
+with the digest and stops on any difference. A rebuild under another tool
+version or thread count can place a few cells elsewhere, and this check keeps
+such a rebuild from being taken for the base of the released slice.
+
+13.2 Change and flow
+--------------------
+
+A change is written in two parts, both kept in ``eco/``. The first is a patch
+of the RTL and the testbench, which make applies to a copy of them. The copy is
+synthesized, and the frozen design's RTL and scripts stay as they are. The
+second is a gate-level change list, which maps the new logic onto the nearest
+free spare of each function, onto spare flops for added registers, and onto
+the revision ties.
+
+The flow checks its start against the digest, reconnects the spares and tie
+cells of the change list, and routes the touched nets incrementally. It then
+writes its final database and GDS. It adds, removes, moves and resizes no cell,
+fillers included, so only metal and vias change.
+
+13.3 Sign-off
+-------------
+
+The metal-only ECO has its own sign-off configuration, ``cuero_lzd_metal``.
+Its limits are the kit update's, locked like those of the other two
+configurations, and each corner takes the kit update's extraction rules. It
+names its own design file with the patched RTL and testbench, so that the
+function checks judge the changed design. Its ``files.synth`` is the
+resynthesized patched RTL. Its frozen table takes the production database as
+its start and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+``outline``.
+
+13.4 Qualification
+------------------
+
+The flow is qualified on the two test changes below, which are kept in
+``tests/cases/``. Neither of them is released. Each runs through the same
+flow and sign-off, with an output folder of its own.
+
+================  ====================================================================
+Change            Content
+================  ====================================================================
+Revision          METAL_REVISION from 0 to 1, bit 0 moved from its ``TIELOx1`` to its
+                  ``TIEHIx1``
+Spare logic       spare logic gates and a spare flop on a path at its unit's worst
+                  slack, which also tests the setup reserve of section 8.5
+================  ====================================================================
+
+The revision change is part of the full sign-off run of section 14.3.
+
+14 Verification and sign-off
 ============================
 
-13.1 Reference model
+14.1 Reference model
 --------------------
 
 This specification and a Python reference model come before the RTL. The model
@@ -842,7 +1071,7 @@ holds an encoder that writes the three streams and a decoder that gives the
 expected output. It generates the test inputs, and it computes the sustained
 rate of the chunk rules on the workload mix before the RTL exists.
 
-13.2 Testbench
+14.2 Testbench
 --------------
 
 The self-checking top-level testbench is written from this specification by
@@ -901,17 +1130,25 @@ BLOCKS 0, because none of its blocks has passed the end checks. The workload
 run prints ``FIGURE bytes_per_cycle`` and fails below 8.0, and the latency run
 prints ``FIGURE match_latency_cycles`` and fails above 14.
 
-13.3 Sign-off
+The ring run compares METAL_REVISION with the revision that the design file
+passes to the bench, so that the design file of a metal-only change
+(section 13.3) can expect another value.
+
+14.3 Sign-off
 -------------
 
-Sign-off runs the ``signoff`` command on two configurations with locked
-limits, ``cuero_lzd`` for the closed slice and ``cuero_lzd_eco`` after the ECO.
-It covers function, equivalence, clock-domain crossings, timing in both modes
-at the SS, TT and FF corners, port budgets, electrical limits, layout, the
-power grid, static IR drop, DRC and LVS. The project's own short scripts add a
-scan shift simulation through every chain and a four-state simulation in which
-no control output is unknown after reset. They also measure the targets that
-the command does not. These are the starting utilization, the aspect ratio,
-the SLVT share, the pin sides, the macro orientation, the scan chains and the
-count of banned cells after the ECO. The project's run records give each
-measured figure.
+Sign-off runs the ``signoff`` command on three configurations with locked
+limits, ``cuero_lzd`` for the closed slice, ``cuero_lzd_eco`` after the kit
+update ECO and ``cuero_lzd_metal`` after the metal-only revision change of
+section 13.4. It covers function, equivalence, clock-domain crossings, timing
+in both modes at the SS, TT and FF corners, port budgets, electrical limits,
+layout, the power grid, static IR drop, DRC and LVS. The project's own short
+scripts add a scan shift simulation through every chain and a four-state
+simulation in which no control output is unknown after reset. They also measure
+the targets that the command does not. These are the starting utilization, the
+aspect ratio, the SLVT share, the pin sides, the macro orientation, the scan
+chains and the count of banned cells after the ECO. On the closed and the
+production databases a further script counts the spare cells by type and group,
+checks their tied inputs and open outputs, finds the largest distance from a
+standard cell to its nearest group and counts the revision tie pairs. The
+project's run records give each measured figure.
