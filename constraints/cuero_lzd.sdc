@@ -130,3 +130,25 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# ==============================================================================
+# Setup reserve for metal-only fixes (flow only)
+# ==============================================================================
+
+# A metal-only fix cannot buffer, resize or swap threshold, so the registers of the five control units most
+# likely to change keep a setup reserve that one spare gate at the planned spare distance costs at SS with the
+# kit update's capacitance and the sign-off derates. The specification derives it (Floorplan, spare cells and
+# setup reserve): 65 ps.
+# The reserve is added to the clock's setup uncertainty at each capture pin, so repair works towards it where
+# the paths allow; sign-off's constraints do not carry it. A pin's uncertainty replaces its clock's, so the
+# clock's own figure is counted in.
+set metal_fix_reserve 65
+foreach {pattern clock_uncertainty} {
+  u_datapath.u_command_decoder.*/CLK 35
+  u_datapath.u_chunk_planner.*/CLK   35
+  u_datapath.u_job_control.*/CLK     35
+  u_datapath.u_output_packer.*/CLK   35
+  u_ring_node.*/CLK                  35
+} {
+  set_clock_uncertainty -setup [expr {$clock_uncertainty + $metal_fix_reserve}] [get_pins -hierarchical $pattern]
+}

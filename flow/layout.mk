@@ -14,6 +14,7 @@ export FLOW_SCRIPTS    := flow/scripts
 export SCAN_SWAP_TCL   ?= $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_STITCH_TCL ?= $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_FILE := $(LAYOUT_BUILD)/scan_chains.tsv
+export SPARE_FILE      := $(LAYOUT_BUILD)/spare_groups.tsv
 
 LAYOUT_OPENROAD = openroad -threads $(THREADS) -no_init
 PYTHON_EXE     ?= python3
@@ -37,6 +38,14 @@ export MACRO_HALO  := 1.08
 # port edge (run f4), so the stage sits nearer the east edge, where the bus
 # leaves.
 export FABRIC_OFFSET := 45
+
+# Spare cells: the most Manhattan distance in um from any standard cell, and
+# from any register of the five control units, to the centre of its nearest
+# spare group. The control units' reach sets the setup reserve that the flow
+# SDC holds on their registers (specification, Floorplan, spare cells and
+# setup reserve).
+export SPARE_REACH      := 40
+export SPARE_UNIT_REACH := 20
 
 # Placement
 export PLACE_DENSITY           := 0.55
@@ -75,8 +84,9 @@ SETTINGS_2_2_macros     = $(EDGE_COLUMN) $(MACRO_HALO) $(FABRIC_OFFSET)
 INPUTS_2_3_pdn         := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/pdn.tcl
 SETTINGS_2_3_pdn        = $(MACRO_HALO)
 
-INPUTS_3_1_gpl         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS)/global_place.tcl
-SETTINGS_3_1_gpl        = $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
+INPUTS_3_1_gpl         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS)/global_place.tcl \
+                          $(FLOW_SCRIPTS)/spare_cells.tcl
+SETTINGS_3_1_gpl        = $(SPARE_REACH) $(SPARE_UNIT_REACH) $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
                           $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                           $(FANOUT_LIMIT) $(FANOUT_LEAF_LOADS) $(FANOUT_BRANCH_LOADS) \
                           $(if $(filter 0,$(GPL_TIMING_DRIVEN)),untimed)
@@ -161,3 +171,10 @@ layout_picture: $(LAYOUT_BUILD)/3_place.odb
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_picture.py $(LAYOUT_BUILD)/layout.png
 
 FORCE:
+
+# Setup slack lost to a one-gate spare fix, by distance, from which the
+# specification derives the reserve in the flow constraints
+spare_fix_cost:
+	sta -no_init -exit $(FLOW_SCRIPTS)/spare_fix_cost.tcl
+
+.PHONY: spare_fix_cost

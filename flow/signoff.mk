@@ -13,9 +13,10 @@ SIGNOFF_ARGS    ?=
 # database. On the ECO's database the floorplan check compares the macros
 # with the closed floorplan, the chains are those stitched in the closed
 # flow, and no banned instance may remain.
-SIGNOFF_CHECKS     := check_targets scan-shift reset-sim banned_cells
-SIGNOFF_ECO_CHECKS := check_targets scan-shift banned_cells_none
+SIGNOFF_CHECKS     := check_targets scan-shift reset-sim banned_cells reserve_report
+SIGNOFF_ECO_CHECKS := check_targets scan-shift banned_cells_none reserve_report
 SIGNOFF_ECO_VARS    = CHECK_DATABASE=$(ECO_BUILD)/6_final.odb CHECK_LOG=check_targets_eco \
+                      RESERVE_SOURCE=$(ECO_BUILD)/6_final \
                       SCAN_NETLIST=$(ECO_BUILD)/6_final.v CHECKS_BUILD=$(BUILD)/checks_sim_eco \
                       BANNED_DATABASE=$(ECO_BUILD)/6_final.odb
 
@@ -234,4 +235,22 @@ clock_report: $(CLOCK_SOURCE).odb $(CLOCK_SOURCE).spef $(FLOW_SCRIPTS)/clock_rep
 	    -exit $(FLOW_SCRIPTS)/clock_report.tcl || exit 1; \
 	done
 
-.PHONY: signoff signoff_closed signoff_eco handoff bump_sources bump_sources_check clock_report
+# -----------------------------------------------------------------------------
+# Control-unit registers under the metal-fix reserve
+# -----------------------------------------------------------------------------
+
+# The reserve is the one that the flow's constraints hold; RESERVE_SOURCE
+# (a path without suffix) names another database, such as the ECO's
+RESERVE_SOURCE ?= $(LAYOUT_BUILD)/6_final
+RESERVE_NAME   ?= 6_final_reserve
+RESERVE_PS     := $(shell awk '$$1 == "set" && $$2 == "metal_fix_reserve" {print $$3}' $(LAYOUT_SDC))
+
+reserve_report: $(RESERVE_SOURCE).odb $(RESERVE_SOURCE).spef $(FLOW_SCRIPTS)/reserve_report.tcl $(HANDOFF_SETUP)
+	@test -n "$(RESERVE_PS)" || { echo "reserve report: no metal_fix_reserve in $(LAYOUT_SDC)"; exit 1; }
+	@mkdir -p $(dir $(RESERVE_SOURCE))reports $(dir $(RESERVE_SOURCE))logs
+	RESERVE_SOURCE=$(RESERVE_SOURCE) RESERVE_PS=$(RESERVE_PS) \
+	  RESERVE_REPORT=$(dir $(RESERVE_SOURCE))reports/$(RESERVE_NAME).rpt \
+	  $(HANDOFF_OPENROAD) -log $(dir $(RESERVE_SOURCE))logs/$(RESERVE_NAME).log \
+	  -exit $(FLOW_SCRIPTS)/reserve_report.tcl
+
+.PHONY: signoff signoff_closed signoff_eco handoff bump_sources bump_sources_check clock_report reserve_report

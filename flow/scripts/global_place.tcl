@@ -1,5 +1,5 @@
 # =============================================================================
-# global_place.tcl : timing-driven global placement and scan stitching
+# global_place.tcl : timing-driven global placement, spare cells and scan stitching
 # =============================================================================
 
 source $::env(FLOW_SCRIPTS)/layout_setup.tcl
@@ -10,21 +10,15 @@ set_layout_parasitics
 apply_dont_use
 
 # -----------------------------------------------------------------------------
-# Scan chains on a first placement
+# Fanout trees on a first placement
 # -----------------------------------------------------------------------------
 
-# The chains are stitched in placement order, so a quick initial placement
-# gives the flops their neighbours before the chains pull on them
+# A quick initial placement gives the fanout trees their locations. The scan
+# enable, with a load on every scan flop, gets its tree here, so the placer
+# times it as buffered. The tree is kept out of the placer's own repair and
+# rebuilt on the final locations in the next stage.
 global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY)
-source $::env(SCAN_STITCH_TCL)
 
-# -----------------------------------------------------------------------------
-# Fanout trees
-# -----------------------------------------------------------------------------
-
-# The scan enable, with a load on every scan flop, gets its tree on the first
-# placement, so the placer times it as buffered. The tree is kept out of the
-# placer's own repair and rebuilt on the final locations in the next stage.
 foreach net [high_fanout_nets $::env(FANOUT_LIMIT)] {
   set buffers [build_fanout_tree $net $::env(FANOUT_LEAF_LOADS) $::env(FANOUT_BRANCH_LOADS)]
   puts "Fanout tree: $net, [llength $buffers] buffers"
@@ -51,6 +45,16 @@ global_placement {*}$timing_options \
   -density   $::env(PLACE_DENSITY) \
   -pad_left  1 \
   -pad_right 1
+
+# -----------------------------------------------------------------------------
+# Spare cells and scan chains
+# -----------------------------------------------------------------------------
+
+# Spare groups and the revision field's tie cells go on legal sites of the
+# placed design, FIRM, so that detailed placement legalizes the design round
+# them. The chains are then stitched in placement order, spare flops included.
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+source $::env(SCAN_STITCH_TCL)
 
 # -----------------------------------------------------------------------------
 # Constraints

@@ -56,6 +56,10 @@ port_groups = [
 # Physical cells carry no function
 physical = ("TAPCELL", "FILLER", "FILLCELL", "DECAP")
 
+# Spare groups and the metal revision tie cells are drawn as markers
+spare_pattern = re.compile(r"spare_g(\d+)_")
+revision_prefix = "u_ring_node.u_metal_revision."
+
 # -----------------------------------------------------------------------------
 # Library sizes and macro pin sides
 # -----------------------------------------------------------------------------
@@ -145,6 +149,8 @@ unit_of = {}
 for name, (master, _, _, _) in instances.items():
     if master.startswith(physical) or master.startswith("fakeram"):
         continue
+    if spare_pattern.match(name) or name.startswith(revision_prefix):
+        continue
     matches = [(len(prefix), number) for number, (_, _, prefixes) in enumerate(units)
                for prefix in prefixes if name.startswith(prefix)]
     unit_of[name] = max(matches)[1] if matches else None
@@ -227,6 +233,8 @@ macro_layers = [layer(colour, 0x505050) for _, colour in macro_roles]
 macro_pin_layer = layer(0x303030)
 unit_layers = [layer(colour) for _, colour, _ in units]
 port_layers = [layer(colour) for _, colour, _ in port_groups]
+spare_layer = layer(0xffffff, 0x000000)
+revision_layer = layer(0x000000)
 text_layer = layer(0x000000)
 
 # Die and core
@@ -274,6 +282,23 @@ for name, unit in sorted(unit_of.items(), key=lambda item: item[1] == fabric):
     else:
         box(unit_layers[number], x, y, x + width, y + height)
 
+# Spare groups as open squares over their cells, revision tie cells as a filled one
+groups = collections.defaultdict(list)
+revision = []
+for name, (master, x, y, _) in instances.items():
+    match = spare_pattern.match(name)
+    width, height = sizes[master]
+    if match:
+        groups[match.group(1)].append((x, y, x + width, y + height))
+    elif name.startswith(revision_prefix):
+        revision.append((x, y, x + width, y + height))
+marker = 2.5
+for extents in list(groups.values()) + ([revision] if revision else []):
+    middle_x = (min(left for left, _, _, _ in extents) + max(right for _, _, right, _ in extents)) / 2
+    middle_y = (min(bottom for _, bottom, _, _ in extents) + max(upper for _, _, _, upper in extents)) / 2
+    target = revision_layer if extents is revision else spare_layer
+    box(target, middle_x - marker, middle_y - marker, middle_x + marker, middle_y + marker)
+
 # Ports as ticks outside the die edge
 tick = 3.0
 for name, x, y in ports:
@@ -309,7 +334,8 @@ columns = [
     [(unit_layers[number], name) for number, (name, _, _) in enumerate(units[:5])],
     [(unit_layers[number + 5], name) for number, (name, _, _) in enumerate(units[5:])],
     [(macro_layers[number], name) for number, (name, _) in enumerate(macro_roles)]
-    + [(port_layers[number], name) for number, (name, _, _) in enumerate(port_groups)],
+    + [(port_layers[number], name) for number, (name, _, _) in enumerate(port_groups)]
+    + [(spare_layer, f"Spare groups ({len(groups)})"), (revision_layer, "Metal revision ties")],
 ]
 for column, entries in enumerate(columns):
     left = die[0] + column * column_width

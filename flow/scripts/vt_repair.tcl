@@ -90,6 +90,9 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
       if {$iterm eq "NULL" || $iterm eq ""} continue
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} continue
+
+      # Spares stay as placed for metal-only fixes
+      if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
       set on_clock 0
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
