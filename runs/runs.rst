@@ -292,6 +292,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,592
      - kit update ECO on rel7's closed database, whole round: 5,104 banned to 0, every net routed again from the repair's guides (8 iterations, 0 violations); cuero_lzd_eco sign-off: slack, DRC, LVS, frozen pass, electrical fails on 30 pins over the 320 ps slew limit on one net; hand-off views built and read back
+   * - m1
+     - 4060798
+     - final, GDS
+     - +5.6
+     - 0
+     - -11.8
+     - 0
+     - 0
+     - 37,217
+     - closed flow of release 1.1 with 74 spare groups and the 65 ps reserve (flow constraints); 0 DRT markers; every control-unit input at or above the reserve on the extracted final database; hold is the flow's own FF figure, not sign-off's; die 335.178 x 209.250 um against 334.854 x 209.520 um in release 1.0, so the outline is not yet held; no sign-off run
    * - rel9
      - 5374e1e
      - final, sign-off
