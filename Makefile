@@ -78,6 +78,7 @@ ci-layout: synth
 -include flow/route.mk
 -include flow/kit_update.mk
 -include eco/eco.mk
+-include eco/digest.mk
 -include flow/signoff.mk
 -include checks/checks.mk
 

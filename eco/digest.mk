@@ -23,8 +23,8 @@ DIGEST_OPENROAD = DIGEST_FILE=$(DIGEST_FILE) DIGEST_LIST=$(DIGEST_LIST) PYTHON_E
 # Written at the release from the kit update ECO's final database, and
 # committed. The full instance list stays beside the database.
 production_digest:
-	@mkdir -p $(dir $(DIGEST_LIST))
-	DIGEST_MODE=write $(DIGEST_OPENROAD) -log $(DIGEST_LIST:.txt=.log) -exit eco/production_digest.tcl
+	@mkdir -p $(dir $(DIGEST_LIST)) $(ECO_BUILD)/logs
+	DIGEST_MODE=write $(DIGEST_OPENROAD) -log $(ECO_BUILD)/logs/production_digest.log -exit eco/production_digest.tcl
 
 # The metal-only flow's start against the committed digest
 production_digest_check:
