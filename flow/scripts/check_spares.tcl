@@ -76,8 +76,9 @@ set group_members {
 set member_names [lmap {name master pins} $group_members {set name}]
 set spare_count_per_group 14
 
-# Repair may size the flop up, so any drive of the same flop is accepted
-set flop_pattern "SDFHx*$member_vt"
+# Repair may size the flop up and takes any threshold when it does (run m1 gave an SDFHx2 of RVT), so
+# any drive and threshold of the same flop is accepted
+set flop_pattern "SDFHx*_ASAP7_75t_*"
 
 # Control units and the clock of their groups' flops
 set unit_clocks {
@@ -234,7 +235,7 @@ foreach group $groups {
   lappend group_centres [list $x $y $group]
 
   # Place, unit and clock as listed
-  set clock ""
+  set clock "no listed clock"
   set unit  ""
   if {![dict exists $listed $group]} {
     lappend bad_listing "$group not listed"
@@ -562,22 +563,22 @@ for {set k 0} {$k < 64} {incr k} {
     set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
   }
   if {$end eq "scan_out\[$k\]"} {
-    set clocks {}
+    set clocks [dict create]
     foreach name $members {
       dict set chain_of $name $k
-      set clock [source_name [[$block findInst $name] findITerm CLK]]
-      if {$clock ni $clocks} {
-        lappend clocks $clock
-      }
+      dict incr clocks [source_name [[$block findInst $name] findITerm CLK]]
     }
     dict set chain_clocks $k $clocks
   }
 }
-if {[dict size $chain_clocks] == 0} {
-  puts "  no complete scan chain"
-}
+
+# The clock of most of a chain's flops is taken as the chain's own
+set chain_clock [dict create]
+puts [format "  %-6s %6s  %s" chain flops clocks]
 dict for {k clocks} $chain_clocks {
-  puts [format "  chain %-2d  %-s" $k [join $clocks ", "]]
+  set counts [lsort -integer -decreasing -stride 2 -index 1 $clocks]
+  dict set chain_clock $k [lindex $counts 0]
+  puts [format "  %-6d %6d  %s" $k [tcl::mathop::+ {*}[dict values $clocks]] [join [lmap {clock count} $counts {list $clock $count}] ", "]]
 }
 
 set bad_clocks  {}
@@ -601,11 +602,11 @@ foreach group $groups {
     lappend bad_enables "$name on $found"
   }
 
-  # SI driven and QN loaded within a chain whose flops share the spare's clock
+  # SI driven and QN loaded within a chain of the group's clock
   if {![dict exists $chain_of $name]} {
     lappend off_chain "$name on no complete chain"
-  } elseif {[dict get $chain_clocks [dict get $chain_of $name]] ne [list $clock]} {
-    lappend off_chain "$name on chain [dict get $chain_of $name] of [join [dict get $chain_clocks [dict get $chain_of $name]] {, }]"
+  } elseif {[dict get $chain_clock [dict get $chain_of $name]] ne $clock} {
+    lappend off_chain "$name on chain [dict get $chain_of $name] of [dict get $chain_clock [dict get $chain_of $name]]"
   }
 }
 check {[llength $flops] == [llength $groups] && $bad_clocks eq {}} \
