@@ -140,8 +140,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # kit update's capacitance and the sign-off derates. The specification derives it (Floorplan, spare cells and
 # setup reserve): 65 ps.
 # The reserve is added to the clock's setup uncertainty at each capture pin, so repair works towards it where
-# the paths allow; sign-off's constraints do not carry it. A pin's uncertainty replaces its clock's, so the
-# clock's own figure is counted in.
+# the paths allow; sign-off's constraints do not carry it. A pin's uncertainty replaces its clock's for both
+# checks, so the clock's own setup figure is counted in and its hold figure, 8 ps, is set on the same pins.
 set metal_fix_reserve 65
 foreach {pattern clock_uncertainty} {
   u_datapath.u_command_decoder.*/CLK 35
@@ -151,4 +151,5 @@ foreach {pattern clock_uncertainty} {
   u_ring_node.*/CLK                  35
 } {
   set_clock_uncertainty -setup [expr {$clock_uncertainty + $metal_fix_reserve}] [get_pins -hierarchical $pattern]
+  set_clock_uncertainty -hold  8 [get_pins -hierarchical $pattern]
 }

@@ -28,6 +28,11 @@ export PLACE_SITE        := asap7sc7p5t
 export CORE_UTILIZATION  := 52
 export CORE_ASPECT_RATIO := 1.6
 export CORE_MARGIN       := 2.16
+# Release 1.0's outline, held from release 1.1 on: the ports, pins, pin order
+# and macro places are frozen with it, and the spares raise the utilization
+# inside it. Without it the outline follows the synthesized area, which the
+# revision field changed (run m1: 334.854 x 209.520 um against 335.178 x 209.250).
+export DIE_SIZE          := 335.178 209.250
 
 # Macros, ports and taps
 export EDGE_COLUMN := 15
@@ -75,7 +80,7 @@ export DONT_USE_CELLS := $(CUERO_DONT_USE_CELLS)
 LAYOUT_COMMON := $(FLOW_SCRIPTS)/layout_setup.tcl
 
 INPUTS_2_1_floorplan   := $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(SCAN_SWAP_TCL) $(FLOW_SCRIPTS)/floorplan.tcl
-SETTINGS_2_1_floorplan  = $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN)
+SETTINGS_2_1_floorplan  = $(PLACE_SITE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(DIE_SIZE)
 
 INPUTS_2_2_macros      := $(LAYOUT_COMMON) $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/pins.tcl \
                           $(FLOW_SCRIPTS)/tapcell.tcl
@@ -130,7 +135,7 @@ $(LAYOUT_BUILD)/3_place.odb: $(LAYOUT_BUILD)/3_1_gpl.odb $(LAYOUT_BUILD)/3_place
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan place check_floorplan check_targets signoff_early ci-early ci-flow layout_picture FORCE
+.PHONY: floorplan place check_floorplan check_targets signoff_early ci-early ci-flow ci-spares layout_picture FORCE
 
 floorplan: $(LAYOUT_BUILD)/2_3_pdn.odb
 
@@ -165,7 +170,11 @@ ci-early: $(LAYOUT_BUILD)/3_1_gpl.odb
 	signoff run signoff/cuero_lzd.toml -D build=$(LAYOUT_BUILD) --early $< -j $(EARLY_JOBS) \
 	  --out $(LAYOUT_BUILD)/signoff_early
 
-ci-flow: check_floorplan ci-early
+ci-flow: check_floorplan ci-early ci-spares
+
+# The spares are complete and within reach once global placement has made them
+ci-spares: $(LAYOUT_BUILD)/3_1_gpl.odb
+	$(MAKE) check_spares SPARE_DATABASE=$< SPARE_LOG=$(LAYOUT_BUILD)/logs/check_spares_gpl.log
 
 layout_picture: $(LAYOUT_BUILD)/3_place.odb
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_picture.py $(LAYOUT_BUILD)/layout.png

@@ -13,8 +13,8 @@ SIGNOFF_ARGS    ?=
 # database. On the ECO's database the floorplan check compares the macros
 # with the closed floorplan, the chains are those stitched in the closed
 # flow, and no banned instance may remain.
-SIGNOFF_CHECKS     := check_targets scan-shift reset-sim banned_cells reserve_report
-SIGNOFF_ECO_CHECKS := check_targets scan-shift banned_cells_none reserve_report
+SIGNOFF_CHECKS     := check_targets scan-shift reset-sim banned_cells reserve_report check_spares
+SIGNOFF_ECO_CHECKS := check_targets scan-shift banned_cells_none reserve_report check_spares_eco
 SIGNOFF_ECO_VARS    = CHECK_DATABASE=$(ECO_BUILD)/6_final.odb CHECK_LOG=check_targets_eco \
                       RESERVE_SOURCE=$(ECO_BUILD)/6_final \
                       SCAN_NETLIST=$(ECO_BUILD)/6_final.v CHECKS_BUILD=$(BUILD)/checks_sim_eco \

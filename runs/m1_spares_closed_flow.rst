@@ -71,7 +71,7 @@ reserve, with 14.5 ps the worst in the command decoder.
 4 Open
 ======
 
-The die came out 335.178 x 209.250 um, against 334.854 x 209.520 um in
+The die came out 334.854 x 209.520 um, against 335.178 x 209.250 um in
 release 1.0, found by the bump source check before sign-off. Release 1.1
 must keep 1.0's outline, so the floorplan must be held to it before the
 release run. No sign-off, own check or kit update ECO ran on this database.

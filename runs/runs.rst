@@ -301,7 +301,7 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 0
      - 37,217
-     - closed flow of release 1.1 with 74 spare groups and the 65 ps reserve (flow constraints); 0 DRT markers; every control-unit input at or above the reserve on the extracted final database; hold is the flow's own FF figure, not sign-off's; die 335.178 x 209.250 um against 334.854 x 209.520 um in release 1.0, so the outline is not yet held; no sign-off run
+     - closed flow of release 1.1 with 74 spare groups and the 65 ps reserve (flow constraints); 0 DRT markers; every control-unit input at or above the reserve on the extracted final database; hold is the flow's own FF figure, not sign-off's; die 334.854 x 209.520 um against 335.178 x 209.250 um in release 1.0, so the outline is not yet held; no sign-off run
    * - rel9
      - 5374e1e
      - final, sign-off

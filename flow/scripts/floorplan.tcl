@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : outline from utilization, rows and tracks
+# floorplan.tcl : outline held or from utilization, rows and tracks
 # =============================================================================
 
 source $::env(FLOW_SCRIPTS)/layout_setup.tcl
@@ -55,10 +55,25 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
-set core_width  [expr {$site_width * round($core_target / $core_height / $site_width)}]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+if {[info exists ::env(DIE_SIZE)] && [llength $::env(DIE_SIZE)] == 2} {
+  # A released outline is held: the core is the die less the margin, and must be whole sites and rows
+  lassign $::env(DIE_SIZE) die_width die_height
+  set core_width  [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  set sites [expr {$core_width / $site_width}]
+  set rows  [expr {$core_height / $row_height}]
+  if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error [format "floorplan: DIE_SIZE %s less the margin is %.4f sites by %.4f rows, not whole" \
+      $::env(DIE_SIZE) $sites $rows]
+  }
+  puts [format "Floorplan: outline held at %.3f x %.3f um; utilization %s%% would give %.0f um2 of core" \
+    $die_width $die_height $::env(CORE_UTILIZATION) $core_target]
+} else {
+  set core_height [expr {$row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
+  set core_width  [expr {$site_width * round($core_target / $core_height / $site_width)}]
+  set die_width   [expr {$core_width + 2.0 * $margin}]
+  set die_height  [expr {$core_height + 2.0 * $margin}]
+}
 
 initialize_floorplan \
   -site      [$site getName] \

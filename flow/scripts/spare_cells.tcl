@@ -234,6 +234,21 @@ foreach inst [$spare_block getInsts] {
     }
   }
 }
+# The signal ports too: the next stage puts a buffer at each port and repair adds repeaters on the port
+# nets, so cells will stand at the die edge where global placement has none (run m1: a repeater 45.5 um
+# from its nearest group, at the west edge)
+set port_points {}
+foreach bterm [$spare_block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    lappend port_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $spare_dbu}] \
+                              [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]]
+  }
+}
+if {[llength $port_points] == 0} {
+  error "spare_cells: no placed signal port"
+}
 foreach {unit clock} $spare_units {
   if {![dict exists $unit_points $unit]} {
     error "spare_cells: no register of $unit"
@@ -376,9 +391,9 @@ foreach {unit clock} $spare_units {
     $unit [llength $points] [expr {[llength $groups] - $before}] $worst]
 }
 set before [llength $groups]
-set worst [spare_cover $cell_points $spare_reach 50 core_clk all]
-puts [format "spare_cells: %-28s %4d cells, %2d groups, farthest cell %.1f um" \
-  "standard-cell area" [llength $cell_points] [expr {[llength $groups] - $before}] $worst]
+set worst [spare_cover [concat $cell_points $port_points] $spare_reach 50 core_clk all]
+puts [format "spare_cells: %-28s %4d cells and %d ports, %2d groups, farthest cell or port %.1f um" \
+  "standard-cell area" [llength $cell_points] [llength $port_points] [expr {[llength $groups] - $before}] $worst]
 
 set spare_count [expr {[llength $groups] * [expr {[llength $spare_members] / 3}]}]
 puts [format "spare_cells: %d groups, %d spare cells and %d tie cells, %.2f%% of %d logic cells" \
