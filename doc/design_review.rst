@@ -251,3 +251,230 @@ timing check and run on the design. The table below gives the outcome.
        and 12.
      - ``+test=reset_ring_fabric`` (job ending in a ring reset),
        ``+test=reset_core`` (START during the reset)
+
+4 Review of Release 1.1
+=======================
+
+Release 1.1 adds spare cell groups, a metal revision field, a setup reserve
+on the control units and a metal-only ECO on the production database
+(Cuero-LZD Specification, sections 8.5, 8.6 and 13). The change to the plan
+was reviewed before the specification was written, and the changed
+specification was then reviewed again by a reviewer who had no part in it and
+got only the requirements and the specification. A finding is major where its
+failing case stops a release or a metal-only fix, and minor otherwise. The
+tables name the check or make target that covers each finding, and the run
+records give the outcome.
+
+4.1 Plan of the change
+----------------------
+
+The findings on the plan of the change are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The revision wrapper connects only the ``TIELOx1`` of each pair, and
+       synthesis removes a cell whose output drives nothing, so no
+       ``TIEHIx1`` reaches the layout and the change 0 to 1 needs a new cell.
+     - major
+     - Both cells of each pair carry ``keep`` in ``cuero_metal_revision``,
+       and the layout holds them FIRM and ``dont_touch`` beside the ring
+       node's read multiplexer.
+     - ``make check_spares`` (four pairs and the revision value) on the
+       closed and production databases, ``tests/cases/metal_revision``
+   * - S2
+     - A metal-only configuration that names the released design file
+       compares the revision change's netlist with revision 0 and runs a
+       testbench that expects 0, so a correct ECO fails.
+     - major
+     - ``cuero_lzd_metal`` names its own design file with the patched RTL
+       and testbench, and its ``files.synth`` is the resynthesized patched
+       RTL.
+     - ``signoff run signoff/cuero_lzd_metal.toml`` (rtl, equiv and
+       gatesim) on ``tests/cases/metal_revision``
+   * - S3
+     - The metal-only flow and the frozen start read a database rebuilt
+       today. A rebuild under another tool version or thread count places
+       some cells elsewhere, so the ECO's GDS no longer fits the base masks
+       of the silicon.
+     - major
+     - ``make production_digest`` writes a digest of the production database
+       at the release into ``eco/production_digest.txt``, which is
+       committed. ``make metal_eco`` checks its start against it first and
+       stops on any difference.
+     - ``make production_digest_check``, with a database that has one
+       filler moved as its failing input
+   * - S4
+     - The kit update ECO ends at +5.8 ps at SS, and a one-gate fix with a
+       spare ``NAND2x1`` 40 um away costs 55 to 70 ps, which a metal-only
+       change cannot win back.
+     - major
+     - The specification derives 62.3 ps for a one-gate fix at 23 um
+       (``make spare_fix_cost``). The flow's constraints hold a 65 ps
+       reserve on the control units' register clock pins in the closed flow
+       and the kit update ECO.
+     - ``make reserve_report`` on the closed and production databases,
+       ``tests/cases/metal_spare_gates`` with its sign-off
+   * - S5
+     - Spare flops off the scan chains break the rule that every scan flop is
+       on a chain. A ring-node fix would get a ``core_clk`` flop read by the
+       ``ring_clk`` read multiplexer without a synchronizer.
+     - major
+     - Each spare flop takes its region's clock, has D tied low and is
+       stitched into a chain of its own clock with SE on ``scan_en``.
+     - ``make check_spares`` (clock, scan enable and chain of every spare
+       flop), ``make scan-shift``, crossings in the sign-off of
+       ``tests/cases/metal_spare_gates``
+
+4.2 Changed specification
+-------------------------
+
+The findings on the changed specification are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The production base cannot be rebuilt bit for bit under another tool
+       version or thread count, and the specification said neither when the
+       digest is frozen, what is archived, nor where a second metal-only ECO
+       starts.
+     - major
+     - The digest is written from the kit update ECO's final database and
+       GDS at the release and committed with it. That database and its GDS
+       are archived with the release (Cuero-LZD Integration Notes). A
+       metal-only ECO changes no instance and no base layer, so its final
+       database still matches the digest and is the start of the next one.
+     - ``make production_digest_check`` at the start of ``make metal_eco``
+   * - V2
+     - No equivalence ties the patched RTL to the ECO'd netlist, and nothing
+       maps a used spare flop to the RTL register that it becomes.
+     - major
+     - Sign-off's equiv proves the final netlist register by register
+       against ``files.synth``, the resynthesized patched RTL. It matches
+       renamed registers, so a used spare flop needs no map.
+     - ``signoff run signoff/cuero_lzd_metal.toml`` (equiv and rtl) on
+       ``tests/cases/metal_revision`` and ``tests/cases/metal_spare_gates``
+   * - V3
+     - The 65 ps reserve covers one ``NAND2x1`` at the register. A detour, a
+       fix of two gates, a slower spare (``AOI22x1``, ``XOR2x1``) or an
+       endpoint downstream of the change is not covered.
+     - major
+     - Accepted. The reserve is sized for a one-gate fix at the planned
+       distance, as the specification derives and now states. A larger fix
+       must fit in the slack that its paths have, which the metal-only
+       sign-off's timing judges.
+     - ``signoff run signoff/cuero_lzd_metal.toml`` (timing) on
+       ``tests/cases/metal_spare_gates``
+   * - V4
+     - A setup uncertainty set on a pin replaces the clock's for hold too, so
+       the flow timed hold on the control units' clock pins with no
+       uncertainty. The reserve also pushes repair toward SLVT, and it was
+       measured only on the closed database.
+     - major
+     - The flow's constraints also set the hold uncertainty of 8 ps on the
+       same pins. The reserve report runs on the kit update ECO's final
+       database as well, and the SLVT share is checked on both databases.
+     - ``make reserve_report`` in the closed and ECO checks of ``make
+       signoff``, ``make check_targets`` (SLVT share), sign-off hold at FF
+   * - V5
+     - The digest's base layers, hash method and scope are undefined, and
+       only the start of the metal-only flow is compared, not its result.
+     - major
+     - The base layers are every drawn layer below M1, V0 included (GDS
+       layers 1, 2, 7, 8, 10, 11, 12, 13, 16, 17, 18, 88, 97, 98 and 110,
+       datatype 0). Each is flattened and merged, and its polygons are hashed
+       with SHA-256 (``eco/gds_base_layers.py``). Sign-off's frozen table
+       holds the final base layers to the production database.
+     - ``make production_digest_check``, ``signoff run
+       signoff/cuero_lzd_metal.toml`` (frozen, ``base_layers``)
+   * - V6
+     - The metal-only flow has no remedy for a hold, slew or antenna miss,
+       must bar every command that changes a cell, and routes only part of
+       the design again.
+     - major
+     - The flow compares every instance's name, master, origin and
+       orientation before and after and fails on any difference. A fix that
+       misses timing or a limit is redone with other spares, or it is not a
+       metal-only fix. The kit's technology LEF holds no antenna rules.
+       Sign-off judges the routed result.
+     - ``make metal_eco``, ``signoff run signoff/cuero_lzd_metal.toml``
+       (timing, electrical, antenna and frozen)
+   * - V7
+     - One ``TIELOx1`` drives the 27 tied inputs of its group, and the
+       revision ties are ``dont_touch`` only from global placement on.
+     - major
+     - Accepted. A tie net is static, and neither the kit's Liberty nor the
+       constraints set a fanout or capacitance limit on a tie output. The
+       revision ties carry ``keep`` through synthesis and are FIRM and
+       ``dont_touch`` from global placement on.
+     - ``make check_spares`` (tie nets and revision pairs) on every
+       database, sign-off electrical
+   * - V8
+     - Spare flops have no enable or reset, the ring node's groups hold only
+       ``ring_clk`` flops, a spare flop that repair resizes conflicts with
+       leaving spares alone, and the chains grow longer.
+     - minor
+     - Accepted. An enable or a synchronous reset is built from spare gates
+       in front of D, and a ring-node fix that needs a ``core_clk`` register
+       uses a group outside the ring node. The closed flow may size a spare
+       flop up and move it, since it is not ``dont_touch``. The kit update
+       ECO must then leave every spare as the closed database holds it. Each
+       group adds one flop to a chain, under 1% of the chains' length.
+     - ``make check_spares_eco`` (master, origin and orientation of every
+       spare, flops included, against the closed database), ``make
+       scan-shift``
+   * - V9
+     - The spare mix and the group density are not derived, and job control
+       has a single group.
+     - minor
+     - Accepted. The mix covers inversion, buffering, two-input logic, the
+       AOI22 and OAI22 compounds, XOR and one register. The density follows
+       from the reach and the reserve of the specification, section 8.5, not
+       from a count of expected fixes. Every register of job control lies
+       within 20 um of a group, and a larger fix draws on the neighbouring
+       groups at the cost that section 8.5 lists.
+     - ``make check_spares`` (reach of every standard cell and control-unit
+       register)
+   * - V10
+     - The qualification change on spare logic names no unit, path or pass
+       criteria.
+     - minor
+     - ``tests/cases/metal_spare_gates`` names the unit, the path at that
+       unit's worst slack, the spares that it uses and its pass criteria.
+     - ``tests/cases/metal_spare_gates`` through ``make metal_eco`` and
+       ``signoff run signoff/cuero_lzd_metal.toml`` with its own ``--out``
+   * - V11
+     - METAL_REVISION reads 0 in release 1.0, where the address is unmapped,
+       and in release 1.1, so software cannot tell the two apart. The
+       register map gave a reset value for a constant.
+     - minor
+     - Accepted for the first part, because releases 1.0 and 1.1 have the
+       same function and registers. The field numbers the metal-only
+       revisions of the 1.1 base layers. The interface specification now
+       gives the field's value as a constant.
+     - ``+test=ring`` (METAL_REVISION against the design file's value),
+       ``tests/cases/metal_revision``
+   * - V12
+     - Section 8.1 of the specification gave about 70 groups of 116 um2 in
+       all, where run m1 placed 74 groups of 123 um2. No release record
+       holds the archive, the tool versions, the digest and the spares used.
+     - minor
+     - Section 8.1 now gives run m1's 74 groups of 1.66 um2 each. The
+       record is open until the release run, whose record must give the
+       archive, the tool versions, the committed digest and the spares that
+       each metal-only change uses.
+     - Release run record

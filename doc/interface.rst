@@ -505,7 +505,8 @@ Addr     Name                Access  Reset          Content
 0x00A    BANK_STALLS         RO      0x0000_0000    cycles in which a line-completing chunk
                                                     waited at the merge for a full write queue
 0x00B    BLOCKS              RO      0x0000_0000    blocks that passed their end checks
-0x00C    METAL_REVISION      RO      0x0000_0000    metal revision of the layout
+0x00C    METAL_REVISION      RO      constant       metal revision of the layout, reads 0
+                                                    in release 1.1
 =======  ==================  ======  =============  ========================================
 
 The fields of ID, CONTROL, CONFIG, STATUS and METAL_REVISION are given below.
@@ -531,9 +532,11 @@ METAL_REVISION    3:0      revision             revision of the metal layers
 ================  =======  ===================  ====================================================
 
 METAL_REVISION is a constant of the layout, like ID, and no reset changes it.
-It reads 0 in release 1.1. Only a metal-only ECO changes it, and each
+It numbers the metal-only revisions built on the base layers of release 1.1
+and reads 0 in release 1.1. Only a metal-only ECO changes it, and each
 released one sets the next value. Before release 1.1 the address was unmapped
-and read 0, so a read of 0 does not tell release 1.1 from release 1.0.
+and read 0, so a read of 0 does not tell release 1.1 from release 1.0. The
+two releases have the same function and registers.
 
 The six counters are 32 bits wide, wrap at 2^32 and are cleared by an accepted
 START and by the core reset. BANK_STALLS counts the cycles in which a chunk

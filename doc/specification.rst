@@ -633,31 +633,37 @@ Total                    19                         25,432.3
 =======================  =====  ==================  ==============
 
 The plan estimated the standard cells at 7,000 um2, which gave a core of
-about 62,400 um2. The RTL of the second full pass synthesizes to cells that
-cover 9,795 um2 once the scan flops have replaced the plain flops, which
+about 62,400 um2. The frozen RTL of release 1.0 synthesizes to cells that
+cover 9,828 um2 once the scan flops have replaced the plain flops, which
 happens before the floorplan is sized. The core area is then
-(25,432 + 9,795) / 0.52, about 67,740 um2. The die is 1.6 times as wide as
+(25,432 + 9,828) / 0.52, about 67,810 um2. The die is 1.6 times as wide as
 it is high, with a margin of 2.16 um around the core, and the core is rounded
-to whole sites and rows. The outline that results is given below (Run f3:
-Second Full Pass, section 2). The frozen RTL alone gave a die of
-334.530 x 208.980 um (Run f2: First Full Pass, section 2).
-The floorplan check holds the utilization to 52% within 1 point and the
-aspect ratio to 1.6 within 0.1.
+to whole sites and rows. The outline of release 1.0 that results is given
+below (Run rel7: Release Run of the Closed Design, section 2.1). The
+floorplan check holds the utilization to 52% within 1 point and the aspect
+ratio to 1.6 within 0.1.
 
 ======================  ======================
 Quantity                Value
 ======================  ======================
-Core                    330.588 x 204.930 um
-Die                     334.908 x 209.250 um
+Core                    330.858 x 204.930 um
+Die                     335.178 x 209.250 um
 Utilization             52.00%
-Die aspect ratio        1.601
+Die aspect ratio        1.602
 ======================  ======================
 
-Release 1.1 keeps this outline. The spare cells of section 8.5 are placed
-after global placement, so the starting utilization of the frozen RTL stays
-52%. A spare group covers 1.66 um2, and about 70 groups cover some 116 um2
-against the 9,795 um2 of synthesized cells. The spares therefore add about 1%
-of cell area to the placed utilization, less than 0.2 points.
+From release 1.1 the outline is held at release 1.0's by the flow setting
+``DIE_SIZE``, because the ports, pins, pin order and macro places are frozen
+with it. Sized from the synthesized area, which the revision field of
+section 8.6 changes, the die moved by 0.324 um in width and 0.270 um in
+height (run m1, 334.854 x 209.520 um). The starting utilization of the
+frozen RTL remains 52%.
+
+The spare cells of section 8.5 are placed after global placement and raise
+the placed utilization inside the held outline. A group is one row of
+6.156 um and covers 1.66 um2, so the 74 groups of run m1 cover 123 um2
+against the 9,828 um2 of synthesized cells. The spares therefore add about
+1.3% of cell area and 0.18 points of placed utilization.
 
 8.2 Placement of units
 ----------------------
@@ -780,6 +786,8 @@ the spare cells and revision ties, scan stitching and the constraint check.
 Groups are placed first on a grid of bins at the reach pitch over each control
 unit's registers, then on the same grid over all cells, and then one at a
 time at the farthest uncovered point until every cell is within reach. The
+signal ports count as cells in the last two steps, because the port buffers
+and the repeaters that repair adds later stand at the die edge. The
 flow writes the groups to ``spare_groups.tsv`` in its build folder, with each
 group's centre, clock and unit.
 
@@ -828,21 +836,31 @@ where a one-gate fix costs 62.3 ps. The flow therefore holds a setup reserve
 of 65 ps on the registers of the five control units. Its constraints add the
 reserve to the clock's setup uncertainty of 35 ps at the clock pin of each of
 those registers, which then carries 100 ps. A pin's uncertainty replaces its
-clock's in OpenSTA, so the clock's own figure is counted in. Timing repair in
-the closed flow and in the kit update ECO works toward the reserve where the
-paths allow, and the run records list each control-unit endpoint that ends
-below it, with its slack. Sign-off's constraints carry no reserve.
+clock's in OpenSTA for setup and for hold, so the clock's own setup figure is
+counted in, and the clock's hold uncertainty of 8 ps is set on the same pins.
+Timing repair in the closed flow and in the kit update ECO works toward the
+reserve where the paths allow, and the run records list each control-unit
+endpoint that ends below it, with its slack. Sign-off's constraints carry no
+reserve.
 
-A fix elsewhere may find its nearest group 40 um away, where the same fix
-costs about 99 ps. No reserve is held for it, so such a fix must fit in the
-slack that its path already has.
+The reserve covers one spare gate at the planned distance on a path into a
+control-unit register, and nothing more. A fix with a detour, a fix of two
+or more gates, one that uses a slower spare such as ``AOI22x1`` or
+``XOR2x1``, and a change whose delay reaches endpoints further on must fit in
+the slack that their paths have. A fix elsewhere may find its nearest group
+40 um away, where a one-gate fix costs about 99 ps, and no reserve is held
+for it either. The sign-off of the metal-only ECO (section 13.3) judges the
+timing of every such fix.
 
 8.6 Metal revision field
 ------------------------
 
-A four-bit revision field tells the metal-only releases of the slice apart.
-Software reads it in METAL_REVISION (Cuero-LZD Interface Specification,
-section 9). The wrapper ``cuero_metal_revision`` in the ring node holds one
+A four-bit revision field numbers the metal-only revisions built on the base
+layers of release 1.1. Software reads it in METAL_REVISION (Cuero-LZD
+Interface Specification, section 9). The field reads 0 in release 1.1, as the
+unmapped address did in release 1.0, so it does not tell the two releases
+apart. They have the same function and registers, and software has no need
+to. The wrapper ``cuero_metal_revision`` in the ring node holds one
 pair of tie cells for each bit ``N`` from 0 to 3, a ``TIEHIx1`` named
 ``u_bit<N>_high`` and a ``TIELOx1`` named ``u_bit<N>_low``. Only one cell of a
 pair drives the bit, and the other's output is open. In release 1.1 every bit
@@ -1007,13 +1025,49 @@ metal-only ECO starts (section 13).
 A metal-only ECO changes the function after tape-out by reconnecting spare
 cells and revision ties in metal and vias alone, so the base masks of the
 released slice are used again. It starts from the production database, the
-final database of the kit update ECO. At the release a committed generator
-writes a digest of that database, which is committed with it. The digest holds
-each instance's name, master, origin and orientation, fillers included, and a
-hash of the GDS's base layers. The metal-only flow compares its start database
-with the digest and stops on any difference. A rebuild under another tool
-version or thread count can place a few cells elsewhere, and this check keeps
-such a rebuild from being taken for the base of the released slice.
+final database of the kit update ECO, and its GDS. Both are archived with the
+release, because a rebuild under another tool version or thread count can
+place a few cells elsewhere and is then not the taped-out base. At the
+release a committed generator writes a digest of that database and GDS, and
+the digest is committed with it.
+
+The digest has two parts. The first is the SHA-256 of a list of every
+instance, fillers, tap cells, end caps and macros included, sorted by name,
+with one line per instance that gives its name, master, origin in database
+units and orientation. The count of each class of instance is given beside
+it. The second is a hash of each base layer of the GDS. The base layers are
+every drawn layer below M1, V0 included, and they are listed below. Only
+datatype 0 is read, since the pin, label, net and blockage datatypes of these
+layers go to no mask. M1 is left out because every V1 via that the router
+places carries an M1 enclosure, so a metal-only change alters M1 too.
+
+==============================  ====================================================
+Layers                          Name and GDS layer/datatype
+==============================  ====================================================
+Well and fins                   ``well`` 1/0, ``fin`` 2/0
+Gates and gate cuts             ``Gate`` 7/0, ``Dummy`` 8/0, ``GCut`` 10/0
+Active and implants             ``Active`` 11/0, ``Nselect`` 12/0, ``Pselect`` 13/0
+Trench contact                  ``SDT`` 88/0
+Threshold layers                ``SLVT`` 97/0, ``LVT`` 98/0, ``SRAMVT`` 110/0
+Local interconnect and contact  ``LIG`` 16/0, ``LISD`` 17/0, ``V0`` 18/0
+==============================  ====================================================
+
+Each base layer is flattened over the cell hierarchy and its shapes are
+merged, so that neither the hierarchy nor the split of shapes among cells
+changes the hash. Every merged polygon is written as one line of vertices in
+database units. A rectangle is given by its four corners, and any other
+polygon counter-clockwise from its leftmost, lowest vertex, without collinear
+vertices and with its holes in sorted order. The lines are sorted, and the
+layer's hash is the SHA-256 of the sorted lines, each ended by a newline. The
+digest gives each layer's polygon count and hash. A layer absent from the GDS
+hashes as empty.
+
+The metal-only flow compares its start database and GDS with the digest and
+stops on any difference. Its final database is held to the production
+database by the frozen table of its sign-off (section 13.3). A metal-only ECO
+changes no instance and no base layer, so its final database and GDS still
+match the digest. A released metal-only ECO's final database and GDS are
+archived in the same way and become the start of the next one.
 
 13.2 Change and flow
 --------------------
