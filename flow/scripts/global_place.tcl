@@ -53,6 +53,7 @@ global_placement {*}$timing_options \
 # Spare groups and the revision field's tie cells go on legal sites of the
 # placed design, FIRM, so that detailed placement legalizes the design round
 # them. The chains are then stitched in placement order, spare flops included.
+write_db $::env(LAYOUT_BUILD)/3_1_gpl_unspared.odb
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 source $::env(SCAN_STITCH_TCL)
 

@@ -101,8 +101,20 @@ proc spare_free {index x0 x1} {
 }
 
 # The free span of the given width nearest to (x, y) in um, searched over the nearest rows and up to
-# 20 um either side; returns row index and left edge in database units
+# 20 um either side, then over 160 rows and 60 um either side, where macros leave no room nearer;
+# returns row index and left edge in database units
 proc spare_find_site {x y width} {
+  set found [spare_search_site $x $y $width 40 20]
+  if {$found eq ""} {
+    set found [spare_search_site $x $y $width 160 60]
+  }
+  if {$found eq ""} {
+    error "spare_cells: no free site near $x $y"
+  }
+  return $found
+}
+
+proc spare_search_site {x y width row_count reach} {
   set x [expr {round($x * $::spare_dbu)}]
   set y [expr {round($y * $::spare_dbu)}]
   set candidates {}
@@ -114,12 +126,12 @@ proc spare_find_site {x y width} {
   }
   set best {}
   set best_cost {}
-  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 39] {
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$row_count - 1}]] {
     lassign $candidate dy index
     lassign [lindex $::spare_rows $index] rx0 ry0 rx1 ry1 orient site
     set left [expr {$x - $width / 2}]
     set left [expr {$rx0 + (($left - $rx0) / $site) * $site}]
-    set limit [expr {20 * $::spare_dbu / $site}]
+    set limit [expr {$reach * $::spare_dbu / $site}]
     for {set step 0} {$step <= $limit} {incr step} {
       foreach sign {1 -1} {
         set x0 [expr {$left + $sign * $step * $site}]
@@ -134,9 +146,6 @@ proc spare_find_site {x y width} {
       }
       if {$best_cost ne "" && $step * $site > $best_cost} break
     }
-  }
-  if {$best eq ""} {
-    error "spare_cells: no free site near [expr {$x / double($::spare_dbu)}] [expr {$y / double($::spare_dbu)}]"
   }
   return $best
 }
@@ -246,6 +255,17 @@ foreach bterm [$spare_block getBTerms] {
                               [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]]
   }
 }
+
+# A port between macros gets its buffer on the nearest free span, so that is the point to cover
+set group_width [[spare_master $spare_tie_master$spare_vt] getWidth]
+foreach {name master pins} $spare_members {
+  incr group_width [[spare_master $master$spare_vt] getWidth]
+}
+set port_points [lmap point $port_points {
+  lassign [spare_find_site {*}$point $group_width] index x0
+  lassign [lindex $spare_rows $index] rx0 ry0 rx1 ry1
+  list [expr {($x0 + $group_width / 2.0) / $spare_dbu}] [expr {($ry0 + $ry1) / 2.0 / $spare_dbu}]
+}]
 if {[llength $port_points] == 0} {
   error "spare_cells: no placed signal port"
 }
@@ -378,6 +398,10 @@ proc spare_cover {points reach min_points clock unit} {
     set index [lsearch -exact $distances $worst]
     set centre [spare_create_group {*}[lindex $points $index] $clock $unit]
     set distances [spare_update $distances $points $centre]
+    if {[lindex $distances $index] > $reach} {
+      error [format "spare_cells: the group for (%.1f, %.1f) stands %.1f um away, over the %s um reach" \
+        {*}[lindex $points $index] [lindex $distances $index] $reach]
+    }
   }
   return $worst
 }
