@@ -79,6 +79,7 @@ ci-layout: synth
 -include flow/kit_update.mk
 -include eco/eco.mk
 -include eco/digest.mk
+-include eco/metal.mk
 -include flow/spares.mk
 -include flow/signoff.mk
 -include checks/checks.mk

@@ -20,6 +20,16 @@ SIGNOFF_ECO_VARS    = CHECK_DATABASE=$(ECO_BUILD)/6_final.odb CHECK_LOG=check_ta
                       SCAN_NETLIST=$(ECO_BUILD)/6_final.v CHECKS_BUILD=$(BUILD)/checks_sim_eco \
                       BANNED_DATABASE=$(ECO_BUILD)/6_final.odb
 
+# On a metal-only ECO's database the checks are those of the kit update ECO,
+# and the spares used and the revision are those of the change
+SIGNOFF_METAL_OUT    ?= build/signoff/metal
+SIGNOFF_METAL_CHECKS := check_targets scan-shift banned_cells_none reserve_report check_spares
+SIGNOFF_METAL_VARS    = CHECK_DATABASE=$(METAL_BUILD)/6_final.odb CHECK_LOG=check_targets_metal \
+                        RESERVE_SOURCE=$(METAL_BUILD)/6_final \
+                        SCAN_NETLIST=$(METAL_BUILD)/6_final.v CHECKS_BUILD=$(BUILD)/checks_sim_metal \
+                        BANNED_DATABASE=$(METAL_BUILD)/6_final.odb \
+                        SPARE_DATABASE=$(METAL_BUILD)/6_final.odb SPARE_LOG=$(METAL_BUILD)/logs/check_spares.log
+
 SIGNOFF_MACROS := fakeram7_64x256 fakeram_256x64 fakeram_256x128
 MACRO_VIEWS    := $(foreach macro,$(SIGNOFF_MACROS),$(LAYOUT_BUILD)/macro_views/$(macro).lib)
 BUMP_SOURCES   := signoff/cuero_lzd_bumps.toml
@@ -35,7 +45,7 @@ BUMP_SOURCES   := signoff/cuero_lzd_bumps.toml
 # failing check does not stop the others; the target fails at the end if any
 # did.
 signoff:
-	$(MAKE) -k -j 2 signoff_closed signoff_eco
+	$(MAKE) -k -j 3 signoff_closed signoff_eco signoff_metal
 
 # Every stage from synthesis to GDS is rebuilt where its inputs changed
 signoff_closed: $(LAYOUT_BUILD)/6_final.gds $(MACRO_VIEWS) bump_sources_check
@@ -51,6 +61,24 @@ signoff_eco: eco $(MACRO_VIEWS) bump_sources_check
 	signoff run signoff/cuero_lzd_eco.toml -D build=$(ECO_BUILD) -D closed=$(LAYOUT_BUILD) \
 	  -D kit=$(KIT_UPDATE_PLATFORM) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
 	for check in $(SIGNOFF_ECO_CHECKS); do $(MAKE) $$check $(SIGNOFF_ECO_VARS) || status=1; done; \
+	exit $$status
+
+# The revision change of the metal-only flow on the ECO's final database, the
+# production base, once its start matches the committed digest. The revision
+# that the spare check expects is the one that the change's bench expects.
+signoff_metal: eco $(MACRO_VIEWS) bump_sources_check
+	$(MAKE) metal_eco
+	status=0; \
+	signoff run signoff/cuero_lzd_metal.toml -D build=$(METAL_BUILD) -D design_file=$(METAL_CHANGE)/design.json \
+	  -D production=$(ECO_BUILD) -D closed=$(LAYOUT_BUILD) -D kit=$(KIT_UPDATE_PLATFORM) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_METAL_OUT) || status=1; \
+	revision=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['bench']['defines']['METAL_REVISION_EXPECTED'])" \
+	  $(METAL_CHANGE)/design.json) || exit 1; \
+	test -f $(METAL_BUILD)/spares_used.txt || { echo "signoff_metal: no spares_used.txt"; exit 1; }; \
+	for check in $(SIGNOFF_METAL_CHECKS); do \
+	  $(MAKE) $$check $(SIGNOFF_METAL_VARS) SPARE_REVISION=$$revision SPARE_USED="$$(cat $(METAL_BUILD)/spares_used.txt)" \
+	    || status=1; \
+	done; \
 	exit $$status
 
 # SRAM views without power tables, since sign-off adds the specification's
@@ -253,4 +281,4 @@ reserve_report: $(RESERVE_SOURCE).odb $(RESERVE_SOURCE).spef $(FLOW_SCRIPTS)/res
 	  $(HANDOFF_OPENROAD) -log $(dir $(RESERVE_SOURCE))logs/$(RESERVE_NAME).log \
 	  -exit $(FLOW_SCRIPTS)/reserve_report.tcl
 
-.PHONY: signoff signoff_closed signoff_eco handoff bump_sources bump_sources_check clock_report reserve_report
+.PHONY: signoff signoff_metal signoff_closed signoff_eco handoff bump_sources bump_sources_check clock_report reserve_report
