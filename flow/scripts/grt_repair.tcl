@@ -43,9 +43,20 @@ repair_timing -setup \
   -setup_margin 0 \
   -repair_tns   $::env(GRT_SETUP_REPAIR_TNS) \
   -max_passes   $::env(GRT_SETUP_REPAIR_PASSES) \
+  -skip_buffer_removal \
   -skip_last_gasp
 report_corner SS setup
 report_corner FF setup
+
+# The timing repair judges slew against the limit itself and may size a
+# driver up in place of a buffer, so the nets that it changed are brought back
+# inside the margin. Run n1 ended with one net at 352 ps at SS, over the
+# 320 ps limit, its seven loads 40 to 90 um from a BUFx24 (the kit update
+# ECO's run k5 failed sign-off on the same kind of net).
+repair_design \
+  -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin  $::env(CAP_MARGIN)
+report_corner SS slew
 
 # The margin covers the step from global-route estimates to extracted
 # parasitics after detailed placement and routing, and the few picoseconds by

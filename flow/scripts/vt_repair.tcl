@@ -113,6 +113,60 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   puts [format "ECO: pass %d, %d endpoints under the margin, %d cells swapped to SLVT" $pass [llength $paths] [dict size $chosen]]
 }
 
+# Hold at FF the other way round: on the worst hold path of each endpoint
+# under 0 the first cell whose slower twin keeps setup at SS through it at
+# the margin is swapped, one cell a path and pass. Setup repair on global
+# routes speeds up some short port paths into the reserve registers, whose
+# hold then falls by up to 13 ps from the estimate to extraction (run n1:
+# out_tready to almost_full, -1.5 ps at FF).
+proc slower_twin {master} {
+  if {[string match ICG* [$master getName]]} { return "" }
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} name] && ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $name]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+
+proc setup_slack_through {pin} {
+  set paths [find_timing_paths -path_delay max -scenes SS -through $pin -group_path_count 1]
+  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+}
+
+set hold_swaps 0
+for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
+  set paths [find_timing_paths -path_delay min -scenes FF -slack_max 0 \
+               -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {![llength $paths]} break
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin   [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set twin [slower_twin [$inst getMaster]]
+      if {$twin eq ""} continue
+      set master [$inst getMaster]
+      $inst swapMaster $twin
+      if {[setup_slack_through $pin] < $margin} {
+        $inst swapMaster $master
+        continue
+      }
+      incr count
+      break
+    }
+  }
+  if {!$count} break
+  incr hold_swaps $count
+  puts [format "ECO: hold pass %d, %d endpoints under 0 at FF, %d cells swapped to a slower threshold" \
+    $pass [llength $paths] $count]
+}
+puts "ECO: $hold_swaps hold swaps"
+
 report_corner SS repaired
 report_corner FF repaired
 report_size repaired
