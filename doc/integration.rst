@@ -95,14 +95,14 @@ figures were measured on run rel7's final database by ``make clock_report``,
 one OpenROAD session per corner, with the flow's extracted parasitics and the
 ``func`` constraints without their on-chip variation derates.
 
-============  ======  =====  =====================  =====================  =====================
-Clock         Sinks   Count  SS min / mean / max    TT min / mean / max    FF min / mean / max
-============  ======  =====  =====================  =====================  =====================
-``core_clk``  flops   10,038 439.6 / 492.2 / 544.9  317.2 / 353.5 / 402.3  243.3 / 276.8 / 323.3
-``core_clk``  SRAMs   19     411.5 / 444.1 / 465.6  297.9 / 318.3 / 331.6  231.3 / 248.4 / 259.6
-``fab_clk``   flops   282    241.2 / 249.9 / 275.7  173.2 / 179.9 / 201.8  137.2 / 142.8 / 161.7
-``ring_clk``  flops   361    117.2 / 121.0 / 123.3  84.3 / 86.9 / 89.3     65.9 / 68.0 / 70.5
-============  ======  =====  =====================  =====================  =====================
+============  ======  ======  =====================  =====================  =====================
+Clock         Sinks   Count   SS min / mean / max    TT min / mean / max    FF min / mean / max
+============  ======  ======  =====================  =====================  =====================
+``core_clk``  flops   10,038  439.6 / 492.2 / 544.9  317.2 / 353.5 / 402.3  243.3 / 276.8 / 323.3
+``core_clk``  SRAMs   19      411.5 / 444.1 / 465.6  297.9 / 318.3 / 331.6  231.3 / 248.4 / 259.6
+``fab_clk``   flops   282     241.2 / 249.9 / 275.7  173.2 / 179.9 / 201.8  137.2 / 142.8 / 161.7
+``ring_clk``  flops   361     117.2 / 121.0 / 123.3  84.3 / 86.9 / 89.3     65.9 / 68.0 / 70.5
+============  ======  ======  =====================  =====================  =====================
 
 The delays are in ps. The port budgets count from the mean over the flops,
 the mean of the table. The top's clock tree
@@ -337,7 +337,7 @@ View     File                       Corner or mode  Content
 GDS      ``cuero_lzd.gds``          none            the layout with fill, and the SRAMs as empty
                                                     cells of their names, because the kit has no
                                                     SRAM layout
-LEF      ``cuero_lzd.lef``          none            the abstract, class BLOCK, 334.908 by
+LEF      ``cuero_lzd.lef``          none            the abstract, class BLOCK, 335.178 by
                                                     209.25 um, with the signal pins on M4 and M5,
                                                     ``VDD`` and ``VSS`` on M9, and obstructions
                                                     over the whole outline on M1 to M9
@@ -372,7 +372,7 @@ the top. The model is written from the ``func`` constraints and their
 derates without ``set_driving_cell``, since the timer counts the clock port's
 driving cell into every arc. It carries the trees' insertion delay in its
 arcs and no source latency. The SRAM macros have a typical view only, which
-serves every corner (section 10). Each model states in its library comment
+serves every corner (section 11). Each model states in its library comment
 how many SRAM pins are timed from its input ports and how many of its output
 ports are timed from an SRAM, since those arcs are estimates. In the models
 written from run k6's database both counts are 0.
@@ -456,7 +456,114 @@ flow's own figures at SS on the same database (run k6). The ``shift`` slacks
 leave out the registers behind the clock gates, which OpenSTA does not time
 in that mode (section 9.1).
 
-10 Estimates
+10 Spare cells and metal-only ECOs
+==================================
+
+10.1 Spare groups
+-----------------
+
+From release 1.1 the slice carries spare cells for functional fixes in metal
+and vias alone. They stand in groups of 14 spares and one ``TIELOx1`` on one
+row, each group 6.156 um long. The members of a group are listed below. Every
+spare logic input is tied to the group's ``TIELOx1`` and every spare output is
+open. The flop's data input is tied low too, and it is clocked and scanned as
+described below.
+
+=============  =====  ==========================================================
+Cell           Count  Use
+=============  =====  ==========================================================
+``INVx2``      2      inverter
+``BUFx2``      2      buffer
+``NAND2x1``    2      two-input NAND
+``NOR2x1``     2      two-input NOR
+``AND2x2``     1      two-input AND
+``OR2x2``      1      two-input OR
+``XOR2x1``     1      two-input XOR
+``AOI22x1``    1      AND-OR-invert, 2-2
+``OAI22x1``    1      OR-AND-invert, 2-2
+``SDFHx1``     1      scan flop, on its region's clock and scan chain
+``TIELOx1``    1      tie of the group's inputs
+=============  =====  ==========================================================
+
+Run n1 placed the 76 groups listed below by the area they cover. The groups
+over a control unit stand within 20 um of each of its registers, and every
+standard cell and signal pin of the slice is within 40 um of a group. The
+flow writes each group's name, centre, clock and unit to
+``spare_groups.tsv`` in its build folder.
+
+==========================  ======  ============
+Area                        Groups  Clock
+==========================  ======  ============
+Command decoder             14      ``core_clk``
+Chunk planner               5       ``core_clk``
+Job control                 1       ``core_clk``
+Output packer               13      ``core_clk``
+Ring node                   2       ``ring_clk``
+Rest of the slice           41      ``core_clk``
+Total                       76
+==========================  ======  ============
+
+The logic spares and tie cells are ``dont_touch`` and FIRM. The spare flop
+ends its group's row and is left PLACED and free of ``dont_touch``, because
+the clock tree builder and the chain's buffering must reach it, so timing
+repair may size it up. Each spare flop is stitched into its clock's chain
+(section 8), so the 76 spare flops lengthen the chains by one flop each.
+
+10.2 Metal revision field
+-------------------------
+
+METAL_REVISION (Cuero-LZD Interface Specification, section 9) reads the
+four-bit metal revision. Each bit comes from a pair of tie cells,
+``u_ring_node.u_metal_revision.u_bit<N>_high`` (``TIEHIx1``) and
+``u_bit<N>_low`` (``TIELOx1``), placed FIRM beside the ring node's read
+multiplexer, with only one cell of the pair connected. Release 1.1 reads 0.
+A metal-only ECO moves a bit's net from one cell of its pair to the other, and
+each released metal-only ECO must raise the field.
+
+10.3 Production base and digest
+-------------------------------
+
+The production database is the final database of the kit update ECO, which
+also gives the hand-off views of section 9. Its database and GDS are archived
+with the release, because a rebuild with another tool version or thread count
+may place cells elsewhere and is then not the taped-out base.
+``eco/production_digest.txt`` holds the digest of that database and GDS,
+written at the release by ``make production_digest`` (generator
+``eco/production_digest.tcl``, with ``eco/gds_base_layers.py`` for the GDS).
+It gives each instance's name, master, origin and orientation, fillers
+included, as one SHA-256, and one hash for each GDS layer below M1, V0
+included. ``make production_digest_check`` compares a database and GDS with
+it and lists every instance or layer that differs.
+
+10.4 Metal-only ECO procedure
+-----------------------------
+
+A change is a folder that holds a patch of the RTL and testbench, a
+gate-level change list and the design file of its sign-off. ``make metal_eco
+METAL_CHANGE=<folder>`` then runs the steps below in ``build/metal/<name>``.
+
+1. The start database and GDS (by default ``build/eco/6_final``) are checked
+   against the committed digest, and nothing is built when they differ.
+2. The RTL and testbench are copied and patched, and the patched RTL is
+   synthesized with the closed flow's settings. That netlist is the
+   sign-off's reference for equivalence.
+3. The change list is applied to the start database. Each new gate is taken
+   from the nearest free spare of its function, and only pins are
+   reconnected. The touched nets are then routed again incrementally at the
+   kit update's capacitance.
+4. Every instance's master, origin and orientation is compared with the
+   start, fillers included, and the stage fails on any difference. The final
+   database, netlist, DEF and GDS are written.
+
+``signoff run signoff/cuero_lzd_metal.toml`` then judges the result against
+the kit update's limits, with the change's own design file, the patched RTL
+as reference and the frozen check of the base layers, ports, pins, pin order
+and outline against the production database. A change is qualified when
+that run ends SIGNOFF PASS. The final database and GDS of a released
+metal-only ECO are archived as the production base was, and they become the
+start of the next one.
+
+11 Estimates
 ============
 
 The SRAM macros have only a typical timing view. Paths into and out of them

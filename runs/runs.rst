@@ -302,6 +302,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,217
      - closed flow of release 1.1 with 74 spare groups and the 65 ps reserve (flow constraints); 0 DRT markers; every control-unit input at or above the reserve on the extracted final database; hold is the flow's own FF figure, not sign-off's; die 334.854 x 209.520 um against 335.178 x 209.250 um in release 1.0, so the outline is not yet held; no sign-off run
+   * - n1
+     - 1565959
+     - final, GDS
+     - +6.9
+     - 0
+     - -1.5
+     - 0
+     - 1
+     - 37,269
+     - closed flow of release 1.1 on release 1.0's held outline, 76 spare groups (ports covered); flow's own figures with the reserve; 5 pins over the 320 ps slew limit on one net, hold -1.5 ps at FF (out_tready to almost_full), 1 M1 spacing marker after 60 router iterations; not a release candidate; sign-off stopped after placement and equivalence passed; kit update ECO run on it
    * - rel9
      - 5374e1e
      - final, sign-off
@@ -424,4 +434,6 @@ Commit     Change                                                      Reason
 9235e1f    merge loop narrowed and the output packer fed from a        run f4's 62 failing
            registered copy of the merge (prepared at 6c25717,          endpoints at sign-off,
            placed in run p6), far-match latency 14 cycles              all in the merge loop
+8a73da7    metal revision field: four tie-cell pairs in the ring       release 1.1 (spares and
+           node, read at address 0x00C, revision 0                     metal-only ECOs)
 =========  ==========================================================  =========================

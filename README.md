@@ -8,12 +8,13 @@ to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 
 
 ![Floorplan of the placed slice](doc/layout.png)
 
-The picture shows the placed slice of run rel7 (commit 53b14b8), whose placement runs f5 and f6 gave too. The sixteen history banks stand
+The picture shows the placed slice of run n1 (commit 1565959, release 1.1 in progress) with its 76 spare groups (white
+squares) and the metal revision ties (black) beside the ring node. The sixteen history banks stand
 in two wings (even banks west, odd banks east) with their read registers in the wings' pin channels, and the literal,
 command and offset buffer macros stand at the north edge. The standard cells are coloured by unit, and the 280
 registers of the fabric stage (magenta) sit 45 um east of the centre at mid-height. Synthesis keeps hierarchical names on flops
 only, so each other cell takes the unit of the flops that it drives. Ticks outside the outline mark the pins by
-interface. `doc/layout_routed.png` shows the signal routing of run rel7b's GDS (the closed design as signed off), one panel for each layer from M2 to M7,
+interface. Release 1.0 (run rel7) has the same floorplan without the spares. `doc/layout_routed.png` shows the signal routing of run rel7b's GDS (the closed design as signed off), one panel for each layer from M2 to M7,
 with the power rails and straps left out. Both pictures are generated files, which `make layout_picture` and
 `make routed_picture` write to the build folder.
 
@@ -41,11 +42,33 @@ put it at 353 ps. Commit 6f59227 keeps every buffer of the closed flow and repai
 margin again after the timing repair; the route stage then read no slew violator, and the sign-off's worst slew is
 274.5 ps. The hand-off views are built from run k6's ECO database and each read back.
 
-Run rel9 ran `make signoff SIGNOFF_ARGS=--record`, one command, from a clean clone of commit 5374e1e (the code of
-6f59227) with an empty build folder. Its closed flow gave a final netlist and DEF byte for byte those of runs rel7b and
-rel8, its sign-off of `cuero_lzd` ended SIGNOFF PASS with 28 checks passed, its `--record` left `runs/signoff.csv`
-unchanged, and the project's checks passed. The same command's ECO round and `cuero_lzd_eco` sign-off were still
-running when this README landed; run rel8 gives their verdict.
+Run rel9 ran `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 5374e1e (the code of 6f59227) with
+an empty build folder. Its closed flow gave a final netlist and DEF byte for byte those of runs rel7b and rel8, and its
+sign-off of `cuero_lzd` ended SIGNOFF PASS with 28 checks passed. The record of release 1.0's check in issue 16 gives
+the whole command: a clean clone of commit d5fd484 with an empty build folder ran one `make signoff` on 15 cores in
+4 h 45 min (peak 21.4 GB), with `cuero_lzd` SIGNOFF PASS (28 passed), `cuero_lzd_eco` SIGNOFF PASS (29 passed) and the
+project's checks passing.
+
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 adds spare cells, a metal revision field and a metal-only ECO flow (issue 16; Cuero-LZD Specification,
+sections 8.5, 8.6 and 13). Release 1.0's figures above stay those of `v1.0`. What stands at commit 1565959 and later:
+
+| Item | State | Run, commit |
+|---|---|---|
+| Metal revision field, METAL_REVISION at 0x00C | in the RTL, reads 0; bench 17 of 17 with the expected value from the design file | commit 8a73da7 |
+| Spare groups | 76 groups, 1,064 spares and 76 tie cells, 1.17% of 91,041 logic cells; farthest control-unit register 19.8 um, farthest cell or port 39.7 um | n1, 1565959 |
+| Spare check (`make check_spares`) | 26 of 26 items pass on n1's global placement and in CI; on run m1's database it failed reach on one repeater (45.5 um), which the port coverage fixed | n1, 1565959; ci1, 659e414 |
+| Outline | held at release 1.0's 335.178 x 209.250 um, starting utilization 52.01% | n1, 1565959 |
+| Closed design | flow figures: setup +6.9 ps at SS, hold -1.5 ps at FF, 5 pins over the slew limit, 1 routing marker; not signed off | n1, 1565959 |
+| Metal-only flow (`make metal_eco`) | written, change lists checked on placed databases; not yet run on a routed database of this design | commit 659e414 |
+| Sign-off of `cuero_lzd`, `cuero_lzd_eco`, `cuero_lzd_metal` | open | |
+
+Run n1's closed database is not a release candidate (runs/n1_held_outline_closed_flow.rst). The setup repair on
+global routes now keeps every buffer and is followed by an electrical repair, and the threshold stage after detailed
+routing also repairs hold at FF by swaps to slower thresholds. The next closed run takes those fixes, then the kit
+update ECO, the production digest, both test changes of the metal-only flow and the three sign-offs follow, before the
+release run and the tag `v1.1`.
 
 ## Targets and results
 
