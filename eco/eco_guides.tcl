@@ -22,8 +22,15 @@ if {![grt::have_routes]} {
 set guided   0
 set guides   0
 set unguided {}
+set single   0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+
+  # The open outputs of the revision ties are nets of one pin with nothing to route
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    incr single
+    continue
+  }
   set count [llength [$net getGuides]]
   if {$count == 0} {
     lappend unguided [$net getName]
@@ -32,7 +39,8 @@ foreach net [[ord::get_db_block] getNets] {
     incr guides $count
   }
 }
-puts [format "Guides repaired: %d signal nets with %d guides, %d without" $guided $guides [llength $unguided]]
+puts [format "Guides repaired: %d signal nets with %d guides, %d without, %d of one pin" \
+  $guided $guides [llength $unguided] $single]
 if {[llength $unguided] > 0} {
   error "[llength $unguided] signal nets have no guides, first [lindex $unguided 0]"
 }
