@@ -9,6 +9,11 @@ read_sdc $::env(LAYOUT_SDC)
 set_layout_parasitics
 apply_dont_use
 
+# NAND5xp2 draws its output 9 nm from its west edge, where an abutting cell's
+# pin left an M1 spacing marker that the router could not clear (run n1), so
+# it keeps one free site on that side
+set_placement_padding -masters {NAND5xp2_ASAP7_75t_*} -left 1
+
 set block   [ord::get_db_block]
 set reports $::env(LAYOUT_BUILD)/reports
 

@@ -22,6 +22,9 @@ proc load_stage {odb} {
   set_propagated_clock [all_clocks]
   set_layout_parasitics
   apply_dont_use
+
+  # Detailed placement keeps one free site west of each NAND5xp2 (see place.tcl)
+  set_placement_padding -masters {NAND5xp2_ASAP7_75t_*} -left 1
 }
 
 # The platform gives the M8 and M9 power straps no resistance, which stops the
