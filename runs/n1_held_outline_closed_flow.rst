@@ -107,6 +107,46 @@ detailed route follows from the changed repair in any case.
 The closed database fails on slew and hold in the flow's own report and has
 one routing marker, so it is not a candidate for release. The sign-off run
 of ``cuero_lzd`` was started and stopped after its placement (4 of 4) and
-equivalence (6 of 6) checks. The kit update ECO ran on this database to
-qualify the ECO with the spares and to give the metal-only flow a routed
-start (section 6).
+equivalence (6 of 6) checks. No own check ran on the final database.
+
+6 Kit Update ECO and Run n2
+===========================
+
+The kit update ECO ran on this database to qualify it with the spares. Its
+swap and repair stages passed, and its guide stage stopped::
+
+    Error: eco_guides.tcl, 38 4 signal nets have no guides, first u_ring_node.u_metal_revision.tie_high\[0\]
+
+The open cell of each revision pair drives a net of one pin, which has
+nothing to route. Such nets are now counted apart (commit 99230f4), and the
+restarted stage passed::
+
+    Guides repaired: 107685 signal nets with 1074105 guides, 0 without, 4 of one pin
+
+Its detailed route reached 6,041 markers after iteration 1 and was then
+stopped by the kernel's out-of-memory killer at 20.2 GB, with the metal-only
+trial of section 7 (21.3 GB) and two flow runs beside it. It was not run
+again, since this database is not a release candidate.
+
+Run n2 took the fixes of commit 8d62f92 from this run's global route, in a
+separate checkout. The second electrical repair on global routes found 19
+nets over the margin and buffered them with 25 cells, and the stage's final
+report lists no slew violator::
+
+    [INFO RSZ-0034] Found 19 slew violations.
+    [INFO RSZ-0038] Inserted 25 buffers in 19 nets.
+    Timing repaired SS: setup WNS -32.7 ps, TNS -1614.4 ps, hold WNS 19.3 ps
+    Timing repaired FF: setup WNS 218.1 ps, TNS 0.0 ps, hold WNS 11.4 ps
+
+Its detailed route kept the same marker between the same two nets, because
+the placement was this run's::
+
+    violation type: Metal Spacing
+        srcs: net:_080846_ net:_080861_
+        bbox = (253.6750, 179.8830) - (253.6920, 179.8840) on Layer M1
+
+The two nets are the outputs of ``_158355_`` (``MAJIxp5``) and the abutting
+``_158340_`` (``NAND5xp2``). ``NAND5xp2`` draws its output 9 nm from its
+west edge. Detailed placement now keeps one free site west of each of its 88
+instances (commit 903b84d), and run n3 starts from this run's global
+placement with every fix. Run n2 was stopped during its threshold stage.

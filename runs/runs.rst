@@ -311,7 +311,17 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 1
      - 37,269
-     - closed flow of release 1.1 on release 1.0's held outline, 76 spare groups (ports covered); flow's own figures with the reserve; 5 pins over the 320 ps slew limit on one net, hold -1.5 ps at FF (out_tready to almost_full), 1 M1 spacing marker after 60 router iterations; not a release candidate; sign-off stopped after placement and equivalence passed; kit update ECO run on it
+     - closed flow of release 1.1 on release 1.0's held outline, 76 spare groups (ports covered); flow's own figures with the reserve; 5 pins over the 320 ps slew limit on one net, hold -1.5 ps at FF (out_tready to almost_full), 1 M1 spacing marker after 60 router iterations; not a release candidate; sign-off stopped after placement and equivalence passed; kit update ECO stopped at guides (one-pin revision nets, fixed in 99230f4), then out of memory in its detailed route
+   * - n2
+     - 8d62f92
+     - detailed route
+     - -32.7
+     - -1.61
+     - +11.4
+     - 0
+     - 1
+     - -
+     - n1's global route with the slew repair after setup repair (19 nets, 25 buffers, no slew violator left on global routes) and the hold swaps; figures are the repair stage's on global routes; the same M1 marker as n1 (NAND5xp2 output 9 nm from its west edge, padded in 903b84d); stopped in the threshold stage
    * - rel9
      - 5374e1e
      - final, sign-off

@@ -60,13 +60,14 @@ sections 8.5, 8.6 and 13). Release 1.0's figures above stay those of `v1.0`. Wha
 | Spare groups | 76 groups, 1,064 spares and 76 tie cells, 1.17% of 91,041 logic cells; farthest control-unit register 19.8 um, farthest cell or port 39.7 um | n1, 1565959 |
 | Spare check (`make check_spares`) | 26 of 26 items pass on n1's global placement and in CI; on run m1's database it failed reach on one repeater (45.5 um), which the port coverage fixed | n1, 1565959; ci1, 659e414 |
 | Outline | held at release 1.0's 335.178 x 209.250 um, starting utilization 52.01% | n1, 1565959 |
-| Closed design | flow figures: setup +6.9 ps at SS, hold -1.5 ps at FF, 5 pins over the slew limit, 1 routing marker; not signed off | n1, 1565959 |
+| Closed design | flow figures: setup +6.9 ps at SS, hold -1.5 ps at FF, 5 pins over the slew limit, 1 routing marker; not signed off. Run n2 (8d62f92) cleared the slew on global routes and kept the marker; run n3 (903b84d) was running from placement when this landed | n1, 1565959; n2, 8d62f92 |
 | Metal-only flow (`make metal_eco`) | written, change lists checked on placed databases; not yet run on a routed database of this design | commit 659e414 |
 | Sign-off of `cuero_lzd`, `cuero_lzd_eco`, `cuero_lzd_metal` | open | |
 
 Run n1's closed database is not a release candidate (runs/n1_held_outline_closed_flow.rst). The setup repair on
-global routes now keeps every buffer and is followed by an electrical repair, and the threshold stage after detailed
-routing also repairs hold at FF by swaps to slower thresholds. The next closed run takes those fixes, then the kit
+global routes now keeps every buffer and is followed by an electrical repair, the threshold stage after detailed
+routing also repairs hold at FF by swaps to slower thresholds, and detailed placement keeps a free site west of each
+`NAND5xp2`, whose output pin caused n1's and n2's one routing marker. The next closed run takes those fixes, then the kit
 update ECO, the production digest, both test changes of the metal-only flow and the three sign-offs follow, before the
 release run and the tag `v1.1`.
 
