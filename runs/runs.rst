@@ -322,6 +322,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 1
      - -
      - n1's global route with the slew repair after setup repair (19 nets, 25 buffers, no slew violator left on global routes) and the hold swaps; figures are the repair stage's on global routes; the same M1 marker as n1 (NAND5xp2 output 9 nm from its west edge, padded in 903b84d); stopped in the threshold stage
+   * - mt1
+     - 903b84d
+     - metal-only trial
+     - +6.9
+     - 0
+     - -1.5
+     - -
+     - 1
+     - -
+     - revision change 0 to 1 on a copy of n1's closed routed database with the kit's own views, digest skipped; 2 nets rerouted, 25 other nets' wires changed by the router; every one of 1,084,694 instances kept its master, origin and orientation; the one marker is n1's own; 1 h 12 min at 4 threads, 21.5 GB; no sign-off
    * - rel9
      - 5374e1e
      - final, sign-off
