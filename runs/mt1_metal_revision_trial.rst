@@ -63,8 +63,28 @@ the frozen check and the sign-off's timing, not the change list, bound what
 a metal-only change alters. The trial's start had one routing marker, which
 the router kept; the production database must have none.
 
-4 Not Run
+4 Digest
+========
+
+A digest of the trial's start and of run n1's GDS was written to a scratch
+file by ``make production_digest`` in 4 min 8 s. The metal-only result
+matched it, instances and all 15 base layers::
+
+    Production digest: 1084694 instances and 15 base layers written to .../check_final/production_digest.txt
+    Production digest: .../rev/6_final.odb and .../rev/6_final.gds match .../digest.txt
+
+A copy of the start with one filler (``FILLER_0_2``) moved by one site
+failed the check::
+
+    Differs: instance_sha256 is 5408a65b...c4ab in production, 95e8e8fe...1f19 in the database
+    Error: production_digest.tcl, 199 .../moved.odb and build/cuero_lzd/6_final.gds differ from the production digest .../digest.txt in 1 lines
+
+The failing check could not name the moved filler, because the full
+instance list of the scratch digest was not where the check looks for it.
+
+5 Not Run
 =========
 
-No sign-off ran, the digest check was skipped, and the spare-gate change
-was not applied. The production database of release 1.1 does not exist yet.
+No sign-off ran, and the spare-gate change was not applied. The production
+database of release 1.1 does not exist yet, so the committed digest is not
+written.
