@@ -78,8 +78,8 @@ ECO_SETTINGS_6_gds    = $(SETTINGS_6_gds)
 # The updated kit is built before its report's hash is taken
 $(ECO_BUILD)/%.inputs: FORCE $(KIT_UPDATE_REPORT)
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ md5sum $(ECO_INPUTS_$*); echo '$(ECO_SETTINGS_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { md5sum $(ECO_INPUTS_$*); echo '$(ECO_SETTINGS_$*)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PRECIOUS: $(ECO_BUILD)/%.inputs
 

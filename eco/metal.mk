@@ -55,8 +55,8 @@ METAL_SETTINGS_6_gds     = $(SETTINGS_6_gds)
 # never rebuilds the production database for this flow
 $(METAL_BUILD)/%.inputs: FORCE $(KIT_UPDATE_REPORT)
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ md5sum $(METAL_INPUTS_$*); echo '$(METAL_SETTINGS_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { md5sum $(METAL_INPUTS_$*); echo '$(METAL_SETTINGS_$*)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PRECIOUS: $(METAL_BUILD)/%.inputs
 

@@ -99,10 +99,11 @@ SETTINGS_3_1_gpl        = $(SPARE_REACH) $(SPARE_UNIT_REACH) $(PLACE_DENSITY) $(
 INPUTS_3_place         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/place.tcl
 SETTINGS_3_place        = $(SETTINGS_3_1_gpl)
 
+# Each make writes its own temporary file, as for the synthesis stamp
 $(LAYOUT_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ md5sum $(INPUTS_$*); echo '$(SETTINGS_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { md5sum $(INPUTS_$*); echo '$(SETTINGS_$*)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PRECIOUS: $(LAYOUT_BUILD)/%.inputs
 

@@ -36,11 +36,12 @@ synth: $(CUERO_BUILD)/1_synth.v $(CUERO_BUILD)/1_synth.sdc
 
 # Content stamp
 # The stamp is rewritten only when a checksum changes, so a fresh checkout or a touched file does not resynthesize.
+# Each make writes its own temporary file: makes that run side by side in one checkout (the sign-off's
+# checks beside the ECO) once shared one and wrote a stamp with a line twice, which started synthesis again.
 $(CUERO_BUILD)/synth_inputs.sha256: cuero-synth-force
 	@mkdir -p $(@D)
-	@sha256sum $(CUERO_SYNTH_INPUTS) > $@.new
-	@yosys -V >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(CUERO_SYNTH_INPUTS); yosys -V; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ORFS keys its own rebuilds on time stamps and not on the don't-use list, so each run starts clean.
 $(CUERO_BUILD)/1_synth.v $(CUERO_BUILD)/1_synth.sdc &: $(CUERO_BUILD)/synth_inputs.sha256
