@@ -31,12 +31,15 @@ detailed_route \
   -output_drc           $reports/4_route_drc.rpt \
   -drc_report_iter_step 4 \
   -verbose              1
+set violations [drt::detailed_route_num_drvs]
+puts "Router violations: $violations"
+
+# The router's checker on the routed database, and the nets of its markers
+# routed again (see route_setup.tcl)
+set markers [reroute_markers 4_route]
 
 # The database is written before extraction, which drops the router's patches
 write_db $eco_build/4_route.odb
-
-set violations [drt::detailed_route_num_drvs]
-puts "Router violations: $violations"
 
 set antenna_nets [check_antennas -report_file $reports/4_route_antennas.rpt]
 puts "Antenna violations: $antenna_nets nets"
@@ -59,4 +62,7 @@ check_against_closed extracted
 
 if {$violations > 0} {
   puts "eco_detail_route: $violations router violations remain, see $reports/4_route_drc.rpt"
+}
+if {$markers > 0} {
+  puts "eco_detail_route: $markers markers of the router's checker remain on the routed database, see $reports"
 }

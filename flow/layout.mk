@@ -48,9 +48,11 @@ export FABRIC_OFFSET := 45
 # from any register of the five control units, to the centre of its nearest
 # spare group. The control units' reach sets the setup reserve that the flow
 # SDC holds on their registers (specification, Floorplan, spare cells and
-# setup reserve).
+# setup reserve). The groups also cover a grid of the free sites at the pitch
+# in um, within the reach less the pitch.
 export SPARE_REACH      := 40
 export SPARE_UNIT_REACH := 20
+export SPARE_SITE_PITCH := 4
 
 # Placement
 export PLACE_DENSITY           := 0.55
@@ -91,7 +93,7 @@ SETTINGS_2_3_pdn        = $(MACRO_HALO)
 
 INPUTS_3_1_gpl         := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(SCAN_STITCH_TCL) $(FLOW_SCRIPTS)/global_place.tcl \
                           $(FLOW_SCRIPTS)/spare_cells.tcl
-SETTINGS_3_1_gpl        = $(SPARE_REACH) $(SPARE_UNIT_REACH) $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
+SETTINGS_3_1_gpl        = $(SPARE_REACH) $(SPARE_UNIT_REACH) $(SPARE_SITE_PITCH) $(PLACE_DENSITY) $(PLACE_TIMING_OVERFLOW) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
                           $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                           $(FANOUT_LIMIT) $(FANOUT_LEAF_LOADS) $(FANOUT_BRANCH_LOADS) \
                           $(if $(filter 0,$(GPL_TIMING_DRIVEN)),untimed)

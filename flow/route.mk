@@ -28,6 +28,12 @@ export CTS_GATE_EARLY_LIMIT := 25
 export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
 export CTS_GATE_DELAY_STEPS := 6
 
+# A port register later than sign-off's window (5% of the period after its
+# clock's mean arrival) less this margin, in ps, takes its clock one level up
+# the tree, for at most CTS_PORT_STEPS passes (see cts.tcl)
+export CTS_PORT_MARGIN := 10
+export CTS_PORT_STEPS  := 3
+
 # Clock pin slew at SS, in ps, that a clock gate or buffer is sized up to meet
 # on estimated wires, with room under the 60 ps allowed at TT for extraction
 export CTS_CLOCK_SLEW_TARGET := 60
@@ -68,6 +74,11 @@ export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_route)
 
 # Detailed routing and fill
 export DETAILED_ROUTE_ITERATIONS := 64
+
+# Rounds in which the nets of the router checker's markers on the routed
+# database are routed again (see route_setup.tcl)
+export DRC_REROUTE_PASSES := 2
+
 export FILL_CELLS                := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Stream out: the kit's cell layouts; the SRAM macros have none and stay as
@@ -86,7 +97,7 @@ GDS_EMPTY_CELLS := fakeram.*
 INPUTS_4_cts    := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/cts.tcl
 SETTINGS_4_cts   = $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUFFER) $(CTS_CLOCK_SLEW_TARGET) \
                    $(CTS_LEAF_SPAN) $(CTS_LEAF_GROUP) $(CTS_LEAF_BUFFER) $(CTS_GATE_EARLY_LIMIT) \
-                   $(CTS_DELAY_BUFFER) $(CTS_GATE_DELAY_STEPS) \
+                   $(CTS_DELAY_BUFFER) $(CTS_GATE_DELAY_STEPS) $(CTS_PORT_MARGIN) $(CTS_PORT_STEPS) \
                    $(SETUP_REPAIR_TNS) \
                    $(SETUP_REPAIR_PASSES) $(HOLD_MARGIN) $(SETTINGS_3_1_gpl)
 
@@ -102,7 +113,7 @@ SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT
                       $(SETTINGS_5_1_grt)
 
 INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl
-SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(SETTINGS_3_1_gpl)
+SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(DRC_REROUTE_PASSES) $(SETTINGS_3_1_gpl)
 
 INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(SETTINGS_3_1_gpl)

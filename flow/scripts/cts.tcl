@@ -487,6 +487,91 @@ dict for {clock corners} $register_arrivals {
 }
 close $report
 
+# -----------------------------------------------------------------------------
+# Late port registers
+# -----------------------------------------------------------------------------
+
+# The builder balances the tree without regard to the ports. In run n3 it
+# clocked 9 port registers more than the window after the mean at SS, among
+# them the spare flop at the start of chain 0 in the die's south-west corner,
+# and sign-off failed port skew on two of them after routing (76.4 ps at SS,
+# 65.0 ps at TT). A port register later than the window less CTS_PORT_MARGIN
+# at a corner takes its clock from the input of its leaf's buffer, one level
+# up the tree a pass, never past a clock gate: a buffer's delay earlier, with
+# the gating and the clock as they were. No cell is added or moved.
+proc register_arrivals_now {} {
+  set found {}
+  sta::worst_slack_cmd max
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      dict for {corner time} $corners {
+        dict set found $clock $corner $name [list $time $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# {name {clock corner offset iterm}} of the port registers later than the limit
+proc late_port_registers {port_registers margin} {
+  set late {}
+  dict for {clock corners} [register_arrivals_now] {
+    set limit [expr {0.05 * [get_property [get_clocks $clock] period] - $margin}]
+    dict for {corner entries} $corners {
+      set total 0.0
+      dict for {name entry} $entries { set total [expr {$total + [lindex $entry 0]}] }
+      set mean [expr {$total / [dict size $entries]}]
+      dict for {name entry} $entries {
+        lassign $entry time iterm
+        set offset [expr {$time - $mean}]
+        if {![dict exists $port_registers $name] || $offset <= $limit} continue
+        if {![dict exists $late $name] || $offset > [lindex [dict get $late $name] 2]} {
+          dict set late $name [list $clock $corner $offset $iterm]
+        }
+      }
+    }
+  }
+  return $late
+}
+
+set port_margin [expr {$::env(CTS_PORT_MARGIN) * 1e-12}]
+set port_moves 0
+for {set pass 0} {$pass < $::env(CTS_PORT_STEPS)} {incr pass} {
+  set late [late_port_registers $port_registers $port_margin]
+  if {![dict size $late]} break
+  set moved {}
+  dict for {name entry} $late {
+    lassign $entry clock corner offset iterm
+    set net    [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set parent [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    lappend moved [format "%s (%s %s %+.1f ps) from %s to %s" $name $clock $corner \
+      [sta::time_sta_ui $offset] [$net getName] [$parent getName]]
+  }
+  if {![llength $moved]} break
+  incr port_moves [llength $moved]
+  foreach line $moved { puts "Late port register: pass $pass, $line" }
+  estimate_parasitics -placement
+}
+set late [late_port_registers $port_registers $port_margin]
+puts "Late port registers: $port_moves clock pins moved up the tree, [dict size $late] still later than the window less [sta::time_sta_ui $port_margin] ps"
+set report [open $reports/4_cts_clock.rpt a]
+puts $report "Late port registers: $port_moves clock pins moved up the tree, [dict size $late] still later than the window less [sta::time_sta_ui $port_margin] ps"
+dict for {name entry} $late {
+  lassign $entry clock corner offset iterm
+  puts $report [format "  %s %s %s %+.1f ps from the mean" $name $clock $corner [sta::time_sta_ui $offset]]
+}
+close $report
+
 foreach corner {SS FF} {
   report_clock_skew -setup -scenes $corner >> $reports/4_cts_clock.rpt
   report_clock_skew -hold  -scenes $corner >> $reports/4_cts_clock.rpt

@@ -22,12 +22,15 @@ detailed_route \
   -output_drc           $reports/5_3_route_drc.rpt \
   -drc_report_iter_step 4 \
   -verbose              1
+set violations [drt::detailed_route_num_drvs]
+puts "Router violations: $violations"
+
+# The router's checker on the routed database, and the nets of its markers
+# routed again (see route_setup.tcl)
+set markers [reroute_markers 5_3_route]
 
 # The database is written before extraction, which drops the router's patches
 write_db $::env(LAYOUT_BUILD)/5_3_route.odb
-
-set violations [drt::detailed_route_num_drvs]
-puts "Router violations: $violations"
 
 set antenna_nets [check_antennas -report_file $reports/5_3_route_antennas.rpt]
 puts "Antenna violations: $antenna_nets nets"
@@ -50,4 +53,7 @@ write_timing_report $reports/5_3_route_timing.rpt
 
 if {$violations > 0} {
   puts "detail_route: $violations router violations remain, see $reports/5_3_route_drc.rpt"
+}
+if {$markers > 0} {
+  puts "detail_route: $markers markers of the router's checker remain on the routed database, see $reports"
 }

@@ -126,3 +126,58 @@ proc write_timing_report {file} {
     report_check_types -scenes $corner -violators -max_slew -max_capacitance -max_fanout >> $file
   }
 }
+
+# -----------------------------------------------------------------------------
+# Routing markers after the router
+# -----------------------------------------------------------------------------
+
+# In run n3 the router ended with no violation, and its own checker, run on
+# the written database, found four M1 spacing markers: two A2O1A1Ixp33
+# outputs beside the wires to their C pins, present from the routed database
+# on and failed by sign-off's routing check. Each routing stage therefore
+# checks the routed database over the whole die, routes the signal nets of
+# each marker again from new incremental guides, and checks again, at most
+# DRC_REROUTE_PASSES times. It returns the markers left; the stage reports
+# them and sign-off judges them.
+proc drc_markers {name file} {
+  set block [ord::get_db_block]
+  file delete $file
+  drt::check_drc -output_file $file -marker_name $name
+  set category [$block findMarkerCategory $name]
+  set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  set nets {}
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net_name 1
+      }
+    }
+    close $channel
+  } elseif {$count > 0} {
+    error "drc_markers: $count markers and no report in $file"
+  }
+  return [list $count [dict keys $nets]]
+}
+
+proc reroute_markers {stage} {
+  set block   [ord::get_db_block]
+  set reports $::env(LAYOUT_BUILD)/reports
+  for {set pass 0} {1} {incr pass} {
+    lassign [drc_markers ${stage}_check_$pass $reports/${stage}_check_$pass.rpt] count nets
+    puts [format "Check  %-8s: pass %d, %d markers on the routed database, %d signal nets in them" \
+      $stage $pass $count [llength $nets]]
+    if {$count == 0 || [llength $nets] == 0 || $pass >= $::env(DRC_REROUTE_PASSES)} {
+      return $count
+    }
+    global_route -start_incremental
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "Check  $stage: routing again [join $nets {, }]"
+    end_incremental_route ${stage}_check $reports/${stage}_check_congestion.rpt
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  }
+}

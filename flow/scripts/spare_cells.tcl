@@ -419,6 +419,45 @@ set worst [spare_cover [concat $cell_points $port_points] $spare_reach 50 core_c
 puts [format "spare_cells: %-28s %4d cells and %d ports, %2d groups, farthest cell or port %.1f um" \
   "standard-cell area" [llength $cell_points] [llength $port_points] [expr {[llength $groups] - $before}] $worst]
 
+# Every placeable site too, on a grid of SPARE_SITE_PITCH um: the repairs and the tree add buffers where global
+# placement has no cell, and in run n3 two repeaters at the west edge, beside bank 0's macro, stood 44.8 um
+# from their nearest group. Each grid point on a row and outside the macros is covered within the reach less
+# the pitch, so that every site is within about the reach. Blockages count as free, since buffers may stand in
+# soft ones.
+set site_pitch $::env(SPARE_SITE_PITCH)
+set macro_boxes {}
+foreach inst [$spare_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set site_points {}
+set row_height [expr {[lindex $spare_rows 0 3] - [lindex $spare_rows 0 1]}]
+set row_step [expr {max(1, int(round($site_pitch * $spare_dbu / $row_height)))}]
+set x_step [expr {round($site_pitch * $spare_dbu)}]
+for {set index [expr {$row_step / 2}]} {$index < [llength $spare_rows]} {incr index $row_step} {
+  lassign [lindex $spare_rows $index] rx0 ry0 rx1 ry1
+  set y [expr {($ry0 + $ry1) / 2}]
+  for {set x [expr {$rx0 + $x_step / 2}]} {$x < $rx1} {incr x $x_step} {
+    set inside 0
+    foreach box $macro_boxes {
+      lassign $box mx0 my0 mx1 my1
+      if {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend site_points [list [expr {double($x) / $spare_dbu}] [expr {double($y) / $spare_dbu}]]
+    }
+  }
+}
+set before [llength $groups]
+set worst [spare_cover $site_points [expr {$spare_reach - $site_pitch}] [llength $site_points] core_clk all]
+puts [format "spare_cells: %-28s %4d grid points of %s um, %2d groups, farthest point %.1f um" \
+  "free sites" [llength $site_points] $site_pitch [expr {[llength $groups] - $before}] $worst]
+
 set spare_count [expr {[llength $groups] * [expr {[llength $spare_members] / 3}]}]
 puts [format "spare_cells: %d groups, %d spare cells and %d tie cells, %.2f%% of %d logic cells" \
   [llength $groups] $spare_count [llength $groups] [expr {100.0 * $spare_count / [llength $cell_points]}] \
