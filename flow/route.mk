@@ -76,8 +76,9 @@ export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_route)
 export DETAILED_ROUTE_ITERATIONS := 64
 
 # Rounds in which the nets of the router checker's markers on the routed
-# database are routed again (see route_setup.tcl)
+# database, on these layers, are routed again (see route_setup.tcl)
 export DRC_REROUTE_PASSES := 2
+export DRC_REROUTE_LAYERS := M1
 
 export FILL_CELLS                := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -113,7 +114,7 @@ SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT
                       $(SETTINGS_5_1_grt)
 
 INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl
-SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(DRC_REROUTE_PASSES) $(SETTINGS_3_1_gpl)
+SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(DRC_REROUTE_PASSES) $(DRC_REROUTE_LAYERS) $(SETTINGS_3_1_gpl)
 
 INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(SETTINGS_3_1_gpl)

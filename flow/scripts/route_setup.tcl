@@ -132,42 +132,61 @@ proc write_timing_report {file} {
 # -----------------------------------------------------------------------------
 
 # In run n3 the router ended with no violation, and its own checker, run on
-# the written database, found four M1 spacing markers: two A2O1A1Ixp33
-# outputs beside the wires to their C pins, present from the routed database
-# on and failed by sign-off's routing check. Each routing stage therefore
-# checks the routed database over the whole die, routes the signal nets of
-# each marker again from new incremental guides, and checks again, at most
-# DRC_REROUTE_PASSES times. It returns the markers left; the stage reports
-# them and sign-off judges them.
-proc drc_markers {name file} {
+# the written database, found four M1 spacing markers (two A2O1A1Ixp33
+# outputs beside the wires to their C pins), present from the routed database
+# on and failed by sign-off's routing check. The same checker also lists about
+# 500 markers on M2 to M6 that neither sign-off's routing check nor the kit's
+# DRC deck confirms. Each routing stage therefore checks the routed database
+# over the whole die, routes the signal nets of each marker on the layers in
+# DRC_REROUTE_LAYERS (M1, the cells' pin layer, which the router reaches only
+# for pin access) again from new incremental guides, and checks again, at most
+# DRC_REROUTE_PASSES times. It returns the markers left on those layers; the
+# stage reports them and sign-off judges them.
+proc drc_markers {name file layers} {
   set block [ord::get_db_block]
   file delete $file
   drt::check_drc -output_file $file -marker_name $name
   set category [$block findMarkerCategory $name]
-  set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  set total [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  if {$total > 0 && ![file exists $file]} {
+    error "drc_markers: $total markers and no report in $file"
+  }
+  set count 0
   set nets {}
+  set sources {}
+  set seen 0
   if {[file exists $file]} {
     set channel [open $file]
-    foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets $net_name 1
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      if {[regexp {bbox = .* on Layer (\S+)} $line -> layer]} {
+        incr seen
+        if {$layer ni $layers} continue
+        incr count
+        foreach {match net_name} [regexp -all -inline {net:(\S+)} $sources] {
+          set net [$block findNet $net_name]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets $net_name 1
+          }
+        }
       }
     }
     close $channel
-  } elseif {$count > 0} {
-    error "drc_markers: $count markers and no report in $file"
   }
-  return [list $count [dict keys $nets]]
+  if {$seen != $total} {
+    error "drc_markers: $total markers, $seen read from $file"
+  }
+  return [list $count [dict keys $nets] $total]
 }
 
 proc reroute_markers {stage} {
   set block   [ord::get_db_block]
   set reports $::env(LAYOUT_BUILD)/reports
+  set layers  $::env(DRC_REROUTE_LAYERS)
   for {set pass 0} {1} {incr pass} {
-    lassign [drc_markers ${stage}_check_$pass $reports/${stage}_check_$pass.rpt] count nets
-    puts [format "Check  %-8s: pass %d, %d markers on the routed database, %d signal nets in them" \
-      $stage $pass $count [llength $nets]]
+    lassign [drc_markers ${stage}_check_$pass $reports/${stage}_check_$pass.rpt $layers] count nets total
+    puts [format "Check  %-8s: pass %d, %d markers on %s of %d on the routed database, %d signal nets in them" \
+      $stage $pass $count [join $layers ,] $total [llength $nets]]
     if {$count == 0 || [llength $nets] == 0 || $pass >= $::env(DRC_REROUTE_PASSES)} {
       return $count
     }
