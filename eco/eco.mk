@@ -60,7 +60,7 @@ ECO_SETTINGS_2_repair = $(ECO_REPAIR_SLEW_MARGIN) $(ECO_REPAIR_CAP_MARGIN) $(ECO
 ECO_INPUTS_3_guides  := $(ECO_COMMON) $(LAYOUT_SDC) eco/eco_guides.tcl
 ECO_SETTINGS_3_guides =
 
-ECO_INPUTS_4_route   := $(ECO_COMMON) $(LAYOUT_SDC) eco/eco_detail_route.tcl
+ECO_INPUTS_4_route   := $(ECO_COMMON) $(LAYOUT_SDC) eco/eco_detail_route.tcl $(FLOW_SCRIPTS)/routing_capacity.tcl
 ECO_SETTINGS_4_route  = $(SETTINGS_5_3_route)
 
 ECO_INPUTS_5_vt      := $(ECO_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl

@@ -30,9 +30,11 @@ export CTS_GATE_DELAY_STEPS := 6
 
 # A port register later than sign-off's window (5% of the period after its
 # clock's mean arrival) less this margin, in ps, takes its clock one level up
-# the tree, for at most CTS_PORT_STEPS passes (see cts.tcl)
+# the tree, for at most CTS_PORT_STEPS passes (see cts.tcl). On run n3's
+# placement a second pass loaded the upper nets with the moved sinks' wires
+# and put five other port registers about 10 ps later.
 export CTS_PORT_MARGIN := 10
-export CTS_PORT_STEPS  := 3
+export CTS_PORT_STEPS  := 1
 
 # Clock pin slew at SS, in ps, that a clock gate or buffer is sized up to meet
 # on estimated wires, with room under the 60 ps allowed at TT for extraction
@@ -113,7 +115,7 @@ INPUTS_5_2_repair  := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/grt_repair.t
 SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT_SETUP_REPAIR_PASSES) $(GRT_HOLD_MARGIN) \
                       $(SETTINGS_5_1_grt)
 
-INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl
+INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/routing_capacity.tcl
 SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(DRC_REROUTE_PASSES) $(DRC_REROUTE_LAYERS) $(SETTINGS_3_1_gpl)
 
 INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules

@@ -332,6 +332,36 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 1
      - -
      - revision change 0 to 1 on a copy of n1's closed routed database with the kit's own views, digest skipped; 2 nets rerouted, 25 other nets' wires changed by the router; every one of 1,084,694 instances kept its master, origin and orientation; the one marker is n1's own; 1 h 12 min at 4 threads, 21.5 GB; no sign-off
+   * - rc1
+     - 7fdb846
+     - repair on global routes
+     - -31.4
+     - -1.57
+     - +15.0
+     - 0
+     - -
+     - 37,279
+     - make signoff in a clean clone with an empty build folder and HOME; every database from global placement to the repair on global routes byte for byte n3's, which reuses n1's global placement; stopped in detailed routing as a repeat of n3
+   * - n3
+     - 903b84d
+     - final, sign-off
+     - +7.6
+     - 0
+     - +1.5
+     - 0
+     - 4
+     - 37,279
+     - closed flow from n1's global placement with the fixes of 8d62f92 and 903b84d; router 0 markers after 9 iterations (NAND5xp2 marker gone); cuero_lzd SIGNOFF FAIL on routing (4 M1 spacing markers at two A2O1A1Ixp33 cells that the router's checker finds on the routed database), clocks (port skew 76.4 ps at SS at the spare flop starting chain 0) and record (1.0's figures); check_spares fails reach (two repeaters 44.8 um from a group); fixed in 857f65c and 4b77318; slack and hold are sign-off's
+   * - k7
+     - 903b84d
+     - ECO final
+     - +11.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 37,636
+     - kit update ECO on n3's closed database: 6,890 cells added, 3,056 removed, 2,139 resized; router 0 markers after 5 iterations; flow's figures at the raised capacitance; 2 h 32 min at 8 threads beside the closed sign-off; not the production base, since n3's fixes change the closed flow
    * - rel9
      - 5374e1e
      - final, sign-off

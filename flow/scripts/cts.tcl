@@ -516,7 +516,8 @@ proc register_arrivals_now {} {
   return $found
 }
 
-# {name {clock corner offset iterm}} of the port registers later than the limit
+# {name {clock corner offset iterm}} of the port registers later than the
+# limit; the period, the margin and the offsets in ps
 proc late_port_registers {port_registers margin} {
   set late {}
   dict for {clock corners} [register_arrivals_now] {
@@ -527,7 +528,7 @@ proc late_port_registers {port_registers margin} {
       set mean [expr {$total / [dict size $entries]}]
       dict for {name entry} $entries {
         lassign $entry time iterm
-        set offset [expr {$time - $mean}]
+        set offset [sta::time_sta_ui [expr {$time - $mean}]]
         if {![dict exists $port_registers $name] || $offset <= $limit} continue
         if {![dict exists $late $name] || $offset > [lindex [dict get $late $name] 2]} {
           dict set late $name [list $clock $corner $offset $iterm]
@@ -538,7 +539,7 @@ proc late_port_registers {port_registers margin} {
   return $late
 }
 
-set port_margin [expr {$::env(CTS_PORT_MARGIN) * 1e-12}]
+set port_margin $::env(CTS_PORT_MARGIN)
 set port_moves 0
 for {set pass 0} {$pass < $::env(CTS_PORT_STEPS)} {incr pass} {
   set late [late_port_registers $port_registers $port_margin]
@@ -555,7 +556,7 @@ for {set pass 0} {$pass < $::env(CTS_PORT_STEPS)} {incr pass} {
     $iterm disconnect
     $iterm connect $parent
     lappend moved [format "%s (%s %s %+.1f ps) from %s to %s" $name $clock $corner \
-      [sta::time_sta_ui $offset] [$net getName] [$parent getName]]
+      $offset [$net getName] [$parent getName]]
   }
   if {![llength $moved]} break
   incr port_moves [llength $moved]
@@ -563,12 +564,14 @@ for {set pass 0} {$pass < $::env(CTS_PORT_STEPS)} {incr pass} {
   estimate_parasitics -placement
 }
 set late [late_port_registers $port_registers $port_margin]
-puts "Late port registers: $port_moves clock pins moved up the tree, [dict size $late] still later than the window less [sta::time_sta_ui $port_margin] ps"
+set line [format "Late port registers: %d clock pins moved up the tree, %d still later than the window less %s ps" \
+  $port_moves [dict size $late] $port_margin]
+puts $line
 set report [open $reports/4_cts_clock.rpt a]
-puts $report "Late port registers: $port_moves clock pins moved up the tree, [dict size $late] still later than the window less [sta::time_sta_ui $port_margin] ps"
+puts $report $line
 dict for {name entry} $late {
   lassign $entry clock corner offset iterm
-  puts $report [format "  %s %s %s %+.1f ps from the mean" $name $clock $corner [sta::time_sta_ui $offset]]
+  puts $report [format "  %s %s %s %+.1f ps from the mean" $name $clock $corner $offset]
 }
 close $report
 

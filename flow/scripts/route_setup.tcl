@@ -190,6 +190,10 @@ proc reroute_markers {stage} {
     if {$count == 0 || [llength $nets] == 0 || $pass >= $::env(DRC_REROUTE_PASSES)} {
       return $count
     }
+    if {[info commands set_routing_capacity] eq ""} {
+      source $::env(FLOW_SCRIPTS)/routing_capacity.tcl
+    }
+    set_routing_capacity
     global_route -start_incremental
     foreach net_name $nets {
       set net [$block findNet $net_name]

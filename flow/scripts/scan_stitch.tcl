@@ -102,6 +102,40 @@ proc scan_split {order count} {
   return $runs
 }
 
+# A chain starts and ends on a functional register. Its first and last stages are port registers (scan_in,
+# scan_out), which sign-off holds within 5% of the period of the clock's mean arrival, and a spare flop of a
+# group at the die's edge is a far leaf of the tree: in run n3 spare_g70_flop0, first of chain 0 in the
+# south-west corner, came 76.4 ps after the mean at SS. The nearest functional register of the run takes
+# the end's place and the spares follow it.
+proc scan_functional_ends {run} {
+  set spare {string match spare_* [$inst getName]}
+  set first -1
+  set index 0
+  foreach inst $run {
+    if {![eval $spare]} { set first $index; break }
+    incr index
+  }
+  if {$first < 0} {
+    error "scan_stitch: a chain of spare flops alone"
+  }
+  if {$first > 0} {
+    set run [concat [list [lindex $run $first]] [lrange $run 0 [expr {$first - 1}]] [lrange $run [expr {$first + 1}] end]]
+  }
+  set last [expr {[llength $run] - 1}]
+  while {$last > 0} {
+    set inst [lindex $run $last]
+    if {![eval $spare]} break
+    incr last -1
+  }
+  if {$last == 0} {
+    error "scan_stitch: a chain with one functional register"
+  }
+  if {$last < [llength $run] - 1} {
+    set run [concat [lrange $run 0 [expr {$last - 1}]] [lrange $run [expr {$last + 1}] end] [list [lindex $run $last]]]
+  }
+  return $run
+}
+
 # ==============================================================================
 # Stitch
 # ==============================================================================
@@ -150,6 +184,7 @@ dict for {clock chains} $chain_clocks {
   }
   set runs [scan_split [scan_serpentine [dict get $flops_by_clock $clock]] [llength $chains]]
   foreach chain $chains run $runs {
+    set run [scan_functional_ends $run]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set stage 0
     foreach inst $run {

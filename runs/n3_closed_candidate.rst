@@ -1,0 +1,135 @@
+==============================================
+Run n3: Closed Candidate and its Kit Update ECO
+==============================================
+
+1 Purpose
+=========
+
+Run n3 takes the closed flow with the fixes of commits 8d62f92 (electrical
+repair after the setup repair on global routes, hold swaps at FF in the
+threshold stage) and 903b84d (a free site west of each NAND5xp2) from
+detailed placement to GDS, then the kit update ECO and the sign-off of
+``cuero_lzd``, in a separate checkout at 8 threads. It started from run n1's
+global placement, whose stage inputs are unchanged since commit 1565959.
+
+2 Same Flow From a Clean Checkout
+=================================
+
+Run rc1 ran ``make signoff`` in a clean clone of commit 7fdb846 with an
+empty build folder and an empty HOME, beside run n3. Its global placement,
+detailed placement, clock tree, global route and repair databases
+(``3_1_gpl.odb`` to ``5_2_repair.odb``, the guides too) are byte for byte
+those of runs n1 and n3; its netlist differs from theirs only in the source
+paths of the ``src`` attributes. Run rc1 was stopped in detailed routing,
+since it repeated run n3.
+
+3 Closed Flow
+=============
+
+The repair on global routes (restarted for n3 in the previous session)
+buffered no net over the slew limit after the setup repair::
+
+    Timing repaired SS: setup WNS -31.4 ps, TNS -1571.5 ps, hold WNS 16.9 ps
+    Timing repaired FF: setup WNS 219.7 ps, TNS 0.0 ps, hold WNS 15.0 ps
+    Area   repaired: logic cells 11487 um2, cells and macros 37279 um2, utilization 55.0%
+
+Detailed routing at 8 threads (77 min beside run rc1) left 43,222, 8,845,
+6,800, 259, 6, 2, 1, 1 and 0 markers after its iterations 0 to 8: the
+NAND5xp2 marker of runs n1 and n2 is gone. The threshold stage then made
+125 swaps to SLVT for setup and one swap to a slower threshold for hold at
+FF::
+
+    Timing extracted SS: setup WNS -20.6 ps, TNS -128.9 ps, hold WNS 3.8 ps
+    Timing extracted FF: setup WNS 236.5 ps, TNS 0.0 ps, hold WNS -2.7 ps
+    Timing final    SS: setup WNS 7.6 ps, TNS 0.0 ps, hold WNS 3.7 ps
+    Timing final    FF: setup WNS 236.5 ps, TNS 0.0 ps, hold WNS 1.7 ps
+    Size   final   : 1084476 instances, 102156 logic cells, 969961 fill cells, SLVT 8.95% of logic cells
+
+These are the flow's figures with the 65 ps reserve on the control units'
+inputs. The reserve report on the final database lists no control-unit
+register input under 65 ps (worst 75.8 ps in the output packer, 77.3 ps in
+the command decoder).
+
+4 Sign-off of cuero_lzd
+=======================
+
+``make signoff_closed THREADS=8 SIGNOFF_JOBS=6`` in run n3's checkout
+(outside the project's parent folder, so the lock was not compared) ended::
+
+    SIGNOFF FAIL cuero_lzd (not signed off): 25 passed; failed: routing, clocks, record;
+      not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +7.6 ps and hold +1.5 ps, power 77.84 mW (estimate) and DRC,
+LVS, equivalence, slack, electrical and IR passing. The three failures:
+
+- routing: four M1 spacing markers at two A2O1A1Ixp33 cells (``_119338_``
+  at 108.04, 92.39 um and ``_120846_`` at 161.55, 92.29 um), between each
+  output pin and the wire that reaches its C pin. The router's last
+  iteration counted no violation, but its own checker finds them on
+  ``5_3_route.odb``, ``5_4_eco.odb`` and ``6_1_fill.odb`` alike. Over the
+  whole die the same checker lists 504 markers, 5 of them on M1; the rest,
+  on M2 to M6, are confirmed neither by sign-off's routing check nor by the
+  kit's DRC deck, which passed.
+- clocks: port skew at SS, 76.4 ps over the mean against 58.8 ps, at
+  ``spare_g70_flop0``, the spare flop at the start of chain 0 in the die's
+  south-west corner (2 of 928 port registers over), and 65.0 ps at TT (1 of
+  928). The clock tree stage's own report had shown it: 9 port registers
+  beyond the window at SS after the tree, worst +92.0 ps.
+- record: ``runs/signoff.csv`` holds release 1.0's figures, and the wire
+  length and excepted endpoints differ from them. The release run's
+  ``--record`` rewrites them.
+
+The project's checks: check_floorplan, check_targets, the scan shift (10
+chains, 10,743 flops, 1,345 shifts), the reset run and the reserve report
+passed; ``check_spares`` failed one of its 27 items::
+
+    FAIL  101008 standard cells within 40 um of a group, farthest 44.8 um: wire25860 to spare_g33;
+          beyond 2: wire25860 44.8 um, wire25858 44.2 um
+
+Both are repeaters that the repair put at the west edge (2.3 to 5.6 um,
+180 to 183 um), beside bank 0's macro, where global placement had no cell.
+
+5 Kit Update ECO
+================
+
+``make eco`` on run n3's closed database (the same checkout, at 8 threads):
+setup at SS -124.5 ps after the swap at the raised capacitance, repaired to
+-0.5 ps on incremental routes with no slew violator; detailed routing from
+the repair's guides left 36,785, 6,357, 4,997, 128 and 0 markers after
+iterations 0 to 4; on extraction::
+
+    Timing extracted SS: setup WNS 4.8 ps, TNS 0.0 ps, hold WNS 5.5 ps
+    Timing extracted FF: setup WNS 234.7 ps, TNS 0.0 ps, hold WNS 4.9 ps
+    Frozen extracted: die, core, 19 macros and 1196 pin shapes as in the closed database
+    Cells  extracted: 6890 added, 3056 removed, 2139 resized, 284 threshold swaps against the closed database
+
+and after 16 more SLVT swaps setup +11.3 ps at SS, hold +4.9 ps at FF. The
+whole round took 2 h 32 min beside the closed sign-off. Its sign-off is
+recorded in section 7 if it finished.
+
+6 Fixes
+=======
+
+Commit 857f65c, with 4b77318 and the commit that lands this record:
+
+- The spare groups also cover a grid of the free sites (4 um pitch) within
+  the reach less the pitch. On run n3's global placement the spare step
+  alone then gave 78 groups (two more, at 5.3, 182.1 um and 225.7, 37.4 um),
+  1,092 spares, 1.20% of 91,041 logic cells, farthest grid point 35.9 um.
+- The scan chains start and end on functional registers: the nearest one
+  of the run takes the end's place, and the spare flops follow it.
+- The clock tree stage moves the clock pin of a port register later than
+  the window less 10 ps, at any corner, to its leaf buffer's input, one level
+  and never past a clock gate. On run n3's placement (stage run alone) the
+  first pass moved 17 clock pins, the spare flop from +92.0 ps to +73.8 ps at
+  SS and eight copy-engine registers from +73.9 ps at SS to within the limit
+  there (+61.4 to +63.2 ps at FF); a second pass loaded the upper nets with
+  the moved sinks' wires and left five other port registers about 10 ps
+  later, up to +59.5 ps at SS, so the stage makes one pass.
+- The routing stages (closed and kit update ECO) run the router's checker
+  over the die after the router and route the signal nets of its markers on
+  M1 again from incremental guides, at most twice, then report what is left.
+
+These change the closed flow from global placement on, so run n3's
+databases are not the production base, and no digest was written from
+them. Run n4 takes the fixes from global placement.

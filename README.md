@@ -52,24 +52,23 @@ project's checks passing.
 ## Release 1.1 (in progress, not signed off)
 
 Release 1.1 adds spare cells, a metal revision field and a metal-only ECO flow (issue 16; Cuero-LZD Specification,
-sections 8.5, 8.6 and 13). Release 1.0's figures above stay those of `v1.0`. What stands at commit 1565959 and later:
+sections 8.5, 8.6 and 13). Release 1.0's figures above stay those of `v1.0`. What stands at commit 4b77318 and later:
 
 | Item | State | Run, commit |
 |---|---|---|
-| Metal revision field, METAL_REVISION at 0x00C | in the RTL, reads 0; bench 17 of 17 with the expected value from the design file | commit 8a73da7 |
-| Spare groups | 76 groups, 1,064 spares and 76 tie cells, 1.17% of 91,041 logic cells; farthest control-unit register 19.8 um, farthest cell or port 39.7 um | n1, 1565959 |
-| Spare check (`make check_spares`) | 26 of 26 items pass on n1's global placement and in CI; on run m1's database it failed reach on one repeater (45.5 um), which the port coverage fixed | n1, 1565959; ci1, 659e414 |
+| Metal revision field, METAL_REVISION at 0x00C | in the RTL, reads 0; bench 17 of 17 with the expected value from the design file; sign-off's bench, coverage (3 of 3) and mutants (2 of 2) pass on the closed design | commit 8a73da7; n3, 903b84d |
+| Spare groups | 76 groups, 1,064 spares and 76 tie cells on n1's and n3's global placement; with the free-site grid of 857f65c, 78 groups, 1,092 spares, 1.20% of 91,041 logic cells (spare step alone on n3's global placement) | n3, 903b84d; 857f65c |
+| Spare check (`make check_spares`) | on n3's closed database 26 of 27 items pass; reach fails on two repeaters that the repair put 44.8 um from a group at the west edge, which the free-site grid of 857f65c covers | n3, 903b84d |
 | Outline | held at release 1.0's 335.178 x 209.250 um, starting utilization 52.01% | n1, 1565959 |
-| Closed design | flow figures: setup +6.9 ps at SS, hold -1.5 ps at FF, 5 pins over the slew limit, 1 routing marker; not signed off. Run n2 (8d62f92) cleared the slew on global routes and kept the marker; run n3 (903b84d) was running from placement when this landed | n1, 1565959; n2, 8d62f92 |
-| Metal-only flow (`make metal_eco`) | written, change lists checked on placed databases; not yet run on a routed database of this design | commit 659e414 |
+| Closed design | flow: setup +7.6 ps at SS, hold +1.7 ps at FF, no slew violator, router 0 markers; `cuero_lzd` SIGNOFF FAIL: routing (4 M1 spacing markers at two A2O1A1Ixp33 cells, found by the router's own checker on the routed database), clocks (port skew 76.4 ps at SS, 65.0 ps at TT, against 58.8 ps, at the spare flop that starts chain 0) and record (release 1.0's figures); 25 checks pass, with hold +1.5 ps and power 77.84 mW (estimate) | n3, 903b84d |
+| Same flow from a clean checkout | every database from global placement to the repair on global routes byte for byte run n3's | rc1, 7fdb846 |
+| Kit update ECO | on n3's closed database: setup +11.3 ps at SS at the raised capacitance, hold +4.9 ps at FF, router 0 markers, die, core, macros and pins as closed | k7, 903b84d |
+| Fixes of n3's failures | free-site grid for the spares; chains start and end on functional registers; late port registers moved one level up the clock tree; router's checker after routing with the nets of M1 markers routed again; run n4 takes them from global placement | 857f65c and later |
+| Metal-only flow (`make metal_eco`) | written, change lists checked on placed databases, revision change tried on a copy of n1's routed database (run mt1); not yet run on a production base | 659e414; mt1, 903b84d |
 | Sign-off of `cuero_lzd`, `cuero_lzd_eco`, `cuero_lzd_metal` | open | |
 
-Run n1's closed database is not a release candidate (runs/n1_held_outline_closed_flow.rst). The setup repair on
-global routes now keeps every buffer and is followed by an electrical repair, the threshold stage after detailed
-routing also repairs hold at FF by swaps to slower thresholds, and detailed placement keeps a free site west of each
-`NAND5xp2`, whose output pin caused n1's and n2's one routing marker. The next closed run takes those fixes, then the kit
-update ECO, the production digest, both test changes of the metal-only flow and the three sign-offs follow, before the
-release run and the tag `v1.1`.
+Runs n1 and n3 are not release candidates (their records in `runs/`). No production digest is committed yet: it is
+written from the kit update ECO's final database of the closed flow that the release run repeats.
 
 ## Targets and results
 
