@@ -105,10 +105,30 @@ iterations 0 to 4; on extraction::
 
 and after 16 more SLVT swaps setup +11.3 ps at SS, hold +4.9 ps at FF. The
 whole round took 2 h 32 min beside the closed sign-off. Its sign-off is
-recorded in section 7 if it finished.
+recorded in the run table if it finished before this record landed.
 
-6 Fixes
-=======
+6 Digest on the Kit Update ECO's Database
+=========================================
+
+``make production_digest`` with the digest and instance list in a scratch
+folder (not the committed digest) wrote run k7's digest in 4 min 52 s::
+
+    instances        1076905
+    standard_cells   105990
+    macros           19
+    fillers          958556
+    taps             12340
+
+with 15 base layers of the GDS. ``make production_digest_check`` then
+matched the same database and GDS, and failed on a copy of the database
+with one filler moved by one site, naming it::
+
+    Instances that differ: 1, the first 1 by name:
+      FILLER_758_6124 production FILLERxp5_ASAP7_75t_L 332856 206820 R0, database FILLERxp5_ASAP7_75t_L 332910 206820 R0
+    Error: production_digest.tcl, 199 .../moved.odb and build/eco/6_final.gds differ from the production digest .../digest.txt in 1 lines
+
+7 Fixes
+========
 
 Commit 857f65c, with 4b77318 and the commit that lands this record:
 
@@ -133,3 +153,26 @@ Commit 857f65c, with 4b77318 and the commit that lands this record:
 These change the closed flow from global placement on, so run n3's
 databases are not the production base, and no digest was written from
 them. Run n4 takes the fixes from global placement.
+
+8 Trials of the Fixes
+=====================
+
+Each fix ran alone on run n3's databases before run n4 took them:
+
+- The spare step on n3's global placement, as above.
+- The clock tree stage on n3's detailed placement at 4 threads: the first
+  version compared offsets in seconds with a limit in ps and moved nothing;
+  corrected, its passes are the figures of section 7.
+- The routing check and reroute on n3's routed database at 4 threads. The
+  checker listed 504 markers, 6 of them on M1 (the four of sign-off, one on
+  ``_048085_`` and one between ``_041283_`` and ``net21828``), and the 7
+  signal nets in them were routed again: 13 min 42 s of pin access, then 54,
+  3 and 0 markers after the router's iterations 0 to 2. The second check
+  found 3 markers on M1 of 500: ``_120846_``'s and ``_048085_``'s were gone,
+  ``_119338_``'s two markers and ``_041283_``'s were back, since the router
+  gives the same pin access again. The second reroute pass was stopped. The
+  reroute therefore does not yet cure every marker; mirroring the cell in
+  its site, which changes the pin access, is the next fix to try, and the
+  pass costs about 45 min at 4 threads, most of it the router's pass over
+  the whole die.
+
