@@ -137,11 +137,20 @@ proc write_timing_report {file} {
 # on and failed by sign-off's routing check. The same checker also lists about
 # 500 markers on M2 to M6 that neither sign-off's routing check nor the kit's
 # DRC deck confirms. Each routing stage therefore checks the routed database
-# over the whole die, routes the signal nets of each marker on the layers in
+# over the whole die and mends the markers on the layers in
 # DRC_REROUTE_LAYERS (M1, the cells' pin layer, which the router reaches only
-# for pin access) again from new incremental guides, and checks again, at most
-# DRC_REROUTE_PASSES times. It returns the markers left on those layers; the
-# stage reports them and sign-off judges them.
+# for pin access), at most DRC_REROUTE_PASSES times, then returns the markers
+# left on those layers; the stage reports them and sign-off judges them.
+#
+# Routing a marker's nets again alone gave the same pin access, and so the
+# same marker, on one of n3's two cells. The cell at a marker (named by it,
+# or the one under it with pins on all of its nets) is therefore mirrored in
+# its site, once, which moves its pins and so the router's access to them,
+# and every net on it is routed again with the marker's nets. Spares and
+# other dont_touch or fixed cells are left as they are.
+
+# {count nets cells total}: the markers on the layers, the signal nets and
+# the cells at them, and the markers on every layer
 proc drc_markers {name file layers} {
   set block [ord::get_db_block]
   file delete $file
@@ -152,23 +161,36 @@ proc drc_markers {name file layers} {
     error "drc_markers: $total markers and no report in $file"
   }
   set count 0
-  set nets {}
+  set nets  {}
+  set cells {}
   set sources {}
   set seen 0
   if {[file exists $file]} {
     set channel [open $file]
     foreach line [split [read $channel] \n] {
       if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-      if {[regexp {bbox = .* on Layer (\S+)} $line -> layer]} {
-        incr seen
-        if {$layer ni $layers} continue
-        incr count
-        foreach {match net_name} [regexp -all -inline {net:(\S+)} $sources] {
-          set net [$block findNet $net_name]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets $net_name 1
-          }
+      if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+              -> x0 y0 x1 y1 layer]} continue
+      incr seen
+      if {$layer ni $layers} continue
+      incr count
+      set marker_nets {}
+      foreach {match net_name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets $net_name 1
+          lappend marker_nets $net
         }
+      }
+      set named [regexp -all -inline {inst:(\S+)} $sources]
+      if {[llength $named]} {
+        foreach {match inst_name} $named {
+          set inst [$block findInst $inst_name]
+          if {$inst ne "NULL"} { dict set cells [$inst getName] $inst }
+        }
+      } elseif {[llength $marker_nets]} {
+        set inst [drc_cell_at $block [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $marker_nets]
+        if {$inst ne "NULL"} { dict set cells [$inst getName] $inst }
       }
     }
     close $channel
@@ -176,17 +198,60 @@ proc drc_markers {name file layers} {
   if {$seen != $total} {
     error "drc_markers: $total markers, $seen read from $file"
   }
-  return [list $count [dict keys $nets] $total]
+  return [list $count [dict keys $nets] [dict values $cells] $total]
+}
+
+# The standard cell whose box holds the point (um) and which has pins on
+# every one of the nets, or NULL
+proc drc_cell_at {block x y nets} {
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set found NULL
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set inst [$iterm getInst]
+    set box  [$inst getBBox]
+    if {$px < [$box xMin] || $px > [$box xMax] || $py < [$box yMin] || $py > [$box yMax]} continue
+    set on_all 1
+    foreach net [lrange $nets 1 end] {
+      set on 0
+      foreach other [$inst getITerms] { if {[$other getNet] eq $net} { set on 1 } }
+      if {!$on} { set on_all 0 }
+    }
+    if {$on_all} { set found $inst }
+  }
+  return $found
+}
+
+# Mirrors the cell about its vertical axis in the same site; returns 1 if done
+proc drc_mirror {inst} {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED} || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set mirror [dict create R0 MY MY R0 MX R180 R180 MX]
+  set orient [$inst getOrient]
+  if {![dict exists $mirror $orient]} { return 0 }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  $inst setOrient [dict get $mirror $orient]
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y} {
+    error "drc_mirror: [$inst getName] left its site when mirrored"
+  }
+  return 1
 }
 
 proc reroute_markers {stage} {
   set block   [ord::get_db_block]
   set reports $::env(LAYOUT_BUILD)/reports
   set layers  $::env(DRC_REROUTE_LAYERS)
+  set mirrored {}
   for {set pass 0} {1} {incr pass} {
-    lassign [drc_markers ${stage}_check_$pass $reports/${stage}_check_$pass.rpt $layers] count nets total
-    puts [format "Check  %-8s: pass %d, %d markers on %s of %d on the routed database, %d signal nets in them" \
-      $stage $pass $count [join $layers ,] $total [llength $nets]]
+    lassign [drc_markers ${stage}_check_$pass $reports/${stage}_check_$pass.rpt $layers] count nets cells total
+    puts [format "Check  %-8s: pass %d, %d markers on %s of %d on the routed database, %d signal nets and %d cells in them" \
+      $stage $pass $count [join $layers ,] $total [llength $nets] [llength $cells]]
     if {$count == 0 || [llength $nets] == 0 || $pass >= $::env(DRC_REROUTE_PASSES)} {
       return $count
     }
@@ -195,6 +260,18 @@ proc reroute_markers {stage} {
     }
     set_routing_capacity
     global_route -start_incremental
+    foreach inst $cells {
+      if {[dict exists $mirrored [$inst getName]] || ![drc_mirror $inst]} continue
+      dict set mirrored [$inst getName] 1
+      puts "Check  $stage: [$inst getName] ([[$inst getMaster] getName]) mirrored to [$inst getOrient]"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
     foreach net_name $nets {
       set net [$block findNet $net_name]
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
