@@ -170,9 +170,13 @@ Each fix ran alone on run n3's databases before run n4 took them:
   3 and 0 markers after the router's iterations 0 to 2. The second check
   found 3 markers on M1 of 500: ``_120846_``'s and ``_048085_``'s were gone,
   ``_119338_``'s two markers and ``_041283_``'s were back, since the router
-  gives the same pin access again. The second reroute pass was stopped. The
-  reroute therefore does not yet cure every marker; mirroring the cell in
-  its site, which changes the pin access, is the next fix to try, and the
+  gives the same pin access again. The second reroute pass was stopped. A
   pass costs about 45 min at 4 threads, most of it the router's pass over
   the whole die.
+- Commit d0fc8d4 therefore mirrors the cell at each M1 marker in its site
+  (R0 and MY, MX and R180), once, before its nets are routed again. On n3's
+  routed database the mirror kept each cell's box and left a FIRM spare
+  alone, and the marker parse named ``_119338_``, ``_120846_`` and
+  ``_113073_`` for the five M1 markers round them. Run n4's routing stage is
+  its first whole trial.
 
