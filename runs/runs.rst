@@ -362,6 +362,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,636
      - kit update ECO on n3's closed database: 6,890 cells added, 3,056 removed, 2,139 resized; router 0 markers after 5 iterations; flow's figures at the raised capacitance; 2 h 32 min at 8 threads beside the closed sign-off; not the production base, since n3's fixes change the closed flow
+   * - n4
+     - d0fc8d4
+     - clock tree
+     - -29.0
+     - -
+     - +15.0
+     - -
+     - -
+     - -
+     - n3's fixes from global placement (global placement before the spares byte for byte n3's): 78 spare groups, chains start and end on functional registers; port registers after the tree worst +73.8 ps at SS (8 copy-engine registers on one leaf); the one-level move put them inside the window at SS and beyond it at FF (+63.2 ps, estimate), so it is not yet a fix; stopped after the tree
    * - rel9
      - 5374e1e
      - final, sign-off
