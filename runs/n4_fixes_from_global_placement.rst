@@ -50,10 +50,22 @@ the tree, none at sign-off), but the move as it stands does not settle these
 registers. After the tree and its repair: setup -29.0 ps at SS, hold +15.0
 ps at FF.
 
-3 Open
+3 Cause
+=======
+
+On run n3's clock tree (the same placement there), the eight registers stand
+at about (293, 58) um in the east wing's pin channel, on
+``clknet_leaf_138_core_clk_regs`` (12 pins), whose BUFx12 leaf buffer at
+(298.1, 58.1) um is fed from ``clkbuf_4_10__f_core_clk_regs`` at (223.9,
+92.6) um, about 110 um of wire away (Manhattan). The level above the leaf
+reaches them late through that wire; moving the pins onto it puts the same
+wire on the registers' pins with no buffer to drive it.
+
+4 Open
 ======
 
 The eight copy-engine registers need a fix that does not trade one corner
-for the other, for example a leaf buffer of their own on the upper net; the
-clock tree stage is to be changed and run again before the route. The
+for the other, for example a repeater on the long wire to their leaf or a leaf of their own
+nearer the upper buffer; the clock tree stage is to be changed and run again
+before the route. The
 routing stage's mirror of marker cells (d0fc8d4) has not run on n4.
