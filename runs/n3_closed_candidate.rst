@@ -127,7 +127,33 @@ with one filler moved by one site, naming it::
       FILLER_758_6124 production FILLERxp5_ASAP7_75t_L 332856 206820 R0, database FILLERxp5_ASAP7_75t_L 332910 206820 R0
     Error: production_digest.tcl, 199 .../moved.odb and build/eco/6_final.gds differ from the production digest .../digest.txt in 1 lines
 
-7 Fixes
+7 Metal-only Trial on the Kit Update ECO's Database
+===================================================
+
+``make signoff_metal`` in run n3's checkout, with the scratch digest of
+section 6 in place of the committed one (``DIGEST_FILE`` and ``DIGEST_LIST``
+on the command line), ran the revision change on run k7's database: the
+start matched the digest, the patched RTL was synthesized, and the change
+list's 3 edits were applied and routed::
+
+    Instances    1076905, none added, removed, moved, resized or turned
+    Nets routed again (2)
+      revision_bit0_high                                 2 pins
+      u_ring_node.metal_revision\[0\]                    1 pins
+    Other nets whose wires the router changed (1)
+      net23180
+    Router violations  0
+
+with 2, 2, 2 and 0 markers after the router's iterations 0 to 3, and every
+instance's master, origin and orientation as in the start. The route took
+about 40 min at 8 threads, beside the ECO's sign-off, and peaked at 21.7
+GB. On k7's database the nets that the spare-gate change names keep the
+loads that its change list expects (``_158174_/A`` with ``_158176_/A2`` and
+``_158179_/D``; ``_158174_/Y`` with ``_158175_/C`` and ``_158178_/B``).
+This is a trial on a base that is not the production one; its sign-off is
+in the run table if it finished before this record landed.
+
+8 Fixes
 ========
 
 Commit 857f65c, with 4b77318 and the commit that lands this record:
@@ -154,7 +180,7 @@ These change the closed flow from global placement on, so run n3's
 databases are not the production base, and no digest was written from
 them. Run n4 takes the fixes from global placement.
 
-8 Trials of the Fixes
+9 Trials of the Fixes
 =====================
 
 Each fix ran alone on run n3's databases before run n4 took them:
@@ -162,7 +188,7 @@ Each fix ran alone on run n3's databases before run n4 took them:
 - The spare step on n3's global placement, as above.
 - The clock tree stage on n3's detailed placement at 4 threads: the first
   version compared offsets in seconds with a limit in ps and moved nothing;
-  corrected, its passes are the figures of section 7.
+  corrected, its passes are the figures of section 8.
 - The routing check and reroute on n3's routed database at 4 threads. The
   checker listed 504 markers, 6 of them on M1 (the four of sign-off, one on
   ``_048085_`` and one between ``_041283_`` and ``net21828``), and the 7
