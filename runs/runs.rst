@@ -372,6 +372,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - -
      - -
      - n3's fixes from global placement (global placement before the spares byte for byte n3's): 78 spare groups, chains start and end on functional registers; port registers after the tree worst +73.8 ps at SS (8 copy-engine registers on one leaf); the one-level move put them inside the window at SS and beyond it at FF (+63.2 ps, estimate), so it is not yet a fix; stopped after the tree
+   * - mt2
+     - f86a5ce
+     - metal-only trial
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - revision change 0 to 1 by make signoff_metal on k7's kit-updated database against a scratch digest (record n3, section 7): start matched, 3 edits, 2 nets routed, 1 other net's wires changed, 2, 2, 2, 0 markers, every instance unchanged; 40 min of routing at 8 threads, 21.7 GB
    * - rel9
      - 5374e1e
      - final, sign-off
