@@ -104,8 +104,32 @@ iterations 0 to 4; on extraction::
     Cells  extracted: 6890 added, 3056 removed, 2139 resized, 284 threshold swaps against the closed database
 
 and after 16 more SLVT swaps setup +11.3 ps at SS, hold +4.9 ps at FF. The
-whole round took 2 h 32 min beside the closed sign-off. Its sign-off is
-recorded in the run table if it finished before this record landed.
+whole round took 2 h 32 min beside the closed sign-off.
+
+``make signoff_eco THREADS=8 SIGNOFF_JOBS=4`` on run k7's database took
+2 h 43 min beside the metal-only trial and ended::
+
+    SIGNOFF FAIL cuero_lzd_eco (not signed off): 26 passed; failed: routing, clocks, record;
+      not applicable: lock, antenna, rebuilt, levels, faults
+
+with setup +14.4 ps and hold +4.1 ps, power 78.79 mW (estimate), and
+frozen, DRC, LVS, slack, electrical and IR passing. The failures:
+
+- routing: two M1 spacing markers at ``_146283_`` (140.20, 153.95 um),
+  between its pin and the wire of ``net23180``, of the same kind as the
+  closed design's four, which the ECO's own route left.
+- clocks: port skew at SS (71.5 ps) and TT (59.5 ps) at ``spare_g70_flop0``,
+  as in the closed design, and clock pin slew at TT: 81.2 ps against 60 ps
+  at ``u_datapath.u_copy_engine.recent_data[358]``, 9 of 10,757 clock pins
+  over, in both modes. The closed design's clock pins met it; the kit
+  update's raised capacitance on the tree's wires, which the ECO does not
+  resize, takes them over. Release 1.0's ECO read 53.9 ps there.
+- record: release 1.0's figures.
+
+The ECO's own checks: check_floorplan, check_targets, the scan shift (10
+chains, 10,743 flops), banned cells (0 of at most 0) and the reserve report
+(no control-unit input under 65 ps, worst 82.2 ps) pass; check_spares_eco
+fails only the reach, on the closed design's two repeaters.
 
 6 Digest on the Kit Update ECO's Database
 =========================================
@@ -150,8 +174,10 @@ about 40 min at 8 threads, beside the ECO's sign-off, and peaked at 21.7
 GB. On k7's database the nets that the spare-gate change names keep the
 loads that its change list expects (``_158174_/A`` with ``_158176_/A2`` and
 ``_158179_/D``; ``_158174_/Y`` with ``_158175_/C`` and ``_158178_/B``).
-This is a trial on a base that is not the production one; its sign-off is
-in the run table if it finished before this record landed.
+This is a trial on a base that is not the production one. Its sign-off
+(``cuero_lzd_metal``) was still running when this record landed: design,
+crossings, coverage, equivalence, frozen (5 of 5: base layers, ports,
+pins, pin order and outline), placement and gatesim had passed.
 
 8 Fixes
 ========

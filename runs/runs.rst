@@ -361,7 +361,7 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 0
      - 37,636
-     - kit update ECO on n3's closed database: 6,890 cells added, 3,056 removed, 2,139 resized; router 0 markers after 5 iterations; flow's figures at the raised capacitance; 2 h 32 min at 8 threads beside the closed sign-off; not the production base, since n3's fixes change the closed flow
+     - kit update ECO on n3's closed database: 6,890 cells added, 3,056 removed, 2,139 resized; router 0 markers after 5 iterations; flow's figures at the raised capacitance; 2 h 32 min at 8 threads beside the closed sign-off; cuero_lzd_eco SIGNOFF FAIL, 26 passed (setup +14.4 ps, hold +4.1 ps): routing (2 M1 markers of the same kind), clocks (port skew at the spare flop as n3, clock pin slew 81.2 ps at TT on 9 pins under the raised capacitance) and record; not the production base, since n3's fixes change the closed flow
    * - n4
      - d0fc8d4
      - clock tree

@@ -62,7 +62,7 @@ sections 8.5, 8.6 and 13). Release 1.0's figures above stay those of `v1.0`. Wha
 | Outline | held at release 1.0's 335.178 x 209.250 um, starting utilization 52.01% | n1, 1565959 |
 | Closed design | flow: setup +7.6 ps at SS, hold +1.7 ps at FF, no slew violator, router 0 markers; `cuero_lzd` SIGNOFF FAIL: routing (4 M1 spacing markers at two A2O1A1Ixp33 cells, found by the router's own checker on the routed database), clocks (port skew 76.4 ps at SS, 65.0 ps at TT, against 58.8 ps, at the spare flop that starts chain 0) and record (release 1.0's figures); 25 checks pass, with hold +1.5 ps and power 77.84 mW (estimate) | n3, 903b84d |
 | Same flow from a clean checkout | every database from global placement to the repair on global routes byte for byte run n3's | rc1, 7fdb846 |
-| Kit update ECO | on n3's closed database: setup +11.3 ps at SS at the raised capacitance, hold +4.9 ps at FF, router 0 markers, die, core, macros and pins as closed | k7, 903b84d |
+| Kit update ECO | on n3's closed database: flow setup +11.3 ps at SS at the raised capacitance, hold +4.9 ps at FF, router 0 markers; `cuero_lzd_eco` SIGNOFF FAIL, 26 passed (setup +14.4 ps, hold +4.1 ps, frozen, DRC, LVS pass): routing (2 M1 markers of the closed design's kind), clocks (port skew at the same spare flop; clock pin slew 81.2 ps at TT on 9 copy-engine pins against 60 ps, which the ECO does not yet repair) and record | k7, 903b84d |
 | Fixes of n3's failures | free-site grid for the spares; chains start and end on functional registers; late port registers moved one level up the clock tree; router's checker after routing with the nets of M1 markers routed again (on n3's routed database one pass cleared two of the four sign-off markers; the other two and one more came back, so d0fc8d4 also mirrors the cell at a marker in its site); run n4 took them to the clock tree: 78 groups, chains end on functional registers, port skew after the tree +73.8 ps at SS from +92.0 ps, and the one-level move traded the SS lateness of eight copy-engine registers for +63.2 ps at FF (estimate), so that fix is still open | 857f65c to d0fc8d4; n4 |
 | Metal-only flow (`make metal_eco`) | written, change lists checked on placed databases; revision change on a copy of n1's routed database (mt1) and on k7's kit-updated database against a scratch digest (mt2: digest matched, 2 nets routed, 0 router violations, no instance changed); not yet run on a production base | 659e414; mt1, mt2, 903b84d |
 | Sign-off of `cuero_lzd`, `cuero_lzd_eco`, `cuero_lzd_metal` | open | |
