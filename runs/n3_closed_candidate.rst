@@ -121,9 +121,10 @@ frozen, DRC, LVS, slack, electrical and IR passing. The failures:
 - clocks: port skew at SS (71.5 ps) and TT (59.5 ps) at ``spare_g70_flop0``,
   as in the closed design, and clock pin slew at TT: 81.2 ps against 60 ps
   at ``u_datapath.u_copy_engine.recent_data[358]``, 9 of 10,757 clock pins
-  over, in both modes. The closed design's clock pins met it; the kit
-  update's raised capacitance on the tree's wires, which the ECO does not
-  resize, takes them over. Release 1.0's ECO read 53.9 ps there.
+  over, in both modes. The closed design's clock pins met it, so the likely
+  cause is the kit update's raised capacitance on the tree's wires, which
+  the ECO round does not resize; not yet traced. Release 1.0's ECO read
+  53.9 ps there.
 - record: release 1.0's figures.
 
 The ECO's own checks: check_floorplan, check_targets, the scan shift (10
