@@ -29,12 +29,10 @@ export CTS_DELAY_BUFFER     := BUFx4_ASAP7_75t_L
 export CTS_GATE_DELAY_STEPS := 6
 
 # A port register later than sign-off's window (5% of the period after its
-# clock's mean arrival) less this margin, in ps, takes its clock one level up
-# the tree, for at most CTS_PORT_STEPS passes (see cts.tcl). On run n3's
-# placement a second pass loaded the upper nets with the moved sinks' wires
-# and put five other port registers about 10 ps later.
+# clock's mean arrival) less this margin, in ps, has its leaf buffer take its
+# input one level up the tree, for at most CTS_PORT_STEPS passes (see cts.tcl).
 export CTS_PORT_MARGIN := 10
-export CTS_PORT_STEPS  := 1
+export CTS_PORT_STEPS  := 2
 
 # Clock pin slew at SS, in ps, that a clock gate or buffer is sized up to meet
 # on estimated wires, with room under the 60 ps allowed at TT for extraction

@@ -492,13 +492,15 @@ close $report
 # -----------------------------------------------------------------------------
 
 # The builder balances the tree without regard to the ports. In run n3 it
-# clocked 9 port registers more than the window after the mean at SS, among
-# them the spare flop at the start of chain 0 in the die's south-west corner,
-# and sign-off failed port skew on two of them after routing (76.4 ps at SS,
-# 65.0 ps at TT). A port register later than the window less CTS_PORT_MARGIN
-# at a corner takes its clock from the input of its leaf's buffer, one level
-# up the tree a pass, never past a clock gate: a buffer's delay earlier, with
-# the gating and the clock as they were. No cell is added or moved.
+# clocked 9 port registers more than the window after the mean at SS, and
+# sign-off failed port skew on two of them after routing (76.4 ps at SS,
+# 65.0 ps at TT). Their leaves hang at the far end of long upper nets. Moving
+# the registers onto the upper net (run n4) put that wire on their pins with
+# no buffer to drive it, and left them beyond the window at FF. So the leaf
+# buffer of a port register later than the window less CTS_PORT_MARGIN at a
+# corner takes its input from the input of the buffer above it, never past a
+# clock gate: a buffer and the slow upper net earlier, with the leaf's own
+# drive, gating and clock as they were. No cell is added or moved.
 proc register_arrivals_now {} {
   set found {}
   sta::worst_slack_cmd max
@@ -545,26 +547,34 @@ for {set pass 0} {$pass < $::env(CTS_PORT_STEPS)} {incr pass} {
   set late [late_port_registers $port_registers $port_margin]
   if {![dict size $late]} break
   set moved {}
+  set leaves {}
   dict for {name entry} $late {
     lassign $entry clock corner offset iterm
-    set net    [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    set parent [[$buffer findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $parent
-    lappend moved [format "%s (%s %s %+.1f ps) from %s to %s" $name $clock $corner \
-      $offset [$net getName] [$parent getName]]
+    set leaf [[$iterm getNet] getFirstOutput]
+    if {$leaf eq "NULL"} continue
+    set leaf_buffer [$leaf getInst]
+    if {[dict exists $leaves [$leaf_buffer getName]]} continue
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+    set input [$leaf_buffer findITerm A]
+    set upper [[$input getNet] getFirstOutput]
+    if {$upper eq "NULL"} continue
+    set upper_buffer [$upper getInst]
+    if {![string match BUF* [[$upper_buffer getMaster] getName]]} continue
+    set parent [[$upper_buffer findITerm A] getNet]
+    set from [[$input getNet] getName]
+    $input disconnect
+    $input connect $parent
+    dict set leaves [$leaf_buffer getName] 1
+    lappend moved [format "%s for %s (%s %s %+.1f ps) from %s to %s" [$leaf_buffer getName] $name \
+      $clock $corner $offset $from [$parent getName]]
   }
   if {![llength $moved]} break
   incr port_moves [llength $moved]
-  foreach line $moved { puts "Late port register: pass $pass, $line" }
+  foreach line $moved { puts "Late port register: pass $pass, leaf buffer $line" }
   estimate_parasitics -placement
 }
 set late [late_port_registers $port_registers $port_margin]
-set line [format "Late port registers: %d clock pins moved up the tree, %d still later than the window less %s ps" \
+set line [format "Late port registers: %d leaf buffers moved up the tree, %d still later than the window less %s ps" \
   $port_moves [dict size $late] $port_margin]
 puts $line
 set report [open $reports/4_cts_clock.rpt a]
@@ -572,6 +582,30 @@ puts $report $line
 dict for {name entry} $late {
   lassign $entry clock corner offset iterm
   puts $report [format "  %s %s %s %+.1f ps from the mean" $name $clock $corner $offset]
+}
+close $report
+
+# Port registers on both sides of the mean after the move
+set report [open $reports/4_cts_clock.rpt a]
+dict for {clock corners} [register_arrivals_now] {
+  set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  dict for {corner entries} $corners {
+    set total 0.0
+    dict for {name entry} $entries { set total [expr {$total + [lindex $entry 0]}] }
+    set mean [expr {$total / [dict size $entries]}]
+    set worst 0.0
+    set outside 0
+    dict for {name entry} $entries {
+      if {![dict exists $port_registers $name]} continue
+      set offset [sta::time_sta_ui [expr {[lindex $entry 0] - $mean}]]
+      if {abs($offset) > abs($worst)} { set worst $offset }
+      if {abs($offset) > $window} { incr outside }
+    }
+    set line [format "%-9s %-3s port registers after the move, worst %+6.1f ps from the mean, %d beyond %.1f ps" \
+      $clock $corner $worst $outside $window]
+    puts $line
+    puts $report $line
+  }
 }
 close $report
 
