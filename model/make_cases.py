@@ -572,6 +572,30 @@ def case_errors(rng):
 
 
 # ==============================================================================
+# Keep error while every command waits for literals
+# ==============================================================================
+
+def case_keep_wait(rng):
+    """One block sent stream after stream, literals last. The second stream
+    carries an illegal tkeep two beats before its tlast, so it never ends
+    the block, the literals are never presented and every command waits for
+    them. Each command pops offset 1 and takes a literal run of 4."""
+    for name, stream, commands in (("err_keep_wait_ofs", "ofs", 9), ("err_keep_wait_cmd", "cmd", 17)):
+        job = JobBuilder()
+        job.begin(last=True)
+        for _ in range(commands):
+            job.command(random_bytes(rng, 4), 0, 1)
+        assert bytes(job.blocks[-1][1]) == bytes([model.HEADER_LAST]) + bytes([0xC0] * commands)
+
+        def corrupt(beats, stream=stream):
+            lines = beats[stream]
+            assert len(lines) == 3 and lines[2].last
+            lines.insert(1, model.Beat(bytes([1, 0] * 4) if stream == "ofs" else bytes([0xC0] * 8), 0x3C, 0))
+
+        write_case(name, job.streams(), job.output, model.ERROR_KEEP, 0, mutate=corrupt)
+
+
+# ==============================================================================
 # Block end reached ahead of the literals
 # ==============================================================================
 
@@ -751,6 +775,7 @@ CASES = {
     "surplus":     case_surplus,
     "early":       case_early,
     "keep_first":  case_keep_first,
+    "keep_wait":   case_keep_wait,
     "workload":    case_workload,
 }
 

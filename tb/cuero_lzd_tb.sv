@@ -17,6 +17,7 @@ module cuero_lzd_tb;
   localparam int STALL_LIMIT    = 4000;
   localparam int IDLE_BEFORE    = 40;
   localparam int TIMED_CYCLES   = 8;
+  localparam int ERROR_CYCLES   = 2000;
 
   // The design file's bench defines give the revision that its layout ties.
   // The macro has no default, so a design file without it does not build.
@@ -216,6 +217,7 @@ module cuero_lzd_tb;
   logic source_enable  = 1'b0;
   logic source_flush   = 1'b1;
   int   source_order   = ORDER_PARALLEL;
+  int   fixed_order    = -1;
   int   gap_percent    = 0;
 
   // Sink
@@ -431,7 +433,7 @@ module cuero_lzd_tb;
         end
         block_out_end[block]  = position;
         block_lone_far[block] = lone && (commands == 1);
-        block_order[block]    = $urandom_range(5);
+        block_order[block]    = (fixed_order >= 0) ? fixed_order : $urandom_range(5);
         case_commands         = case_commands + commands;
         block++;
         if (block >= MAX_BLOCKS) begin
@@ -1665,6 +1667,39 @@ module cuero_lzd_tb;
     run_case("bankhold");
   endtask
 
+  // One block sent stream after stream, literals last, with an illegal
+  // tkeep two beats before the tlast of the second stream. That stream never
+  // ends the block, so the literals are never presented and every command
+  // waits for them, and the keep error must end the job. The bound is loose
+  // on purpose. START crosses in at most 12 ring cycles (about 100 core
+  // cycles), the beats take a few more and the empty out_tlast beat one
+  // pipeline fill, so 2,000 core cycles leave a wide margin and stay below
+  // the bench's stall limit.
+  task automatic keep_error_waiting(input string name, input int order, input int stream);
+    logic [31:0] status;
+    configure(ORDER_SERIAL, 0, 100, 1'b0);
+    fixed_order                = order;
+    illegal_keep_cycle[stream] = 0;
+    job_start(name);
+    while (!sink_ended && core_cycle - job_start_cycle < ERROR_CYCLES && !bench_failed) begin
+      @(posedge core_clk);
+    end
+    fixed_order = -1;
+    $display("case %s: %0d command, %0d offset and %0d literal beats taken, the illegal %s beat in core cycle %0d",
+             name, source_index[CMD], source_index[OFS], source_index[LIT], stream_name(stream),
+             illegal_keep_cycle[stream]);
+    if (!sink_ended) begin
+      job_status(status);
+      fail($sformatf("case %s: no out_tlast within %0d core cycles of START, STATUS %h", name, ERROR_CYCLES,
+                     status));
+      return;
+    end
+    $display("case %s: out_tlast %0d core cycles after START", name, tlast_cycle - job_start_cycle);
+
+    // No command gets its literals, so the position is 0 and no byte leaves
+    job_finish();
+  endtask
+
   task automatic test_errors();
     string names [$] = '{"err_header", "err_literal_few", "err_literal_many", "err_offset_few", "err_offset_many",
                          "err_offset_zero", "err_offset_far", "err_truncated", "err_length_value", "err_length_varint",
@@ -1714,6 +1749,15 @@ module cuero_lzd_tb;
     end
     start_in_error = 1'b0;
     job_config     = CONFIG_DEFAULT;
+
+    // Block orders 4 and 5 send commands, then offsets, or offsets, then
+    // commands, and the literals last
+    if (only_case == "" || only_case == "err_keep_wait_ofs") begin
+      keep_error_waiting("err_keep_wait_ofs", 4, OFS);
+    end
+    if (only_case == "" || only_case == "err_keep_wait_cmd") begin
+      keep_error_waiting("err_keep_wait_cmd", 5, CMD);
+    end
 
     // A job after the flush decodes correctly
     configure(ORDER_PARALLEL, 0, 100, 1'b1);
