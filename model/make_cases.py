@@ -596,6 +596,32 @@ def case_keep_wait(rng):
 
 
 # ==============================================================================
+# Long literal runs off a 16-byte boundary
+# ==============================================================================
+
+def case_long_runs(rng):
+    """A plain literal run of thousands of bytes that starts at a literal
+    stream byte which is not a multiple of 16. The first command's literal
+    run sets that byte, and its match at offset 1 ends on a 16-byte output
+    line. Then a delta run at offset 13, whose 13-byte chunks read the
+    literal stream at every alignment."""
+    for name, lead, run in (("run_literal_1", 1, 3200), ("run_literal_9", 9, 1600), ("run_literal_43", 43, 1600)):
+        job = JobBuilder()
+        job.begin(last=True)
+        job.command(random_bytes(rng, lead), 16 - lead % 16, 1)
+        job.command(random_bytes(rng, run))
+        if lead == 1:
+            assert bytes(job.blocks[-1][1]) == bytes([0x02, 0x9D, 0x70, 0xF9, 0x18])
+        write_case(name, job.streams(), job.output, timed=True)
+
+    job = JobBuilder()
+    job.begin(delta=True, last=True)
+    job.command(b"", 0, 13)
+    job.command(random_bytes(rng, 1300))
+    write_case("run_delta_13", job.streams(), job.output, timed=True)
+
+
+# ==============================================================================
 # Block end reached ahead of the literals
 # ==============================================================================
 
@@ -776,6 +802,7 @@ CASES = {
     "early":       case_early,
     "keep_first":  case_keep_first,
     "keep_wait":   case_keep_wait,
+    "long_runs":   case_long_runs,
     "workload":    case_workload,
 }
 

@@ -1561,6 +1561,7 @@ module cuero_lzd_tb;
   endtask
 
   task automatic test_latency();
+    string runs [$] = '{"run_literal_1", "run_literal_9", "run_literal_43", "run_delta_13"};
     latency_max      = 0;
     latency_inside   = 0;
     latency_boundary = 0;
@@ -1573,6 +1574,17 @@ module cuero_lzd_tb;
     $display("FIGURE match_latency_cycles %0d", latency_max);
     run_timed("peak");
     run_timed("joins");
+
+    // Literal runs read off a 16-byte boundary of the literal stream, and a
+    // delta run at offset 13. Each takes at most its built chunk count, plus
+    // 11 cycles of pipeline fill (12 when the last chunk leaves in two beats),
+    // plus 8 for block-count waits and bank conflicts (Specification 6.7), so
+    // the 3,200-byte run behind one literal gets 202 + 11 + 8 = 221 cycles.
+    foreach (runs[i]) begin
+      if (only_case == "" || only_case == runs[i]) begin
+        run_timed(runs[i]);
+      end
+    end
     if (latency_max > LATENCY_LIMIT) begin
       fail($sformatf("lone far match latency %0d cycles, the specification's limit is %0d", latency_max,
                      LATENCY_LIMIT));
