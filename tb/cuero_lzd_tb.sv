@@ -164,10 +164,15 @@ module cuero_lzd_tb;
     end
   end
 
+  real ring_rise_ns = 0.0;
+
   initial begin : ring_clock
     ring_clk = 1'b0;
     #(1.733);
     forever begin
+      if (ring_clk == 1'b0) begin
+        ring_rise_ns = $realtime;
+      end
       ring_clk = ~ring_clk;
       #(5.0);
     end
@@ -865,7 +870,20 @@ module cuero_lzd_tb;
   logic        ring_previous_valid    = 1'b0;
   logic [47:0] ring_previous_data     = '0;
   logic        ring_previous_in_reset = 1'b1;
+  int          ring_assert_edges      = 0;
 
+  // The outputs are registers on ring_clk, so after reset no change comes
+  // between two rising edges, also when the ring reset asserts
+  always @(ring_out_valid or ring_out_data) begin : ring_output_timing
+    if (ring_armed && $realtime != ring_rise_ns) begin
+      fail($sformatf("ring_out_valid %b and ring_out_data %h changed at %0.3f ns, %0.3f ns after a ring_clk rise",
+                     ring_out_valid, ring_out_data, $realtime, $realtime - ring_rise_ns));
+    end
+  end
+
+  // Each edge checks the frame that the node drove since the edge before.
+  // A frame launched before the ring reset asserts stays whole until the
+  // next edge, and the one launched at that edge is not checked.
   always @(posedge ring_clk) begin : ring_monitor
     logic expected_valid;
 
@@ -875,14 +893,20 @@ module cuero_lzd_tb;
     end else if (ring_release_edges < 2) begin
       ring_release_edges++;
     end
+    if (ring_reset_hit) begin
+      ring_assert_edges = 1;
+    end else if (ring_assert_edges == 1 || ring_assert_edges == 2) begin
+      ring_assert_edges++;
+    end
     ring_reset_hit = 1'b0;
     ring_reset_low = !ring_rst_n ? ring_reset_low + 1 : 0;
 
-    if (ring_armed) begin
-      expected_valid = !ring_in_reset && !ring_previous_in_reset && ring_previous_valid;
+    if (ring_armed && ring_assert_edges != 2) begin
+      expected_valid = !ring_previous_in_reset && ring_previous_valid;
       if (ring_out_valid !== expected_valid) begin
         fail($sformatf("ring_out_valid %b, expected %b%s", ring_out_valid, expected_valid,
-                       ring_in_reset ? " during ring reset" : ""));
+                       (ring_assert_edges == 1) ? " at the first ring_clk edge after the ring reset asserted"
+                       : ring_in_reset ? " during ring reset" : ""));
       end else if (expected_valid) begin
         if (ring_previous_data[47:44] == ring_node_id && !ring_previous_data[43]) begin
           if (ring_out_data[47:32] !== {ring_node_id, 1'b1, ring_previous_data[42:32]}) begin
@@ -2213,6 +2237,27 @@ module cuero_lzd_tb;
     #(1.0);
   endtask
 
+  // A frame for the next node is in the output register when the ring reset
+  // asserts in mid-cycle. The ring monitors check that it stays whole until
+  // the next edge, that ring_out changes only at edges and that
+  // ring_out_valid is low from the second edge on to the end of reset. A
+  // read follows in the first cycle after the end of reset.
+  task automatic ring_reset_held_frame(input logic [47:0] frame, input real phase_ns, input string what);
+    logic [47:0] response;
+    ring_transfer(frame, response);
+    #(phase_ns);
+    if (ring_out_valid !== 1'b1 || ring_out_data !== frame) begin
+      fail($sformatf("%s: ring_out holds %b %h before the reset, expected frame %h", what, ring_out_valid,
+                     ring_out_data, frame));
+    end
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #(3.0);
+    ring_rst_n = 1'b1;
+    repeat (release_edges_needed()) @(posedge ring_clk);
+    expect_read(REG_ID, ID_VALUE, $sformatf("%s: ID in the first cycle after the ring reset", what));
+  endtask
+
   task automatic test_reset_ring_fabric();
     logic [31:0] value;
 
@@ -2260,6 +2305,10 @@ module cuero_lzd_tb;
     job_finish();
     job_config = CONFIG_DEFAULT;
 
+    // Ring reset over a START held for the next node
+    ring_reset_held_frame(ring_request(ring_node_id + 4'd1, 1'b1, REG_CONTROL, CONTROL_START), 4.6,
+                          "ring reset over a held frame");
+
     // With test_mode high each port reset acts at once, and the fabric data
     // and a ring frame pass at the first edge after the port is released
     test_mode = 1'b1;
@@ -2271,6 +2320,10 @@ module cuero_lzd_tb;
     expect_read(REG_CONFIG, CONFIG_IRQ_ERROR, "CONFIG after ring reset in test mode");
     job_wait_state(STATE_DONE, "status mirror after ring reset in test mode");
     expect_write(REG_CONFIG, CONFIG_DEFAULT, CONFIG_DEFAULT, "CONFIG");
+
+    // Ring reset in test mode over a CONFIG write held for the next node
+    ring_reset_held_frame(ring_request(ring_node_id + 4'd1, 1'b1, REG_CONFIG, CONFIG_IRQ_ERROR), 6.9,
+                          "ring reset over a held frame in test mode");
     pulse_fab_reset(1, 0.83);
     repeat (4) @(posedge fab_clk);
     test_mode = 1'b0;
