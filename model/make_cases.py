@@ -572,6 +572,56 @@ def case_errors(rng):
 
 
 # ==============================================================================
+# Keep error while every command waits for literals
+# ==============================================================================
+
+def case_keep_wait(rng):
+    """One block sent stream after stream, literals last. The second stream
+    carries an illegal tkeep two beats before its tlast, so it never ends
+    the block, the literals are never presented and every command waits for
+    them. Each command pops offset 1 and takes a literal run of 4."""
+    for name, stream, commands in (("err_keep_wait_ofs", "ofs", 9), ("err_keep_wait_cmd", "cmd", 17)):
+        job = JobBuilder()
+        job.begin(last=True)
+        for _ in range(commands):
+            job.command(random_bytes(rng, 4), 0, 1)
+        assert bytes(job.blocks[-1][1]) == bytes([model.HEADER_LAST]) + bytes([0xC0] * commands)
+
+        def corrupt(beats, stream=stream):
+            lines = beats[stream]
+            assert len(lines) == 3 and lines[2].last
+            lines.insert(1, model.Beat(bytes([1, 0] * 4) if stream == "ofs" else bytes([0xC0] * 8), 0x3C, 0))
+
+        write_case(name, job.streams(), job.output, model.ERROR_KEEP, 0, mutate=corrupt)
+
+
+# ==============================================================================
+# Long literal runs off a 16-byte boundary
+# ==============================================================================
+
+def case_long_runs(rng):
+    """A plain literal run of thousands of bytes that starts at a literal
+    stream byte which is not a multiple of 16. The first command's literal
+    run sets that byte, and its match at offset 1 ends on a 16-byte output
+    line. Then a delta run at offset 13, whose 13-byte chunks read the
+    literal stream at every alignment."""
+    for name, lead, run in (("run_literal_1", 1, 3200), ("run_literal_9", 9, 1600), ("run_literal_43", 43, 1600)):
+        job = JobBuilder()
+        job.begin(last=True)
+        job.command(random_bytes(rng, lead), 16 - lead % 16, 1)
+        job.command(random_bytes(rng, run))
+        if lead == 1:
+            assert bytes(job.blocks[-1][1]) == bytes([0x02, 0x9D, 0x70, 0xF9, 0x18])
+        write_case(name, job.streams(), job.output, timed=True)
+
+    job = JobBuilder()
+    job.begin(delta=True, last=True)
+    job.command(b"", 0, 13)
+    job.command(random_bytes(rng, 1300))
+    write_case("run_delta_13", job.streams(), job.output, timed=True)
+
+
+# ==============================================================================
 # Block end reached ahead of the literals
 # ==============================================================================
 
@@ -751,6 +801,8 @@ CASES = {
     "surplus":     case_surplus,
     "early":       case_early,
     "keep_first":  case_keep_first,
+    "keep_wait":   case_keep_wait,
+    "long_runs":   case_long_runs,
     "workload":    case_workload,
 }
 

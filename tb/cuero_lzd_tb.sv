@@ -17,6 +17,7 @@ module cuero_lzd_tb;
   localparam int STALL_LIMIT    = 4000;
   localparam int IDLE_BEFORE    = 40;
   localparam int TIMED_CYCLES   = 8;
+  localparam int ERROR_CYCLES   = 2000;
 
   // The design file's bench defines give the revision that its layout ties.
   // The macro has no default, so a design file without it does not build.
@@ -163,10 +164,15 @@ module cuero_lzd_tb;
     end
   end
 
+  real ring_rise_ns = 0.0;
+
   initial begin : ring_clock
     ring_clk = 1'b0;
     #(1.733);
     forever begin
+      if (ring_clk == 1'b0) begin
+        ring_rise_ns = $realtime;
+      end
       ring_clk = ~ring_clk;
       #(5.0);
     end
@@ -216,6 +222,7 @@ module cuero_lzd_tb;
   logic source_enable  = 1'b0;
   logic source_flush   = 1'b1;
   int   source_order   = ORDER_PARALLEL;
+  int   fixed_order    = -1;
   int   gap_percent    = 0;
 
   // Sink
@@ -431,7 +438,7 @@ module cuero_lzd_tb;
         end
         block_out_end[block]  = position;
         block_lone_far[block] = lone && (commands == 1);
-        block_order[block]    = $urandom_range(5);
+        block_order[block]    = (fixed_order >= 0) ? fixed_order : $urandom_range(5);
         case_commands         = case_commands + commands;
         block++;
         if (block >= MAX_BLOCKS) begin
@@ -863,7 +870,20 @@ module cuero_lzd_tb;
   logic        ring_previous_valid    = 1'b0;
   logic [47:0] ring_previous_data     = '0;
   logic        ring_previous_in_reset = 1'b1;
+  int          ring_assert_edges      = 0;
 
+  // The outputs are registers on ring_clk, so after reset no change comes
+  // between two rising edges, also when the ring reset asserts
+  always @(ring_out_valid or ring_out_data) begin : ring_output_timing
+    if (ring_armed && $realtime != ring_rise_ns) begin
+      fail($sformatf("ring_out_valid %b and ring_out_data %h changed at %0.3f ns, %0.3f ns after a ring_clk rise",
+                     ring_out_valid, ring_out_data, $realtime, $realtime - ring_rise_ns));
+    end
+  end
+
+  // Each edge checks the frame that the node drove since the edge before.
+  // A frame launched before the ring reset asserts stays whole until the
+  // next edge, and the one launched at that edge is not checked.
   always @(posedge ring_clk) begin : ring_monitor
     logic expected_valid;
 
@@ -873,14 +893,20 @@ module cuero_lzd_tb;
     end else if (ring_release_edges < 2) begin
       ring_release_edges++;
     end
+    if (ring_reset_hit) begin
+      ring_assert_edges = 1;
+    end else if (ring_assert_edges == 1 || ring_assert_edges == 2) begin
+      ring_assert_edges++;
+    end
     ring_reset_hit = 1'b0;
     ring_reset_low = !ring_rst_n ? ring_reset_low + 1 : 0;
 
-    if (ring_armed) begin
-      expected_valid = !ring_in_reset && !ring_previous_in_reset && ring_previous_valid;
+    if (ring_armed && ring_assert_edges != 2) begin
+      expected_valid = !ring_previous_in_reset && ring_previous_valid;
       if (ring_out_valid !== expected_valid) begin
         fail($sformatf("ring_out_valid %b, expected %b%s", ring_out_valid, expected_valid,
-                       ring_in_reset ? " during ring reset" : ""));
+                       (ring_assert_edges == 1) ? " at the first ring_clk edge after the ring reset asserted"
+                       : ring_in_reset ? " during ring reset" : ""));
       end else if (expected_valid) begin
         if (ring_previous_data[47:44] == ring_node_id && !ring_previous_data[43]) begin
           if (ring_out_data[47:32] !== {ring_node_id, 1'b1, ring_previous_data[42:32]}) begin
@@ -1559,6 +1585,7 @@ module cuero_lzd_tb;
   endtask
 
   task automatic test_latency();
+    string runs [$] = '{"run_literal_1", "run_literal_9", "run_literal_43", "run_delta_13"};
     latency_max      = 0;
     latency_inside   = 0;
     latency_boundary = 0;
@@ -1571,6 +1598,17 @@ module cuero_lzd_tb;
     $display("FIGURE match_latency_cycles %0d", latency_max);
     run_timed("peak");
     run_timed("joins");
+
+    // Literal runs read off a 16-byte boundary of the literal stream, and a
+    // delta run at offset 13. Each takes at most its built chunk count, plus
+    // 11 cycles of pipeline fill (12 when the last chunk leaves in two beats),
+    // plus 8 for block-count waits and bank conflicts (Specification 6.7), so
+    // the 3,200-byte run behind one literal gets 202 + 11 + 8 = 221 cycles.
+    foreach (runs[i]) begin
+      if (only_case == "" || only_case == runs[i]) begin
+        run_timed(runs[i]);
+      end
+    end
     if (latency_max > LATENCY_LIMIT) begin
       fail($sformatf("lone far match latency %0d cycles, the specification's limit is %0d", latency_max,
                      LATENCY_LIMIT));
@@ -1665,6 +1703,39 @@ module cuero_lzd_tb;
     run_case("bankhold");
   endtask
 
+  // One block sent stream after stream, literals last, with an illegal
+  // tkeep two beats before the tlast of the second stream. That stream never
+  // ends the block, so the literals are never presented and every command
+  // waits for them, and the keep error must end the job. The bound is loose
+  // on purpose. START crosses in at most 12 ring cycles (about 100 core
+  // cycles), the beats take a few more and the empty out_tlast beat one
+  // pipeline fill, so 2,000 core cycles leave a wide margin and stay below
+  // the bench's stall limit.
+  task automatic keep_error_waiting(input string name, input int order, input int stream);
+    logic [31:0] status;
+    configure(ORDER_SERIAL, 0, 100, 1'b0);
+    fixed_order                = order;
+    illegal_keep_cycle[stream] = 0;
+    job_start(name);
+    while (!sink_ended && core_cycle - job_start_cycle < ERROR_CYCLES && !bench_failed) begin
+      @(posedge core_clk);
+    end
+    fixed_order = -1;
+    $display("case %s: %0d command, %0d offset and %0d literal beats taken, the illegal %s beat in core cycle %0d",
+             name, source_index[CMD], source_index[OFS], source_index[LIT], stream_name(stream),
+             illegal_keep_cycle[stream]);
+    if (!sink_ended) begin
+      job_status(status);
+      fail($sformatf("case %s: no out_tlast within %0d core cycles of START, STATUS %h", name, ERROR_CYCLES,
+                     status));
+      return;
+    end
+    $display("case %s: out_tlast %0d core cycles after START", name, tlast_cycle - job_start_cycle);
+
+    // No command gets its literals, so the position is 0 and no byte leaves
+    job_finish();
+  endtask
+
   task automatic test_errors();
     string names [$] = '{"err_header", "err_literal_few", "err_literal_many", "err_offset_few", "err_offset_many",
                          "err_offset_zero", "err_offset_far", "err_truncated", "err_length_value", "err_length_varint",
@@ -1714,6 +1785,15 @@ module cuero_lzd_tb;
     end
     start_in_error = 1'b0;
     job_config     = CONFIG_DEFAULT;
+
+    // Block orders 4 and 5 send commands, then offsets, or offsets, then
+    // commands, and the literals last
+    if (only_case == "" || only_case == "err_keep_wait_ofs") begin
+      keep_error_waiting("err_keep_wait_ofs", 4, OFS);
+    end
+    if (only_case == "" || only_case == "err_keep_wait_cmd") begin
+      keep_error_waiting("err_keep_wait_cmd", 5, CMD);
+    end
 
     // A job after the flush decodes correctly
     configure(ORDER_PARALLEL, 0, 100, 1'b1);
@@ -2157,6 +2237,27 @@ module cuero_lzd_tb;
     #(1.0);
   endtask
 
+  // A frame for the next node is in the output register when the ring reset
+  // asserts in mid-cycle. The ring monitors check that it stays whole until
+  // the next edge, that ring_out changes only at edges and that
+  // ring_out_valid is low from the second edge on to the end of reset. A
+  // read follows in the first cycle after the end of reset.
+  task automatic ring_reset_held_frame(input logic [47:0] frame, input real phase_ns, input string what);
+    logic [47:0] response;
+    ring_transfer(frame, response);
+    #(phase_ns);
+    if (ring_out_valid !== 1'b1 || ring_out_data !== frame) begin
+      fail($sformatf("%s: ring_out holds %b %h before the reset, expected frame %h", what, ring_out_valid,
+                     ring_out_data, frame));
+    end
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #(3.0);
+    ring_rst_n = 1'b1;
+    repeat (release_edges_needed()) @(posedge ring_clk);
+    expect_read(REG_ID, ID_VALUE, $sformatf("%s: ID in the first cycle after the ring reset", what));
+  endtask
+
   task automatic test_reset_ring_fabric();
     logic [31:0] value;
 
@@ -2204,6 +2305,10 @@ module cuero_lzd_tb;
     job_finish();
     job_config = CONFIG_DEFAULT;
 
+    // Ring reset over a START held for the next node
+    ring_reset_held_frame(ring_request(ring_node_id + 4'd1, 1'b1, REG_CONTROL, CONTROL_START), 4.6,
+                          "ring reset over a held frame");
+
     // With test_mode high each port reset acts at once, and the fabric data
     // and a ring frame pass at the first edge after the port is released
     test_mode = 1'b1;
@@ -2215,6 +2320,10 @@ module cuero_lzd_tb;
     expect_read(REG_CONFIG, CONFIG_IRQ_ERROR, "CONFIG after ring reset in test mode");
     job_wait_state(STATE_DONE, "status mirror after ring reset in test mode");
     expect_write(REG_CONFIG, CONFIG_DEFAULT, CONFIG_DEFAULT, "CONFIG");
+
+    // Ring reset in test mode over a CONFIG write held for the next node
+    ring_reset_held_frame(ring_request(ring_node_id + 4'd1, 1'b1, REG_CONFIG, CONFIG_IRQ_ERROR), 6.9,
+                          "ring reset over a held frame in test mode");
     pulse_fab_reset(1, 0.83);
     repeat (4) @(posedge fab_clk);
     test_mode = 1'b0;
