@@ -117,6 +117,13 @@ module cuero_literal_buffer (
 
   logic [6:0]   fetch_word;
   logic         fetch_pending;
+  logic [6:0]   load_word;
+  logic         staged_valid;
+  logic [255:0] staged_data;
+  logic         held;
+  logic         held_load;
+  logic         stage_load;
+  logic         clock_stage;
   logic [11:0]  consume;
   logic [11:0]  consume_next;
   logic [3:0]   consume_byte_step;
@@ -130,7 +137,7 @@ module cuero_literal_buffer (
   logic         sram_write;
   logic [255:0] read_data;
   logic         track_load;
-  logic         fetch_slot;
+  logic [255:0] slot_data;
   logic         load_even;
   logic         load_odd;
   logic         clock_even;
@@ -253,23 +260,34 @@ module cuero_literal_buffer (
   // Read side: words into the two prefetch slots
   // ---------------------------------------------------------------------------
 
+  // A word read from the macro is held in the staging register until its
+  // slot is free, so the read can go one word ahead of the slots. The write
+  // side wins the port in at most every other cycle, and the read then takes
+  // the next one and still loads the slot in time at any read position.
   // The slot of the word being assembled follows the assembly register, so
   // such a word never goes through the macro.
   assign fill_word      = 7'((consume + 12'(window_count)) >> 5);
+  assign held           = fetch_pending || staged_valid;
   assign tracking       = fetch_word == (write_word + 7'd1);
   assign macro_empty    = fetch_word == write_word;
-  assign slot_free      = 7'(fetch_word - fill_word) <= 7'd1;
-  assign allocate_track = !tracking && slot_free && macro_empty;
+  assign slot_free      = 7'(load_word - fill_word) <= 7'd1;
+  assign held_load      = held && slot_free;
+  assign stage_load     = fetch_pending && !slot_free;
+  assign allocate_track = !tracking && !held && slot_free && macro_empty;
   assign sram_write     = completes && !tracking && !allocate_track;
-  assign fetch_read     = !tracking && slot_free && !macro_empty && !sram_write;
+  assign fetch_read     = !tracking && !macro_empty && !sram_write && (!held || held_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       fetch_word    <= '0;
       fetch_pending <= 1'b0;
+      load_word     <= '0;
+      staged_valid  <= 1'b0;
     end else begin
       fetch_word    <= fetch_word + 7'(allocate_track || fetch_read);
       fetch_pending <= fetch_read;
+      load_word     <= load_word + 7'(allocate_track || held_load);
+      staged_valid  <= held && !slot_free;
     end
   end
 
@@ -282,10 +300,34 @@ module cuero_literal_buffer (
     .read_data  (read_data)
   );
 
+  // Staging register
+  cuero_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (clock_stage)
+  );
+
+  always_ff @(posedge clock_stage) begin
+    staged_data <= read_data;
+  end
+
+  // Slot loads
+  // A held word and a tracked word never meet, because tracking begins only
+  // once every fetched word is in its slot.
   assign track_load = allocate_track || (tracking && beat_valid);
-  assign fetch_slot = !fetch_word[0];
-  assign load_even  = (track_load && !write_word[0]) || (fetch_pending && !fetch_slot);
-  assign load_odd   = (track_load && write_word[0]) || (fetch_pending && fetch_slot);
+  assign load_even  = (track_load && !write_word[0]) || (held_load && !load_word[0]);
+  assign load_odd   = (track_load && write_word[0]) || (held_load && load_word[0]);
+
+  always_comb begin
+    if (fetch_pending) begin
+      slot_data = read_data;
+    end else if (staged_valid) begin
+      slot_data = staged_data;
+    end else begin
+      slot_data = word_data;
+    end
+  end
 
   cuero_clock_gate u_gate_even (
     .clk         (clk),
@@ -302,11 +344,11 @@ module cuero_literal_buffer (
   );
 
   always_ff @(posedge clock_even) begin
-    prefetch_even <= (fetch_pending && !fetch_slot) ? read_data : word_data;
+    prefetch_even <= slot_data;
   end
 
   always_ff @(posedge clock_odd) begin
-    prefetch_odd <= (fetch_pending && fetch_slot) ? read_data : word_data;
+    prefetch_odd <= slot_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -316,7 +358,7 @@ module cuero_literal_buffer (
   // The take is either zero or take_amount, which comes from registers. Both
   // outcomes are prepared, and the late take only selects one.
   assign took             = take != 5'd0;
-  assign prefetch_end     = tracking ? write_pointer : {fetch_word - 7'(fetch_pending), 5'd0};
+  assign prefetch_end     = tracking ? write_pointer : {load_word, 5'd0};
   assign remaining_held   = prefetch_end - consume;
   assign remaining_taken  = remaining_held - 12'(take_amount);
   assign remaining        = took ? remaining_taken : remaining_held;
