@@ -33,7 +33,7 @@ module cuero_chunk_planner
   input  logic         lit_block_valid,
   input  logic [23:0]  lit_block_count,
   input  logic         lit_block_pop,
-  input  logic         lit_keep_error,
+  input  logic         keep_error,
 
   // Chunk plan register (stage 4)
   output logic         chunk_valid,
@@ -261,8 +261,11 @@ module cuero_chunk_planner
                          & (lit_block_room[26] ? (first.literal_length != 16'd0)
                                                : (27'(first.literal_length) > lit_block_room));
 
-  // Literals that a bad beat cut off never arrive
-  assign literal_starved = lit_keep_error & ~lit_block_valid & ~lit_ready;
+  // With a keep error on any stream of the decoder's block, the literals
+  // may never arrive, because the entropy stage can hold them behind the
+  // stream that stopped. A command of a closed block always finds its
+  // literals, so only a wait in the open block ends here.
+  assign literal_starved = keep_error & ~lit_ready;
 
   // Error priority of one command: range, literal count, output limit
   always_comb begin

@@ -37,6 +37,7 @@ module cuero_command_decoder
   input  logic          lit_keep_error,
   input  logic          cmd_keep_error,
   input  logic          ofs_keep_error,
+  output logic          block_keep_error,
 
   // Units of each stream's open block
   input  logic [23:0]   lit_block_open,
@@ -398,6 +399,15 @@ module cuero_command_decoder
   end
 
   assign go_stopped = push_end | (accept_command & push_entry.literal_error);
+
+  // Keep error of the block, a cycle late for the planner's literal wait
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_keep_error <= 1'b0;
+    end else begin
+      block_keep_error <= keep_error;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Stream consumption

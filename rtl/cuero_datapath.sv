@@ -184,6 +184,7 @@ module cuero_datapath
   logic         second_retire;
   command_t     second_update;
   logic [15:0]  plan_position;
+  logic         block_keep_error;
 
   cuero_command_decoder #(
     .LANES (LANES)
@@ -210,6 +211,7 @@ module cuero_datapath
     .lit_keep_error   (lit_keep_error),
     .cmd_keep_error   (cmd_keep_error),
     .ofs_keep_error   (ofs_keep_error),
+    .block_keep_error (block_keep_error),
     .lit_block_open   (lit_block_open),
     .ofs_block_open   (ofs_block_open),
     .command_valid    (command_valid),
@@ -259,7 +261,7 @@ module cuero_datapath
     .lit_block_valid (lit_block_valid),
     .lit_block_count (lit_block_count),
     .lit_block_pop   (lit_block_pop),
-    .lit_keep_error  (lit_keep_error),
+    .keep_error      (block_keep_error),
     .chunk_valid     (plan_valid),
     .chunk           (plan),
     .end_issued      (end_issued),
