@@ -95,8 +95,8 @@ set_output_delay {*}$ring_arrival -min 0   [get_ports {scan_out[9]}]
 # ==============================================================================
 
 # Each reset port clears its synchronizer asynchronously and, with test_mode free, also reaches every flop
-# of its domain and the gated lit_tready, cmd_tready, ofs_tready, out_tvalid and ring_out_valid through the
-# reset bypass. The paths are bounded to a core period, external output delay included, and carry no hold or
+# of its domain through the reset bypass, and core_rst_n the gated lit_tready, cmd_tready, ofs_tready and
+# out_tvalid. The paths are bounded to a core period, external output delay included, and carry no hold or
 # removal check, because assertion is asynchronous and release is synchronized.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
@@ -111,13 +111,6 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_input_delay -clock core_clk 0 [get_ports {scan_en test_mode}]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
-
-# The reset bound above includes ring_out_valid's 4 ns functional output delay, which no bound of a core
-# period can hold. The ring master sends no frame to a node in reset, so the valid that the reset gate drops
-# belongs to a frame the reset discards anyway, and its fall has no setup requirement at the master.
-# test_mode is static in operation and reaches the gate through the reset bypass only, which the shift mode
-# bounds with the ring's shift budget.
-set_false_path -setup -from [get_ports {ring_rst_n test_mode}] -to [get_ports ring_out_valid]
 
 # ==============================================================================
 # Clock-domain crossings

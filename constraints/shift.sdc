@@ -92,8 +92,8 @@ set_output_delay {*}$ring_arrival -min 0    [get_ports {ring_out_valid ring_out_
 # ==============================================================================
 
 # With test_mode at 1 each reset port reaches its domain's flops directly, and still clears the synchronizers,
-# and ring_rst_n reaches ring_out_valid through its reset gate. The tester holds the resets inactive through
-# shift, so the paths are bounded to a core period, external output delay included, with no hold check.
+# and core_rst_n reaches the gated stream handshakes. The tester holds the resets inactive through shift, so
+# the paths are bounded to a core period, external output delay included, with no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n ring_rst_n}]
 

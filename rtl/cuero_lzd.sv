@@ -66,7 +66,6 @@ module cuero_lzd #(
   logic         lit_ready;
   logic         cmd_ready;
   logic         ofs_ready;
-  logic         ring_valid;
 
   logic [55:0]  cmd_window_data;
   logic [2:0]   cmd_window_count;
@@ -158,10 +157,9 @@ module cuero_lzd #(
 
   // The synchronized reset falls with the port, before the synchronous reset
   // of these registers can act.
-  assign lit_tready     = lit_ready && core_reset_n;
-  assign cmd_tready     = cmd_ready && core_reset_n;
-  assign ofs_tready     = ofs_ready && core_reset_n;
-  assign ring_out_valid = ring_valid && ring_reset_n;
+  assign lit_tready = lit_ready && core_reset_n;
+  assign cmd_tready = cmd_ready && core_reset_n;
+  assign ofs_tready = ofs_ready && core_reset_n;
 
   // ---------------------------------------------------------------------------
   // Stream buffers
@@ -322,7 +320,7 @@ module cuero_lzd #(
     .node_id               (ring_node_id),
     .in_valid              (ring_in_valid),
     .in_data               (ring_in_data),
-    .out_valid             (ring_valid),
+    .out_valid             (ring_out_valid),
     .out_data              (ring_out_data),
     .irq_enable            (irq_enable),
     .freeze                (freeze),

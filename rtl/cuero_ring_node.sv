@@ -157,11 +157,17 @@ module cuero_ring_node #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data  <= '0;
     end else begin
       out_valid <= in_valid;
-      out_data  <= addressed ? {in_data[47:44], 1'b1, write, address, response_value} : in_data;
     end
+  end
+
+  // The frame register has no reset, so a reset close to an edge decides
+  // only whether a frame leaves. STATUS.COMMAND_PENDING is the exception: it
+  // reads the command crossing's acknowledge synchronizer, which the ring
+  // reset clears asynchronously.
+  always_ff @(posedge clk) begin
+    out_data <= addressed ? {in_data[47:44], 1'b1, write, address, response_value} : in_data;
   end
 
 endmodule
