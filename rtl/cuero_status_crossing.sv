@@ -81,8 +81,8 @@ module cuero_status_crossing (
 
   assign copy = acknowledge_sync == request;
 
-  // The request leaves reset high, so the first copy after a ring reset waits
-  // for a capture that the core made for it.
+  // The request leaves reset high, so the first copy after a ring reset is
+  // the capture that the core made when the reset began.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       request <= 1'b1;
