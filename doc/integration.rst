@@ -133,12 +133,12 @@ logic directly in place of the synchronizer (section 8).
 
 The ring master must send no frame to a node whose ring reset is asserted or
 has not yet ended. Such frames are lost. After a ring reset, the ring side's
-copies of STATUS, ERROR_POSITION and the counters read their reset values
-until they are refreshed from the core, at most 8 ``ring_clk`` cycles after
-the end of reset, so software waits that long before it reads them. A job
-that ended during the ring reset then reads as DONE or ERROR. A core reset
-ends a running job at once, without ``out_tlast``, so the DMA write engine's
-job must be reset with it.
+copies of STATUS, ERROR_POSITION and the counters are refreshed from the core
+at most 8 ``ring_clk`` cycles after the end of reset, so software waits that
+long before it reads them. Until then they read their reset values or a copy
+that the core made before the end of reset. A job that ended during the ring
+reset then reads as DONE or ERROR. A core reset ends a running job at once,
+without ``out_tlast``, so the DMA write engine's job must be reset with it.
 
 4 Port budgets
 ==============

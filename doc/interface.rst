@@ -92,7 +92,8 @@ the end of reset, subject to its own rules in the sections below.
 
 While ``test_mode`` is 1, each domain's logic takes its reset port in place of
 the synchronizer. The reset then acts as the port falls and ends as it rises,
-so a port can transfer at the first edge after the release.
+so a port can transfer at the first edge after the release. The logic takes
+the reset at a rising edge of its clock, so a pulse must span one.
 
 3.2 Outcome of each reset
 -------------------------
@@ -104,20 +105,22 @@ keep running.
 Reset             Outcome
 ================  =================================================================
 ``core_rst_n``    Ends any job at once, without ``out_tlast``. Empties every buffer,
-                  block FIFO and pipeline stage. Clears the counters, the error code
-                  and the error position. The job state becomes IDLE and ``irq``
-                  falls. Every ``tready`` and ``out_tvalid`` stays low until the end
-                  of reset, and ``out_tkeep`` and ``out_tlast`` are zero (section
-                  4.3). A CONTROL command in transfer while the reset is asserted,
-                  or launched up to one ``core_clk`` cycle after the end of reset,
-                  is dropped. It is acknowledged without effect,
-                  COMMAND_PENDING clears, and STATUS then reads IDLE, which
+                  block FIFO and pipeline stage. Clears the counters, the error code,
+                  the error position and the core side's REJECTED. The job state
+                  becomes IDLE and ``irq`` falls. Every ``tready`` and
+                  ``out_tvalid`` stays low until the end of reset, and
+                  ``out_tkeep`` and ``out_tlast`` are zero (section 4.3). A CONTROL
+                  command in transfer while the reset is asserted, or launched up
+                  to one ``core_clk`` cycle after the end of reset, is dropped. It
+                  is acknowledged without effect, COMMAND_PENDING clears, and STATUS then reads IDLE, which
                   shows that a dropped START did not run. CONFIG and OUT_LIMIT
                   keep their values.
 ``ring_rst_n``    Returns CONFIG and OUT_LIMIT to their reset values and clears the
                   ring side's copies of the status and counters and its REJECTED
                   flag (section 8.2). The copies are refreshed within 8
-                  ``ring_clk`` cycles after the end of reset.
+                  ``ring_clk`` cycles after the end of reset. Until then they read
+                  their reset values or a copy that the core made before the end
+                  of reset.
                   ``ring_out_valid`` stays low until the end of reset, and frames
                   that arrive or are held in the node during the reset are lost. A
                   running job continues on the configuration that it captured at
@@ -160,7 +163,8 @@ The buffers hold 2,048 literal bytes, 2,048 command bytes and 1,024 offsets.
 The three streams may arrive in any interleaving. A block whose streams each
 fit their buffer may also arrive one stream after another. A block with a
 stream larger than its buffer must be interleaved, because the slice needs the
-block's commands to drain its literals and offsets.
+block's commands to drain its literals and offsets. A block carries at most
+16,777,215 bytes or offsets on each stream, and a larger block is forbidden.
 
 4.2 Keep rules
 --------------
@@ -174,10 +178,12 @@ zero and ``tlast`` set. Any other ``tkeep`` is a keep error (section 7). The
 data of lanes whose keep bit is low is ignored.
 
 The beat with the illegal ``tkeep`` is taken at the port, but it is neither
-stored nor counted. The stream's ``tready`` then stays low until the slice is
-emptied by the ABORT that returns it to IDLE or by a core reset. An accepted
-START keeps the keep error, so a bad beat of the next job that was taken
-before its START is reported in that job (section 6.4).
+stored nor counted. The registered ``tready`` is still high at the next edge
+and falls there, so a beat offered at that edge is also taken and discarded.
+The stream's ``tready`` then stays low until the slice is emptied by the ABORT
+that returns it to IDLE or by a core reset. An accepted START keeps the keep
+error, so a bad beat of the next job that was taken before its START is
+reported in that job (section 6.4).
 
 4.3 Output stream
 -----------------
@@ -198,10 +204,10 @@ and after an error found once every byte has left.
 Once ``out_tvalid`` is high, it stays high with ``out_tdata``, ``out_tkeep``
 and ``out_tlast`` unchanged until the handshake. ABORT does not withdraw a
 beat. Only a core reset lowers ``out_tvalid`` before the handshake. A core
-reset sets ``out_tkeep`` and ``out_tlast`` to zero, and they stay zero until
-the first output beat after the end of reset. At other times, while
-``out_tvalid`` is low, ``out_tdata``, ``out_tkeep`` and ``out_tlast`` carry no
-defined value.
+reset sets ``out_tkeep`` and ``out_tlast`` to zero from the second
+``core_clk`` edge after assertion, and they stay zero until the first output
+beat after the end of reset. At other times, while ``out_tvalid`` is low,
+``out_tdata``, ``out_tkeep`` and ``out_tlast`` carry no defined value.
 
 5 Block and command format
 ==========================
@@ -384,7 +390,9 @@ it low from the second ``core_clk`` edge after assertion.
 ========
 
 The error codes are listed below. Within one command the checks apply in the
-order of the priority column, and the first that fails is recorded.
+order of the priority column, and the first that fails is recorded. A literal
+count check that cannot be decided yet does not hold back the output limit
+check below it.
 
 ====  ==================  ==========================================================  ========
 Code  Name                Condition                                                   Priority
@@ -416,10 +424,13 @@ before its next chunk.
 The recorded position is the number of output bytes produced before the
 failing command. For an error found at a block end it is the output position at
 that block end, and for a keep error it is the output position when the error
-is reported. A block's literal count can become known only after a command's
-first chunk has issued. When that command's literal run then exceeds the
-block's literals, the job stops before the command's next chunk, and the
-position is the number of bytes produced before that chunk.
+is reported. The keep error is reported at any point from the command that the
+decoder works on when the illegal beat is taken to the first command that needs
+data behind it, and every byte before that point is correct. A block's literal
+count can become known only after a command's first chunk has issued. When
+that command's literal run then exceeds the block's literals, the job stops
+before the command's next chunk, and the position is the number of bytes
+produced before that chunk.
 
 STATUS shows the code and ERROR_POSITION the position until the next accepted
 START or core reset.
@@ -459,15 +470,17 @@ A CONTROL write starts a transfer of START or ABORT, with OUT_LIMIT and the
 IRQ enables, to ``core_clk`` by a four-phase handshake. A write with both bits
 set transfers ABORT alone, and a write with neither bit starts no transfer.
 STATUS.COMMAND_PENDING reads 1 from the ring cycle after the write until the
-handshake completes, at most 12 ``ring_clk`` cycles later. A CONTROL write
-that arrives while a command is in transfer is dropped and sets REJECTED.
-Software should therefore wait for COMMAND_PENDING to clear before its next
-CONTROL write.
+handshake completes, at most 12 ``ring_clk`` cycles later, or for a write made
+while the core reset is asserted, at most 12 ``ring_clk`` cycles after the end
+of that reset. A CONTROL write that arrives while a command is in transfer is
+dropped and sets REJECTED. A CONTROL write with neither bit set has no effect,
+also while a command is in transfer. Software should therefore wait for
+COMMAND_PENDING to clear before its next CONTROL write.
 
 REJECTED has two causes. The core sets it when it rejects a START, and an
-accepted START clears it. The ring side sets it when it drops a CONTROL write,
-and the next CONTROL write that launches START without ABORT clears it, as
-does a ring reset. STATUS.REJECTED reads 1 while either is set.
+accepted START or a core reset clears it. The ring side sets it when it drops
+a CONTROL write, and the next CONTROL write that launches START without ABORT
+clears it, as does a ring reset. STATUS.REJECTED reads 1 while either is set.
 
 The ring side holds copies of the state, ``irq``, REJECTED, the error code,
 the error position and the six counters. A second four-phase loop refreshes
@@ -475,9 +488,10 @@ them from a holding register on the core side, all at one ``ring_clk`` edge.
 The ring side copies in each phase of the loop, so the copies are refreshed
 every 3 ``ring_clk`` cycles. A change on the core side that just misses one
 capture is taken by the next, and it is visible in the copies at most 7
-``ring_clk`` cycles after it occurs. While CONFIG.FREEZE is 1, the six counter
-copies are not refreshed, so they form one snapshot. STATUS and
-ERROR_POSITION are refreshed in either case.
+``ring_clk`` cycles after it occurs, except in the 8 ``ring_clk`` cycles after
+the end of a ring reset. While CONFIG.FREEZE is 1, the six counter copies are
+not refreshed, so they form one snapshot. STATUS and ERROR_POSITION are
+refreshed in either case.
 
 9 Register map
 ==============
@@ -556,8 +570,8 @@ BLOCKS counts the blocks whose command bytes were consumed with the literal
 and offset counts in agreement. On a job that ends DONE, COMMANDS is the
 number of the job's commands and BLOCKS the number of its blocks. After an
 error or ABORT, COMMANDS can also count the failing command and commands that
-the decoder accepted behind it, and BLOCKS can count a block whose commands did
-not all complete.
+the decoder accepted behind it, and BLOCKS can count the blocks that the
+decoder ended behind it.
 
 10 Fabric stage
 ===============
@@ -611,13 +625,16 @@ produced                                           new bytes, from the window wh
                                                    buffer otherwise.
 START while BUSY or ERROR                          Rejected, REJECTED set, the job unaffected.
 START and ABORT in one CONTROL write               ABORT alone takes effect.
-A CONTROL write while a command is in transfer     Dropped, REJECTED set.
+A CONTROL write with START or ABORT while a        Dropped, REJECTED set.
+command is in transfer
 A ring write to CONFIG or OUT_LIMIT during a job   Stored at once and read back. The interrupt
                                                    enables and the limit take effect at the next
                                                    START. FREEZE takes effect at once.
 A ring read of a counter while it counts           With FREEZE 0 the value is a copy at most 7
-                                                   ``ring_clk`` cycles old. With FREEZE 1 the six
-                                                   counters are one snapshot.
+                                                   ``ring_clk`` cycles old, except in the 8
+                                                   ``ring_clk`` cycles after the end of a ring
+                                                   reset. With FREEZE 1 the six counters are one
+                                                   snapshot.
 A ring read of STATUS while the state changes      The old or the new status, never a mixture,
                                                    since the copies change at one edge.
 ABORT in mid-block or mid-command, also while      Chunks already issued complete, ``out_tlast`` ends

@@ -315,10 +315,13 @@ the head of the planner's queue and, when that command ends in the chunk, the
 next command's whole literal run and, if it also fits, its whole match. The
 next command joins only when the chunk rules above still hold, its sources
 lie wholly before the chunk, no offset-only command lies between the two, and
-it cannot fail its own checks. Its offset range and output limit are tested
-conservatively for this, so a few joins that would be legal are refused. A
-command with an offset select and neither a literal run nor a match costs no
-planner cycle.
+it cannot fail its own checks. The offset range test for this leaves out the
+next command's literal run and compares its match offset with the output
+position of the cycle before. The output limit test holds the next command's
+length plus ``LANES`` against the bytes left below OUT_LIMIT, and while fewer
+than 262,144 are left it refuses a match of 31 bytes or more. Both tests
+refuse a few joins that would be legal. A command with an offset select and
+neither a literal run nor a match costs no planner cycle.
 
 A source of 64 bytes or less back is near. It is read from the window in the
 merge loop. A source more than 64 bytes back is far. It is read from the banks
