@@ -120,9 +120,10 @@ The synchronizer flops are kept off the scan chains, and the domain's logic is
 reset synchronously from the synchronizer's output. The end of reset is the
 second rising edge of the domain's clock after the reset pin rises. No port of
 a domain completes a transfer between the assertion of its reset and the end
-of reset, and each port can transfer in the first cycle after it. The outcome
-of each reset alone is given in the Cuero-LZD Interface Specification,
-section 3.
+of reset, except that a frame held in the ring output register at the
+assertion still leaves, and each port can transfer in the first cycle after
+the end of reset. The outcome of each reset alone is given in the Cuero-LZD
+Interface Specification, section 3.
 
 The constraints bound each reset pin to 1,176 ps from the pin to its
 endpoints, without clock latency and without a hold or removal check, because
@@ -132,13 +133,18 @@ of glitches. While ``test_mode`` is 1, each reset pin acts on its domain's
 logic directly in place of the synchronizer (section 8).
 
 The ring master must send no frame to a node whose ring reset is asserted or
-has not yet ended. Such frames are lost. After a ring reset, the ring side's
-copies of STATUS, ERROR_POSITION and the counters are refreshed from the core
-at most 8 ``ring_clk`` cycles after the end of reset, so software waits that
-long before it reads them. Until then they read their reset values or a copy
-that the core made before the end of reset. A job that ended during the ring
-reset then reads as DONE or ERROR. A core reset ends a running job at once,
-without ``out_tlast``, so the DMA write engine's job must be reset with it.
+has not yet ended. Such frames are lost. ``ring_out_valid`` falls at the first
+``ring_clk`` edge at which the node sees its ring reset, which is the first
+edge after assertion, or the second when the assertion comes less than 1.2 ns
+before the first. A frame held in the node's output register at the assertion
+is still on ``ring_out`` at the first edge, so the next node on the ring takes
+it whole. After a ring reset, the ring side's copies of STATUS, ERROR_POSITION
+and the counters are refreshed from the core at most 8 ``ring_clk`` cycles
+after the end of reset, so software waits that long before it reads them.
+Until then they read their reset values or a copy that the core made before
+the end of reset. A job that ended during the ring reset then reads as DONE or
+ERROR. A core reset ends a running job at once, without ``out_tlast``, so the
+DMA write engine's job must be reset with it.
 
 4 Port budgets
 ==============

@@ -85,10 +85,18 @@ by ``fab_clk`` and chain 9 by ``ring_clk``.
 The three clocks are asynchronous to each other. Each reset port is active low
 and asserted asynchronously. The end of reset is the second rising edge of the
 domain's clock after the reset port rises. From the assertion of the reset
-port to the end of reset, no transfer completes on any port of that domain.
-Every ``*_tready``, ``out_tvalid`` and ``ring_out_valid`` of the domain is low
-during that time. Each port can complete a transfer in the first cycle after
-the end of reset, subject to its own rules in the sections below.
+port to the end of reset, no transfer completes on any port of that domain,
+except that a frame held in the ring output register at the assertion still
+leaves (section 3.2). Every ``*_tready`` and ``out_tvalid`` of the domain is
+low from the assertion to the end of reset. Each port can complete a transfer
+in the first cycle after the end of reset, subject to its own rules in the
+sections below.
+
+``ring_out_valid`` and ``ring_out_data`` change only at rising edges of
+``ring_clk``. ``ring_out_valid`` falls at the first edge at which the ring node
+sees the ring reset. That edge is the first after assertion, or the second when
+the assertion comes less than 1.2 ns before the first, because the reset path
+is bounded to 1,176 ps.
 
 While ``test_mode`` is 1, each domain's logic takes its reset port in place of
 the synchronizer. The reset then acts as the port falls and ends as it rises,
@@ -120,11 +128,13 @@ Reset             Outcome
                   flag (section 8.2). The copies are refreshed within 8
                   ``ring_clk`` cycles after the end of reset. Until then they read
                   their reset values or a copy that the core made before the end
-                  of reset.
-                  ``ring_out_valid`` stays low until the end of reset, and frames
-                  that arrive or are held in the node during the reset are lost. A
-                  running job continues on the configuration that it captured at
-                  START.
+                  of reset. A frame held in the ring output register at the
+                  assertion is still on ``ring_out`` at the first ``ring_clk``
+                  edge after it, so the next node takes it whole.
+                  ``ring_out_valid`` falls at that edge or the next (section 3.1)
+                  and stays low until the end of reset. ``ring_out_data`` is not
+                  reset. Frames that arrive during the reset are lost. A running
+                  job continues on the configuration that it captured at START.
 ``fab_rst_n``     ``fab_out_data`` and ``fab_out_ctrl`` read zero from the first
                   ``fab_clk`` edge after assertion. The first data passes at the
                   first edge after the end of reset.
@@ -417,9 +427,9 @@ also for a surplus found before the stream's ``tlast`` (section 5.4). A
 keep error is detected at the port. It is reported when the decoder works on a
 block that the stream with the illegal beat never completed, at that block's
 header or, when the decoder has already begun the block, at its next command.
-At one header or command it comes before every other check. A literal run that
-waits for literals behind the illegal beat also ends the job with a keep error
-before its next chunk.
+At one header or command it comes before every other check. A command that
+waits for stream input of its block while a keep error stands on any stream of
+that block ends the job with the keep error (code 7) before its next chunk.
 
 The recorded position is the number of output bytes produced before the
 failing command. For an error found at a block end it is the output position at

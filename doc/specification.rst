@@ -98,12 +98,22 @@ ASAP7 have no asynchronous reset, so all logic behind a synchronizer is reset
 synchronously, and pure data registers have no reset.
 
 A synchronous reset acts only at the next clock edge after the synchronizer
-output falls. To avoid a handshake at those edges, every ``*_tready``,
-``out_tvalid`` and ``ring_out_valid`` is ANDed after its register with the
-output of its domain's reset synchronizer. That output falls with the port
-reset, so no transfer completes at any edge while the reset is asserted. The
-path through this gate carries a timing exception with a written reason in
-the constraints.
+output falls. To avoid a handshake at those edges, every ``*_tready`` and
+``out_tvalid`` is ANDed after its register with the output of its domain's
+reset synchronizer. That output falls with the port reset, so no stream
+transfer completes at any edge while the reset is asserted. The path through
+this gate carries a timing exception with a written reason in the
+constraints.
+
+``ring_out_valid`` and ``ring_out_data`` have no such gate. They come straight
+from the ring node's output register and change only at rising edges of
+``ring_clk``. The valid flop takes the node's synchronous reset, so
+``ring_out_valid`` falls at the first edge at which the node sees the reset.
+That is the first edge after assertion, or the second when the assertion comes
+less than 1.2 ns before the first, because the reset path is bounded to one
+core period (1,176 ps). A frame held in the output register at the assertion
+is therefore still on ``ring_out`` at the first edge, and the next node takes
+it whole. ``ring_out_data`` has no reset.
 
 The end of reset is the second rising edge of the domain's clock after the
 reset port rises. Every port can transfer in the first cycle after that edge,
