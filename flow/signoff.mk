@@ -43,9 +43,10 @@ BUMP_SOURCES   := signoff/cuero_lzd_bumps.toml
 # stages, are rebuilt where their inputs changed, which from a clean checkout
 # is all of them. The closed design's sign-off runs beside the ECO round. A
 # failing check does not stop the others; the target fails at the end if any
-# did.
+# did. The metal-only revision change (signoff_metal) needs a production
+# database and its committed digest, so it runs on its own.
 signoff:
-	$(MAKE) -k -j 3 signoff_closed signoff_eco signoff_metal
+	$(MAKE) -k -j 2 signoff_closed signoff_eco
 
 # Every stage from synthesis to GDS is rebuilt where its inputs changed
 signoff_closed: $(LAYOUT_BUILD)/6_final.gds $(MACRO_VIEWS) bump_sources_check
