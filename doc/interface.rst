@@ -120,9 +120,9 @@ Reset             Outcome
                   ``out_tkeep`` and ``out_tlast`` are zero (section 4.3). A CONTROL
                   command in transfer while the reset is asserted, or launched up
                   to one ``core_clk`` cycle after the end of reset, is dropped. It
-                  is acknowledged without effect, COMMAND_PENDING clears, and STATUS then reads IDLE, which
-                  shows that a dropped START did not run. CONFIG and OUT_LIMIT
-                  keep their values.
+                  is acknowledged without effect, COMMAND_PENDING clears, and
+                  STATUS then reads IDLE, which shows that a dropped START did not
+                  run. CONFIG and OUT_LIMIT keep their values.
 ``ring_rst_n``    Returns CONFIG and OUT_LIMIT to their reset values and clears the
                   ring side's copies of the status and counters and its REJECTED
                   flag (section 8.2). The copies are refreshed within 8

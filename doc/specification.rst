@@ -1151,7 +1151,9 @@ Run                            Covers
 =============================  =============================================================================
 ``+test=workload``             sustained workload at ``out_tready`` high, rate figure, activity for power
 ``+test=latency``              lone far matches ending inside a line and on a line boundary, latency
-                               figure, then the timed cases peak and joins
+                               figure, then the timed cases peak and joins, and long literal runs that
+                               start at bytes 1, 9 and 43 of the literal stream and a delta run at
+                               offset 13, each within the cycle count of section 6.7
 ``+test=near``                 replication at every offset below ``LANES``, offsets 63, 64, 65 and 80,
                                once at full rate and once with serial streams, gaps and back-pressure
 ``+test=delta``                delta literals, a new far offset with a literal run, escapes, maximum
@@ -1166,7 +1168,9 @@ Run                            Covers
                                literals and a surplus offset at a block end with the next block's
                                commands already in, beats after an error not taken, START in ERROR, then
                                jobs after the flush, then surpluses of 4,000 literals and 1,500 offsets,
-                               larger than their buffers, and small ones
+                               larger than their buffers, and small ones, then a keep error on the
+                               offset stream and on the command stream of a block sent one stream after
+                               another, whose commands all wait for literals that never come
 ``+test=abort``                ABORT in mid-block and while the ``out_tlast`` beat waits, empty job, last
                                block without commands, ABORT in DONE and IDLE, START with ABORT, restart,
                                ABORT while the streams stop in mid-block and in mid-command, ABORT just
@@ -1177,8 +1181,9 @@ Run                            Covers
 ``+test=reset_core``           core reset in mid-traffic and in DONE, START during the reset dropped,
                                START in the first ring cycle after it, ending with ``test_mode`` at 1
 ``+test=reset_ring_fabric``    ring and fabric resets in mid-traffic and while idle, frames during a ring
-                               reset lost, a job that ends during a ring reset read as DONE after it,
-                               fabric stage data, ending with ``test_mode`` at 1
+                               reset lost, a frame held in the output register at the assertion passed
+                               whole, a job that ends during a ring reset read as DONE after it, fabric
+                               stage data, ending with ``test_mode`` at 1
 ``+test=consecutive``          jobs whose successor's first blocks are taken while the job still waits
                                under back-pressure, then started and checked, with random ``out_tready``
                                and input gaps, and successors whose beat with an illegal ``tkeep`` on
@@ -1195,7 +1200,10 @@ job that ends DONE it also checks COMMANDS and BLOCKS exactly. A successor in
 the consecutive run that stops on a keep error in its first block must read
 BLOCKS 0, because none of its blocks has passed the end checks. The workload
 run prints ``FIGURE bytes_per_cycle`` and fails below 8.0, and the latency run
-prints ``FIGURE match_latency_cycles`` and fails above 14.
+prints ``FIGURE match_latency_cycles`` and fails above 14. In every run, once
+the first ring reset has acted, the bench fails on any change of
+``ring_out_valid`` or ``ring_out_data`` away from a rising edge of
+``ring_clk``.
 
 The ring run compares METAL_REVISION with the revision that the design file
 passes to the bench, so that the design file of a metal-only change
