@@ -184,8 +184,8 @@ history banks stand in two wings on either side of that path.
 Unit                   Function                                                         Size
 =====================  ===============================================================  ======================
 Stream inputs          skid registers for the three input streams                       291 bits a stage
-Literal buffer         FIFO in a 64 x 256 macro, 64-byte prefetch, 16-byte literal      1 macro
-                       window
+Literal buffer         FIFO in a 64 x 256 macro, 64-byte prefetch, 32-byte staging      1 macro
+                       word, 16-byte literal window
 Command buffer         FIFO in a 256 x 64 macro, bypassed while empty                   1 macro
 Offset buffer          FIFO of 16-bit offsets in a 256 x 64 macro, four to a word       1 macro
 Block FIFOs            each block's byte or offset count, one FIFO per stream           about 300 flops
@@ -255,7 +255,10 @@ Interface Specification, section 4.
 While its buffer is empty, a command or offset beat accepted at edge ``E``
 bypasses the macro and reaches the decoder after edge ``E+1``. A literal beat
 reaches the literal window after edge ``E+2``, because each literal word
-passes a prefetch slot. The command window holds the next 7 command bytes,
+passes a prefetch slot. The next word is read from the macro while the slot
+that it will fill still holds the word before, and waits in the staging word
+until that slot frees, so the window is refilled in time at any read position
+while the write side takes the port in every other cycle. The command window holds the next 7 command bytes,
 since no command is longer, and the literal window the next 16 literal bytes.
 The macro port of the command and offset buffers serves one access per cycle
 and a write wins it, so their ``tready`` also falls for a cycle while the read
@@ -949,12 +952,12 @@ run f4 (Cuero-LZD Integration Notes, section 8) and hold 10,032 in run f5
 (section 11). Synthesis in run f5 gave 10,681 flops in all, on the three
 clocks.
 
-Thirty-two clock gates cover each bank's read registers, the wing selects,
+Thirty-three clock gates cover each bank's read registers, the wing selects,
 the stage fields of the history pipeline, the forward and align stages, the
 window selects taken a cycle ahead, the window, the recent-line buffer, the
-write queue head, the two literal prefetch slots, the packer's merge register,
-the output FIFO, the counters and the status holding register. Each
-bank's 128 read registers sit in the channel beside the bank and have their
+write queue head, the two literal prefetch slots and their staging word, the
+packer's merge register, the output FIFO, the counters and the status holding
+register. Each bank's 128 read registers sit in the channel beside the bank and have their
 own clock gate. The port budgets count from the mean clock arrival over all
 the flops of the clock (section 7.2). The tree is balanced so that every port
 register, the stream input registers at the north edge and the output
