@@ -382,6 +382,26 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - -
      - revision change 0 to 1 by make signoff_metal on k7's kit-updated database against a scratch digest (record n3, section 7): start matched, 3 edits, 2 nets routed, 1 other net's wires changed, 2, 2, 2, 0 markers, every instance unchanged; 40 min of routing at 8 threads, 21.7 GB
+   * - n5
+     - 113c35b
+     - final
+     - +8.0
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 37,275
+     - closed flow of the RTL before the mends, separate checkout; late port registers' leaf buffers one level up the tree (8fa2ccc): worst +45.3 ps at SS and +35.9 ps at FF after the tree (estimate, was +73.8 ps); router 0, its checker 5 M1 markers, 4 cells mirrored and their nets routed again, then 0 M1 markers; not signed off
+   * - r1
+     - b56f6a4
+     - see record
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - make signoff from a clean clone with the RTL mends of 298c17e to 2162e08 (keep error of any stream ends a wait, literal staging word, ring_out_valid from its register); repair on global routes -24.8 ps at SS, hold +15.0 ps at FF; later figures in the record
    * - rel9
      - 5374e1e
      - final, sign-off
@@ -506,4 +526,14 @@ Commit     Change                                                      Reason
            placed in run p6), far-match latency 14 cycles              all in the merge loop
 8a73da7    metal revision field: four tie-cell pairs in the ring       release 1.1 (spares and
            node, read at address 0x00C, revision 0                     metal-only ECOs)
+298c17e    literal buffer: 32-byte staging word between the macro      a literal run off a
+           and the prefetch slots, so the window is refilled at any    16-byte boundary took
+           read position                                               294 cycles against 221
+352f930    the decoder's keep error of the block, masked by the        a keep error on the
+           block counts, ends a command's wait for literals            command or offset stream
+                                                                       hung a block sent one
+                                                                       stream after another
+9802e62    ``ring_out_valid`` straight from the node's register,       the asynchronous gate
+           ``ring_out_data`` without reset, the false path to          could drop the valid
+           ``ring_out_valid`` removed                                  between ring edges
 =========  ==========================================================  =========================
