@@ -162,7 +162,10 @@ estimate_parasitics -placement
 # pins read 120 ps of slew at TT on extracted wires, which no drive strength
 # mends (run f4). Each leaf wider than the limit keeps the group of registers
 # nearest its driver, and every other group gets a buffer of its own at its
-# centre.
+# centre. The builder's dummy loads (clkload*) stay on the leaf and do not
+# exempt it: a history leaf with one kept its two far registers 85 um from the
+# driver, at 65 ps of slew at SS closed and 85 ps on the kit update ECO's
+# global routes (run n5).
 set leaf_span  [expr {$::env(CTS_LEAF_SPAN) * 1000}]
 set group_span [expr {$::env(CTS_LEAF_GROUP) * 1000}]
 
@@ -181,6 +184,7 @@ foreach net [$block getNets] {
   set only_registers 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
       set only_registers 0
