@@ -382,6 +382,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - -
      - revision change 0 to 1 by make signoff_metal on k7's kit-updated database against a scratch digest (record n3, section 7): start matched, 3 edits, 2 nets routed, 1 other net's wires changed, 2, 2, 2, 0 markers, every instance unchanged; 40 min of routing at 8 threads, 21.7 GB
+   * - b5
+     - decf38c
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function checks with the RTL mends and their tests: bench 17 of 17 items, 9.78 bytes per cycle, latency 14 cycles; mutants 27 of 30 and 20 of 20 (survivors 3, 13, 21 as in b4); coverage 99.1% of lines, 99.0% of branches; the same bench at db6ccf8 (tests without the mends) fails 3 items, one for each mend
    * - n5
      - 113c35b
      - final

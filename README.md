@@ -8,7 +8,7 @@ to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 
 
 ![Floorplan of the placed slice](doc/layout.png)
 
-The picture shows the placed slice of run n1 (commit 1565959, release 1.1 in progress) with its 76 spare groups (white
+The picture shows the placed slice of run r1 (commit b56f6a4, the RTL with its mends) with its 78 spare groups (white
 squares) and the metal revision ties (black) beside the ring node. The sixteen history banks stand
 in two wings (even banks west, odd banks east) with their read registers in the wings' pin channels, and the literal,
 command and offset buffer macros stand at the north edge. The standard cells are coloured by unit, and the 280
@@ -49,26 +49,44 @@ the whole command: a clean clone of commit d5fd484 with an empty build folder ra
 4 h 45 min (peak 21.4 GB), with `cuero_lzd` SIGNOFF PASS (28 passed), `cuero_lzd_eco` SIGNOFF PASS (29 passed) and the
 project's checks passing.
 
-## Release 1.1 (in progress, not signed off)
+## State of the design (not signed off)
 
-Release 1.1 adds spare cells, a metal revision field and a metal-only ECO flow (issue 16; Cuero-LZD Specification,
-sections 8.5, 8.6 and 13). Release 1.0's figures above stay those of `v1.0`. What stands at commit 4b77318 and later:
+Since release 1.0 the block has gained spare cells, a metal revision field and a metal-only ECO flow (Cuero-LZD
+Specification, sections 8.5, 8.6 and 13), and three RTL mends. No configuration of this code is signed off yet.
+Release 1.0's figures below stay those of `v1.0`.
+
+The RTL mends, each with its bench test, are listed below. The tests fail on the RTL before the mends (bench 14 of 17
+items at commit db6ccf8, which holds the tests and not the mends) and pass after them.
+
+| Change | Commit | Test in the bench |
+|---|---|---|
+| A command that waits for stream input of its block ends the job with the keep error (code 7) while a keep error stands on any stream of the block, so a block sent one stream after another no longer hangs when the bad beat is on the command or offset stream | 352f930 | `errors`: cases `err_keep_wait_ofs` and `err_keep_wait_cmd` end ERROR, code 7, position 0, within 2,000 cycles (before: no `out_tlast`, STATUS BUSY) |
+| The literal buffer reads the next word into a 32-byte staging word ahead of the prefetch slots, so a literal run at any byte offset of the literal stream runs at `LANES` bytes per cycle | 298c17e | `latency`: runs starting at literal bytes 1, 9 and 43 and a delta run at offset 13 within the cycle count of Specification 6.7 (before: 294 cycles against at most 221 for the first) |
+| `ring_out_valid` comes straight from the ring node's register and changes only at `ring_clk` edges; a frame held at a ring reset's assertion leaves whole; the false path from the ring reset to `ring_out_valid` is removed | 9802e62 | `reset_ring_fabric`: a held frame at an assertion 5.6 ns and 7.9 ns into the cycle, and a monitor of `ring_out` changes between edges in every run |
+
+The function checks of commit decf38c under sign-off (run b5): bench 17 of 17 items, 9.78 bytes per cycle on the
+workload (release 1.0: 9.58), far-match latency 14 cycles, mutants 27 of 30 (90%) and 20 of 20 in control with the
+three survivors of run b4, coverage 99.1% of lines and 99.0% of branches.
+
+The layout work since release 1.0 stands as follows.
 
 | Item | State | Run, commit |
 |---|---|---|
-| Metal revision field, METAL_REVISION at 0x00C | in the RTL, reads 0; bench 17 of 17 with the expected value from the design file; sign-off's bench, coverage (3 of 3) and mutants (2 of 2) pass on the closed design | commit 8a73da7; n3, 903b84d |
-| Spare groups | 76 groups, 1,064 spares and 76 tie cells on n1's and n3's global placement; with the free-site grid of 857f65c, 78 groups, 1,092 spares, 1.20% of 91,041 logic cells (spare step alone on n3's global placement) | n3, 903b84d; 857f65c |
-| Spare check (`make check_spares`) | on n3's closed database 26 of 27 items pass; reach fails on two repeaters that the repair put 44.8 um from a group at the west edge, which the free-site grid of 857f65c covers | n3, 903b84d |
-| Outline | held at release 1.0's 335.178 x 209.250 um, starting utilization 52.01% | n1, 1565959 |
-| Closed design | flow: setup +7.6 ps at SS, hold +1.7 ps at FF, no slew violator, router 0 markers; `cuero_lzd` SIGNOFF FAIL: routing (4 M1 spacing markers at two A2O1A1Ixp33 cells, found by the router's own checker on the routed database), clocks (port skew 76.4 ps at SS, 65.0 ps at TT, against 58.8 ps, at the spare flop that starts chain 0) and record (release 1.0's figures); 25 checks pass, with hold +1.5 ps and power 77.84 mW (estimate) | n3, 903b84d |
-| Same flow from a clean checkout | every database from global placement to the repair on global routes byte for byte run n3's | rc1, 7fdb846 |
-| Kit update ECO | on n3's closed database: flow setup +11.3 ps at SS at the raised capacitance, hold +4.9 ps at FF, router 0 markers; `cuero_lzd_eco` SIGNOFF FAIL, 26 passed (setup +14.4 ps, hold +4.1 ps, frozen, DRC, LVS pass): routing (2 M1 markers of the closed design's kind), clocks (port skew at the same spare flop; clock pin slew 81.2 ps at TT on 9 copy-engine pins against 60 ps, which the ECO does not yet repair) and record | k7, 903b84d |
-| Fixes of n3's failures | free-site grid for the spares; chains start and end on functional registers; late port registers moved one level up the clock tree; router's checker after routing with the nets of M1 markers routed again (on n3's routed database one pass cleared two of the four sign-off markers; the other two and one more came back, so d0fc8d4 also mirrors the cell at a marker in its site); run n4 took them to the clock tree: 78 groups, chains end on functional registers, port skew after the tree +73.8 ps at SS from +92.0 ps, and the one-level move traded the SS lateness of eight copy-engine registers for +63.2 ps at FF (estimate), so that fix is still open | 857f65c to d0fc8d4; n4 |
-| Metal-only flow (`make metal_eco`) | written, change lists checked on placed databases; revision change on a copy of n1's routed database (mt1) and on k7's kit-updated database against a scratch digest (mt2: digest matched, 2 nets routed, 0 router violations, no instance changed); not yet run on a production base | 659e414; mt1, mt2, 903b84d |
-| Sign-off of `cuero_lzd`, `cuero_lzd_eco`, `cuero_lzd_metal` | open | |
+| Spare groups and check | 78 groups, 1,092 spares, 1.20% of the logic cells, on a free-site grid; `make check_spares` on run n3's database failed only the reach (two repeaters 44.8 um from a group), which the grid of 857f65c covers; not yet run on a database of that grid | n3, 903b84d; 857f65c |
+| Outline | held at release 1.0's 335.178 x 209.250 um | n1, 1565959 |
+| Port registers on the clock tree | a late port register's leaf buffer takes its input one level up the tree; worst +45.3 ps at SS and +35.9 ps at FF after the tree (estimate), from +73.8 ps | n5, 8fa2ccc |
+| M1 markers after routing | the routing stage runs the router's checker, mirrors the cell at each M1 marker in its site and routes its nets again: 5 markers to 0 in run n5, 4 markers and 3 mirrored cells in run r1 | n5, r1; d0fc8d4 |
+| Clock pin slew after the kit update | run k7's 81.2 ps at TT traced on run n5: a leaf with a dummy load escaped the wide-leaf split and kept two registers 85 um from its driver, 65 ps at SS closed, 85 ps on the ECO's global routes; such leaves are now split (16 leaves, 34 buffers on run n5's placement, where 8 and 18 were) | n5; 926af0e |
+| Closed design with the RTL mends | flow final setup +7.2 ps at SS, hold +3.4 ps at FF, 102,851 logic cells, 55.3% utilization; sign-off of `cuero_lzd` started at the end of this work and did not complete; kit update ECO not run | r1, b56f6a4 |
+| Closed design with every fix above | clock tree to final database from run r1's placement; see the run table | r2, 926af0e |
+| Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
-Runs n1 and n3 are not release candidates (their records in `runs/`). No production digest is committed yet: it is
-written from the kit update ECO's final database of the closed flow that the release run repeats.
+Open: the sign-off of `cuero_lzd` and `cuero_lzd_eco` on a layout of this code, the spare check on it, and the
+production digest. Two weaknesses found by review are listed and not mended. The COMMAND_PENDING bit of a STATUS
+response reads the command crossing's acknowledge synchronizer, which the ring reset clears asynchronously, so a
+STATUS response that leaves at the first edge of a ring reset can carry either value of that bit. The status
+crossing's capture enable is gated by the core reset synchronizer's output, so a core reset that asserts just before
+a capture edge could leave the holding register partly captured.
 
 ## Targets and results
 
@@ -145,7 +163,7 @@ off.
 | `make cts grt` | clock tree and global route from the placed database |
 | `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
 | `make vt_repair` | repair on extracted parasitics after detailed routing by threshold swaps alone, with no cell moved and no wire changed; in the default chain (`ROUTE_ECO=1`), run e3 |
-| `make signoff` | both configurations: every stage from a clean checkout to GDS with the sign-off command in full on `cuero_lzd` and the project's own checks (`make signoff_closed`), and beside it the kit update ECO on that final database with the sign-off command on `cuero_lzd_eco` and the own checks on the ECO's database (`make signoff_eco`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the closed design and the kit update ECO: every stage from a clean checkout to GDS with the sign-off command in full on `cuero_lzd` and the project's own checks (`make signoff_closed`), and beside it the kit update ECO on that final database with the sign-off command on `cuero_lzd_eco` and the own checks on the ECO's database (`make signoff_eco`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
 | `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run k6's ECO database with run rel7b's closed netlist, every view read back) |
 | `make fabric_report` | setup and hold slack of each fabric port at SS and FF on the final database, in `reports/6_final_fabric.rpt` |
