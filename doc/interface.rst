@@ -188,8 +188,8 @@ zero and ``tlast`` set. Any other ``tkeep`` is a keep error (section 7). The
 data of lanes whose keep bit is low is ignored.
 
 The beat with the illegal ``tkeep`` is taken at the port, but it is neither
-stored nor counted. The registered ``tready`` is still high at the next edge
-and falls there, so a beat offered at that edge is also taken and discarded.
+stored nor counted. ``tready`` is low from the second edge after the illegal
+beat, so a beat offered at the next edge is also taken and discarded.
 The stream's ``tready`` then stays low until the slice is emptied by the ABORT
 that returns it to IDLE or by a core reset. An accepted START keeps the keep
 error, so a bad beat of the next job that was taken before its START is
