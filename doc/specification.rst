@@ -113,7 +113,10 @@ That is the first edge after assertion, or the second when the assertion comes
 less than 1.2 ns before the first, because the reset path is bounded to one
 core period (1,176 ps). A frame held in the output register at the assertion
 is therefore still on ``ring_out`` at the first edge, and the next node takes
-it whole. ``ring_out_data`` has no reset.
+it whole. ``ring_out_data`` has no reset. A STATUS response that leaves at the
+first edge can carry COMMAND_PENDING from before or after the reset, because
+that bit is read from the command crossing's acknowledge synchronizer, which
+the ring reset clears asynchronously.
 
 The end of reset is the second rising edge of the domain's clock after the
 reset port rises. Every port can transfer in the first cycle after that edge,
@@ -258,8 +261,9 @@ reaches the literal window after edge ``E+2``, because each literal word
 passes a prefetch slot. The next word is read from the macro while the slot
 that it will fill still holds the word before, and waits in the staging word
 until that slot frees, so the window is refilled in time at any read position
-while the write side takes the port in every other cycle. The command window holds the next 7 command bytes,
-since no command is longer, and the literal window the next 16 literal bytes.
+while the write side takes the port in every other cycle. The command window
+holds the next 7 command bytes, since no command is longer, and the literal
+window the next 16 literal bytes.
 The macro port of the command and offset buffers serves one access per cycle
 and a write wins it, so their ``tready`` also falls for a cycle while the read
 side waits for the port.
