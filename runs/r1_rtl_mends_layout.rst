@@ -56,10 +56,29 @@ cell moved and no net changed. The final database holds 102,851 logic cells,
 3 Sign-off of Run r1
 ====================
 
-The sign-off of ``cuero_lzd`` started on the final database. Its kit update
-ECO was stopped at the cell swap, since its clock tree has the wide leaves of
-section 4 and the memory served run r2. The checks that completed before the
-end of this work are given in section 6.
+The sign-off of ``cuero_lzd`` ran at 4 jobs on the final database in 1 h 17
+min and ended::
+
+    FAIL  clocks       20 of 22 items passed, 3801 s
+        fail slew/func/TT: 65.719 ps (at most 60), u_datapath.u_copy_engine.recent_data[840]$_DFF_P_/CLK; 10 of 11024 pins over
+        fail slew/shift/TT: 65.719 ps (at most 60), u_datapath.u_copy_engine.recent_data[840]$_DFF_P_/CLK; 10 of 11024 pins over
+    PASS  routing      5 of 5 items passed, 4596 s
+    FAIL  record       13 of 20 items passed, 0 s
+    SIGNOFF FAIL cuero_lzd (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup is +7.2 ps at SS, +178.9 ps at TT and +231.5 ps at FF, hold +17.5 ps
+at SS, +10.8 ps at TT and +3.4 ps at FF; power 78.74 mW (estimate). The
+routing check passes, so the mirror of marker cells cleared run n3's M1
+markers, and port skew passes. The clock pin slew failure is of the kind
+that section 4 traces: the copy-engine registers sit on a wide leaf that
+also holds a dummy load, which run r1's clock tree stage did not split.
+The record check compares with release 1.0's figures in
+``runs/signoff.csv`` (the workload rate, cycles and area changed), which a
+``--record`` run rewrites. The own checks on the final database pass:
+check_spares (reach 35.9 um), check_floorplan, check_targets, the scan shift
+(10 chains, 11,010 flops) and the reset run. The kit update ECO was stopped
+at the cell swap, since its clock tree lacks the split of section 4 and the
+memory served run r2.
 
 4 Clock Tree of Run r2
 ======================
@@ -72,12 +91,15 @@ where run r1 split 10 with 23::
     core_clk  SS  port registers after the move, worst  +47.1 ps from the mean, 0 beyond 58.8 ps
     core_clk  FF  port registers after the move, worst  +29.2 ps from the mean, 0 beyond 58.8 ps
 
-5 Run r2 Later Stages
-=====================
+The repair on global routes ended at -57.2 ps at SS (run r1: -24.8 ps) and
++15.0 ps hold at FF. The worst path runs from ``lit_tvalid`` to the literal
+stream input's beat registers, through five HB1xp67 wire repeaters. The
+router ended with 0 violations, and the stage was routing the nets of its
+checker's M1 markers again when this work ended, so run r2 has no final
+database, no extracted timing and no sign-off.
 
-Given in section 6.
+5 Open
+======
 
-6 Results at the End of This Work
-=================================
-
-Filled in below.
+Run r2's final timing and the sign-off of ``cuero_lzd`` and ``cuero_lzd_eco``
+on a layout of commit 926af0e or later, with ``--record``.

@@ -404,14 +404,24 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - closed flow of the RTL before the mends, separate checkout; late port registers' leaf buffers one level up the tree (8fa2ccc): worst +45.3 ps at SS and +35.9 ps at FF after the tree (estimate, was +73.8 ps); router 0, its checker 5 M1 markers, 4 cells mirrored and their nets routed again, then 0 M1 markers; not signed off
    * - r1
      - b56f6a4
-     - see record
+     - final, sign-off
+     - +7.2
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 37,466
+     - make signoff from a clean clone with the RTL mends of 298c17e to 2162e08; flow 2 h 8 min; 4 M1 markers mirrored away; SIGNOFF FAIL cuero_lzd, 26 passed (setup +7.2 ps SS, hold +3.4 ps FF, routing and port skew pass, 78.74 mW estimate), failed clocks (clock pin slew 65.7 ps at TT on 10 copy-engine pins, a wide leaf with a dummy load) and record (1.0's figures); own checks pass; ECO stopped at the swap
+   * - r2
+     - 926af0e
+     - detailed route
+     - -57.2
      - -
-     - -
-     - -
+     - +15.0
      - 0
      - -
      - -
-     - make signoff from a clean clone with the RTL mends of 298c17e to 2162e08 (keep error of any stream ends a wait, literal staging word, ring_out_valid from its register); repair on global routes -24.8 ps at SS, hold +15.0 ps at FF; later figures in the record
+     - r1's placement with wide leaves that hold a dummy load split (17 leaves, 37 buffers); figures of the repair on global routes; stopped in the routing stage's second route by the end of this work
    * - rel9
      - 5374e1e
      - final, sign-off

@@ -77,8 +77,8 @@ The layout work since release 1.0 stands as follows.
 | Port registers on the clock tree | a late port register's leaf buffer takes its input one level up the tree; worst +45.3 ps at SS and +35.9 ps at FF after the tree (estimate), from +73.8 ps | n5, 8fa2ccc |
 | M1 markers after routing | the routing stage runs the router's checker, mirrors the cell at each M1 marker in its site and routes its nets again: 5 markers to 0 in run n5, 4 markers and 3 mirrored cells in run r1 | n5, r1; d0fc8d4 |
 | Clock pin slew after the kit update | run k7's 81.2 ps at TT traced on run n5: a leaf with a dummy load escaped the wide-leaf split and kept two registers 85 um from its driver, 65 ps at SS closed, 85 ps on the ECO's global routes; such leaves are now split (16 leaves, 34 buffers on run n5's placement, where 8 and 18 were) | n5; 926af0e |
-| Closed design with the RTL mends | flow final setup +7.2 ps at SS, hold +3.4 ps at FF, 102,851 logic cells, 55.3% utilization; sign-off of `cuero_lzd` started at the end of this work and did not complete; kit update ECO not run | r1, b56f6a4 |
-| Closed design with every fix above | clock tree to final database from run r1's placement; see the run table | r2, 926af0e |
+| Closed design with the RTL mends | `cuero_lzd` SIGNOFF FAIL, 26 passed: setup +7.2 ps at SS, hold +3.4 ps at FF, routing, port skew, DRC, LVS, IR and power (78.74 mW, estimate) pass; failed clocks (clock pin slew 65.7 ps at TT on 10 copy-engine pins, a wide leaf with a dummy load, before 926af0e) and record (release 1.0's figures); own checks pass (check_spares reach 35.9 um); kit update ECO not run | r1, b56f6a4 |
+| Closed design with every fix above | 17 wide leaves split; repair on global routes -57.2 ps at SS; stopped in detailed routing, no final database | r2, 926af0e |
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
 Open: the sign-off of `cuero_lzd` and `cuero_lzd_eco` on a layout of this code, the spare check on it, and the
