@@ -70,11 +70,23 @@ foreach inst [$block getInsts] {
 # tree's buffers are left alone: a faster gate moves the clock of every
 # register behind it, and run f5 swapped two gates at the end of their enable
 # paths.
+# A twin is taken only where its timing arcs match the cell's, so that a swap
+# changes a cell's delays and not its arcs in the timer's graph. The RVT and
+# SLVT views of seven cells (HAxp5, XNOR2 and XOR2) differ in their arcs. Run
+# r3's stage, without this test, ended in a crash of the timer's path search
+# in its 17th pass, after 236 swaps.
+proc same_arcs {master twin} {
+  set cell      [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  set twin_cell [lindex [get_lib_cells -quiet */[$twin getName]] 0]
+  expr {$cell ne "" && $twin_cell ne "" && [sta::equiv_cell_timing_arcs $cell $twin_cell]}
+}
+
 proc slvt_twin {master} {
   if {[string match ICG* [$master getName]]} { return "" }
   if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
   set twin [[ord::get_db] findMaster $name]
-  expr {$twin eq "NULL" ? "" : $twin}
+  if {$twin eq "NULL" || ![same_arcs $master $twin]} { return "" }
+  return $twin
 }
 
 set margin $::env(ECO_SETUP_MARGIN)
@@ -126,7 +138,8 @@ proc slower_twin {master} {
     return ""
   }
   set twin [[ord::get_db] findMaster $name]
-  expr {$twin eq "NULL" ? "" : $twin}
+  if {$twin eq "NULL" || ![same_arcs $master $twin]} { return "" }
+  return $twin
 }
 
 proc setup_slack_through {pin} {
