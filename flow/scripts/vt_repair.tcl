@@ -72,9 +72,16 @@ foreach inst [$block getInsts] {
 # paths.
 # A twin is taken only where its timing arcs match the cell's, so that a swap
 # changes a cell's delays and not its arcs in the timer's graph. The RVT and
-# SLVT views of seven cells (HAxp5, XNOR2 and XOR2) differ in their arcs. Run
-# r3's stage, without this test, ended in a crash of the timer's path search
-# in its 17th pass, after 236 swaps.
+# SLVT views of seven cells (HAxp5, XNOR2 and XOR2) differ in their arcs.
+#
+# After each pass's swaps the timer's delays and arrivals are invalidated, so
+# that the next pass searches timing computed afresh. With the incremental
+# update alone the path search crashed in the 17th pass after 236 swaps, in
+# Path::prevArc (run r3, and run r3b with the test of the arcs).
+proc refresh_timing {} {
+  sta::delays_invalid
+  sta::arrivals_invalid
+}
 proc same_arcs {master twin} {
   set cell      [lindex [get_lib_cells -quiet */[$master getName]] 0]
   set twin_cell [lindex [get_lib_cells -quiet */[$twin getName]] 0]
@@ -122,6 +129,7 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
     $inst swapMaster $twin
   }
   incr swaps [dict size $chosen]
+  refresh_timing
   puts [format "ECO: pass %d, %d endpoints under the margin, %d cells swapped to SLVT" $pass [llength $paths] [dict size $chosen]]
 }
 
@@ -175,6 +183,7 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   }
   if {!$count} break
   incr hold_swaps $count
+  refresh_timing
   puts [format "ECO: hold pass %d, %d endpoints under 0 at FF, %d cells swapped to a slower threshold" \
     $pass [llength $paths] $count]
 }
