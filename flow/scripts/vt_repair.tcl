@@ -70,30 +70,11 @@ foreach inst [$block getInsts] {
 # tree's buffers are left alone: a faster gate moves the clock of every
 # register behind it, and run f5 swapped two gates at the end of their enable
 # paths.
-# A twin is taken only where its timing arcs match the cell's, so that a swap
-# changes a cell's delays and not its arcs in the timer's graph. The RVT and
-# SLVT views of seven cells (HAxp5, XNOR2 and XOR2) differ in their arcs.
-#
-# After each pass's swaps the timer's delays and arrivals are invalidated, so
-# that the next pass searches timing computed afresh. With the incremental
-# update alone the path search crashed in the 17th pass after 236 swaps, in
-# Path::prevArc (run r3, and run r3b with the test of the arcs).
-proc refresh_timing {} {
-  sta::delays_invalid
-  sta::arrivals_invalid
-}
-proc same_arcs {master twin} {
-  set cell      [lindex [get_lib_cells -quiet */[$master getName]] 0]
-  set twin_cell [lindex [get_lib_cells -quiet */[$twin getName]] 0]
-  expr {$cell ne "" && $twin_cell ne "" && [sta::equiv_cell_timing_arcs $cell $twin_cell]}
-}
-
 proc slvt_twin {master} {
   if {[string match ICG* [$master getName]]} { return "" }
   if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
   set twin [[ord::get_db] findMaster $name]
-  if {$twin eq "NULL" || ![same_arcs $master $twin]} { return "" }
-  return $twin
+  expr {$twin eq "NULL" ? "" : $twin}
 }
 
 set margin $::env(ECO_SETUP_MARGIN)
@@ -129,7 +110,6 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
     $inst swapMaster $twin
   }
   incr swaps [dict size $chosen]
-  refresh_timing
   puts [format "ECO: pass %d, %d endpoints under the margin, %d cells swapped to SLVT" $pass [llength $paths] [dict size $chosen]]
 }
 
@@ -146,8 +126,7 @@ proc slower_twin {master} {
     return ""
   }
   set twin [[ord::get_db] findMaster $name]
-  if {$twin eq "NULL" || ![same_arcs $master $twin]} { return "" }
-  return $twin
+  expr {$twin eq "NULL" ? "" : $twin}
 }
 
 proc setup_slack_through {pin} {
@@ -183,7 +162,6 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   }
   if {!$count} break
   incr hold_swaps $count
-  refresh_timing
   puts [format "ECO: hold pass %d, %d endpoints under 0 at FF, %d cells swapped to a slower threshold" \
     $pass [llength $paths] $count]
 }
