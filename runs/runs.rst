@@ -422,6 +422,46 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - -
      - -
      - r1's placement with wide leaves that hold a dummy load split (17 leaves, 37 buffers); figures of the repair on global routes; stopped in the routing stage's second route by the end of this work
+   * - r3
+     - 951177a
+     - detailed route
+     - -27.4
+     - -0.22
+     - -5.9
+     - 0
+     - 0
+     - 37,462
+     - make signoff from a clean clone, no build of r1 or r2 left; repeats r2 to the global routes (repair -57.2 ps, lit_tvalid enable through five HB1xp67 wire repeaters, 791 HB wire repeaters); router 0, 7 M1 markers, 6 cells mirrored, then 0; extracted figures; threshold stage crashed in the timer after 236 swaps (seven RVT/SLVT pairs with different arcs); no sign-off
+   * - r4
+     - 22027ab
+     - clock tree
+     - -83.3
+     - -8.22
+     - +2.6
+     - -
+     - -
+     - -
+     - branch stage-load: beat registers without a load enable; bench 17 of 17, mutants pass; another placement (-183.4 ps placed, history bank 8 address paths); stopped after the tree (r3: -54.3 ps, -0.15 ns)
+   * - r5
+     - a60dbc5
+     - global route repair
+     - -44.4
+     - -1.63
+     - +15.0
+     - 0
+     - -
+     - -
+     - branch grt-hold-cells: HB*xp67 barred from the electrical and setup repair on global routes, free for hold repair, on a copy of r3's global routes; 20 HB wire repeaters (r3: 791); worst path literal window to copy engine; not routed
+   * - r3b, r3c
+     - 623ee84, 95af8cd
+     - threshold stage
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - threshold stage again on r3's routed database: r3b with twins of matching timing arcs only, r3c with timing invalidated after each pass; both made the same 236 swaps in 16 passes and crashed in the timer's path search (Path::prevArc); both changes reverted in d26baa2
    * - rel9
      - 5374e1e
      - final, sign-off

@@ -1,0 +1,175 @@
+==========================================================
+Runs r3, r4 and r5: Layout of Commit 951177a and Two Fixes
+==========================================================
+
+1 Purpose
+=========
+
+No build of runs r1 and r2 survived the change of machine, so run r3 lays
+out commit 951177a (the flow of run r2) by ``make signoff
+SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=4`` in a clean clone with an
+empty build folder and no HOME. Run r2's repair on global routes had ended at
+-57.2 ps at SS with the load enable from ``lit_tvalid`` as its worst path, so
+two fixes of that path were tried beside it: run r4 lays out an RTL change
+from synthesis, and run r5 repeats the repair on global routes with a change
+of that stage from run r3's global routes. Neither change is on ``main``;
+their commits are on the branches ``stage-load`` (22027ab) and
+``grt-hold-cells`` (a60dbc5).
+
+2 Run r3 to Detailed Route
+==========================
+
+Every stage up to the repair on global routes repeated run r2 exactly at 8
+threads: the clock tree stage split 17 wide leaves with 37 buffers, and the
+port registers after the tree were +47.1 ps at SS and +29.2 ps at FF from the
+mean, 0 beyond 58.8 ps. The global routes had no overflow. The stage figures
+were:
+
+=============================  ===========  ===========  ===========
+Stage                          Setup SS     TNS SS       Hold FF
+=============================  ===========  ===========  ===========
+Detailed placement             -92.2 ps     -3.51 ns     -6.1 ps
+Clock tree, after repair       -54.3 ps     -0.15 ns     +2.6 ps
+Global routes, before repair   -278.2 ps    -48.19 ns    -35.2 ps
+Repair on global routes        -57.2 ps     -1.07 ns     +15.0 ps
+Detailed route, extracted      -27.4 ps     -0.22 ns     -5.9 ps
+=============================  ===========  ===========  ===========
+
+The worst path after the repair on global routes (arrival in ps, SS)::
+
+    lit_tvalid (in)                                          1025.6
+    input23643/Y (BUFx2_ASAP7_75t_SL)                        1052.7
+    _141500_/Y (NAND2xp33_ASAP7_75t_SL)                      1096.2
+    place18913/Y (BUFx5_ASAP7_75t_SL)                        1138.7
+    wire31800/Y (BUFx12f_ASAP7_75t_R)                        1217.4
+    place18910/Y (BUFx8_ASAP7_75t_SL)                        1293.7
+    _141633_/Y (NOR2xp33_ASAP7_75t_SL)                       1377.0
+    wire31555/Y to wire31551/Y (5 x HB1xp67_ASAP7_75t_L)     1604.7
+    _141634_/Y (AOI21xp5_ASAP7_75t_R)                        1633.0
+    u_literal_buffer.u_input.beat_data[68]$_DFFE_PP_/D       slack -57.2
+
+The five HB1xp67 are wire repeaters of the stage's electrical repair. The
+database held 21 HB*xp67 wire repeaters after placement and after the tree,
+and 791 after this stage: the layout's don't-use list leaves the hold buffers
+free for hold repair (``flow/dont_use.mk``), and the electrical repair takes
+them too.
+
+The router ended with 0 violations after its iterations (42,820 in the first).
+Its checker found 7 M1 markers; the stage mirrored 6 cells and routed their
+nets again, and the second check found none::
+
+    Check  5_3_route: pass 0, 7 markers on M1 of 595 on the routed database, 9 signal nets and 6 cells in them
+    Check  5_3_route: pass 1, 0 markers on M1 of 584 on the routed database, 0 signal nets and 0 cells in them
+
+The routed database holds 102,828 logic cells, 8.35% of them SLVT, at 55.3%
+utilization. Extracted, it read -27.4 ps at SS (30 ps better than on the
+global routes) and -5.9 ps hold at FF.
+
+3 Threshold Stage of Run r3
+===========================
+
+The threshold stage swapped 183 cells to SLVT in its first pass and 53 more
+in the next fifteen, one endpoint staying under the 5 ps margin, and then
+stopped in the timer (signal 11) in the path search of its 17th pass::
+
+    ECO: pass 15, 1 endpoints under the margin, 5 cells swapped to SLVT
+    Signal 11 received
+     3# sta::PathExpanded::expand(sta::Path const*, bool)
+     5# sta::Properties::getProperty(sta::PathEnd*, ...)
+
+``make signoff`` therefore ended without a final database and ran no
+sign-off. Of the kit's 808 pairs of a cell and its faster twin, seven
+(HAxp5, XNOR2x1, XNOR2x2, XNOR2xp5, XOR2x1, XOR2x2 and XOR2xp5, RVT to
+SLVT) have timing arcs that differ (``sta::equiv_cell_timing_arcs``); every
+SLVT to LVT and LVT to RVT pair matches. Commit 623ee84 takes a twin only
+where the arcs match. Run r3b ran the stage again on run r3's routed
+database at that commit, in the same checkout with every earlier stage kept:
+it made the same 236 swaps in 16 passes and stopped in the same search, now
+on an index out of range (signal 6)::
+
+    stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]
+    Signal 6 received
+     6# sta::Path::prevArc(sta::StaState const*) const
+     7# sta::PathExpanded::expand(sta::Path const*, bool)
+
+So the seven cells were not the cause: after the incremental update a path
+still names a previous edge that the graph's edge table no longer holds.
+Commit 95af8cd keeps the test of the arcs and invalidates the timer's delays
+and arrivals after each pass, so that each pass searches timing computed
+afresh (run r3c, section 6).
+
+4 Run r4: Beat Registers Without a Load Enable
+==============================================
+
+Commit 22027ab (branch ``stage-load``) loads the stream inputs' beat
+registers at every edge instead of on ``tvalid && tready``. Every reader
+qualifies them by ``stage_valid``, which is set only for an accepted beat and
+read in the cycle after it, so ``tvalid`` then reaches only ``stage_valid``
+and no longer the 145 (literal) and 73 (command, offset) enable multiplexers.
+Under sign-off the bench passed 17 of 17 items (9.78 bytes per cycle,
+far-match latency 14 cycles) and the mutants 2 of 2 items, with survivors 3
+and 21 after two redrawn mutants.
+
+Laid out from synthesis in a clean clone beside run r3, the change gave
+another placement: -183.4 ps at SS after detailed placement (run r3: -92.2),
+the worst paths into the address of history bank 8's macro through five
+wire repeaters, and -83.3 ps, TNS -8.22 ns after the clock tree (run r3:
+-54.3 ps, -0.15 ns). The run was stopped there. The change removes the path
+that it aims at, but its layout was worse by 29 ps after the tree, so it
+stays off ``main``.
+
+5 Run r5: Hold Buffers for Hold Repair Only
+===========================================
+
+Commit a60dbc5 (branch ``grt-hold-cells``) bars the HB*xp67 cells from the
+electrical and setup repair on global routes and frees them for its hold
+repair. Run r5 ran that stage on a copy of run r3's global routes (same
+inputs otherwise) in 28 min:
+
+=============================  ===========  ===========  ===========
+After the repair on global     Setup SS     TNS SS       Hold FF
+routes                                                   
+=============================  ===========  ===========  ===========
+Run r3                         -57.2 ps     -1.07 ns     +15.0 ps
+Run r5                         -44.4 ps     -1.63 ns     +15.0 ps
+=============================  ===========  ===========  ===========
+
+Run r5 keeps 20 HB*xp67 wire repeaters (run r3: 791), and its worst path runs
+from the literal window to the copy engine's recent bytes; the path from
+``lit_tvalid`` is no longer among its five worst. The worst slack is 12.8 ps
+better and the total 0.56 ns worse. A probe that swapped the cells of every
+path under 0 ps to SLVT on the global routes, as the threshold stage does on
+extracted parasitics, ended at +0.3 ps on run r3's database and -1.9 ps on
+run r5's; before any swap back, hold read -40.4 ps at SS on run r3's and
+-37.2 ps at FF on run r5's.
+The change was not routed, so it stays off ``main``.
+
+6 Run r3c: Threshold Stage at Commit 95af8cd
+============================================
+
+Run r3c ran the stage again at commit 95af8cd in the same checkout. Each
+pass now took about a minute more, and the stage made the same 236 swaps in
+16 passes and stopped in the same search (signal 11)::
+
+    ECO: pass 15, 1 endpoints under the margin, 5 cells swapped to SLVT
+    Signal 11 received
+
+Timing computed afresh gives the same crash, so the crash is not stale
+incremental timing: it follows the swaps of the 16th pass, whose cells were
+not printed. Run r1's stage (161 swaps) ended without it. Commit d26baa2
+takes both changes out again, so the stage is that of commit 951177a. The
+next step is to print each pass's swapped cells and the endpoint of the
+crashing search, and to find what in those five swaps leaves the graph
+without the edge.
+
+7 Open
+======
+
+The threshold stage's crash on run r3's routed database, then the final
+database, and the sign-off of ``cuero_lzd`` and ``cuero_lzd_eco`` on a layout
+of this code. Run r3's routed database reads -27.4 ps at SS; the threshold
+stage's last report before the crash had one endpoint under its 5 ps margin.
+Routing and the threshold stage together take about 1 h 40 min on a clean
+build beside other runs, and the two sign-offs about 2 h 40 min after the
+final database, so a session has to start ``make signoff`` within its first
+hour.
