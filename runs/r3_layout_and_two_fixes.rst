@@ -155,20 +155,31 @@ pass now took about a minute more, and the stage made the same 236 swaps in
     Signal 11 received
 
 Timing computed afresh gives the same crash, so the crash is not stale
-incremental timing: it follows the swaps of the 16th pass, whose cells were
-not printed. Run r1's stage (161 swaps) ended without it. Commit d26baa2
-takes both changes out again, so the stage is that of commit 951177a. The
-next step is to print each pass's swapped cells and the endpoint of the
-crashing search, and to find what in those five swaps leaves the graph
-without the edge.
+incremental timing. Run r1's stage (161 swaps) ended without it. Commit
+d26baa2 takes both changes out again, so the stage is that of commit
+951177a.
+
+A probe outside the flow then ran the stage's setup passes on run r3's
+routed database in a session that read the SPEF which the stage had written
+(``5_4_eco_routed.spef``, both corners) and extracted nothing. It started
+at the same -27.4 ps, made the same swaps pass by pass (183, 6, 1, 2, 2, 5,
+5, 4, 5, 4, 3, 2, 3, 1, 5 and 5), and the last endpoint under the margin,
+``u_datapath.u_command_decoder.ofs_used[23]``, read +4.97 ps before the 16th
+pass; after it no endpoint was under 5 ps, so the 17th pass found no path
+and the probe ended without a crash. Setup at SS is therefore met with the
+stage's 5 ps margin on the swaps' own figures. In the flow's session, which
+extracts the parasitics itself before it reads them back, the 17th search
+still returned a path and crashed on it. The next step is to run the swaps in
+a session that only reads the written SPEF, as the probe did.
 
 7 Open
 ======
 
 The threshold stage's crash on run r3's routed database, then the final
 database, and the sign-off of ``cuero_lzd`` and ``cuero_lzd_eco`` on a layout
-of this code. Run r3's routed database reads -27.4 ps at SS; the threshold
-stage's last report before the crash had one endpoint under its 5 ps margin.
+of this code. Run r3's routed database reads -27.4 ps at SS, and the probe of
+section 6 met the 5 ps margin with the stage's 236 swaps; hold after the
+swaps was not probed.
 Routing and the threshold stage together take about 1 h 40 min on a clean
 build beside other runs, and the two sign-offs about 2 h 40 min after the
 final database, so a session has to start ``make signoff`` within its first
