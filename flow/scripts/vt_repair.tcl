@@ -4,6 +4,13 @@
 
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 
+# The timer runs on 4 threads here. At the flow's 8, the path search of run
+# r3's 17th pass returned a path and crashed on it, in the same place with
+# the timing computed afresh after each pass and without an extraction in the
+# session (runs r3, r3b, r3c, r3d); a session on 4 threads made the same
+# swaps pass by pass and found no endpoint under the margin after the 16th.
+set_thread_count 4
+
 # The router's patches in a block's signal wires: the small rectangles with
 # which it mends via enclosure and minimum area. Extraction re-encodes every
 # wire that it reads and leaves them out, so a database written after it
@@ -29,11 +36,7 @@ set block [ord::get_db_block]
 set routed_patches [patch_count $block]
 
 # The route stage's extraction of this database is read back and nothing is
-# extracted here. In a session that extracted before it read back, the path
-# search of run r3's 17th pass returned a path and crashed on it (signal 11 in
-# PathExpanded::expand, also with the timing computed afresh after each pass);
-# a session that only read the written SPEF made the same swaps pass by pass
-# and found no endpoint under the margin after the 16th.
+# extracted here.
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(LAYOUT_BUILD)/5_3_route.spef
 }
