@@ -4,13 +4,6 @@
 
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 
-# The timer runs on 4 threads here. At the flow's 8, the path search of run
-# r3's 17th pass returned a path and crashed on it, in the same place with
-# the timing computed afresh after each pass and without an extraction in the
-# session (runs r3, r3b, r3c, r3d); a session on 4 threads made the same
-# swaps pass by pass and found no endpoint under the margin after the 16th.
-set_thread_count 4
-
 # The router's patches in a block's signal wires: the small rectangles with
 # which it mends via enclosure and minimum area. Extraction re-encodes every
 # wire that it reads and leaves them out, so a database written after it
@@ -34,13 +27,7 @@ check_constrained $reports/5_4_eco_check_setup.rpt
 
 set block [ord::get_db_block]
 set routed_patches [patch_count $block]
-
-# The route stage's extraction of this database is read back and nothing is
-# extracted here.
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(LAYOUT_BUILD)/5_3_route.spef
-}
-read_constraints
+extract_to $::env(LAYOUT_BUILD)/5_4_eco_routed.spef
 report_corner SS routed
 report_corner FF routed
 report_size routed
@@ -215,11 +202,11 @@ puts "ECO: $swapped threshold swaps, no cell moved, resized or added, no net cha
 # The swaps on a fresh copy of the routed database
 # -----------------------------------------------------------------------------
 
-# An extraction drops the router's patches from a session's wires. Run rel7
-# wrote them so, and its GDS failed sign-off's DRC (33,130 V1 enclosures on M2
-# and spacing on M2 and M3) and LVS. The swaps are therefore made again on a
-# copy of the routed database that no extraction has read, and that copy is
-# written.
+# The extraction above dropped the router's patches from this session's wires.
+# Run rel7 wrote them so, and its GDS failed sign-off's DRC (33,130 V1
+# enclosures on M2 and spacing on M2 and M3) and LVS. The swaps are therefore
+# made again on a copy of the routed database that no extraction has read, and
+# that copy is written.
 set routed_copy [odb::dbDatabase_create]
 odb::read_db $routed_copy $::env(LAYOUT_BUILD)/5_3_route.odb
 set copy_block [[$routed_copy getChip] getBlock]
@@ -241,13 +228,12 @@ foreach inst [$block getInsts] {
   }
 }
 set written_patches [patch_count $copy_block]
-puts [format "ECO: patches %d routed, %d in this session, %d written with %d swaps" \
+puts [format "ECO: patches %d routed, %d after extraction, %d written with %d swaps" \
   $routed_patches [patch_count $block] $written_patches $copied]
 if {$written_patches != $routed_patches} {
   error "the written database holds $written_patches of the router's $routed_patches patches"
 }
 odb::write_db $routed_copy $::env(LAYOUT_BUILD)/5_4_eco.odb
 
-# The wires are those that the route stage extracted, so the parasitics in
-# place still hold
+# The wires are those just extracted, so the parasitics in place still hold
 write_timing_report $reports/5_4_eco_timing.rpt
