@@ -92,8 +92,7 @@ on an index out of range (signal 6)::
      6# sta::Path::prevArc(sta::StaState const*) const
      7# sta::PathExpanded::expand(sta::Path const*, bool)
 
-So the seven cells were not the cause: after the incremental update a path
-still names a previous edge that the graph's edge table no longer holds.
+So the seven cells were not the cause.
 Commit 95af8cd keeps the test of the arcs and invalidates the timer's delays
 and arrivals after each pass, so that each pass searches timing computed
 afresh (run r3c, section 6).
@@ -144,8 +143,8 @@ run r5's; before any swap back, hold read -40.4 ps at SS on run r3's and
 -37.2 ps at FF on run r5's.
 The change was not routed, so it stays off ``main``.
 
-6 Run r3c: Threshold Stage at Commit 95af8cd
-============================================
+6 Runs r3c, r3d and r3e: the Threshold Stage Again
+==================================================
 
 Run r3c ran the stage again at commit 95af8cd in the same checkout. Each
 pass now took about a minute more, and the stage made the same 236 swaps in
@@ -161,16 +160,34 @@ d26baa2 takes both changes out again, so the stage is that of commit
 
 A probe outside the flow then ran the stage's setup passes on run r3's
 routed database in a session that read the SPEF which the stage had written
-(``5_4_eco_routed.spef``, both corners) and extracted nothing. It started
-at the same -27.4 ps, made the same swaps pass by pass (183, 6, 1, 2, 2, 5,
-5, 4, 5, 4, 3, 2, 3, 1, 5 and 5), and the last endpoint under the margin,
-``u_datapath.u_command_decoder.ofs_used[23]``, read +4.97 ps before the 16th
-pass; after it no endpoint was under 5 ps, so the 17th pass found no path
-and the probe ended without a crash. Setup at SS is therefore met with the
-stage's 5 ps margin on the swaps' own figures. In the flow's session, which
-extracts the parasitics itself before it reads them back, the 17th search
-still returned a path and crashed on it. The next step is to run the swaps in
-a session that only reads the written SPEF, as the probe did.
+(``5_4_eco_routed.spef``, both corners), extracted nothing and ran the timer
+on 4 threads. It started at the same -27.4 ps, made the same swaps pass by
+pass (183, 6, 1, 2, 2, 5, 5, 4, 5, 4, 3, 2, 3, 1, 5 and 5), and the last
+endpoint under the margin, ``u_datapath.u_command_decoder.ofs_used[23]``,
+read +4.97 ps before the 16th pass; after it no endpoint was under 5 ps, so
+the 17th pass found no path and the probe ended without a crash. On the
+probe's figures, setup at SS meets the stage's 5 ps margin with these 236
+swaps; hold after them was not probed.
+
+Two more runs of the stage on run r3's routed database then took one
+difference from the probe each:
+
+=====  ========  ==================================================  ===========
+Run    Commit    Change of the stage                                 Result
+=====  ========  ==================================================  ===========
+r3d    b0a188f   the route stage's SPEF read back for both corners,  signal 6
+                 nothing extracted in the session
+r3e    422e32a   as r3d, and the timer on 4 threads                  signal 11
+=====  ========  ==================================================  ===========
+
+Both made the same 236 swaps in 16 passes and stopped in the path search of
+the 17th. Commit fa9abc1 takes both changes out, so the stage is again that
+of commit 951177a. What still differs between the stage and the probe is the
+stage's own code around the passes (its check of the constraints, the
+inventory of every cell before the swaps and its size report), and the
+probe's printing of each path's endpoint and slack before it reads the
+path's points. The crash was met in four changes of the stage (runs r3b to
+r3e) and stays open with its cause not found.
 
 7 Open
 ======

@@ -452,8 +452,8 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - -
      - -
      - branch grt-hold-cells: HB*xp67 barred from the electrical and setup repair on global routes, free for hold repair, on a copy of r3's global routes; 20 HB wire repeaters (r3: 791); worst path literal window to copy engine; not routed
-   * - r3b, r3c
-     - 623ee84, 95af8cd
+   * - r3b to r3e
+     - 623ee84, 95af8cd, b0a188f, 422e32a
      - threshold stage
      - -
      - -
@@ -461,7 +461,7 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 0
      - -
-     - threshold stage again on r3's routed database: r3b with twins of matching timing arcs only, r3c with timing invalidated after each pass; both made the same 236 swaps in 16 passes and crashed in the timer's path search (Path::prevArc); both changes reverted in d26baa2
+     - threshold stage again on r3's routed database: r3b twins of matching timing arcs only, r3c timing invalidated after each pass, r3d the route stage's SPEF read back, r3e as r3d on 4 threads; each made the same 236 swaps in 16 passes and crashed in the timer's path search of the 17th; changes reverted in d26baa2 and fa9abc1; a probe outside the flow made the same swaps without a crash, last endpoint +4.97 ps before the 16th pass, none under 5 ps after it
    * - rel9
      - 5374e1e
      - final, sign-off

@@ -78,11 +78,11 @@ The layout work since release 1.0 stands as follows.
 | M1 markers after routing | the routing stage runs the router's checker, mirrors the cell at each M1 marker in its site and routes its nets again: 5 markers to 0 in run n5, 4 markers and 3 mirrored cells in run r1 | n5, r1; d0fc8d4 |
 | Clock pin slew after the kit update | run k7's 81.2 ps at TT traced on run n5: a leaf with a dummy load escaped the wide-leaf split and kept two registers 85 um from its driver, 65 ps at SS closed, 85 ps on the ECO's global routes; such leaves are now split (16 leaves, 34 buffers on run n5's placement, where 8 and 18 were) | n5; 926af0e |
 | Closed design with the RTL mends | `cuero_lzd` SIGNOFF FAIL, 26 passed: setup +7.2 ps at SS, hold +3.4 ps at FF, routing, port skew, DRC, LVS, IR and power (78.74 mW, estimate) pass; failed clocks (clock pin slew 65.7 ps at TT on 10 copy-engine pins, a wide leaf with a dummy load, before 926af0e) and record (release 1.0's figures); own checks pass (check_spares reach 35.9 um); kit update ECO not run | r1, b56f6a4 |
-| Closed design with every fix above | run r3 from a clean clone of 951177a repeats run r2 to the global routes (repair -57.2 ps at SS, worst path the load enable from `lit_tvalid` through five HB1xp67 wire repeaters); routed with 0 violations, 7 M1 markers mirrored away; extracted -27.4 ps at SS, -5.9 ps hold at FF; the threshold stage crashed in the timer's path search after 236 swaps in 16 passes, and again with twins of matching arcs only (r3b) and with timing computed afresh after each pass (r3c), so no final database; not signed off | r3, 951177a; r3b, 623ee84; r3c, 95af8cd |
+| Closed design with every fix above | run r3 from a clean clone of 951177a repeats run r2 to the global routes (repair -57.2 ps at SS, worst path the load enable from `lit_tvalid` through five HB1xp67 wire repeaters); routed with 0 violations, 7 M1 markers mirrored away; extracted -27.4 ps at SS, -5.9 ps hold at FF; the threshold stage crashed in the timer's path search after 236 swaps in 16 passes, and again in four changed stages (twins of matching arcs only, timing computed afresh after each pass, the route stage's SPEF read back, the timer on 4 threads), all reverted; a probe outside the flow made the same swaps without a crash and met the 5 ps margin (last endpoint +4.97 ps before the 16th pass); no final database, not signed off | r3, 951177a; r3b to r3e |
 | Two fixes of the `lit_tvalid` path, not on `main` | beat registers without a load enable (bench 17 of 17, mutants pass; its new placement read -83.3 ps after the tree against run r3's -54.3, stopped); hold buffers barred from the repair on global routes except its hold repair (-44.4 ps at SS against -57.2, TNS -1.63 ns against -1.07, not routed) | r4, 22027ab; r5, a60dbc5 |
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
-Open: the threshold stage's crash on run r3's routed database (runs r3, r3b, r3c in
+Open: the threshold stage's crash on run r3's routed database (runs r3 to r3e in
 `runs/r3_layout_and_two_fixes.rst`), then the sign-off of `cuero_lzd` and `cuero_lzd_eco` on a layout of this code,
 the spare check on it, and the production digest. The longest path of runs r1 to r3, the load enable from
 `lit_tvalid` to the literal stream input's beat registers, has two fixes laid out part of the way (runs r4 and r5),
