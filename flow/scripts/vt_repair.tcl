@@ -139,8 +139,15 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   set paths [find_timing_paths -path_delay min -scenes FF -slack_max 0 \
                -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {![llength $paths]} break
-  set count 0
+
+  # The candidates of every path are read before the first swap. A swap and
+  # the setup query after it update the timer, which frees the paths that the
+  # ends found before them point to. Reading the second end's points after
+  # the first end's swap crashed the stage in runs r3 to r3e, the first
+  # layouts with a hold miss after extraction (run r3f).
+  set candidates {}
   foreach path $paths {
+    set cells {}
     foreach point [get_property $path points] {
       set pin   [get_property $point pin]
       set iterm [sta::sta_to_db_pin $pin]
@@ -148,6 +155,17 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
       if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      lappend cells [list $inst $pin]
+    }
+    lappend candidates $cells
+  }
+  set path_count [llength $paths]
+  unset paths
+
+  set count 0
+  foreach cells $candidates {
+    foreach cell $cells {
+      lassign $cell inst pin
       set twin [slower_twin [$inst getMaster]]
       if {$twin eq ""} continue
       set master [$inst getMaster]
@@ -163,7 +181,7 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   if {!$count} break
   incr hold_swaps $count
   puts [format "ECO: hold pass %d, %d endpoints under 0 at FF, %d cells swapped to a slower threshold" \
-    $pass [llength $paths] $count]
+    $pass $path_count $count]
 }
 puts "ECO: $hold_swaps hold swaps"
 
