@@ -69,8 +69,8 @@ global routes) and -5.9 ps hold at FF.
 ===========================
 
 The threshold stage swapped 183 cells to SLVT in its first pass and 53 more
-in the next fifteen, one endpoint staying under the 5 ps margin, and then
-stopped in the timer (signal 11) in the path search of its 17th pass::
+in the next fifteen, and then stopped in the timer (signal 11) while it read
+a path's points::
 
     ECO: pass 15, 1 endpoints under the margin, 5 cells swapped to SLVT
     Signal 11 received
@@ -78,7 +78,9 @@ stopped in the timer (signal 11) in the path search of its 17th pass::
      5# sta::Properties::getProperty(sta::PathEnd*, ...)
 
 ``make signoff`` therefore ended without a final database and ran no
-sign-off. Of the kit's 808 pairs of a cell and its faster twin, seven
+sign-off. The stop was in the first pass of the stage's hold repair, which
+prints nothing before its first pass ends (run r3f, section 7); the sections
+below read it as the setup passes' 17th search until then. Of the kit's 808 pairs of a cell and its faster twin, seven
 (HAxp5, XNOR2x1, XNOR2x2, XNOR2xp5, XOR2x1, XOR2x2 and XOR2xp5, RVT to
 SLVT) have timing arcs that differ (``sta::equiv_cell_timing_arcs``); every
 SLVT to LVT and LVT to RVT pair matches. Commit 623ee84 takes a twin only
@@ -180,16 +182,57 @@ r3d    b0a188f   the route stage's SPEF read back for both corners,  signal 6
 r3e    422e32a   as r3d, and the timer on 4 threads                  signal 11
 =====  ========  ==================================================  ===========
 
-Both made the same 236 swaps in 16 passes and stopped in the path search of
-the 17th. Commit fa9abc1 takes both changes out, so the stage is again that
+Both made the same 236 swaps in 16 passes and stopped at the same point. Commit fa9abc1 takes both changes out, so the stage is again that
 of commit 951177a. What still differs between the stage and the probe is the
 stage's own code around the passes (its check of the constraints, the
 inventory of every cell before the swaps and its size report), and the
 probe's printing of each path's endpoint and slack before it reads the
-path's points. The crash was met in four changes of the stage (runs r3b to
-r3e) and stays open with its cause not found.
+path's points. The probe ran no hold repair, which is where the stage
+stopped (section 7).
 
-7 Open
+7 Run r3f: the Cause
+====================
+
+The four runs above each printed the 16th setup pass and then stopped, and
+the probe, which had no hold repair, did not stop. Four variants of the stage
+then ran on run r3's routed database outside make, each on 4 threads in a
+folder of its own: one printed each path's endpoint and slack before reading
+its points, one left out the constraint check and the reports before the
+swaps, one did both, and one read the points of each endpoint's path from a
+search of its own to that endpoint. The first three made the 16 setup passes
+and stopped (signal 11); the two that printed each path printed none for a
+17th pass, so the setup passes had ended and the stop came in the hold
+repair, before its first pass was printed. The fourth stopped in its second
+setup pass while it read the points of a search to one endpoint, made after
+the first pass's swaps: a search restricted by ``-to`` or ``-through``
+after swaps is not safe to expand either. The stage's hold repair reads only
+the slack of its ``-through`` search.
+
+The hold repair takes, for each end under 0 ps at FF, the first cell on its
+path whose slower twin keeps setup at SS through it, swaps it and asks the
+timer for the setup slack through the cell's pin. It then reads the next
+end's points. The swap and that query update the timer, which frees the
+paths that the ends found before the swap point to, so the second end's
+points were read from freed memory. No earlier layout had a hold end under
+0 ps after extraction, so the loop had never read a second end after a swap;
+run r3's routed database reads -5.9 ps at FF.
+
+Commit 8a2ca97 reads the candidate cells of every end before the first swap
+of a pass. Run r3f ran that stage on run r3's routed database (4 threads,
+374 s, rc 0)::
+
+    ECO: pass 15, 1 endpoints under the margin, 5 cells swapped to SLVT
+    ECO: hold pass 0, 6 endpoints under 0 at FF, 6 cells swapped to a slower threshold
+    Timing repaired SS: setup WNS 5.1 ps, TNS 0.0 ps, hold WNS 11.5 ps
+    Timing repaired FF: setup WNS 247.6 ps, TNS 0.0 ps, hold WNS 2.3 ps
+    ECO: 242 threshold swaps, no cell moved, resized or added, no net changed
+
+A second variant asked the timer for the pin's setup slack (the pin property
+``slack_max``) in place of a path search through the pin. It made the same
+242 swaps, but its summary then read a worst setup slack of -677.1 ps at SS
+while every path group read +5.1 ps, so it was not taken.
+
+8 Open
 ======
 
 The threshold stage's crash on run r3's routed database, then the final

@@ -461,7 +461,17 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 0
      - -
-     - threshold stage again on r3's routed database: r3b twins of matching timing arcs only, r3c timing invalidated after each pass, r3d the route stage's SPEF read back, r3e as r3d on 4 threads; each made the same 236 swaps in 16 passes and crashed in the timer's path search of the 17th; changes reverted in d26baa2 and fa9abc1; a probe outside the flow made the same swaps without a crash, last endpoint +4.97 ps before the 16th pass, none under 5 ps after it
+     - threshold stage again on r3's routed database: r3b twins of matching timing arcs only, r3c timing invalidated after each pass, r3d the route stage's SPEF read back, r3e as r3d on 4 threads; each made the same 236 swaps in 16 passes and crashed in the hold repair's first pass (r3f); changes reverted in d26baa2 and fa9abc1; a probe outside the flow made the same swaps without a crash, last endpoint +4.97 ps before the 16th pass, none under 5 ps after it
+   * - r3f
+     - 8a2ca97
+     - threshold stage
+     - +5.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 37,462
+     - threshold stage on r3's routed database outside make, 4 threads: the crash of r3 to r3e was in the first hold pass, which read a hold end's points after a swap and a setup query had freed them; 8a2ca97 reads every end's cells first; 242 swaps (236 setup, 6 hold), rc 0; flow's timing, extracted
    * - rel9
      - 5374e1e
      - final, sign-off
