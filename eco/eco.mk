@@ -118,7 +118,7 @@ $(ECO_BUILD)/4_route.odb: $(ECO_BUILD)/2_repair.odb $(ECO_BUILD)/3_guides.guide 
 $(ECO_BUILD)/5_vt.odb: $(ECO_BUILD)/4_route.odb $(ECO_BUILD)/5_vt.inputs
 	@mkdir -p $(ECO_BUILD)/vt/logs $(ECO_BUILD)/vt/reports
 	ln -sfn ../4_route.odb $(ECO_BUILD)/vt/5_3_route.odb
-	LAYOUT_BUILD=$(ECO_BUILD)/vt PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) $(LAYOUT_OPENROAD) \
+	LAYOUT_BUILD=$(ECO_BUILD)/vt PLATFORM_DIR=$(KIT_UPDATE_PLATFORM) VT_SOURCE=5_3_route $(LAYOUT_OPENROAD) \
 	  -log $(ECO_BUILD)/logs/5_vt.log -exit $(FLOW_SCRIPTS)/vt_repair.tcl
 	mv $(ECO_BUILD)/vt/5_4_eco.odb $@
 

@@ -62,15 +62,26 @@ export GRT_SETUP_REPAIR_TNS    := 5
 export GRT_SETUP_REPAIR_PASSES := 100
 export GRT_HOLD_MARGIN         := 15
 
+# Register clock pins over this slew at SS on the routed wires, in ps, move to
+# the nearest other leaf of their tree whose driver is within the reach in um
+# and which drives fewer loads than the most (see clock_sinks.tcl)
+export CLOCK_SINK_SLEW_LIMIT := 60
+export CLOCK_SINK_REACH      := 30
+export CLOCK_SINK_MOST_LOADS := 22
+
 # Repair on extracted parasitics after detailed routing, by threshold swaps
 # alone on the worst path of every endpoint under the margin in ps, and its
 # most passes. The repair on global routes reaches only the worst 5% of the
 # endpoints, and the fabric outputs were not among them (run f4). Fill takes
-# the repaired database; with ROUTE_ECO=0 it takes the detailed route as it is.
+# the repaired database; with ROUTE_ECO=0 it takes the routed database as the
+# clock pin stage leaves it.
 export ECO_SETUP_MARGIN        := 5
 export ECO_SETUP_REPAIR_PASSES := 20
 ROUTE_ECO                      ?= 1
-export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_route)
+export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_clock)
+
+# The routed database that the threshold swaps read
+export VT_SOURCE := 5_3_clock
 
 # Detailed routing and fill
 export DETAILED_ROUTE_ITERATIONS := 64
@@ -116,8 +127,12 @@ SETTINGS_5_2_repair = $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_SETUP_REPAIR_TNS) $(GRT
 INPUTS_5_3_route   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/routing_capacity.tcl
 SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(DRC_REROUTE_PASSES) $(DRC_REROUTE_LAYERS) $(SETTINGS_3_1_gpl)
 
+INPUTS_5_3_clock   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/routing_capacity.tcl \
+                      $(PLATFORM_DIR)/rcx_patterns.rules
+SETTINGS_5_3_clock  = $(CLOCK_SINK_SLEW_LIMIT) $(CLOCK_SINK_REACH) $(CLOCK_SINK_MOST_LOADS) $(SETTINGS_5_3_route)
+
 INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(SETTINGS_3_1_gpl)
+SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(VT_SOURCE) $(SETTINGS_3_1_gpl)
 
 INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
 SETTINGS_6_1_fill   = $(FILL_CELLS) $(FILL_SOURCE)
@@ -153,7 +168,10 @@ $(LAYOUT_BUILD)/5_2_repair.odb: $(LAYOUT_BUILD)/5_1_grt.odb $(LAYOUT_BUILD)/5_2_
 $(LAYOUT_BUILD)/5_3_route.odb: $(LAYOUT_BUILD)/5_2_repair.odb $(LAYOUT_BUILD)/5_3_route.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_3_route.log -exit $(FLOW_SCRIPTS)/detail_route.tcl
 
-$(LAYOUT_BUILD)/5_4_eco.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/5_4_eco.inputs
+$(LAYOUT_BUILD)/5_3_clock.odb: $(LAYOUT_BUILD)/5_3_route.odb $(LAYOUT_BUILD)/5_3_clock.inputs
+	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_3_clock.log -exit $(FLOW_SCRIPTS)/clock_sinks.tcl
+
+$(LAYOUT_BUILD)/5_4_eco.odb: $(LAYOUT_BUILD)/$(VT_SOURCE).odb $(LAYOUT_BUILD)/5_4_eco.inputs
 	$(LAYOUT_OPENROAD) -log $(LAYOUT_BUILD)/logs/5_4_eco.log -exit $(FLOW_SCRIPTS)/vt_repair.tcl
 
 $(LAYOUT_BUILD)/6_1_fill.odb: $(LAYOUT_BUILD)/$(FILL_SOURCE).odb $(LAYOUT_BUILD)/6_1_fill.inputs
@@ -187,7 +205,7 @@ $(LAYOUT_BUILD)/6_final.gds: $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_gds.i
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: cts grt grt_repair route vt_repair fill final gds
+.PHONY: cts grt grt_repair route clock_sinks vt_repair fill final gds
 
 cts: $(LAYOUT_BUILD)/4_cts.odb
 
@@ -196,6 +214,8 @@ grt: $(LAYOUT_BUILD)/5_1_grt.odb
 grt_repair: $(LAYOUT_BUILD)/5_2_repair.odb
 
 route: $(LAYOUT_BUILD)/5_3_route.odb
+
+clock_sinks: $(LAYOUT_BUILD)/5_3_clock.odb
 
 vt_repair: $(LAYOUT_BUILD)/5_4_eco.odb
 

@@ -22,7 +22,7 @@ proc patch_count {block} {
   return $count
 }
 
-load_stage 5_3_route.odb
+load_stage $::env(VT_SOURCE).odb
 check_constrained $reports/5_4_eco_check_setup.rpt
 
 set block [ord::get_db_block]
@@ -226,7 +226,7 @@ puts "ECO: $swapped threshold swaps, no cell moved, resized or added, no net cha
 # made again on a copy of the routed database that no extraction has read, and
 # that copy is written.
 set routed_copy [odb::dbDatabase_create]
-odb::read_db $routed_copy $::env(LAYOUT_BUILD)/5_3_route.odb
+odb::read_db $routed_copy $::env(LAYOUT_BUILD)/$::env(VT_SOURCE).odb
 set copy_block [[$routed_copy getChip] getBlock]
 set copied 0
 foreach inst [$block getInsts] {

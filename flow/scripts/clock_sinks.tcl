@@ -1,0 +1,209 @@
+# =============================================================================
+# clock_sinks.tcl : clock pins over the slew limit moved to a nearer leaf
+# =============================================================================
+
+source $::env(FLOW_SCRIPTS)/route_setup.tcl
+
+# The clock tree's leaves are sized and split on estimated wires (cts.tcl).
+# Run r6's leaf clknet_leaf_51_core_clk_regs kept two literal buffer
+# registers 39 um from its driver beside 18 near it: within the split's span,
+# but their pins read 70.5 ps of slew at SS on extracted wires, 62.3 ps at TT
+# at sign-off against 60 ps, and the leaf's long wire made its 15 port
+# registers up to 60.2 ps later than the mean against 58.8 ps. Every other
+# clock pin read under 58 ps at SS (run r7). A pin over this stage's limit at SS on
+# the routed wires is taken off its leaf and put on the nearest other leaf
+# of the same tree within reach, whose own pins are under the limit; both
+# nets are then routed again. The limit leaves room under sign-off's 60 ps at
+# TT for the kit update's raised wire capacitance.
+
+load_stage 5_3_route.odb
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(LAYOUT_BUILD)/5_3_route.spef
+}
+read_constraints
+check_constrained $reports/5_3_clock_check_setup.rpt
+
+set block [ord::get_db_block]
+set limit $::env(CLOCK_SINK_SLEW_LIMIT)
+set reach [expr {round($::env(CLOCK_SINK_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set most  $::env(CLOCK_SINK_MOST_LOADS)
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_slew {iterm} {
+  set slew [get_property [sta::find_pin [$iterm getName]] slew_max_rise]
+  expr {$slew eq "" ? 0.0 : $slew}
+}
+
+# A leaf: a clock net driven by a buffer whose loads are register clock pins,
+# with the builder's dummy loads aside
+proc is_leaf {net} {
+  if {[$net getSigType] ne "CLOCK"} { return 0 }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The tree of a leaf: the first driver up the tree that is not a buffer (a
+# clock gate, or the clock port), so that a pin keeps its gate and clock
+proc tree_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[llength $bterms] ? "port [[lindex $bterms 0] getName]" : "none"}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "inst [$inst getName]" }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return "none" }
+    set net $input
+  }
+}
+
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# -----------------------------------------------------------------------------
+# Pins over the limit and their new leaves
+# -----------------------------------------------------------------------------
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[is_leaf $net]} { lappend leaves $net }
+}
+set worst {}
+set over {}
+foreach net $leaves {
+  foreach iterm [register_loads $net] {
+    set slew [pin_slew $iterm]
+    lappend worst [list [$iterm getName] $slew]
+    if {$slew > $limit} { lappend over [list $iterm $net $slew] }
+  }
+}
+puts [format "Clock  5_3_clock: %d leaves, %d register clock pins, %d over %s ps at SS" \
+  [llength $leaves] [llength $worst] [llength $over] $limit]
+foreach entry [lrange [lsort -real -decreasing -index 1 $worst] 0 4] {
+  puts [format "Clock  5_3_clock: %-60s %.1f ps" {*}$entry]
+}
+
+set moves {}
+set added {}
+foreach entry $over {
+  lassign $entry iterm old_net slew
+  lassign [centre [$iterm getInst]] x y
+  set source [tree_source $old_net]
+  set best ""
+  set best_distance $reach
+  foreach net $leaves {
+    if {$net eq $old_net} continue
+    set driver [[$net getFirstOutput] getInst]
+    lassign [centre $driver] dx dy
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance >= $best_distance} continue
+    set loads [register_loads $net]
+    set count [llength $loads]
+    if {[dict exists $added [$net getName]]} { incr count [dict get $added [$net getName]] }
+    if {$count >= $most} continue
+    if {[tree_source $net] ne $source} continue
+    set farthest 0.0
+    foreach load $loads { set farthest [expr {max($farthest, [pin_slew $load])}] }
+    if {$farthest > $limit} continue
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "no leaf of [$iterm getName]'s tree ($source) within reach takes it"
+  }
+  dict incr added [$best getName]
+  lappend moves [list $iterm $old_net $best]
+  puts [format "Clock  5_3_clock: %s (%.1f ps) from %s to %s, whose driver is %.1f um away" \
+    [$iterm getName] $slew [$old_net getName] [$best getName] \
+    [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
+# -----------------------------------------------------------------------------
+# Moves and routing of the nets changed
+# -----------------------------------------------------------------------------
+
+if {[llength $moves]} {
+  if {[info commands set_routing_capacity] eq ""} {
+    source $::env(FLOW_SCRIPTS)/routing_capacity.tcl
+  }
+  set_routing_capacity
+  global_route -start_incremental
+  set nets {}
+  foreach move $moves {
+    lassign $move iterm old_net new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend nets [$old_net getName] [$new_net getName]
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "Clock  5_3_clock: routing again [join [lsort -unique $nets] {, }]"
+  end_incremental_route 5_3_clock $reports/5_3_clock_congestion.rpt
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "Router violations: $violations"
+  if {$violations > 0} {
+    error "the route of the moved clock pins left $violations router violations"
+  }
+}
+
+# The router's checker on the routed database, as after detailed routing
+set markers [reroute_markers 5_3_clock]
+if {$markers > 0} {
+  error "$markers markers of the router's checker remain, see $reports"
+}
+
+# The database is written before extraction, which drops the router's patches
+write_db $::env(LAYOUT_BUILD)/5_3_clock.odb
+if {![design_is_routed]} {
+  error "nets are left unrouted after the clock pins' move"
+}
+
+# -----------------------------------------------------------------------------
+# Extracted figures
+# -----------------------------------------------------------------------------
+
+extract_to $::env(LAYOUT_BUILD)/5_3_clock.spef
+set still 0
+foreach net $leaves {
+  foreach iterm [register_loads $net] {
+    if {[pin_slew $iterm] > $limit} {
+      puts [format "Clock  5_3_clock: %s still %.1f ps" [$iterm getName] [pin_slew $iterm]]
+      incr still
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm old_net new_net
+  puts [format "Clock  5_3_clock: %s now %.1f ps on %s" [$iterm getName] [pin_slew $iterm] [$new_net getName]]
+}
+report_corner SS moved
+report_corner FF moved
+if {$still > 0} {
+  error "$still register clock pins over $limit ps at SS after the move"
+}
