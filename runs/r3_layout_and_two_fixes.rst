@@ -235,12 +235,7 @@ while every path group read +5.1 ps, so it was not taken.
 8 Open
 ======
 
-The threshold stage's crash on run r3's routed database, then the final
-database, and the sign-off of ``cuero_lzd`` and ``cuero_lzd_eco`` on a layout
-of this code. Run r3's routed database reads -27.4 ps at SS, and the probe of
-section 6 met the 5 ps margin with the stage's 236 swaps; hold after the
-swaps was not probed.
-Routing and the threshold stage together take about 1 h 40 min on a clean
-build beside other runs, and the two sign-offs about 2 h 40 min after the
-final database, so a session has to start ``make signoff`` within its first
-hour.
+Run r6 took run r3's routed database on through the mended threshold stage
+to GDS and sign-off; its record is ``runs/r6_closed_signoff_and_clock_pins.rst``.
+The two fixes of the ``lit_tvalid`` path (runs r4 and r5) stay on their
+branches.

@@ -472,6 +472,46 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,462
      - threshold stage on r3's routed database outside make, 4 threads: the crash of r3 to r3e was in the first hold pass, which read a hold end's points after a swap and a setup query had freed them; 8a2ca97 reads every end's cells first; 242 swaps (236 setup, 6 hold), rc 0; flow's timing, extracted
+   * - r6
+     - 8a2ca97
+     - final, sign-off
+     - +6.8
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 37,462
+     - make signoff --record on a copy of r3's build to the detailed route (input hashes equal, stages kept); threshold stage as r3f; cuero_lzd SIGNOFF FAIL, 25 passed: clocks (port skew 60.2 ps on 15 literal port registers, slew 62.3 ps at TT on 2 pins, one leaf) and rtl (an optimising second read of the RTL, 1,429 registers unmatched); own checks pass; figures of the sign-off
+   * - r6b
+     - 8a2ca97
+     - sign-off, rtl only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff --only rtl on r6's final database beside the ECO's route: PASS, 7 of 7 items, 25 of 36,139 points on random cycles
+   * - r7
+     - 2abb358
+     - clock pin stage
+     - -27.4
+     - -0.21
+     - -5.9
+     - 0
+     - 0
+     - 37,462
+     - clock pin stage outside make on r6's routed database: 2 of 11,024 register clock pins over 60 ps at SS (70.5, 70.4 ps, one leaf) moved to leaves 4.5 and 5.9 um away, now 27.3 and 28.1 ps; router 0, 0 M1 markers; leaf's port registers' clock 4.9 ps earlier; figures before the threshold swaps
+   * - r8
+     - 2abb358
+     - final, GDS
+     - +5.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 37,462
+     - make gds in a clean clone on a copy of r6's build to the detailed route: clock pin stage as r7, threshold stage as r6 (242 swaps); flow's timing; rc 0 in 53 min; not signed off
    * - rel9
      - 5374e1e
      - final, sign-off

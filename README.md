@@ -8,13 +8,13 @@ to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 
 
 ![Floorplan of the placed slice](doc/layout.png)
 
-The picture shows the placed slice of run r1 (commit b56f6a4, the RTL with its mends) with its 78 spare groups (white
+The picture shows the placed slice of run r1 (commit b56f6a4, the RTL with its mends; run r3's placement draws the same picture) with its 78 spare groups (white
 squares) and the metal revision ties (black) beside the ring node. The sixteen history banks stand
 in two wings (even banks west, odd banks east) with their read registers in the wings' pin channels, and the literal,
 command and offset buffer macros stand at the north edge. The standard cells are coloured by unit, and the 280
 registers of the fabric stage (magenta) sit 45 um east of the centre at mid-height. Synthesis keeps hierarchical names on flops
 only, so each other cell takes the unit of the flops that it drives. Ticks outside the outline mark the pins by
-interface. Release 1.0 (run rel7) has the same floorplan without the spares. `doc/layout_routed.png` shows the signal routing of run rel7b's GDS (the closed design as signed off), one panel for each layer from M2 to M7,
+interface. Release 1.0 (run rel7) has the same floorplan without the spares. `doc/layout_routed.png` shows the signal routing of run r6's GDS (the closed design of this code, not signed off), one panel for each layer from M2 to M7,
 with the power rails and straps left out. Both pictures are generated files, which `make layout_picture` and
 `make routed_picture` write to the build folder.
 
@@ -72,19 +72,23 @@ The layout work since release 1.0 stands as follows.
 
 | Item | State | Run, commit |
 |---|---|---|
-| Spare groups and check | 78 groups, 1,092 spares, 1.20% of the logic cells, on a free-site grid; `make check_spares` on run n3's database failed only the reach (two repeaters 44.8 um from a group), which the grid of 857f65c covers; not yet run on a database of that grid | n3, 903b84d; 857f65c |
+| Spare groups and check | 78 groups, 1,092 spares on a free-site grid; `make check_spares` failed on run n3's database only on the reach (two repeaters 44.8 um from a group), which the grid of 857f65c covers; on the final databases of runs r1 and r6 it passes, farthest cell 35.9 um from a group | n3, 903b84d; r1, b56f6a4; r6, 8a2ca97 |
 | Outline | held at release 1.0's 335.178 x 209.250 um | n1, 1565959 |
 | Port registers on the clock tree | a late port register's leaf buffer takes its input one level up the tree; worst +45.3 ps at SS and +35.9 ps at FF after the tree (estimate), from +73.8 ps | n5, 8fa2ccc |
 | M1 markers after routing | the routing stage runs the router's checker, mirrors the cell at each M1 marker in its site and routes its nets again: 5 markers to 0 in run n5, 4 markers and 3 mirrored cells in run r1 | n5, r1; d0fc8d4 |
 | Clock pin slew after the kit update | run k7's 81.2 ps at TT traced on run n5: a leaf with a dummy load escaped the wide-leaf split and kept two registers 85 um from its driver, 65 ps at SS closed, 85 ps on the ECO's global routes; such leaves are now split (16 leaves, 34 buffers on run n5's placement, where 8 and 18 were) | n5; 926af0e |
 | Closed design with the RTL mends | `cuero_lzd` SIGNOFF FAIL, 26 passed: setup +7.2 ps at SS, hold +3.4 ps at FF, routing, port skew, DRC, LVS, IR and power (78.74 mW, estimate) pass; failed clocks (clock pin slew 65.7 ps at TT on 10 copy-engine pins, a wide leaf with a dummy load, before 926af0e) and record (release 1.0's figures); own checks pass (check_spares reach 35.9 um); kit update ECO not run | r1, b56f6a4 |
-| Closed design with every fix above | run r3 from a clean clone of 951177a repeats run r2 to the global routes (repair -57.2 ps at SS, worst path the load enable from `lit_tvalid` through five HB1xp67 wire repeaters); routed with 0 violations, 7 M1 markers mirrored away; extracted -27.4 ps at SS, -5.9 ps hold at FF; the threshold stage crashed in the timer's path search after 236 swaps in 16 passes, and again in four changed stages (twins of matching arcs only, timing computed afresh after each pass, the route stage's SPEF read back, the timer on 4 threads), all reverted; a probe outside the flow made the same swaps without a crash and met the 5 ps margin (last endpoint +4.97 ps before the 16th pass); no final database, not signed off | r3, 951177a; r3b to r3e |
+| Closed design with every fix above | run r3's routed database (-27.4 ps at SS, -5.9 ps hold at FF extracted) taken on by run r6: the threshold stage, whose crash in runs r3 to r3e was its hold repair reading paths that a swap had freed (mended in 8a2ca97, run r3f), made 236 setup and 6 hold swaps; final database +5.1 ps at SS, +2.3 ps hold at FF in the flow's timing, 102,828 logic cells, 8.58% SLVT; `cuero_lzd` SIGNOFF FAIL, 25 passed: setup +6.8 ps at SS, hold +2.3 ps at FF, DRC, LVS, routing, equiv, gatesim, IR 1.66% and power 78.77 mW (estimates) pass; failed clocks (port skew 60.2 ps against 58.8 on 15 literal port registers, clock pin slew 62.3 ps at TT on 2 pins, all of one leaf) and rtl (passed alone in run r6b on the same files); own checks pass | r6, 8a2ca97; r6b |
+| Clock pins over the slew limit after routing | a stage after the detailed route moves each register clock pin over 60 ps of slew at SS to the nearest other leaf of its tree and routes the changed nets again; on run r6's routed database it moved the 2 pins of run r6's failure (70.5 ps to 27.3 ps at SS), router 0 violations, 0 M1 markers, the leaf's port registers' clock 4.9 ps earlier (skew near 55.3 ps against 58.8, an estimate); not yet signed off | r7, 2abb358 |
+| Kit update ECO on run r6's closed database | 6,158 cells added, 3,079 removed, 1,994 resized by the swap; routed with 0 markers; extracted -24.5 ps at SS, hold -4.7 ps at FF; the threshold stage's setup and hold swaps (93 and 2) gave +5.7 ps at SS, +0.5 ps hold at FF in the flow's timing; `cuero_lzd_eco`'s sign-off passed 17 checks (size, structure, bench, design, coverage, equiv, frozen, crossings, grid, gatesim, mutants, rtl, LVS, electrical, parasitics, slack and corners, with `rtl` 7 of 7 in the whole run), and was stopped with this work before its verdict | r6, 8a2ca97 |
 | Two fixes of the `lit_tvalid` path, not on `main` | beat registers without a load enable (bench 17 of 17, mutants pass; its new placement read -83.3 ps after the tree against run r3's -54.3, stopped); hold buffers barred from the repair on global routes except its hold repair (-44.4 ps at SS against -57.2, TNS -1.63 ns against -1.07, not routed) | r4, 22027ab; r5, a60dbc5 |
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
-Open: the threshold stage's crash on run r3's routed database (runs r3 to r3e in
-`runs/r3_layout_and_two_fixes.rst`), then the sign-off of `cuero_lzd` and `cuero_lzd_eco` on a layout of this code,
-the spare check on it, and the production digest. The longest path of runs r1 to r3, the load enable from
+Open: the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the layout with the clock pin stage (run r8 built its closed
+GDS from run r6's routed database; the sign-off and the kit update ECO on it were not run), and the production digest.
+Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
+the item goes to `signoff/pending` with a reason that starts with 'tool:'. Records: `runs/r6_closed_signoff_and_clock_pins.rst`.
+The longest path of runs r1 to r3, the load enable from
 `lit_tvalid` to the literal stream input's beat registers, has two fixes laid out part of the way (runs r4 and r5),
 neither on `main`. Two weaknesses found by review are listed and not mended. The COMMAND_PENDING bit of a STATUS
 response reads the command crossing's acknowledge synchronizer, which the ring reset clears asynchronously, so a
@@ -166,6 +170,7 @@ off.
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
 | `make cts grt` | clock tree and global route from the placed database |
 | `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
+| `make clock_sinks` | after detailed routing, each register clock pin over 60 ps of slew at SS on the route stage's extracted wires moves to the nearest other leaf of its tree within 30 um, and the changed nets are routed again (run r7: 2 pins of one leaf, 70.5 ps to 27.3 ps); the threshold swaps read its database |
 | `make vt_repair` | repair on extracted parasitics after detailed routing by threshold swaps alone, with no cell moved and no wire changed; in the default chain (`ROUTE_ECO=1`), run e3 |
 | `make signoff` | the closed design and the kit update ECO: every stage from a clean checkout to GDS with the sign-off command in full on `cuero_lzd` and the project's own checks (`make signoff_closed`), and beside it the kit update ECO on that final database with the sign-off command on `cuero_lzd_eco` and the own checks on the ECO's database (`make signoff_eco`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
@@ -210,4 +215,5 @@ gave check_floorplan and check_targets PASS and the early sign-off 4 of 4 groups
 in the same way, ended with rc 0 after 21.8 minutes. Runs ci9 (commit 53b14b8) and ci10 (commit 1c68b93) ended with
 rc 0 after 16 and 15 minutes, beside a layout run on the same machine, with the same verdicts and the bench at 9.58 bytes
 per cycle and a far-match latency of 14 cycles. Run ci11 (commit 6e00f3f), beside a sign-off run, ended with rc 0 after
-13 minutes.
+13 minutes. Run ci12 (commit 8a2ca97) ended with rc 0 after 22.5 minutes and run ci13 (commit 2abb358) after
+24.5 minutes, each beside layout runs.
