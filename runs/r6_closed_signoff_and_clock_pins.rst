@@ -186,9 +186,8 @@ Final                              +5.7 ps at SS, +0.5 ps hold at FF (flow's
 
 The sign-off of ``cuero_lzd_eco`` on that ECO database started after the
 closed sign-off had ended and ran beside run r8. When this work ended it had
-passed size, structure, bench, design, coverage, equiv, frozen, crossings, grid, gatesim, mutants, rtl, LVS, electrical, parasitics, slack and corners; ``rtl`` passed in this whole run,
-with no optimising read. The remaining checks (among them clocks, routing,
-DRC and slack) and the project's checks on the ECO database had not ended,
+passed size, structure, bench, design, coverage, equiv, frozen, crossings, grid, gatesim, mutants, rtl, LVS, electrical, parasitics, slack, corners, placement and DRC; ``rtl`` passed in this whole run,
+with no optimising read. The remaining checks (among them clocks and routing) and the project's checks on the ECO database had not ended,
 and the run was stopped with the work, so it gave no verdict. The ECO's
 database is of run r6's closed layout, before the clock pin stage, so its
 leaf ``clknet_leaf_51_core_clk_regs`` is the one that failed the closed

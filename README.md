@@ -80,7 +80,7 @@ The layout work since release 1.0 stands as follows.
 | Closed design with the RTL mends | `cuero_lzd` SIGNOFF FAIL, 26 passed: setup +7.2 ps at SS, hold +3.4 ps at FF, routing, port skew, DRC, LVS, IR and power (78.74 mW, estimate) pass; failed clocks (clock pin slew 65.7 ps at TT on 10 copy-engine pins, a wide leaf with a dummy load, before 926af0e) and record (release 1.0's figures); own checks pass (check_spares reach 35.9 um); kit update ECO not run | r1, b56f6a4 |
 | Closed design with every fix above | run r3's routed database (-27.4 ps at SS, -5.9 ps hold at FF extracted) taken on by run r6: the threshold stage, whose crash in runs r3 to r3e was its hold repair reading paths that a swap had freed (mended in 8a2ca97, run r3f), made 236 setup and 6 hold swaps; final database +5.1 ps at SS, +2.3 ps hold at FF in the flow's timing, 102,828 logic cells, 8.58% SLVT; `cuero_lzd` SIGNOFF FAIL, 25 passed: setup +6.8 ps at SS, hold +2.3 ps at FF, DRC, LVS, routing, equiv, gatesim, IR 1.66% and power 78.77 mW (estimates) pass; failed clocks (port skew 60.2 ps against 58.8 on 15 literal port registers, clock pin slew 62.3 ps at TT on 2 pins, all of one leaf) and rtl (passed alone in run r6b on the same files); own checks pass | r6, 8a2ca97; r6b |
 | Clock pins over the slew limit after routing | a stage after the detailed route moves each register clock pin over 60 ps of slew at SS to the nearest other leaf of its tree and routes the changed nets again; on run r6's routed database it moved the 2 pins of run r6's failure (70.5 ps to 27.3 ps at SS), router 0 violations, 0 M1 markers, the leaf's port registers' clock 4.9 ps earlier (skew near 55.3 ps against 58.8, an estimate); not yet signed off | r7, 2abb358 |
-| Kit update ECO on run r6's closed database | 6,158 cells added, 3,079 removed, 1,994 resized by the swap; routed with 0 markers; extracted -24.5 ps at SS, hold -4.7 ps at FF; the threshold stage's setup and hold swaps (93 and 2) gave +5.7 ps at SS, +0.5 ps hold at FF in the flow's timing; `cuero_lzd_eco`'s sign-off passed 17 checks (size, structure, bench, design, coverage, equiv, frozen, crossings, grid, gatesim, mutants, rtl, LVS, electrical, parasitics, slack and corners, with `rtl` 7 of 7 in the whole run), and was stopped with this work before its verdict | r6, 8a2ca97 |
+| Kit update ECO on run r6's closed database | 6,158 cells added, 3,079 removed, 1,994 resized by the swap; routed with 0 markers; extracted -24.5 ps at SS, hold -4.7 ps at FF; the threshold stage's setup and hold swaps (93 and 2) gave +5.7 ps at SS, +0.5 ps hold at FF in the flow's timing; `cuero_lzd_eco`'s sign-off passed 19 checks (size, structure, bench, design, coverage, equiv, frozen, crossings, grid, gatesim, mutants, rtl, LVS, electrical, parasitics, slack, corners, placement and DRC, with `rtl` 7 of 7 in the whole run), and was stopped with this work before its verdict | r6, 8a2ca97 |
 | Two fixes of the `lit_tvalid` path, not on `main` | beat registers without a load enable (bench 17 of 17, mutants pass; its new placement read -83.3 ps after the tree against run r3's -54.3, stopped); hold buffers barred from the repair on global routes except its hold repair (-44.4 ps at SS against -57.2, TNS -1.63 ns against -1.07, not routed) | r4, 22027ab; r5, a60dbc5 |
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
