@@ -120,8 +120,13 @@ module cuero_stream_input #(
   assign room       = demand <= DEMAND_BITS'(CAPACITY);
   assign block_room = block_demand <= 3'd4;
 
+  // After a bad beat the stream stops, unless it still holds a completed
+  // block that the decoder has not ended. The bad beat then lies in a later
+  // block, whose job is known only once the decoder reaches it, and the
+  // stream takes and drops beats, so that a source that holds the other
+  // streams behind this one can go on.
   assign ready_next = enable && !flush && !hold && room && block_room &&
-                      !keep_error_flag && !(stage_valid && !keep_legal);
+                      (!keep_error_flag || block_entries != 3'd0) && !(stage_valid && !keep_legal);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
