@@ -159,7 +159,8 @@ cases:
 - no job is running, or the job has stopped (section 6.3),
 - the stream's block FIFO holds four completed blocks,
 - the stream's buffer has no room for a full beat,
-- the stream has had a keep error (section 4.2),
+- the stream has had a keep error and holds no completed block that the
+  decoder has not ended (section 4.2),
 - the core reset is asserted or has not yet ended.
 
 ``tready`` is registered and does not depend on ``tvalid``. It reserves room
@@ -188,12 +189,23 @@ zero and ``tlast`` set. Any other ``tkeep`` is a keep error (section 7). The
 data of lanes whose keep bit is low is ignored.
 
 The beat with the illegal ``tkeep`` is taken at the port, but it is neither
-stored nor counted. ``tready`` is low from the second edge after the illegal
-beat, so a beat offered at the next edge is also taken and discarded.
-The stream's ``tready`` then stays low until the slice is emptied by the ABORT
-that returns it to IDLE or by a core reset. An accepted START keeps the keep
-error, so a bad beat of the next job that was taken before its START is
-reported in that job (section 6.4).
+stored nor counted, and neither is any later beat of that stream until the
+slice is emptied by the ABORT that returns it to IDLE or by a core reset.
+``tready`` is low at the second edge after the illegal beat, so a beat offered
+at the next edge is also taken and discarded.
+
+If the stream has completed a block that the decoder has not yet ended, the
+illegal beat lies in a later block. The slice can tell whether that block
+belongs to the running job only when the decoder reaches it, because the
+decoder reads each block's LAST bit at the block's header. While such a
+completed block is left, the stream's ``tready`` follows the other rules of
+section 4.1 again, and is low for one edge after each further illegal beat.
+The beats that it takes are dropped, so that an entropy stage that holds the
+other streams behind this one can go on. Once the decoder has ended the
+stream's completed blocks, ``tready`` stays low until the emptying.
+
+An accepted START keeps the keep error, so a bad beat of the next job that was
+taken before its START is reported in that job (section 6.4).
 
 4.3 Output stream
 -----------------
@@ -424,19 +436,31 @@ Code  Name                Condition                                             
 
 At the end of a block the offset count is checked before the literal count,
 also for a surplus found before the stream's ``tlast`` (section 5.4). A
-keep error is detected at the port. It is reported when the decoder works on a
-block that the stream with the illegal beat never completed, at that block's
-header or, when the decoder has already begun the block, at its next command.
-At one header or command it comes before every other check. A command that
-waits for stream input of its block while a keep error stands on any stream of
-that block ends the job with the keep error (code 7) before its next chunk.
+keep error is detected at the port and reported by the first of these rules
+that applies:
+
+- The decoder works on a block that the stream with the illegal beat never
+  completed. The error is reported at that block's header or, when the
+  decoder has already begun the block, at its next command, and at one header
+  or command it comes before every other check. The decoder waits for no
+  stream input of that block.
+- While the first rule holds, a command that waits for literals ends the job
+  with the keep error before its next chunk.
+
+A bad beat in a later block than the decoder's stops no stream (section 4.2),
+so in any order of the streams that section 4.1 allows, the decoder either
+reaches the bad beat's block, where the first rule applies, or first ends the
+job's LAST block, after which the beat belongs to the next job (section
+6.4).
 
 The recorded position is the number of output bytes produced before the
 failing command. For an error found at a block end it is the output position at
-that block end, and for a keep error it is the output position when the error
-is reported. The keep error is reported at any point from the command that the
-decoder works on when the illegal beat is taken to the first command that needs
-data behind it, and every byte before that point is correct. A block's literal
+that block end. For a keep error it is the output position when the error is
+reported. That position is at least the number of bytes that ``out`` had
+transferred at the edge that took the illegal beat, or 0 for a beat taken
+before the job's START, and at most the position of the first output byte that
+needs stream input at or behind the illegal beat, and every byte before it is
+correct. A block's literal
 count can become known only after a command's first chunk has issued. When
 that command's literal run then exceeds the block's literals, the job stops
 before the command's next chunk, and the position is the number of bytes

@@ -244,7 +244,11 @@ Block FIFOs     flops                 24 bits          4 blocks          counts 
 
 A stream's ``tready`` is low while its block FIFO is full, while its buffer
 has no room for a full beat, while no job runs and after the job has stopped.
-The buffers therefore hold up to four blocks of each stream, counting the
+After a keep error it is low as well, unless the stream still holds a
+completed block that the decoder has not ended. It then takes beats by the
+other rules and drops them, because the bad beat lies in a later block whose
+job is known only once the decoder reaches it, and a source that sends one
+stream after another must not be held on this stream. The buffers therefore hold up to four blocks of each stream, counting the
 block that the decoder works on, and a stream takes no beat of a fifth block
 until the decoder ends one. ``tready`` is registered and does not
 look at ``tvalid``, so it reserves room for three beats and three block
