@@ -596,6 +596,37 @@ def case_keep_wait(rng):
 
 
 # ==============================================================================
+# Keep error in a later block than the one that waits
+# ==============================================================================
+
+def case_keep_later(rng):
+    """Two blocks whose streams come whole, one after another, literals last.
+    Block 1 has four commands 0xC0 (pop offset 1, literal run of 4) and block
+    2, the last, twenty. One stream carries an illegal tkeep as block 2's
+    second beat, so its block 1 is complete and every command of block 1
+    waits for literals behind the stream's later beats. The error is block
+    2's, at block 2's start."""
+    for name, stream, keep in (("err_keep_later_ofs", "ofs", 0x3C), ("err_keep_later_cmd", "cmd", 0x06)):
+        job = JobBuilder()
+        job.begin()
+        for _ in range(4):
+            job.command(random_bytes(rng, 4), 0, 1)
+        start = job.position
+        job.begin(last=True)
+        for _ in range(20):
+            job.command(random_bytes(rng, 4), 0, 1)
+        assert [bytes(block[1]) for block in job.blocks] == [bytes([0x00] + [0xC0] * 4),
+                                                             bytes([model.HEADER_LAST] + [0xC0] * 20)]
+
+        def corrupt(beats, stream=stream, keep=keep):
+            lines = beats[stream]
+            assert lines[0].last and not lines[1].last
+            lines.insert(2, model.Beat(bytes([1, 0] * 4) if stream == "ofs" else bytes([0xC0] * 8), keep, 0))
+
+        write_case(name, job.streams(), job.output, model.ERROR_KEEP, start, mutate=corrupt)
+
+
+# ==============================================================================
 # Long literal runs off a 16-byte boundary
 # ==============================================================================
 
@@ -802,6 +833,7 @@ CASES = {
     "early":       case_early,
     "keep_first":  case_keep_first,
     "keep_wait":   case_keep_wait,
+    "keep_later":  case_keep_later,
     "long_runs":   case_long_runs,
     "workload":    case_workload,
 }

@@ -780,6 +780,15 @@ module cuero_lzd_tb;
         end
         return source_blocks[CMD] >= block;
       end
+      ORDER_STREAMS: begin
+        for (int other = 0; other < 3; other++) begin
+          if (order_position(block_order[0], other) < order_position(block_order[0], stream)
+              && source_index[other] < source_count[other]) begin
+            return 1'b0;
+          end
+        end
+        return 1'b1;
+      end
       default: return 1'b1;
     endcase
   endfunction
@@ -1736,6 +1745,65 @@ module cuero_lzd_tb;
     job_finish();
   endtask
 
+  // Two blocks whose streams come whole, one after another, literals last,
+  // with an illegal tkeep as block 2's second beat on one stream. Block 1's
+  // commands wait for literals that come only after the bad stream's last
+  // beat, so the decoder cannot end block 1 while that stream holds it
+  // complete. Interface Specification 4.2 has the stream take and drop its
+  // later beats in that state, so every beat of it must be taken. The
+  // decoder then ends block 1 and reports the keep error at block 2's
+  // start, within the bound of keep_error_waiting.
+  task automatic keep_error_later(input string name, input int order, input int stream);
+    logic [31:0] status;
+    int          illegal;
+    configure(ORDER_STREAMS, 0, 100, 1'b0);
+    fixed_order                = order;
+    illegal_keep_cycle[stream] = 0;
+    job_prepare(name);
+    illegal = -1;
+    for (int index = 0; index < source_count[stream] && illegal < 0; index++) begin
+      if (beat_keep_illegal(stream, index)) begin
+        illegal = index;
+      end
+    end
+    if (illegal < 0 || case_blocks != 2) begin
+      fail($sformatf("case %s: expected two blocks and an illegal %s beat", name, stream_name(stream)));
+      return;
+    end
+
+    // No output limit
+    job_out_limit = 32'd0;
+    job_program();
+    ring_idle(2);
+    job_send_start();
+    while (!sink_ended && core_cycle - job_start_cycle < ERROR_CYCLES && !bench_failed) begin
+      @(posedge core_clk);
+    end
+    fixed_order = -1;
+    $display("case %s, order %0d: %0d command, %0d offset, %0d literal beats taken, illegal %s beat in cycle %0d",
+             name, order, source_index[CMD], source_index[OFS], source_index[LIT], stream_name(stream),
+             illegal_keep_cycle[stream]);
+
+    if (!sink_ended) begin
+      job_status(status);
+      $display("case %s: no out_tlast within %0d core cycles of START, STATUS %h", name, ERROR_CYCLES, status);
+    end
+
+    // Checked first, since the literals wait for this stream's last beat
+    if (source_index[stream] < source_count[stream]) begin
+      fail($sformatf("case %s: the %s stream took %0d of the %0d beats behind its illegal beat, no literal beat taken",
+                     name, stream_name(stream), source_index[stream] - illegal - 1,
+                     source_count[stream] - illegal - 1));
+      return;
+    end
+    if (!sink_ended) begin
+      fail($sformatf("case %s: no out_tlast within %0d core cycles of START", name, ERROR_CYCLES));
+      return;
+    end
+    $display("case %s: out_tlast %0d core cycles after START", name, tlast_cycle - job_start_cycle);
+    job_finish();
+  endtask
+
   task automatic test_errors();
     string names [$] = '{"err_header", "err_literal_few", "err_literal_many", "err_offset_few", "err_offset_many",
                          "err_offset_zero", "err_offset_far", "err_truncated", "err_length_value", "err_length_varint",
@@ -1793,6 +1861,16 @@ module cuero_lzd_tb;
     end
     if (only_case == "" || only_case == "err_keep_wait_cmd") begin
       keep_error_waiting("err_keep_wait_cmd", 5, CMD);
+    end
+
+    // The same orders for whole streams, with the bad beat in block 2
+    if (only_case == "" || only_case == "err_keep_later_ofs") begin
+      keep_error_later("err_keep_later_ofs", 4, OFS);
+      keep_error_later("err_keep_later_ofs", 5, OFS);
+    end
+    if (only_case == "" || only_case == "err_keep_later_cmd") begin
+      keep_error_later("err_keep_later_cmd", 5, CMD);
+      keep_error_later("err_keep_later_cmd", 4, CMD);
     end
 
     // A job after the flush decodes correctly

@@ -57,11 +57,13 @@ package cuero_lzd_tb_pkg;
   // stream. Lone waits for an idle slice before each block's commands. Ends
   // late holds each block's tlast beat on the literal stream, and then an
   // empty one on the offset stream, until the next block's commands are in
-  // and the slice is idle.
+  // and the slice is idle. Streams sends the job's streams whole, one after
+  // another, in the first block's order.
   localparam int ORDER_PARALLEL  = 0;
   localparam int ORDER_SERIAL    = 1;
   localparam int ORDER_LONE      = 2;
   localparam int ORDER_ENDS_LATE = 3;
+  localparam int ORDER_STREAMS   = 4;
 
   localparam int IRQ_FREE  = 0;
   localparam int IRQ_LOW   = 1;
