@@ -1181,7 +1181,10 @@ Run                            Covers
                                jobs after the flush, then surpluses of 4,000 literals and 1,500 offsets,
                                larger than their buffers, and small ones, then a keep error on the
                                offset stream and on the command stream of a block sent one stream after
-                               another, whose commands all wait for literals that never come
+                               another, whose commands all wait for literals that never come, then a
+                               keep error in a job's second block on the offset or the command stream,
+                               whole streams sent one after another in two orders, which ends ERROR
+                               at block 2 with block 1's 16 bytes out
 ``+test=abort``                ABORT in mid-block and while the ``out_tlast`` beat waits, empty job, last
                                block without commands, ABORT in DONE and IDLE, START with ABORT, restart,
                                ABORT while the streams stop in mid-block and in mid-command, ABORT just

@@ -512,6 +512,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,462
      - make gds in a clean clone on a copy of r6's build to the detailed route: clock pin stage as r7, threshold stage as r6 (242 swaps); flow's timing; rc 0 in 53 min; not signed off
+   * - b6
+     - 0eebe9f
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function checks with the stream input of fcce63a and the test of a keep error in a later block: bench 17 of 17, 9.78 bytes per cycle, latency 14 cycles; mutants 27 of 30 and 20 of 20; coverage 99.1% and 99.0%; the same bench with the stream input of 09cbc9b fails the errors item (cases err_keep_later_ofs and err_keep_later_cmd: the bad stream took 1 beat behind its illegal beat, no out_tlast in 2,000 cycles, STATUS 0x001)
    * - rel9
      - 5374e1e
      - final, sign-off

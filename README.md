@@ -52,21 +52,25 @@ project's checks passing.
 ## State of the design (not signed off)
 
 Since release 1.0 the block has gained spare cells, a metal revision field and a metal-only ECO flow (Cuero-LZD
-Specification, sections 8.5, 8.6 and 13), and three RTL mends. No configuration of this code is signed off yet.
+Specification, sections 8.5, 8.6 and 13), and four RTL mends. No configuration of this code is signed off yet.
 Release 1.0's figures below stay those of `v1.0`.
 
 The RTL mends, each with its bench test, are listed below. The tests fail on the RTL before the mends (bench 14 of 17
-items at commit db6ccf8, which holds the tests and not the mends) and pass after them.
+items at commit db6ccf8, which holds the first three tests and not their mends; bench 16 of 17 with the stream input
+of commit 09cbc9b under the fourth test) and pass after them.
 
 | Change | Commit | Test in the bench |
 |---|---|---|
 | A command that waits for stream input of its block ends the job with the keep error (code 7) while a keep error stands on any stream of the block, so a block sent one stream after another no longer hangs when the bad beat is on the command or offset stream | 352f930 | `errors`: cases `err_keep_wait_ofs` and `err_keep_wait_cmd` end ERROR, code 7, position 0, within 2,000 cycles (before: no `out_tlast`, STATUS BUSY) |
 | The literal buffer reads the next word into a 32-byte staging word ahead of the prefetch slots, so a literal run at any byte offset of the literal stream runs at `LANES` bytes per cycle | 298c17e | `latency`: runs starting at literal bytes 1, 9 and 43 and a delta run at offset 13 within the cycle count of Specification 6.7 (before: 294 cycles against at most 221 for the first) |
+| A stream whose bad beat lies in a later block than the decoder's (it still holds a completed block that the decoder has not ended) takes and drops its beats until the decoder ends that block, so a job whose later block has the keep error no longer hangs when the streams are sent one after another; the decoder reports it at the bad block, or the beat is the next job's (Interface Specification 4.2 and 7) | fcce63a | `errors`: cases `err_keep_later_ofs` and `err_keep_later_cmd`, whole streams sent one after another in two orders, end ERROR, code 7, position 16, 37 or 38 core cycles after START (before: the bad stream stops, no `out_tlast`, STATUS BUSY) |
 | `ring_out_valid` comes straight from the ring node's register and changes only at `ring_clk` edges; a frame held at a ring reset's assertion leaves whole; the false path from the ring reset to `ring_out_valid` is removed | 9802e62 | `reset_ring_fabric`: a held frame at an assertion 5.6 ns and 7.9 ns into the cycle, and a monitor of `ring_out` changes between edges in every run |
 
 The function checks of commit decf38c under sign-off (run b5): bench 17 of 17 items, 9.78 bytes per cycle on the
 workload (release 1.0: 9.58), far-match latency 14 cycles, mutants 27 of 30 (90%) and 20 of 20 in control with the
-three survivors of run b4, coverage 99.1% of lines and 99.0% of branches.
+three survivors of run b4, coverage 99.1% of lines and 99.0% of branches. With the fourth mend and its test (run b6,
+stream input of fcce63a, bench of 0eebe9f) the same figures came out: bench 17 of 17, 9.78 bytes per cycle, 14 cycles,
+mutants 27 of 30 and 20 of 20, coverage 99.1% and 99.0%.
 
 The layout work since release 1.0 stands as follows.
 
