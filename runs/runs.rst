@@ -512,6 +512,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,462
      - make gds in a clean clone on a copy of r6's build to the detailed route: clock pin stage as r7, threshold stage as r6 (242 swaps); flow's timing; rc 0 in 53 min; not signed off
+   * - r9
+     - fcce63a
+     - route, clock pin stage
+     - -48.0
+     - -0.14
+     - +2.7
+     - 0
+     - 0
+     - 37,615
+     - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
    * - b6
      - 0eebe9f
      - bench

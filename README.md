@@ -85,20 +85,25 @@ The layout work since release 1.0 stands as follows.
 | Closed design with every fix above | run r3's routed database (-27.4 ps at SS, -5.9 ps hold at FF extracted) taken on by run r6: the threshold stage, whose crash in runs r3 to r3e was its hold repair reading paths that a swap had freed (mended in 8a2ca97, run r3f), made 236 setup and 6 hold swaps; final database +5.1 ps at SS, +2.3 ps hold at FF in the flow's timing, 102,828 logic cells, 8.58% SLVT; `cuero_lzd` SIGNOFF FAIL, 25 passed: setup +6.8 ps at SS, hold +2.3 ps at FF, DRC, LVS, routing, equiv, gatesim, IR 1.66% and power 78.77 mW (estimates) pass; failed clocks (port skew 60.2 ps against 58.8 on 15 literal port registers, clock pin slew 62.3 ps at TT on 2 pins, all of one leaf) and rtl (passed alone in run r6b on the same files); own checks pass | r6, 8a2ca97; r6b |
 | Clock pins over the slew limit after routing | a stage after the detailed route moves each register clock pin over 60 ps of slew at SS to the nearest other leaf of its tree and routes the changed nets again; on run r6's routed database it moved the 2 pins of run r6's failure (70.5 ps to 27.3 ps at SS), router 0 violations, 0 M1 markers, the leaf's port registers' clock 4.9 ps earlier (skew near 55.3 ps against 58.8, an estimate); not yet signed off | r7, 2abb358 |
 | Kit update ECO on run r6's closed database | 6,158 cells added, 3,079 removed, 1,994 resized by the swap; routed with 0 markers; extracted -24.5 ps at SS, hold -4.7 ps at FF; the threshold stage's setup and hold swaps (93 and 2) gave +5.7 ps at SS, +0.5 ps hold at FF in the flow's timing; `cuero_lzd_eco`'s sign-off passed 19 checks (size, structure, bench, design, coverage, equiv, frozen, crossings, grid, gatesim, mutants, rtl, LVS, electrical, parasitics, slack, corners, placement and DRC, with `rtl` 7 of 7 in the whole run), and was stopped with this work before its verdict | r6, 8a2ca97 |
+| Layout of the RTL with the fourth mend | from an empty build folder: repair on global routes -43.2 ps at SS, hold +15.0 ps at FF; router 0 violations, 0 M1 markers; extracted -48.0 ps at SS (the `cmd_tvalid` load enable), hold +2.7 ps at FF; the clock pin stage found 37 of 11,025 register clock pins over 60 ps at SS (a leaf of the register tree at 215.1 ps, whose 183.8 um of wire serve 20 loads within 37.4 um) and stopped on a copy-engine pin that no leaf within 30 um could take; no GDS, not signed off | r9, fcce63a |
 | Two fixes of the `lit_tvalid` path, not on `main` | beat registers without a load enable (bench 17 of 17, mutants pass; its new placement read -83.3 ps after the tree against run r3's -54.3, stopped); hold buffers barred from the repair on global routes except its hold repair (-44.4 ps at SS against -57.2, TNS -1.63 ns against -1.07, not routed) | r4, 22027ab; r5, a60dbc5 |
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
-Open: the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the layout with the clock pin stage (run r8 built its closed
-GDS from run r6's routed database; the sign-off and the kit update ECO on it were not run), and the production digest.
-Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
+Open: the layout and the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the RTL with all four mends. Run r9 stopped
+at the clock pin stage; its record (`runs/r9_keep_later_layout.rst`) traces the cause to leaves whose wires, not their
+span, put far pins over the limit, and names the changes that the next run needs: a leaf split by each pin's distance
+from its driver, and a clock pin stage that routes such a leaf's net again. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
 the item goes to `signoff/pending` with a reason that starts with 'tool:'. Records: `runs/r6_closed_signoff_and_clock_pins.rst`.
 The longest path of runs r1 to r3, the load enable from
-`lit_tvalid` to the literal stream input's beat registers, has two fixes laid out part of the way (runs r4 and r5),
+`lit_tvalid` to the literal stream input's beat registers (in run r9 its twin from `cmd_tvalid`), has two fixes laid out part of the way (runs r4 and r5),
 neither on `main`. Two weaknesses found by review are listed and not mended. The COMMAND_PENDING bit of a STATUS
 response reads the command crossing's acknowledge synchronizer, which the ring reset clears asynchronously, so a
 STATUS response that leaves at the first edge of a ring reset can carry either value of that bit. The status
 crossing's capture enable is gated by the core reset synchronizer's output, so a core reset that asserts just before
-a capture edge could leave the holding register partly captured.
+a capture edge could leave the holding register partly captured. The test of the fourth mend sees the stream take
+its beats while the decoder still holds its completed block; it presents no beat after the decoder has ended that
+block, so the stream's `tready` staying low from then on rests on the other keep-error cases, and the sign-off's
+mutant draw of run b6 put no mutant on the changed line.
 
 ## Targets and results
 
@@ -220,4 +225,5 @@ in the same way, ended with rc 0 after 21.8 minutes. Runs ci9 (commit 53b14b8) a
 rc 0 after 16 and 15 minutes, beside a layout run on the same machine, with the same verdicts and the bench at 9.58 bytes
 per cycle and a far-match latency of 14 cycles. Run ci11 (commit 6e00f3f), beside a sign-off run, ended with rc 0 after
 13 minutes. Run ci12 (commit 8a2ca97) ended with rc 0 after 22.5 minutes and run ci13 (commit 2abb358) after
-24.5 minutes, each beside layout runs.
+24.5 minutes, each beside layout runs. Run ci14 (commit 3cfd6a9, the fourth mend and its test) ended with rc 0 after
+11.2 minutes beside run r9's repair on global routes, with bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 items.
