@@ -95,17 +95,24 @@ north edge's buffer macros, read 210 to 215 ps. Its routed wire is 183.8 um
 long for 20 loads (M2 13.2, M3 48.6, M4 51.3, M5 57.6, M6 13.1 um), where
 run r6's leaf 51 of the same region had 24.6 um; single resistors of 713
 and 519 ohms stand in its extracted net. The leaf is within the tree
-stage's 60 um span, so the tree stage kept it whole. A pin so far over the
-limit is a wiring problem of the leaf, which moving single pins to other
-leaves only moves elsewhere.
+stage's 60 um span, so the tree stage kept it whole. A probe outside make (run r9b, 8 threads, 20 minutes) then took the four
+leaves' wires off run r9's routed database, routed them again by an
+incremental global route and the detailed router (0 violations) and
+extracted the whole design. The router laid nearly the same wires (leaf 50:
+184.5 um, M3 49.3 and M5 57.6 um), and the worst pins read 219.4 ps on leaf
+50, 92.1 ps on leaf 11, 63.3 ps on leaf 35 and 59.5 ps on ``clknet_4_8_0``
+(the probe read no SDC, so these are the driver's and the wire's own
+slews). Routing the leaf again does not mend it: the leaf's loads and the
+place of its driver set the wire, and moving single pins to other leaves
+only moves the load elsewhere.
 
 5 Outcome
 =========
 
 Run r9 gives no signed-off layout. The mend of fcce63a and its test stand
-(run b6), and the layout is open. The next run needs, before the detailed
-route, a leaf split by each pin's distance from its driver (the open item
-of run r6's record), and a clock pin stage that routes a leaf's net again
-when its pins read far over the limit, or that reports every pin it cannot
-move before it stops. The ``cmd_tvalid`` load enable wants the fix of branch
+(run b6), and the layout is open. The next run needs, in the tree stage, a leaf
+split by each pin's distance from its driver and by the leaf's estimated
+wire (the open item of run r6's record), since run r9b shows that routing
+such a leaf again gives the same wire; and a clock pin stage that reports
+every pin it cannot move before it stops. The ``cmd_tvalid`` load enable wants the fix of branch
 ``stage-load`` (run r4) for both stream inputs.

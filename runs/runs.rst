@@ -522,6 +522,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,615
      - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
+   * - r9b
+     - fcce63a
+     - probe, route
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - outside make on r9's routed database, 8 threads: the wires of the four leaves with pins over 60 ps destroyed and routed again (incremental global route, detailed route to 0 violations), whole design extracted: leaf 50 184.5 um of wire (r9: 183.8), worst pin 219.4 ps (no SDC read); the route does not mend the leaf
    * - b6
      - 0eebe9f
      - bench

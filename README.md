@@ -91,8 +91,9 @@ The layout work since release 1.0 stands as follows.
 
 Open: the layout and the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the RTL with all four mends. Run r9 stopped
 at the clock pin stage; its record (`runs/r9_keep_later_layout.rst`) traces the cause to leaves whose wires, not their
-span, put far pins over the limit, and names the changes that the next run needs: a leaf split by each pin's distance
-from its driver, and a clock pin stage that routes such a leaf's net again. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
+span, put far pins over the limit (routed again outside make in run r9b, leaf 50 kept 184.5 um of wire and 219.4 ps),
+and names what the next run needs: a leaf split in the tree stage by each pin's distance from its driver and by the
+leaf's estimated wire. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
 the item goes to `signoff/pending` with a reason that starts with 'tool:'. Records: `runs/r6_closed_signoff_and_clock_pins.rst`.
 The longest path of runs r1 to r3, the load enable from
 `lit_tvalid` to the literal stream input's beat registers (in run r9 its twin from `cmd_tvalid`), has two fixes laid out part of the way (runs r4 and r5),
