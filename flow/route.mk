@@ -19,6 +19,7 @@ export CTS_SRAM_BUFFER      := BUFx4_ASAP7_75t_L
 # of that reach, each but the nearest on a buffer of its own
 export CTS_LEAF_SPAN   := 60
 export CTS_LEAF_GROUP  := 25
+export CTS_LEAF_MACRO_HALO := 2
 export CTS_LEAF_BUFFER := BUFx4_ASAP7_75t_L
 
 # Clock gates whose registers come early: the limit before the clock's mean at
@@ -108,7 +109,7 @@ GDS_EMPTY_CELLS := fakeram.*
 
 INPUTS_4_cts    := $(LAYOUT_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/cts.tcl
 SETTINGS_4_cts   = $(CTS_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SRAM_BUFFER) $(CTS_CLOCK_SLEW_TARGET) \
-                   $(CTS_LEAF_SPAN) $(CTS_LEAF_GROUP) $(CTS_LEAF_BUFFER) $(CTS_GATE_EARLY_LIMIT) \
+                   $(CTS_LEAF_SPAN) $(CTS_LEAF_GROUP) $(CTS_LEAF_MACRO_HALO) $(CTS_LEAF_BUFFER) $(CTS_GATE_EARLY_LIMIT) \
                    $(CTS_DELAY_BUFFER) $(CTS_GATE_DELAY_STEPS) $(CTS_PORT_MARGIN) $(CTS_PORT_STEPS) \
                    $(SETUP_REPAIR_TNS) \
                    $(SETUP_REPAIR_PASSES) $(HOLD_MARGIN) $(SETTINGS_3_1_gpl)

@@ -169,6 +169,38 @@ estimate_parasitics -placement
 set leaf_span  [expr {$::env(CTS_LEAF_SPAN) * 1000}]
 set group_span [expr {$::env(CTS_LEAF_GROUP) * 1000}]
 
+# A leaf within the span can still have a macro between its driver and some
+# of its loads: run r9's leaf 50 had its driver west of the command buffer
+# macro and five loads east of it, and its wire went 40 um south round the
+# macro (183.8 um for 20 loads), so those pins read 215 ps of slew at SS. A
+# load is cut off when a macro stands wholly between it and the driver in one
+# direction and covers both, grown by the halo, in the other; such a leaf is
+# split as a wide one.
+set ::macro_halo [expr {$::env(CTS_LEAF_MACRO_HALO) * 1000}]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The macro lies wholly between the two points in one direction and, grown by
+# the halo, covers the span of both in the other, so no straight route joins
+# them below the macro's top layer
+proc macro_between {ax ay bx by} {
+  set lx [expr {min($ax, $bx)}]
+  set hx [expr {max($ax, $bx)}]
+  set ly [expr {min($ay, $by)}]
+  set hy [expr {max($ay, $by)}]
+  set h $::macro_halo
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 > $lx && $x1 < $hx && $y0 - $h <= $ly && $y1 + $h >= $hy} { return 1 }
+    if {$y0 > $ly && $y1 < $hy && $x0 - $h <= $lx && $x1 + $h >= $hx} { return 1 }
+  }
+  return 0
+}
+
 proc iterm_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -176,6 +208,7 @@ proc iterm_centre {iterm} {
 
 set split_leaves 0
 set leaf_buffers 0
+set macro_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -196,10 +229,19 @@ foreach net [$block getNets] {
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= $leaf_span} continue
+  lassign [iterm_centre $driver] driver_x driver_y
+  set cut_off 0
+  foreach load $loads {
+    lassign $load iterm x y
+    if {[macro_between $driver_x $driver_y $x $y]} { incr cut_off }
+  }
+  if {$span <= $leaf_span && !$cut_off} continue
+  if {$cut_off} {
+    puts "Wide leaves: [$net getName] has $cut_off loads behind a macro"
+    incr macro_leaves
+  }
 
   # Groups grow from the load farthest from the driver
-  lassign [iterm_centre $driver] driver_x driver_y
   set loads [lsort -integer -decreasing -index 3 [lmap load $loads {
     lassign $load iterm x y
     list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
@@ -239,7 +281,7 @@ foreach net [$block getNets] {
   }
   incr split_leaves
 }
-puts "Wide leaves: $split_leaves split, $leaf_buffers buffers added"
+puts "Wide leaves: $split_leaves split ($macro_leaves with loads behind a macro), $leaf_buffers buffers added"
 
 # A register that the builder hangs on a branch net, beside the next level's
 # buffers, sees the branch's long wire: run f5's select_chunk[37] read 99 ps
