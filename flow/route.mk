@@ -16,7 +16,8 @@ export CTS_CLUSTER_DIAMETER := 50
 export CTS_SRAM_BUFFER      := BUFx4_ASAP7_75t_L
 
 # Leaves wider than the span, in um of half-perimeter, are split into groups
-# of that reach, each but the nearest on a buffer of its own
+# of that reach, each but the nearest on a buffer of its own, and so are
+# leaves with a load behind a macro (grown by the halo, in um) from the driver
 export CTS_LEAF_SPAN   := 60
 export CTS_LEAF_GROUP  := 25
 export CTS_LEAF_MACRO_HALO := 2

@@ -110,9 +110,36 @@ only moves the load elsewhere.
 =========
 
 Run r9 gives no signed-off layout. The mend of fcce63a and its test stand
-(run b6), and the layout is open. The next run needs, in the tree stage, a leaf
-split by each pin's distance from its driver and by the leaf's estimated
-wire (the open item of run r6's record), since run r9b shows that routing
-such a leaf again gives the same wire; and a clock pin stage that reports
-every pin it cannot move before it stops. The ``cmd_tvalid`` load enable wants the fix of branch
+(run b6), and the layout is open. The clock pin stage should also report every pin
+that it cannot move before it stops.
+
+6 The Macro Between a Leaf's Driver and its Loads (Run r9c)
+===========================================================
+
+Leaf 50's loads span 29.3 um in x and 23.0 um in y (52.3 um, under the
+60 um span). Its driver stands at x 127.2 um, just west of the command
+buffer macro (x 129.2 to 145.9 um, y 164.2 to 206.2 um), and its five far
+loads at x 147.2 to 149.2 um, just east of it. Run r9's global route guide
+for the leaf reached from y 149.3 to 208.6 um, round the macro's south end.
+The distance from the driver does not single such leaves out: on run r9's
+tree 25 leaves had a load beyond 30 um and 10 beyond 40 um, most of them
+under the limit.
+
+Commit e191096 splits a leaf as a wide one when a load stands behind a
+macro: a macro wholly between the load and the driver in one direction that
+covers both, grown by ``CTS_LEAF_MACRO_HALO`` (2 um), in the other. Run r9c
+ran ``make cts grt`` with it on run r9's placement (8 threads):
+
+- 38 leaves split, 33 of them for loads behind a macro, 51 buffers; leaf
+  50's five far loads on ``leaf_split_buffer_425881`` at (148.6, 201.2) um.
+- Leaf 50's guide now stays in y 181.3 to 201.8 um and crosses the macro on
+  M5 to M7.
+- After the tree and its repair: -44.6 ps at SS, hold +8.6 ps at FF (run
+  r9: -45.6 ps and +8.6 ps); port registers +48.3 ps at SS and +34.6 ps at
+  FF from the mean after the late-register move, 0 beyond 58.8 ps.
+- Global routes before repair: -446.3 ps at SS, hold -18.1 ps at FF (run r9:
+  -605.7 ps and -46.2 ps), no overflow.
+
+The change is judged at global route only; whether every clock pin then
+reads under the stage's limit on routed wires is for the next whole run. The ``cmd_tvalid`` load enable wants the fix of branch
 ``stage-load`` (run r4) for both stream inputs.

@@ -90,10 +90,11 @@ The layout work since release 1.0 stands as follows.
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
 Open: the layout and the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the RTL with all four mends. Run r9 stopped
-at the clock pin stage; its record (`runs/r9_keep_later_layout.rst`) traces the cause to leaves whose wires, not their
-span, put far pins over the limit (routed again outside make in run r9b, leaf 50 kept 184.5 um of wire and 219.4 ps),
-and names what the next run needs: a leaf split in the tree stage by each pin's distance from its driver and by the
-leaf's estimated wire. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
+at the clock pin stage; its record (`runs/r9_keep_later_layout.rst`) traces the cause to a leaf whose driver and far loads
+stood on two sides of the command buffer macro, so its wire went round the macro (routed again outside make in run
+r9b, it kept 184.5 um of wire and 219.4 ps). Commit e191096 splits such leaves in the tree stage; on run r9's placement
+(run r9c) it split 33 leaves for a macro and the leaf's guide no longer went round it, and the global routes read
+-446.3 ps before repair against run r9's -605.7 ps. It is not yet routed in detail; the next whole run judges it. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
 the item goes to `signoff/pending` with a reason that starts with 'tool:'. Records: `runs/r6_closed_signoff_and_clock_pins.rst`.
 The longest path of runs r1 to r3, the load enable from
 `lit_tvalid` to the literal stream input's beat registers (in run r9 its twin from `cmd_tvalid`), has two fixes laid out part of the way (runs r4 and r5),
