@@ -139,6 +139,9 @@ ran ``make cts grt`` with it on run r9's placement (8 threads):
   FF from the mean after the late-register move, 0 beyond 58.8 ps.
 - Global routes before repair: -446.3 ps at SS, hold -18.1 ps at FF (run r9:
   -605.7 ps and -46.2 ps), no overflow.
+- Repair on global routes (``make build/cuero_lzd/5_2_repair.odb`` in the
+  same folder, rc 0): -41.1 ps at SS, TNS -1.35 ns, hold +15.0 ps at FF
+  (run r9: -43.2 ps, -1.45 ns, +15.0 ps).
 
 The change is judged at global route only; whether every clock pin then
 reads under the stage's limit on routed wires is for the next whole run. The ``cmd_tvalid`` load enable wants the fix of branch

@@ -524,14 +524,14 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
    * - r9c
      - e191096
-     - tree, global route
-     - -446.3
-     - -72.41
-     - -18.1
+     - repair on global routes
+     - -41.1
+     - -1.35
+     - +15.0
      - 0
      - -
      - -
-     - make cts grt on r9's placement with leaves split for loads behind a macro: 38 leaves split (33 for a macro), 51 buffers; leaf 50's five far loads on their own buffer, its guide no longer round the command buffer macro; after the tree -44.6 ps, hold +8.6 ps FF, port registers 0 beyond 58.8 ps; figures of the global routes before repair; not routed in detail
+     - make cts grt on r9's placement with leaves split for loads behind a macro: 38 leaves split (33 for a macro), 51 buffers; leaf 50's five far loads on their own buffer, its guide no longer round the command buffer macro; after the tree -44.6 ps, hold +8.6 ps FF, port registers 0 beyond 58.8 ps; global routes before repair -446.3 ps, hold -18.1 ps FF (r9: -605.7, -46.2); figures of the repair on global routes (r9: -43.2 ps); not routed in detail
    * - r9b
      - fcce63a
      - probe, route

@@ -94,7 +94,8 @@ at the clock pin stage; its record (`runs/r9_keep_later_layout.rst`) traces the 
 stood on two sides of the command buffer macro, so its wire went round the macro (routed again outside make in run
 r9b, it kept 184.5 um of wire and 219.4 ps). Commit e191096 splits such leaves in the tree stage; on run r9's placement
 (run r9c) it split 33 leaves for a macro and the leaf's guide no longer went round it, and the global routes read
--446.3 ps before repair against run r9's -605.7 ps. It is not yet routed in detail; the next whole run judges it. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
+-446.3 ps before repair and -41.1 ps after it, against run r9's -605.7 ps and -43.2 ps. It is not yet routed in
+detail; the next whole run judges it. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
 the item goes to `signoff/pending` with a reason that starts with 'tool:'. Records: `runs/r6_closed_signoff_and_clock_pins.rst`.
 The longest path of runs r1 to r3, the load enable from
 `lit_tvalid` to the literal stream input's beat registers (in run r9 its twin from `cmd_tvalid`), has two fixes laid out part of the way (runs r4 and r5),
@@ -228,4 +229,5 @@ rc 0 after 16 and 15 minutes, beside a layout run on the same machine, with the 
 per cycle and a far-match latency of 14 cycles. Run ci11 (commit 6e00f3f), beside a sign-off run, ended with rc 0 after
 13 minutes. Run ci12 (commit 8a2ca97) ended with rc 0 after 22.5 minutes and run ci13 (commit 2abb358) after
 24.5 minutes, each beside layout runs. Run ci14 (commit 3cfd6a9, the fourth mend and its test) ended with rc 0 after
-11.2 minutes beside run r9's repair on global routes, with bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 items.
+11.2 minutes beside run r9's repair on global routes, with bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 items,
+and run ci16 (commit a92f78d, with the tree stage of e191096, which CI does not reach) after 11.4 minutes.
