@@ -148,6 +148,18 @@ def case_lastempty(rng):
     write_case("lastempty", job.streams(), job.output)
 
 
+def case_lastheld(rng):
+    """Two output lines, then a last block without commands. The bench holds
+    that block's command beat back with out_tready low, so the job end meets
+    both beats waiting in the output FIFO."""
+    job = JobBuilder()
+    job.begin()
+    job.command(random_bytes(rng, 11), 16, 5)
+    job.begin(last=True)
+    assert job.position == 27 and bytes(job.blocks[1][1]) == bytes([model.HEADER_LAST])
+    write_case("lastheld", job.streams(), job.output)
+
+
 def case_outlimit(rng):
     job = JobBuilder()
     job.begin()
@@ -816,6 +828,7 @@ def case_workload(rng):
 CASES = {
     "empty":       case_empty,
     "lastempty":   case_lastempty,
+    "lastheld":    case_lastheld,
     "outlimit":    case_outlimit,
     "latency":     case_latency,
     "near":        case_near,

@@ -1697,6 +1697,62 @@ module cuero_lzd_tb;
     job_finish();
   endtask
 
+  // The last block's command beat is held back with out_tready low until the
+  // slice is quiet, so the job's bytes wait in beats that are not taken. With
+  // no delay given, out_tready stays low until the slice is quiet again, so
+  // the job end reaches the packer while the beat with the final byte waits
+  // behind the presented one, and out_tlast must come on that beat with no
+  // further beat (Interface Specification 4.3). With a delay, out_tready rises
+  // that many cycles after the last block's command beat is taken, and the job
+  // end meets the first beats as they leave, so out_tlast may also come on an
+  // empty beat after the final byte.
+  task automatic end_behind_held_output(input string name, input int delay);
+    int last_header;
+    configure(ORDER_PARALLEL, 0, 0, delay < 0);
+    job_prepare(name);
+    last_header = cmd_block_first[case_blocks - 1];
+    source_limit[CMD] = last_header;
+    job_program();
+    ring_idle(2);
+    job_send_start();
+    while (source_index[CMD] < last_header && core_cycle - job_start_cycle < ERROR_CYCLES && !bench_failed) begin
+      @(posedge core_clk);
+    end
+    wait_quiet(200, 1'b0, $sformatf("case %s before its last block", name));
+    if (source_index[CMD] != last_header || sink_position != 0 || out_tvalid !== 1'b1) begin
+      fail($sformatf("case %s: %0d command beats and %0d output bytes taken, out_tvalid %b before the last block",
+                     name, source_index[CMD], sink_position, out_tvalid));
+      return;
+    end
+
+    source_limit[CMD] = MAX_BEATS;
+    while (source_index[CMD] < source_count[CMD] && core_cycle - job_start_cycle < ERROR_CYCLES && !bench_failed) begin
+      @(posedge core_clk);
+    end
+    if (delay >= 0) begin
+      repeat (delay) @(posedge core_clk);
+      $display("case %s: out_tready raised %0d cycles after the last block's command beat", name, delay);
+    end else begin
+      wait_quiet(200, 1'b0, $sformatf("case %s after its last block", name));
+      for (int stream = 0; stream < 3; stream++) begin
+        if (source_index[stream] != source_count[stream]) begin
+          fail($sformatf("case %s: %0d of %0d %s beats taken with the output held", name, source_index[stream],
+                         source_count[stream], stream_name(stream)));
+          return;
+        end
+      end
+      if (out_tvalid !== 1'b1 || sink_position != 0 || keep_count(out_tkeep) >= sink_total) begin
+        fail($sformatf("case %s: out_tvalid %b, out_tkeep %h at the job end, expected a waiting beat %s", name,
+                       out_tvalid, out_tkeep, "without the final byte"));
+        return;
+      end
+      $display("case %s: job end behind a held output, the presented beat holds %0d of %0d bytes", name,
+               keep_count(out_tkeep), sink_total);
+    end
+    sink_ready_percent = 100;
+    job_finish();
+  endtask
+
   task automatic test_backpressure();
     drain_full_buffer("drain");
     withhold_streams("partial");
@@ -1706,6 +1762,10 @@ module cuero_lzd_tb;
     run_case("partial");
     configure(ORDER_SERIAL, 10, 70, 1'b0);
     run_case("lastempty");
+    end_behind_held_output("lastheld", -1);
+    for (int delay = 0; delay < 16; delay++) begin
+      end_behind_held_output("lastheld", delay);
+    end
     configure(ORDER_PARALLEL, 20, 50, 1'b0);
     run_case("near");
     configure(ORDER_SERIAL, 0, 30, 1'b0);
