@@ -1174,7 +1174,11 @@ Run                            Covers
                                input gaps and back-pressure
 ``+test=backpressure``         drain (a full command buffer drained at full rate), four blocks taken on a
                                stream whose partners are held back, partial and empty beats, serial
-                               streams, random ``out_tready`` and input gaps
+                               streams, random ``out_tready`` and input gaps, and lastheld, whose last
+                               block has no commands and is sent while both output beats wait under
+                               ``out_tready`` low, so ``out_tlast`` must come on the waiting beat with
+                               the final byte and no beat may follow, then the same job 16 times with
+                               ``out_tready`` raised 0 to 15 cycles after that block's command beat
 ``+test=errors``               every error code and position, counts that disagree with ``tlast``, surplus
                                literals and a surplus offset at a block end with the next block's
                                commands already in, beats after an error not taken, START in ERROR, then

@@ -72,6 +72,13 @@ three survivors of run b4, coverage 99.1% of lines and 99.0% of branches. With t
 stream input of fcce63a, bench of 0eebe9f) the same figures came out: bench 17 of 17, 9.78 bytes per cycle, 14 cycles,
 mutants 27 of 30 and 20 of 20, coverage 99.1% and 99.0%.
 
+The bench's `backpressure` run also runs case `lastheld`, whose last block has no commands and is sent while both
+output beats wait under `out_tready` low, so `out_tlast` must come on the waiting beat with the final byte (Interface
+Specification 4.3). It then runs the same job 16 times with `out_tready` raised 0 to 15 cycles after that block's
+command beat. This test has no RTL mend. With it (commit 0f5db45) the function checks under sign-off gave bench 17 of
+17 items, 9.78 bytes per cycle, 14 cycles, mutants 27 of 30 and 20 of 20, coverage 99.4% of lines and 99.4% of
+branches.
+
 The layout work since release 1.0 stands as follows.
 
 | Item | State | Run, commit |
