@@ -66,10 +66,14 @@ export GRT_HOLD_MARGIN         := 15
 
 # Register clock pins over this slew at SS on the routed wires, in ps, move to
 # the nearest other leaf of their tree whose driver is within the reach in um
-# and which drives fewer loads than the most (see clock_sinks.tcl)
+# and which drives fewer loads than the most; pins that no such leaf takes get
+# a buffer of their own at the free sites nearest them, within the site reach
+# in um (see clock_sinks.tcl)
 export CLOCK_SINK_SLEW_LIMIT := 60
 export CLOCK_SINK_REACH      := 30
 export CLOCK_SINK_MOST_LOADS := 22
+export CLOCK_SINK_BUFFER     := BUFx4_ASAP7_75t_L
+export CLOCK_SINK_SITE_REACH := 10
 
 # Repair on extracted parasitics after detailed routing, by threshold swaps
 # alone on the worst path of every endpoint under the margin in ps, and its
@@ -131,7 +135,8 @@ SETTINGS_5_3_route  = $(DETAILED_ROUTE_ITERATIONS) $(DRC_REROUTE_PASSES) $(DRC_R
 
 INPUTS_5_3_clock   := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/routing_capacity.tcl \
                       $(PLATFORM_DIR)/rcx_patterns.rules
-SETTINGS_5_3_clock  = $(CLOCK_SINK_SLEW_LIMIT) $(CLOCK_SINK_REACH) $(CLOCK_SINK_MOST_LOADS) $(SETTINGS_5_3_route)
+SETTINGS_5_3_clock  = $(CLOCK_SINK_SLEW_LIMIT) $(CLOCK_SINK_REACH) $(CLOCK_SINK_MOST_LOADS) $(CLOCK_SINK_BUFFER) \
+                      $(CLOCK_SINK_SITE_REACH) $(CTS_LEAF_GROUP) $(SETTINGS_5_3_route)
 
 INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(VT_SOURCE) $(SETTINGS_3_1_gpl)

@@ -108,6 +108,7 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $worst] 0 4] {
 
 set moves {}
 set added {}
+set orphans {}
 foreach entry $over {
   lassign $entry iterm old_net slew
   lassign [centre [$iterm getInst]] x y
@@ -132,7 +133,10 @@ foreach entry $over {
     set best_distance $distance
   }
   if {$best eq ""} {
-    error "no leaf of [$iterm getName]'s tree ($source) within reach takes it"
+    dict lappend orphans [$old_net getName] $iterm
+    puts [format "Clock  5_3_clock: %s (%.1f ps) on %s, no other leaf of its tree (%s) within reach takes it" \
+      [$iterm getName] $slew [$old_net getName] $source]
+    continue
   }
   dict incr added [$best getName]
   lappend moves [list $iterm $old_net $best]
@@ -142,10 +146,144 @@ foreach entry $over {
 }
 
 # -----------------------------------------------------------------------------
+# Pins that no other leaf takes
+# -----------------------------------------------------------------------------
+
+# Run r9's copy-engine register queue_tag[1] read 61.7 ps on a head_clk leaf
+# with no other leaf of that gate's tree within reach, and the stage stopped.
+# Such pins get a leaf of their own: a CLOCK_SINK_BUFFER at the free sites
+# nearest their centre, one for each group within CTS_LEAF_GROUP, driven from
+# the net that drives their old leaf's buffer, so that they keep their gate
+# and their number of buffers from it. One site stays free on each side of
+# the new buffer.
+set site_reach [expr {round($::env(CLOCK_SINK_SITE_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+# Occupied spans of each row, by the row's lower edge: cells, macros and
+# placement blockages
+proc row_spans {block} {
+  set spans {}
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] $row
+  }
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set base   [tcl::mathfunc::min {*}[dict keys $rows]]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] { lappend boxes [$blockage getBBox] }
+  foreach box $boxes {
+    set first [expr {$base + (([$box yMin] - $base) / $height) * $height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $height} {
+      if {$y + $height <= [$box yMin]} continue
+      dict lappend spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [list $rows $spans]
+}
+
+# {x y orient} of the free place for the master nearest the point, or ""
+proc free_place {rows spans master x y reach} {
+  set width [$master getWidth]
+  set best ""
+  set best_distance $reach
+  dict for {row_y row_list} $rows {
+    foreach row $row_list {
+      set site  [$row getSite]
+      set step  [$site getWidth]
+      set box   [$row getBBox]
+      set centre_y [expr {$row_y + [$site getHeight] / 2}]
+      if {abs($centre_y - $y) >= $best_distance} continue
+      set taken {}
+      if {[dict exists $spans $row_y]} { set taken [lsort -integer -index 0 [dict get $spans $row_y]] }
+      set gaps {}
+      set from [$box xMin]
+      foreach span $taken {
+        lassign $span x0 x1
+        if {$x1 <= [$box xMin] || $x0 >= [$box xMax]} continue
+        if {$x0 > $from} { lappend gaps [list $from $x0] }
+        set from [expr {max($from, $x1)}]
+      }
+      if {$from < [$box xMax]} { lappend gaps [list $from [$box xMax]] }
+      foreach gap $gaps {
+        lassign $gap g0 g1
+        # One free site on each side, on the row's site grid
+        set low  [expr {[$box xMin] + int(ceil(($g0 + $step - [$box xMin]) / double($step))) * $step}]
+        set high [expr {$g1 - $step - $width}]
+        if {$high < $low} continue
+        set high [expr {[$box xMin] + (($high - [$box xMin]) / $step) * $step}]
+        if {$high < $low} continue
+        set want [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($step)) * $step}]
+        set cell_x [expr {min(max($want, $low), $high)}]
+        set distance [expr {abs($cell_x + $width / 2 - $x) + abs($centre_y - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $cell_x $row_y [$row getOrient]]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set new_leaves {}
+set added_leaves {}
+set unplaced {}
+if {[dict size $orphans]} {
+  lassign [row_spans $block] rows spans
+  set master [[ord::get_db] findMaster $::env(CLOCK_SINK_BUFFER)]
+  if {$master eq "NULL"} { error "no master $::env(CLOCK_SINK_BUFFER)" }
+  set group_span [expr {round($::env(CTS_LEAF_GROUP) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set count 0
+  dict for {leaf_name iterms} $orphans {
+    set leaf [$block findNet $leaf_name]
+    set parent [[[$leaf getFirstOutput] getInst] findITerm A]
+    set parent [$parent getNet]
+    while {[llength $iterms]} {
+      lassign [centre [[lindex $iterms 0] getInst]] seed_x seed_y
+      set group {}
+      set rest {}
+      foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} { lappend group $iterm } else { lappend rest $iterm }
+      }
+      set iterms $rest
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set place [free_place $rows $spans $master $x $y $site_reach]
+      if {$place eq ""} {
+        lappend unplaced {*}[lmap iterm $group {$iterm getName}]
+        continue
+      }
+      lassign $place cell_x cell_y orient
+      dict lappend spans $cell_y [list $cell_x [expr {$cell_x + [$master getWidth]}]]
+      lappend new_leaves [list $count $master $place $leaf $parent $group]
+      puts [format "Clock  5_3_clock: clock_sink_buffer_%d at (%.3f, %.3f) um from %s for %d pins of %s: %s" \
+        $count [expr {$cell_x / 1000.0}] [expr {$cell_y / 1000.0}] [$parent getName] [llength $group] $leaf_name \
+        [join [lmap iterm $group {$iterm getName}] {, }]]
+      incr count
+    }
+  }
+}
+if {[llength $unplaced]} {
+  error "no free place within $::env(CLOCK_SINK_SITE_REACH) um for a clock sink buffer of [join $unplaced {, }]"
+}
+
+# -----------------------------------------------------------------------------
 # Moves and routing of the nets changed
 # -----------------------------------------------------------------------------
 
-if {[llength $moves]} {
+if {[llength $moves] || [llength $new_leaves]} {
   if {[info commands set_routing_capacity] eq ""} {
     source $::env(FLOW_SCRIPTS)/routing_capacity.tcl
   }
@@ -157,6 +295,29 @@ if {[llength $moves]} {
     $iterm disconnect
     $iterm connect $new_net
     lappend nets [$old_net getName] [$new_net getName]
+  }
+  set added_leaves {}
+  foreach entry $new_leaves {
+    lassign $entry count master place leaf parent group
+    lassign $place cell_x cell_y orient
+    set inst [odb::dbInst_create $block $master clock_sink_buffer_$count]
+    $inst setOrient $orient
+    $inst setLocation $cell_x $cell_y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_sink_$count]
+    $net setSigType CLOCK
+    lappend added_leaves [list $net $group]
+    [$inst findITerm A] connect $parent
+    [$inst findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend nets [$leaf getName] [$parent getName] [$net getName]
+  }
+  if {[llength $new_leaves]} {
+    global_connect
+    check_placement -verbose
   }
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
@@ -190,6 +351,10 @@ if {![design_is_routed]} {
 
 extract_to $::env(LAYOUT_BUILD)/5_3_clock.spef
 set still 0
+set leaves {}
+foreach net [$block getNets] {
+  if {[is_leaf $net]} { lappend leaves $net }
+}
 foreach net $leaves {
   foreach iterm [register_loads $net] {
     if {[pin_slew $iterm] > $limit} {
@@ -201,6 +366,12 @@ foreach net $leaves {
 foreach move $moves {
   lassign $move iterm old_net new_net
   puts [format "Clock  5_3_clock: %s now %.1f ps on %s" [$iterm getName] [pin_slew $iterm] [$new_net getName]]
+}
+foreach entry $added_leaves {
+  lassign $entry net group
+  foreach iterm $group {
+    puts [format "Clock  5_3_clock: %s now %.1f ps on %s" [$iterm getName] [pin_slew $iterm] [$net getName]]
+  }
 }
 report_corner SS moved
 report_corner FF moved
