@@ -552,6 +552,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - -
      - -
      - function checks with the stream input of fcce63a and the test of a keep error in a later block: bench 17 of 17, 9.78 bytes per cycle, latency 14 cycles; mutants 27 of 30 and 20 of 20; coverage 99.1% and 99.0%; the same bench with the stream input of 09cbc9b fails the errors item (cases err_keep_later_ofs and err_keep_later_cmd: the bad stream took 1 beat behind its illegal beat, no out_tlast in 2,000 cycles, STATUS 0x001)
+   * - b7
+     - 0f5db45
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - function checks with case lastheld in the backpressure run (job end while two output beats wait under out_tready low, then 16 jobs with out_tready raised 0 to 15 cycles after the last block's command beat), 4 jobs: bench 17 of 17, 9.78 bytes per cycle, latency 14 cycles; mutants 27 of 30 and 20 of 20; coverage 99.4% of lines (1,233 of 1,240) and 99.4% of branches (486 of 489), the packer's lines 188 and 253 reached; a copy of the packer with the last flag at count + 1 (issue 34's fault) fails the backpressure item (the beat with byte 26 without out_tlast), bench 16 of 17, and passes the bench of ffb9792, 17 of 17
    * - rel9
      - 5374e1e
      - final, sign-off

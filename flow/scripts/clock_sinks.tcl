@@ -149,9 +149,9 @@ foreach entry $over {
 # Pins that no other leaf takes
 # -----------------------------------------------------------------------------
 
-# Run r9's copy-engine register queue_tag[1] read 61.7 ps on a head_clk leaf
-# with no other leaf of that gate's tree within reach, and the stage stopped.
-# Such pins get a leaf of their own: a CLOCK_SINK_BUFFER at the free sites
+# A pin over the limit can have no other leaf of its tree within reach, as
+# the copy engine's queue_tag[1] behind the head gate in run r9. Such pins
+# get a leaf of their own: a CLOCK_SINK_BUFFER at the free sites
 # nearest their centre, one for each group within CTS_LEAF_GROUP, driven from
 # the net that drives their old leaf's buffer, so that they keep their gate
 # and their number of buffers from it. One site stays free on each side of

@@ -75,9 +75,15 @@ mutants 27 of 30 and 20 of 20, coverage 99.1% and 99.0%.
 The bench's `backpressure` run also runs case `lastheld`, whose last block has no commands and is sent while both
 output beats wait under `out_tready` low, so `out_tlast` must come on the waiting beat with the final byte (Interface
 Specification 4.3). It then runs the same job 16 times with `out_tready` raised 0 to 15 cycles after that block's
-command beat. This test has no RTL mend. With it (commit 0f5db45) the function checks under sign-off gave bench 17 of
-17 items, 9.78 bytes per cycle, 14 cycles, mutants 27 of 30 and 20 of 20, coverage 99.4% of lines and 99.4% of
-branches.
+command beat. This test has no RTL mend: it covers the output packer's last flag on a beat behind the head, which no
+other run reaches; a copy of the packer that puts the flag at `count + 1` instead of `count - 1` fails it (bench 16 of
+17, the beat with the final byte without `out_tlast`). With it (run b7, commit 0f5db45)
+the function checks under sign-off gave bench 17 of 17 items, 9.78 bytes per cycle, 14 cycles, mutants 27 of 30 and
+20 of 20, coverage 99.4% of lines and 99.4% of branches. Its limits: the job raised after 10 cycles is the only one
+that reaches two waiting beats with one leaving in the same cycle, and the bench cannot see at the ports whether a
+pipeline change moves that case out of the 0 to 15 cycle window; three waiting beats at the job end are reached by no
+run; the coverage bar (90%) still passes with three branches not reached (chunk planner lines 91 and 284, command
+decoder line 362); every run uses seed 1.
 
 The layout work since release 1.0 stands as follows.
 
