@@ -150,12 +150,16 @@ foreach entry $over {
 # -----------------------------------------------------------------------------
 
 # A pin over the limit can have no other leaf of its tree within reach, as
-# the copy engine's queue_tag[1] behind the head gate in run r9. Such pins
-# get a leaf of their own: a CLOCK_SINK_BUFFER at the free sites
-# nearest their centre, one for each group within CTS_LEAF_GROUP, driven from
-# the net that drives their old leaf's buffer, so that they keep their gate
-# and their number of buffers from it. One site stays free on each side of
-# the new buffer.
+# the copy engine's queue_tag[1] and queue_tag[9] behind the head gate in
+# runs r9 and r10. Such pins get a buffer of their own on their leaf, as the
+# tree stage splits a wide leaf: a CLOCK_SINK_BUFFER at the free sites
+# nearest their centre, one for each group within CTS_LEAF_GROUP, driven by
+# the old leaf's net, so that the new buffer's delay stands in for the long
+# wire that it takes off them. Hung one level higher, on the net that drives
+# the leaf's buffer, the two pins of run r10 came 17 ps earlier at FF than on
+# the routed leaf, and their scan shift paths missed hold by 1.9 ps at FF
+# (22.98 ps of slack before). One site stays free on each side of the new
+# buffer.
 set site_reach [expr {round($::env(CLOCK_SINK_SITE_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
 # Occupied spans of each row, by the row's lower edge: cells, macros and
@@ -240,8 +244,6 @@ if {[dict size $orphans]} {
   set count 0
   dict for {leaf_name iterms} $orphans {
     set leaf [$block findNet $leaf_name]
-    set parent [[[$leaf getFirstOutput] getInst] findITerm A]
-    set parent [$parent getNet]
     while {[llength $iterms]} {
       lassign [centre [[lindex $iterms 0] getInst]] seed_x seed_y
       set group {}
@@ -267,9 +269,9 @@ if {[dict size $orphans]} {
       }
       lassign $place cell_x cell_y orient
       dict lappend spans $cell_y [list $cell_x [expr {$cell_x + [$master getWidth]}]]
-      lappend new_leaves [list $count $master $place $leaf $parent $group]
-      puts [format "Clock  5_3_clock: clock_sink_buffer_%d at (%.3f, %.3f) um from %s for %d pins of %s: %s" \
-        $count [expr {$cell_x / 1000.0}] [expr {$cell_y / 1000.0}] [$parent getName] [llength $group] $leaf_name \
+      lappend new_leaves [list $count $master $place $leaf $group]
+      puts [format "Clock  5_3_clock: clock_sink_buffer_%d at (%.3f, %.3f) um on %s for %d of its pins: %s" \
+        $count [expr {$cell_x / 1000.0}] [expr {$cell_y / 1000.0}] $leaf_name [llength $group] \
         [join [lmap iterm $group {$iterm getName}] {, }]]
       incr count
     }
@@ -277,6 +279,33 @@ if {[dict size $orphans]} {
 }
 if {[llength $unplaced]} {
   error "no free place within $::env(CLOCK_SINK_SITE_REACH) um for a clock sink buffer of [join $unplaced {, }]"
+}
+
+# Clock arrival of a register clock pin at SS and FF on the loaded wires, in ps
+proc pin_arrivals {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set found {}
+  dict for {clock corners} $arrivals {
+    foreach corner {SS FF} {
+      if {[dict exists $corners $corner]} {
+        lappend found [sta::time_sta_ui [dict get $corners $corner]]
+      }
+    }
+  }
+  if {[llength $found] != 2} { error "no clock arrival at SS and FF on [$iterm getName]" }
+  return $found
+}
+
+set arrivals_before {}
+if {[llength $moves] || [llength $new_leaves]} {
+  sta::worst_slack_cmd max
+  foreach move $moves {
+    dict set arrivals_before [[lindex $move 0] getName] [pin_arrivals [lindex $move 0]]
+  }
+  foreach entry $new_leaves {
+    foreach iterm [lindex $entry 4] { dict set arrivals_before [$iterm getName] [pin_arrivals $iterm] }
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -298,7 +327,7 @@ if {[llength $moves] || [llength $new_leaves]} {
   }
   set added_leaves {}
   foreach entry $new_leaves {
-    lassign $entry count master place leaf parent group
+    lassign $entry count master place leaf group
     lassign $place cell_x cell_y orient
     set inst [odb::dbInst_create $block $master clock_sink_buffer_$count]
     $inst setOrient $orient
@@ -307,13 +336,13 @@ if {[llength $moves] || [llength $new_leaves]} {
     set net [odb::dbNet_create $block clock_sink_$count]
     $net setSigType CLOCK
     lappend added_leaves [list $net $group]
-    [$inst findITerm A] connect $parent
-    [$inst findITerm Y] connect $net
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $net
     }
-    lappend nets [$leaf getName] [$parent getName] [$net getName]
+    [$inst findITerm A] connect $leaf
+    [$inst findITerm Y] connect $net
+    lappend nets [$leaf getName] [$net getName]
   }
   if {[llength $new_leaves]} {
     global_connect
@@ -363,15 +392,23 @@ foreach net $leaves {
     }
   }
 }
+set moved {}
 foreach move $moves {
   lassign $move iterm old_net new_net
-  puts [format "Clock  5_3_clock: %s now %.1f ps on %s" [$iterm getName] [pin_slew $iterm] [$new_net getName]]
+  lappend moved [list $iterm $new_net]
 }
 foreach entry $added_leaves {
   lassign $entry net group
-  foreach iterm $group {
-    puts [format "Clock  5_3_clock: %s now %.1f ps on %s" [$iterm getName] [pin_slew $iterm] [$net getName]]
-  }
+  foreach iterm $group { lappend moved [list $iterm $net] }
+}
+if {[llength $moved]} { sta::worst_slack_cmd max }
+foreach entry $moved {
+  lassign $entry iterm net
+  lassign [dict get $arrivals_before [$iterm getName]] ss_before ff_before
+  lassign [pin_arrivals $iterm] ss_after ff_after
+  puts [format "Clock  5_3_clock: %s now %.1f ps on %s, clock arrival %.1f ps at SS (%+.1f), %.1f ps at FF (%+.1f)" \
+    [$iterm getName] [pin_slew $iterm] [$net getName] $ss_after [expr {$ss_after - $ss_before}] \
+    $ff_after [expr {$ff_after - $ff_before}]]
 }
 report_corner SS moved
 report_corner FF moved
