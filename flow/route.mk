@@ -76,12 +76,14 @@ export CLOCK_SINK_BUFFER     := BUFx4_ASAP7_75t_L
 export CLOCK_SINK_SITE_REACH := 10
 
 # Repair on extracted parasitics after detailed routing, by threshold swaps
-# alone on the worst path of every endpoint under the margin in ps, and its
-# most passes. The repair on global routes reaches only the worst 5% of the
+# alone on the worst path of every endpoint under the setup margin in ps at
+# SS, then on the worst hold path at SS and FF of every endpoint under the
+# hold margin in ps, and the most passes of each. The repair on global routes reaches only the worst 5% of the
 # endpoints, and the fabric outputs were not among them (run f4). Fill takes
 # the repaired database; with ROUTE_ECO=0 it takes the routed database as the
 # clock pin stage leaves it.
 export ECO_SETUP_MARGIN        := 5
+export ECO_HOLD_MARGIN         := 3
 export ECO_SETUP_REPAIR_PASSES := 20
 ROUTE_ECO                      ?= 1
 export FILL_SOURCE := $(if $(filter 1,$(ROUTE_ECO)),5_4_eco,5_3_clock)
@@ -139,7 +141,7 @@ SETTINGS_5_3_clock  = $(CLOCK_SINK_SLEW_LIMIT) $(CLOCK_SINK_REACH) $(CLOCK_SINK_
                       $(CLOCK_SINK_SITE_REACH) $(CTS_LEAF_GROUP) $(SETTINGS_5_3_route)
 
 INPUTS_5_4_eco     := $(ROUTE_COMMON) $(LAYOUT_SDC) $(FLOW_SCRIPTS)/vt_repair.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(VT_SOURCE) $(SETTINGS_3_1_gpl)
+SETTINGS_5_4_eco    = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_REPAIR_PASSES) $(VT_SOURCE) $(SETTINGS_3_1_gpl)
 
 INPUTS_6_1_fill    := $(ROUTE_COMMON) $(FLOW_SCRIPTS)/fill.tcl
 SETTINGS_6_1_fill   = $(FILL_CELLS) $(FILL_SOURCE)

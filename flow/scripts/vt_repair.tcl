@@ -113,12 +113,17 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   puts [format "ECO: pass %d, %d endpoints under the margin, %d cells swapped to SLVT" $pass [llength $paths] [dict size $chosen]]
 }
 
-# Hold at FF the other way round: on the worst hold path of each endpoint
-# under 0 the first cell whose slower twin keeps setup at SS through it at
-# the margin is swapped, one cell a path and pass. Setup repair on global
-# routes speeds up some short port paths into the reserve registers, whose
-# hold then falls by up to 13 ps from the estimate to extraction (run n1:
-# out_tready to almost_full, -1.5 ps at FF).
+# Hold the other way round: on the worst hold path at SS and at FF of each
+# endpoint under the hold margin the first cell whose slower twin keeps setup
+# at SS through it at the setup margin is swapped, one cell a path and pass.
+# Setup repair on global routes speeds up some short port paths into the
+# reserve registers, whose hold then falls by up to 13 ps from the estimate
+# to extraction (run n1: out_tready to almost_full, -1.5 ps at FF). The
+# margin covers the sign-off's own reference for the port budgets, the
+# register nearest the mean clock arrival as its timer finds it: in run r10
+# the flow took a register at 443.2 ps at SS and the sign-off one at
+# 441.3 ps, and the path from scan_in[7] through its input buffer to a
+# scan input read +0.05 ps of hold at SS here and -1.86 ps at sign-off.
 proc slower_twin {master} {
   if {[string match ICG* [$master getName]]} { return "" }
   set name [$master getName]
@@ -134,10 +139,14 @@ proc setup_slack_through {pin} {
   expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
 }
 
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_swaps 0
 for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
-  set paths [find_timing_paths -path_delay min -scenes FF -slack_max 0 \
-               -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set paths {}
+  foreach corner {SS FF} {
+    lappend paths {*}[find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                        -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  }
   if {![llength $paths]} break
 
   # The candidates of every path are read before the first swap. A swap and
@@ -180,8 +189,8 @@ for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   }
   if {!$count} break
   incr hold_swaps $count
-  puts [format "ECO: hold pass %d, %d endpoints under 0 at FF, %d cells swapped to a slower threshold" \
-    $pass $path_count $count]
+  puts [format "ECO: hold pass %d, %d paths under %s ps at SS and FF, %d cells swapped to a slower threshold" \
+    $pass $path_count $hold_margin $count]
 }
 puts "ECO: $hold_swaps hold swaps"
 
