@@ -142,34 +142,35 @@ proc setup_slack_through {pin} {
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_swaps 0
 for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
-  set paths {}
-  foreach corner {SS FF} {
-    lappend paths {*}[find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
-                        -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  }
-  if {![llength $paths]} break
-
-  # The candidates of every path are read before the first swap. A swap and
-  # the setup query after it update the timer, which frees the paths that the
-  # ends found before them point to. Reading the second end's points after
-  # the first end's swap crashed the stage in runs r3 to r3e, the first
-  # layouts with a hold miss after extraction (run r3f).
+  # The candidates of every path are read before the first swap, and those
+  # of one corner's paths before the other corner's search. A swap, the setup
+  # query after it, or another search updates the timer, which frees the
+  # paths found before it. Reading the second end's points after the first
+  # end's swap crashed the stage in runs r3 to r3e, the first layouts with a
+  # hold miss after extraction (run r3f); reading the SS paths after the FF
+  # search crashed it in run r11's first try.
   set candidates {}
-  foreach path $paths {
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin   [get_property $point pin]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-      lappend cells [list $inst $pin]
+  set path_count 0
+  foreach corner {SS FF} {
+    set paths [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                 -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path $paths {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin   [get_property $point pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        lappend cells [list $inst $pin]
+      }
+      lappend candidates $cells
     }
-    lappend candidates $cells
+    incr path_count [llength $paths]
+    unset paths
   }
-  set path_count [llength $paths]
-  unset paths
+  if {!$path_count} break
 
   set count 0
   foreach cells $candidates {
