@@ -522,6 +522,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,615
      - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
+   * - r10
+     - 09693c5
+     - final, sign-off
+     - +5.6
+     - 0
+     - -1.9
+     - 0
+     - 0
+     - 37,639
+     - make from a clean clone with an empty build folder (ffb9792 to the route, then make signoff at 09693c5): placement, tree and global routes as r9c; extracted -32.6 ps, hold -0.1 ps FF; clock pin stage 2 of 11,025 pins over 60 ps (r9: 37), both on a head_clk leaf with no other leaf in reach, given a buffer hung above the leaf: 21.7 ps, but clock 17 ps earlier at FF; cuero_lzd SIGNOFF FAIL on slack only: hold at FF -1.94 ps on the two pins' scan shift paths, hold at SS -1.86 ps from scan_in[7] (flow +0.05 ps, other mean-arrival reference register); rtl 7 of 7; ECO half stopped
    * - r9c
      - e191096
      - repair on global routes

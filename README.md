@@ -96,20 +96,19 @@ The layout work since release 1.0 stands as follows.
 | Clock pin slew after the kit update | run k7's 81.2 ps at TT traced on run n5: a leaf with a dummy load escaped the wide-leaf split and kept two registers 85 um from its driver, 65 ps at SS closed, 85 ps on the ECO's global routes; such leaves are now split (16 leaves, 34 buffers on run n5's placement, where 8 and 18 were) | n5; 926af0e |
 | Closed design with the RTL mends | `cuero_lzd` SIGNOFF FAIL, 26 passed: setup +7.2 ps at SS, hold +3.4 ps at FF, routing, port skew, DRC, LVS, IR and power (78.74 mW, estimate) pass; failed clocks (clock pin slew 65.7 ps at TT on 10 copy-engine pins, a wide leaf with a dummy load, before 926af0e) and record (release 1.0's figures); own checks pass (check_spares reach 35.9 um); kit update ECO not run | r1, b56f6a4 |
 | Closed design with every fix above | run r3's routed database (-27.4 ps at SS, -5.9 ps hold at FF extracted) taken on by run r6: the threshold stage, whose crash in runs r3 to r3e was its hold repair reading paths that a swap had freed (mended in 8a2ca97, run r3f), made 236 setup and 6 hold swaps; final database +5.1 ps at SS, +2.3 ps hold at FF in the flow's timing, 102,828 logic cells, 8.58% SLVT; `cuero_lzd` SIGNOFF FAIL, 25 passed: setup +6.8 ps at SS, hold +2.3 ps at FF, DRC, LVS, routing, equiv, gatesim, IR 1.66% and power 78.77 mW (estimates) pass; failed clocks (port skew 60.2 ps against 58.8 on 15 literal port registers, clock pin slew 62.3 ps at TT on 2 pins, all of one leaf) and rtl (passed alone in run r6b on the same files); own checks pass | r6, 8a2ca97; r6b |
-| Clock pins over the slew limit after routing | a stage after the detailed route moves each register clock pin over 60 ps of slew at SS to the nearest other leaf of its tree and routes the changed nets again; on run r6's routed database it moved the 2 pins of run r6's failure (70.5 ps to 27.3 ps at SS), router 0 violations, 0 M1 markers, the leaf's port registers' clock 4.9 ps earlier (skew near 55.3 ps against 58.8, an estimate); not yet signed off | r7, 2abb358 |
+| Clock pins over the slew limit after routing | a stage after the detailed route moves each register clock pin over 60 ps of slew at SS to the nearest other leaf of its tree within 30 um and routes the changed nets again; on run r6's routed database it moved the 2 pins of run r6's failure (70.5 ps to 27.3 ps at SS). A pin that no other leaf takes gets a BUFx4 of its own at the nearest free sites, on its leaf's net, as the tree stage splits a wide leaf: in run r11 the copy engine's `queue_tag[1]` and `queue_tag[9]` (63.2 and 60.6 ps) went to 20.9 and 21.0 ps, their clock +28.6 and +30.0 ps later at SS and +12.9 and +14.4 ps at FF, router 0 violations, 0 M1 markers, with the stage's timing equal to the route stage's. Hung one level higher (run r10) the pins' clock came 17 ps earlier at FF and their scan shift paths missed hold by 1.9 ps | r7, 2abb358; r10, 09693c5; r11, 1c25d73 |
 | Kit update ECO on run r6's closed database | 6,158 cells added, 3,079 removed, 1,994 resized by the swap; routed with 0 markers; extracted -24.5 ps at SS, hold -4.7 ps at FF; the threshold stage's setup and hold swaps (93 and 2) gave +5.7 ps at SS, +0.5 ps hold at FF in the flow's timing; `cuero_lzd_eco`'s sign-off passed 19 checks (size, structure, bench, design, coverage, equiv, frozen, crossings, grid, gatesim, mutants, rtl, LVS, electrical, parasitics, slack, corners, placement and DRC, with `rtl` 7 of 7 in the whole run), and was stopped with this work before its verdict | r6, 8a2ca97 |
-| Layout of the RTL with the fourth mend | from an empty build folder: repair on global routes -43.2 ps at SS, hold +15.0 ps at FF; router 0 violations, 0 M1 markers; extracted -48.0 ps at SS (the `cmd_tvalid` load enable), hold +2.7 ps at FF; the clock pin stage found 37 of 11,025 register clock pins over 60 ps at SS (a leaf of the register tree at 215.1 ps, whose 183.8 um of wire serve 20 loads within 37.4 um) and stopped on a copy-engine pin that no leaf within 30 um could take; no GDS, not signed off | r9, fcce63a |
+| Layout of the RTL with the four mends | from an empty build folder (run r10): placed -148.0 ps at SS; leaves with loads behind a macro split (38 leaves, 51 buffers); repair on global routes -41.1 ps at SS, hold +15.0 ps at FF; router 0 violations, 0 M1 markers after the checker's pass; extracted -32.6 ps at SS, hold -0.1 ps at FF; 2 of 11,025 register clock pins over 60 ps at SS (run r9: 37). Run r10's closed sign-off failed only slack: hold at FF on the two pins' scan shift paths (-1.94 ps) and hold at SS on `scan_in[7]` to a scan input (-1.86 ps), a port path that the flow read at +0.05 ps because its timer took another register as the mean-arrival reference for the input delay. The threshold stage now swaps on the worst hold path at SS and FF of every endpoint under 3 ps; run r11 on r10's routed database: 6 hold swaps, final +7.5 ps at SS, hold +14.4 ps at SS and +3.2 ps at FF in the flow's timing | r10, 09693c5; r11, 534a982 |
 | Two fixes of the `lit_tvalid` path, not on `main` | beat registers without a load enable (bench 17 of 17, mutants pass; its new placement read -83.3 ps after the tree against run r3's -54.3, stopped); hold buffers barred from the repair on global routes except its hold repair (-44.4 ps at SS against -57.2, TNS -1.63 ns against -1.07, not routed) | r4, 22027ab; r5, a60dbc5 |
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
-Open: the layout and the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the RTL with all four mends. Run r9 stopped
-at the clock pin stage; its record (`runs/r9_keep_later_layout.rst`) traces the cause to a leaf whose driver and far loads
-stood on two sides of the command buffer macro, so its wire went round the macro (routed again outside make in run
-r9b, it kept 184.5 um of wire and 219.4 ps). Commit e191096 splits such leaves in the tree stage; on run r9's placement
-(run r9c) it split 33 leaves for a macro and the leaf's guide no longer went round it, and the global routes read
--446.3 ps before repair and -41.1 ps after it, against run r9's -605.7 ps and -43.2 ps. It is not yet routed in
-detail; the next whole run judges it. Run r6's whole sign-off failed `rtl` on the same files that passed it alone (run r6b), and the ECO's whole sign-off passed it; if a whole run fails it again,
-the item goes to `signoff/pending` with a reason that starts with 'tool:'. Records: `runs/r6_closed_signoff_and_clock_pins.rst`.
+Open: the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the RTL with all four mends. Run r11's closed sign-off
+(`make signoff`, its kit update ECO half stopped for time) is given in the run table; the kit update ECO and its
+sign-off have not run on this layout. The clock pin stage runs only after the detailed route, about two hours of flow
+at eight threads from synthesis, and CI stops after placement, so no output of CI can show a fault of that stage or of
+the threshold stage; `make signoff` shows it, and the stage's fallback was seen to stop on a bad input (no free site
+within reach, run r10). Records: `runs/r9_keep_later_layout.rst`, `runs/r10_r11_clock_pin_buffer.rst`. Run r6's whole
+sign-off failed `rtl` on the same files that passed it alone (run r6b); run r10's whole sign-off passed it (7 of 7).
 The longest path of runs r1 to r3, the load enable from
 `lit_tvalid` to the literal stream input's beat registers (in run r9 its twin from `cmd_tvalid`), has two fixes laid out part of the way (runs r4 and r5),
 neither on `main`. Two weaknesses found by review are listed and not mended. The COMMAND_PENDING bit of a STATUS
@@ -195,8 +194,8 @@ off.
 | `make place` | floorplan, power grid and placement to `build/cuero_lzd/3_place.odb` |
 | `make cts grt` | clock tree and global route from the placed database |
 | `make gds` | repair on global routes, detailed routing, fill, final views and GDS |
-| `make clock_sinks` | after detailed routing, each register clock pin over 60 ps of slew at SS on the route stage's extracted wires moves to the nearest other leaf of its tree within 30 um, and the changed nets are routed again (run r7: 2 pins of one leaf, 70.5 ps to 27.3 ps); the threshold swaps read its database |
-| `make vt_repair` | repair on extracted parasitics after detailed routing by threshold swaps alone, with no cell moved and no wire changed; in the default chain (`ROUTE_ECO=1`), run e3 |
+| `make clock_sinks` | after detailed routing, each register clock pin over 60 ps of slew at SS on the route stage's extracted wires moves to the nearest other leaf of its tree within 30 um, or, where no such leaf takes it, to a BUFx4 of its own on its leaf's net at the nearest free sites within 10 um, and the changed nets are routed again; each moved pin's slew and clock arrival before and after are logged (run r7: 2 pins of one leaf, 70.5 ps to 27.3 ps; run r11: 2 pins to a new buffer, 63.2 ps to 20.9 ps); the threshold swaps read its database |
+| `make vt_repair` | repair on extracted parasitics after detailed routing by threshold swaps alone, with no cell moved and no wire changed: to SLVT on the worst setup path at SS of every endpoint under 5 ps, then to a slower threshold on the worst hold path at SS and FF of every endpoint under 3 ps; in the default chain (`ROUTE_ECO=1`), runs e3 and r11 |
 | `make signoff` | the closed design and the kit update ECO: every stage from a clean checkout to GDS with the sign-off command in full on `cuero_lzd` and the project's own checks (`make signoff_closed`), and beside it the kit update ECO on that final database with the sign-off command on `cuero_lzd_eco` and the own checks on the ECO's database (`make signoff_eco`); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make bump_sources` | rewrites the IR sources in `signoff/cuero_lzd_bumps.toml` from the layout's M9 straps; `make signoff` stops if the committed file differs |
 | `make handoff` | from the kit update ECO's final database: GDS, abstract, Liberty models at SS, TT and FF, the netlist, SPEF per corner and each mode's SDC under `build/cuero_lzd/handoff`, with the closed database's netlist beside them, each read back by KLayout, OpenROAD or OpenSTA, with the record in `handoff.rpt` (ran on run k6's ECO database with run rel7b's closed netlist, every view read back) |
