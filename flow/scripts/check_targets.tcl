@@ -158,7 +158,11 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Sources of a net's fan-in cone: ports and registers, reached through any gate
+# Sources of a net's fan-in cone: ports and registers, reached through any
+# gate. The bound of 12 counts logic gates only: the repairs hang chains of
+# buffers and inverters on the reset nets, and in run r11 a branch of the
+# fabric reset's cone reached test_mode through one gate and 11 buffers and
+# inverters, which the bound on every cell had cut off.
 proc cone_sources {net {depth 0}} {
   if {$depth > 12} {
     return {unbounded}
@@ -177,7 +181,7 @@ proc cone_sources {net {depth 0}} {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set sources [concat $sources [cone_sources [$iterm getNet] [expr {$depth + 1}]]]
+      set sources [concat $sources [cone_sources [$iterm getNet] [expr {$depth + ![is_buffer [$inst getMaster]]}]]]
     }
   }
   return [lsort -unique $sources]
