@@ -522,6 +522,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,615
      - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
+   * - r11
+     - 534a982
+     - final, sign-off
+     - +7.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 37,639
+     - make signoff SIGNOFF_ARGS=--record on a copy of r10's build folder (same clone path), redoing the clock pin stage (1c25d73: the pins' buffer on their leaf, 20.9 and 21.0 ps, clock +12.9 and +14.4 ps at FF) and the threshold stage (534a982: 6 hold swaps under 3 ps at SS and FF; hold +14.4 ps SS, +3.2 ps FF); SIGNOFF PASS cuero_lzd (28 passed, 6 not applicable), runs/signoff.csv cuero_lzd rows written (79.14 mW, estimate); own checks: check_targets failed 33 fabric bits on the reset cone's bound, passed at 69bd8d1 on the same database, the others passed; ECO half stopped for time
    * - r10
      - 09693c5
      - final, sign-off

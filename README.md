@@ -52,8 +52,12 @@ project's checks passing.
 ## State of the design (not signed off)
 
 Since release 1.0 the block has gained spare cells, a metal revision field and a metal-only ECO flow (Cuero-LZD
-Specification, sections 8.5, 8.6 and 13), and four RTL mends. No configuration of this code is signed off yet.
-Release 1.0's figures below stay those of `v1.0`.
+Specification, sections 8.5, 8.6 and 13), and four RTL mends. The closed design of this code, `cuero_lzd`, ended
+SIGNOFF PASS in run r11 (`make signoff SIGNOFF_ARGS=--record` on run r10's routed database, commit 534a982; 28 checks
+passed, 6 not applicable), and the project's own checks passed on its final database (`check_targets` at commit
+69bd8d1, whose reset-cone bound run r11's first pass of the check had cut short). `cuero_lzd_eco`, the kit update ECO on
+that layout, has not run: its half of `make signoff` was stopped for time, so `make signoff` as a whole is not yet seen
+to pass. Release 1.0's figures below stay those of `v1.0`.
 
 The RTL mends, each with its bench test, are listed below. The tests fail on the RTL before the mends (bench 14 of 17
 items at commit db6ccf8, which holds the first three tests and not their mends; bench 16 of 17 with the stream input
@@ -102,9 +106,10 @@ The layout work since release 1.0 stands as follows.
 | Two fixes of the `lit_tvalid` path, not on `main` | beat registers without a load enable (bench 17 of 17, mutants pass; its new placement read -83.3 ps after the tree against run r3's -54.3, stopped); hold buffers barred from the repair on global routes except its hold repair (-44.4 ps at SS against -57.2, TNS -1.63 ns against -1.07, not routed) | r4, 22027ab; r5, a60dbc5 |
 | Metal-only flow | `make metal_eco` and `make signoff_metal` with the change folders `tests/cases/metal_revision` and `tests/cases/metal_spare_gates` stay in the tree, outside `make signoff` and CI. They need the production database of a signed-off layout and its committed digest, and ran at commit 113c35b on run k7's database against a scratch digest (run mt2) | mt2, 113c35b |
 
-Open: the sign-off of `cuero_lzd` and `cuero_lzd_eco` on the RTL with all four mends. Run r11's closed sign-off
-(`make signoff`, its kit update ECO half stopped for time) is given in the run table; the kit update ECO and its
-sign-off have not run on this layout. The clock pin stage runs only after the detailed route, about two hours of flow
+Open: the kit update ECO and the sign-off of `cuero_lzd_eco` on the RTL with all four mends, and one `make signoff`
+from a clean checkout that passes both halves; `cuero_lzd` passed in run r11 (SIGNOFF PASS, 28 checks), on a build folder
+that held run r10's stages up to the detailed route and redid the clock pin and threshold stages and the rest. The
+target check's new bound has not been seen to fail on a bad input. The clock pin stage runs only after the detailed route, about two hours of flow
 at eight threads from synthesis, and CI stops after placement, so no output of CI can show a fault of that stage or of
 the threshold stage; `make signoff` shows it, and the stage's fallback was seen to stop on a bad input (no free site
 within reach, run r10). Records: `runs/r9_keep_later_layout.rst`, `runs/r10_r11_clock_pin_buffer.rst`. Run r6's whole
@@ -122,9 +127,11 @@ mutant draw of run b6 put no mutant on the changed line.
 
 ## Targets and results
 
-Each figure names the run and the commit that made it. Runs are recorded in `runs/`, and `runs/signoff.csv`, written by
-the sign-off command's `--record` in run rel7b, holds its main figures, and run k6's for `cuero_lzd_eco` beside them. Figures that rest on the SRAM models, which have
-a typical view only, are estimates.
+Each figure names the run and the commit that made it; the table below gives release 1.0's. Runs are recorded in
+`runs/`. `runs/signoff.csv` holds the figures that the sign-off command's `--record` wrote: for `cuero_lzd` those of run
+r11 (commit 534a982, the RTL with the four mends: setup +7.5 ps, hold +3.2 ps, 79.14 mW as an estimate, 9.78 bytes per
+cycle), for `cuero_lzd_eco` still those of run k6 (release 1.0), since the kit update ECO has not run on run r11's
+layout. Figures that rest on the SRAM models, which have a typical view only, are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
