@@ -160,9 +160,9 @@ proc clock_source {iterm} {
 
 # Sources of a net's fan-in cone: ports and registers, reached through any
 # gate. The bound of 12 counts logic gates only: the repairs hang chains of
-# buffers and inverters on the reset nets, and in run r11 a branch of the
-# fabric reset's cone reached test_mode through one gate and 11 buffers and
-# inverters, which the bound on every cell had cut off.
+# buffers and inverters on the reset nets: on run r11's layout a branch of
+# the fabric reset's cone reaches test_mode through one gate and 11 buffers
+# and inverters.
 proc cone_sources {net {depth 0}} {
   if {$depth > 12} {
     return {unbounded}

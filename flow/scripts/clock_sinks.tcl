@@ -155,11 +155,10 @@ foreach entry $over {
 # tree stage splits a wide leaf: a CLOCK_SINK_BUFFER at the free sites
 # nearest their centre, one for each group within CTS_LEAF_GROUP, driven by
 # the old leaf's net, so that the new buffer's delay stands in for the long
-# wire that it takes off them. Hung one level higher, on the net that drives
-# the leaf's buffer, the two pins of run r10 came 17 ps earlier at FF than on
-# the routed leaf, and their scan shift paths missed hold by 1.9 ps at FF
-# (22.98 ps of slack before). One site stays free on each side of the new
-# buffer.
+# wire that it takes off them. On the net above the leaf the pins' clock
+# would come earlier than on the routed leaf (17 ps at FF for run r10's two
+# pins), out of the hold slack of the paths that they launch. One site stays
+# free on each side of the new buffer.
 set site_reach [expr {round($::env(CLOCK_SINK_SITE_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 
 # Occupied spans of each row, by the row's lower edge: cells, macros and

@@ -143,12 +143,9 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_swaps 0
 for {set pass 0} {$pass < $::env(ECO_SETUP_REPAIR_PASSES)} {incr pass} {
   # The candidates of every path are read before the first swap, and those
-  # of one corner's paths before the other corner's search. A swap, the setup
-  # query after it, or another search updates the timer, which frees the
-  # paths found before it. Reading the second end's points after the first
-  # end's swap crashed the stage in runs r3 to r3e, the first layouts with a
-  # hold miss after extraction (run r3f); reading the SS paths after the FF
-  # search crashed it in run r11's first try.
+  # of one corner's paths before the other corner's search: a swap, the
+  # setup query after it and another search each update the timer, which
+  # frees the paths found before them.
   set candidates {}
   set path_count 0
   foreach corner {SS FF} {

@@ -55,7 +55,8 @@ Since release 1.0 the block has gained spare cells, a metal revision field and a
 Specification, sections 8.5, 8.6 and 13), and four RTL mends. The closed design of this code, `cuero_lzd`, ended
 SIGNOFF PASS in run r11 (`make signoff SIGNOFF_ARGS=--record` on run r10's routed database, commit 534a982; 28 checks
 passed, 6 not applicable), and the project's own checks passed on its final database (`check_targets` at commit
-69bd8d1, whose reset-cone bound run r11's first pass of the check had cut short). `cuero_lzd_eco`, the kit update ECO on
+69bd8d1, whose reset-cone bound run r11's first pass of the check had cut short). Later commits change only comments
+and documents. `cuero_lzd_eco`, the kit update ECO on
 that layout, has not run: its half of `make signoff` was stopped for time, so `make signoff` as a whole is not yet seen
 to pass. Release 1.0's figures below stay those of `v1.0`.
 
