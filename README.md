@@ -250,4 +250,7 @@ per cycle and a far-match latency of 14 cycles. Run ci11 (commit 6e00f3f), besid
 13 minutes. Run ci12 (commit 8a2ca97) ended with rc 0 after 22.5 minutes and run ci13 (commit 2abb358) after
 24.5 minutes, each beside layout runs. Run ci14 (commit 3cfd6a9, the fourth mend and its test) ended with rc 0 after
 11.2 minutes beside run r9's repair on global routes, with bench 17 of 17, coverage 3 of 3 and mutants 2 of 2 items,
-and run ci16 (commit a92f78d, with the tree stage of e191096, which CI does not reach) after 11.4 minutes.
+and run ci16 (commit a92f78d, with the tree stage of e191096, which CI does not reach) after 11.4 minutes. Run ci17
+(commit 09693c5, with the bench test `lastheld`) ended with rc 0 after 10.6 minutes, run ci18 (commit 37c777d) after
+17.5 minutes beside run r11's sign-off, and run ci20 (commit fdf152a, with the target check of 69bd8d1) after
+14.4 minutes.
