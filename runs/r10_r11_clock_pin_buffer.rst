@@ -154,12 +154,16 @@ input is the fabric reset, and the check's walk of the reset's cone stopped
 after 12 cells, buffers included, where a branch reaches ``test_mode``
 through one gate and 11 buffers and inverters. Commit 69bd8d1 counts only
 logic gates toward the bound; ``make check_targets`` then passed on the same
-database (280 fabric bits, 280 registers, 0 misses).
+database (280 fabric bits, 280 registers, 0 misses). Run r11b gave the
+check a bad input: a copy of the final database whose AND2 on
+``fab_in_data[6]`` (``_151532_``) takes the output of the copy engine's
+``queue_tag[10]`` at its B pin in place of the fabric reset. The check at
+69bd8d1 failed it (rc 2): 279 registers, 1 miss, ``fab_in_data[6]``
+reaching one other gate.
 
 7 Outcome
 =========
 
 ``cuero_lzd`` on the RTL with the four mends is signed off (run r11). Open:
 the kit update ECO and ``cuero_lzd_eco``'s sign-off on this layout, one
-``make signoff`` from a clean checkout that passes both halves, and a bad
-input for the target check's new bound.
+``make signoff`` from a clean checkout that passes both halves.

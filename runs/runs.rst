@@ -522,6 +522,16 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,615
      - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
+   * - r11b
+     - db6a17f
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - make check_targets with the reset-cone bound of 69bd8d1 on a copy of r11's final database whose fabric reset gate on fab_in_data[6] takes queue_tag[10]'s output in place of the reset: FAIL, 279 registers, 1 miss (rc 2)
    * - r11
      - 534a982
      - final, sign-off

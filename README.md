@@ -109,8 +109,9 @@ The layout work since release 1.0 stands as follows.
 
 Open: the kit update ECO and the sign-off of `cuero_lzd_eco` on the RTL with all four mends, and one `make signoff`
 from a clean checkout that passes both halves; `cuero_lzd` passed in run r11 (SIGNOFF PASS, 28 checks), on a build folder
-that held run r10's stages up to the detailed route and redid the clock pin and threshold stages and the rest. The
-target check's new bound has not been seen to fail on a bad input. The clock pin stage runs only after the detailed route, about two hours of flow
+that held run r10's stages up to the detailed route and redid the clock pin and threshold stages and the rest. With its
+new bound the target check fails on a copy of run r11's final database whose fabric reset gate for `fab_in_data[6]`
+takes a copy-engine register's output in place of the reset (1 miss of 280, run r11b). The clock pin stage runs only after the detailed route, about two hours of flow
 at eight threads from synthesis, and CI stops after placement, so no output of CI can show a fault of that stage or of
 the threshold stage; `make signoff` shows it, and the stage's fallback was seen to stop on a bad input (no free site
 within reach, run r10). Records: `runs/r9_keep_later_layout.rst`, `runs/r10_r11_clock_pin_buffer.rst`. Run r6's whole
