@@ -20,9 +20,11 @@ if {!$check_sdc} {
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# Every driver on a net must be annotated. The clock tree's dummy loads drive
-# no net, so the timer lists their outputs too; those are counted apart. A
-# constraints session only reads the parasitics to time on.
+# Every driver on a net with a load must be annotated. The clock tree's dummy
+# loads drive no net, and the metal revision field's unused tie cells drive a
+# net with no load and no wire, which the extraction leaves out; the timer
+# lists both, and they are counted apart. A constraints session only reads the
+# parasitics to time on.
 if {[info exists ::env(HANDOFF_SPEF)]} {
   set spef $::env(HANDOFF_SPEF)
   read_spef $spef
@@ -38,23 +40,28 @@ if {[info exists ::env(HANDOFF_SPEF)] && !$check_sdc} {
   }
   set listed  [regexp -all -inline -line {^ (\S+)$} $report]
   set no_net  0
+  set no_load {}
   set missing {}
   foreach {line name} $listed {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [$pin net] eq "NULL"} {
       incr no_net
+    } elseif {$pin ne "" && [llength [get_pins -quiet -of_objects [$pin net]]] == 1 &&
+              [llength [get_ports -quiet -of_objects [$pin net]]] == 0} {
+      lappend no_load $name
     } else {
       lappend missing $name
     }
   }
-  if {$no_net + [llength $missing] != $unannotated} {
+  if {$no_net + [llength $no_load] + [llength $missing] != $unannotated} {
     error "report_parasitic_annotation counted $unannotated unannotated drivers but listed [expr {[llength $listed] / 2}]"
   }
   if {[llength $missing]} {
     error "[file tail $spef] leaves [llength $missing] driven nets unannotated: [lrange $missing 0 9]"
   }
-  record [format "spef      %-20s every driven net annotated at %s, none partly;\
- %d cell outputs without a net, read OK" [file tail $spef] $corner $no_net]
+  record [format "spef      %-20s every driven net with a load annotated at %s, none partly;\
+ %d cell outputs without a net, %d driving no load (%s), read OK" [file tail $spef] $corner $no_net \
+            [llength $no_load] [join $no_load { }]]
 }
 
 # -----------------------------------------------------------------------------
