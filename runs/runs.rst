@@ -13,7 +13,8 @@ is 25,432 um2.
 A dash marks a figure that the stage does not give. Each run has its own
 record in this folder.
 
-Release 1.0, tagged ``v1.0``, is the code of commit 6f59227: run rel8 built
+Release 1.0 is the code of commit 6f59227, whose records were added at
+commit 1d03193: run rel8 built
 and signed off both configurations with the release bars at that commit,
 run k6 wrote the kit update ECO's figures into ``runs/signoff.csv``, and run
 rel7b the closed design's, which run rel8 repeats exactly.
@@ -522,6 +523,36 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - 0
      - 37,615
      - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
+   * - r13
+     - 2aafd41
+     - final, sign-off running
+     - +7.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 37,639
+     - make signoff SIGNOFF_ARGS=--record from a clean clone with an empty build folder, beside r12: every closed stage as r10 and r11 (placed -148.0 ps, repaired on global routes -41.1 ps, 0 overflow, router 0 violations, extracted -32.6 ps, the same pin buffer and 284 + 6 threshold swaps); final netlist and DEF byte for byte r11's and r12's, 2 h 38 min after the start; closed sign-off and kit update ECO running, no verdict yet
+   * - r12b
+     - 21562c5
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the hand-off SPEF read-back (handoff_read_netlist.tcl of 21562c5) on a copy of r12's SS SPEF without the parasitics of one net with two loads (a history capture register's QN): FAIL, that driver named, rc 1, no record written
+   * - r12
+     - 2aafd41
+     - ECO, sign-off, hand-off
+     - +10.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 38,031
+     - make signoff_eco SIGNOFF_ARGS=--record on a copy of r11's build folder (same clone path): closed flow rebuilt from the clock pin stage (scripts changed in comments only), final netlist and DEF byte for byte r11's; kit update ECO: 5,036 banned instances replaced (6,168 added, 3,084 removed, 1,952 resized), -28.7 ps closed at the raised capacitance, -177.1 ps swapped on global routes, -8.9 ps repaired, router 0 violations, 7 M1 markers to 0, extracted -25.0 ps, hold +3.6 ps FF, 65 SLVT swaps; SIGNOFF PASS cuero_lzd_eco (29 passed, 5 not applicable), runs/signoff.csv ECO rows written (80.18 mW, estimate); own checks pass (rc 0); make handoff stopped on the metal revision TIEHIx1 outputs (no load, no wire), every view read back at 21562c5
    * - r11b
      - db6a17f
      - own check
