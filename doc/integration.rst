@@ -381,9 +381,9 @@ arcs and no source latency. The SRAM macros have a typical view only, which
 serves every corner (section 11). Each model states in its library comment
 how many SRAM pins are timed from its input ports and how many of its output
 ports are timed from an SRAM, since those arcs are estimates. In the models
-written from run k6's database both counts are 0.
+written from run r12's database both counts are 0.
 
-The views come from the kit update ECO's final database (run k6). Its cells
+The views come from the kit update ECO's final database (run r12). Its cells
 are the kit's cells other than the banned ones, whose Liberty the update leaves
 as it was, and its SPEF is extracted with the update's rules, whose wire
 capacitance is 10% higher on M1 to M3 and 6% higher on M4 to M7. The update
@@ -424,7 +424,7 @@ LEF, Liberty         OpenROAD    the technology LEF and the abstract, all three 
                                  delay must fall from SS to TT to FF
 Netlists             OpenSTA     each netlist linked with no black box
 SPEF                 OpenSTA     the netlist and each corner's SPEF, with every driven net
-                                 annotated and none partly
+                                 that has a load annotated and none partly
 SDC                  OpenSTA     each mode on the netlist and the SS parasitics, with the
                                  three clocks defined, no object left unmatched, and a
                                  setup and a hold path timed
@@ -432,35 +432,37 @@ SDC                  OpenSTA     each mode on the netlist and the SS parasitics,
 
 The read-back lines and the size of each view are written to
 ``build/cuero_lzd/handoff/handoff.rpt``. The lines of the views written from
-run k6's final database at commit 6f59227, with the closed netlist of run
-rel7b beside them, are below. Run rel8 rebuilt the closed design from an
-empty build folder at the same commit, and its final netlist and DEF are
-byte for byte those of run rel7b.
+run r12's ECO database at commit 21562c5, with the closed netlist of runs
+r11 and r12 beside them, are below. Run r12 rebuilt the closed design's
+last stages at commit 2aafd41, and its final netlist and DEF are byte for
+byte those of run r11, whose sign-off passed.
 
 .. code-block:: text
 
-   gds       cuero_lzd.gds        top cell cuero_lzd 335.178 x 209.250 um as the abstract, 293 cells, 43 layers, SRAMs empty (fakeram7_64x256, fakeram_256x128, fakeram_256x64), read OK
+   gds       cuero_lzd.gds        top cell cuero_lzd 335.178 x 209.250 um as the abstract, 307 cells, 43 layers, SRAMs empty (fakeram7_64x256, fakeram_256x128, fakeram_256x64), read OK
    abstract  cuero_lzd.lef       BLOCK 335.178 x 209.250 um, 1135 signal pins and 2 supply pins, read OK
-   model     cuero_lzd_SS.lib    1137 pins as in the abstract, out_tvalid 795.7 ps after core_clk, lit_tvalid required 1003.4 ps after it, read OK
-   model     cuero_lzd_TT.lib    1137 pins as in the abstract, out_tvalid 603.6 ps after core_clk, lit_tvalid required 1048.5 ps after it, read OK
-   model     cuero_lzd_FF.lib    1137 pins as in the abstract, out_tvalid 493.1 ps after core_clk, lit_tvalid required 1068.9 ps after it, read OK
-   netlist   cuero_lzd_closed.v   101419 instances, 104198 nets, linked at SS, read OK
-   netlist   cuero_lzd.v          105614 instances, 108393 nets, linked at SS, read OK
-   spef      cuero_lzd_SS.spef    every driven net annotated at SS, none partly; 280 cell outputs without a net, read OK
-   netlist   cuero_lzd.v          105614 instances, 108393 nets, linked at TT, read OK
-   spef      cuero_lzd_TT.spef    every driven net annotated at TT, none partly; 280 cell outputs without a net, read OK
-   netlist   cuero_lzd.v          105614 instances, 108393 nets, linked at FF, read OK
-   spef      cuero_lzd_FF.spef    every driven net annotated at FF, none partly; 280 cell outputs without a net, read OK
-   sdc       cuero_lzd_func.sdc   clocks core_clk,fab_clk,ring_clk, worst setup 5.8 ps and hold 17.4 ps at SS, read OK
-   sdc       cuero_lzd_shift.sdc  clocks core_clk,fab_clk,ring_clk, worst setup 66.1 ps and hold 36.2 ps at SS, read OK
+   model     cuero_lzd_SS.lib    1137 pins as in the abstract, out_tvalid 828.0 ps after core_clk, lit_tvalid required 1080.9 ps after it, read OK
+   model     cuero_lzd_TT.lib    1137 pins as in the abstract, out_tvalid 624.3 ps after core_clk, lit_tvalid required 1141.7 ps after it, read OK
+   model     cuero_lzd_FF.lib    1137 pins as in the abstract, out_tvalid 507.3 ps after core_clk, lit_tvalid required 1166.2 ps after it, read OK
+   netlist   cuero_lzd_closed.v   104579 instances, 106318 nets, linked at SS, read OK
+   netlist   cuero_lzd.v          108794 instances, 110533 nets, linked at SS, read OK
+   spef      cuero_lzd_SS.spef    every driven net with a load annotated at SS, none partly; 1320 cell outputs without a net, 4 driving no load (u_ring_node.u_metal_revision.u_bit0_high/H u_ring_node.u_metal_revision.u_bit1_high/H u_ring_node.u_metal_revision.u_bit2_high/H u_ring_node.u_metal_revision.u_bit3_high/H), read OK
+   netlist   cuero_lzd.v          108794 instances, 110533 nets, linked at TT, read OK
+   spef      cuero_lzd_TT.spef    every driven net with a load annotated at TT, none partly; 1320 cell outputs without a net, 4 driving no load (u_ring_node.u_metal_revision.u_bit0_high/H u_ring_node.u_metal_revision.u_bit1_high/H u_ring_node.u_metal_revision.u_bit2_high/H u_ring_node.u_metal_revision.u_bit3_high/H), read OK
+   netlist   cuero_lzd.v          108794 instances, 110533 nets, linked at FF, read OK
+   spef      cuero_lzd_FF.spef    every driven net with a load annotated at FF, none partly; 1320 cell outputs without a net, 4 driving no load (u_ring_node.u_metal_revision.u_bit0_high/H u_ring_node.u_metal_revision.u_bit1_high/H u_ring_node.u_metal_revision.u_bit2_high/H u_ring_node.u_metal_revision.u_bit3_high/H), read OK
+   sdc       cuero_lzd_func.sdc   clocks core_clk,fab_clk,ring_clk, worst setup 11.4 ps and hold 21.4 ps at SS, read OK
+   sdc       cuero_lzd_shift.sdc  clocks core_clk,fab_clk,ring_clk, worst setup 105.5 ps and hold 31.5 ps at SS, read OK
 
-The clock tree's dummy loads drive no net, so their outputs carry no
-parasitics and are counted apart in the SPEF lines. The slacks in the SDC
-lines are timed by OpenSTA alone at SS on the hand-off netlist and SPEF. The
-``func`` setup slack of +5.8 ps and hold slack of +17.4 ps equal the ECO
-flow's own figures at SS on the same database (run k6). The ``shift`` slacks
-leave out the registers behind the clock gates, which OpenSTA does not time
-in that mode (section 9.1).
+The clock tree's dummy loads drive no net, and the metal revision field's
+four unused TIEHIx1 cells drive a net with no load and no wire, so neither
+carries parasitics; both are counted apart in the SPEF lines, and the cells
+with no load are named. The slacks in the SDC lines are timed by OpenSTA
+alone at SS on the hand-off netlist and SPEF. The ``func`` hold slack of
++21.4 ps equals the ECO flow's own figure at SS on the same database, and
+the setup slack of +11.4 ps equals the sign-off's (run r12; the flow read
++10.0 ps). The ``shift`` slacks leave out the registers behind the clock
+gates, which OpenSTA does not time in that mode (section 9.1).
 
 10 Spare cells and metal-only ECOs
 ==================================
