@@ -16,23 +16,25 @@ Its pipeline stage sits inside the slice and is exactly one register on
 ``fab_clk`` (section 6). The neighbouring blocks' timing rests on that single
 stage, so it must not be changed at integration.
 
-In run rel7 the die is 335.178 um east-west by 209.250 um north-south, on
-the floorplan of run f5. Signals route on M1
+The die is 335.178 um east-west by 209.250 um north-south (runs r11 and
+r12), on the floorplan of release 1.0. Signals route on M1
 to M7 inside the slice, and M8 and M9 carry only power. The abstract
 obstructs every metal layer over the whole outline, so the top routes no wire
 across the slice and reaches it only at its pins.
 
 The figures in these notes are those of the closed design as signed off in
-run rel7b at commit 6899108 (Run rel7: Release Run of the Closed Design),
-unless a figure names another source. The views that the top reads come from
-the kit update ECO's database (run k6 at commit 6f59227), which keeps the
-closed design's pins, outline, macros and clock trees' structure; section 9
-says where its figures differ.
+run r11 at commit 534a982 (Runs r10 and r11: Whole Runs with the Macro Leaf
+Split and the Pin Buffer), whose final netlist and DEF run r12 rebuilt byte
+for byte at commit 2aafd41, unless a figure names another source. The views
+that the top reads come from the kit update ECO's database (run r12 at commit
+2aafd41, Runs r12 and r13: Kit Update ECO of the Mended RTL and a Whole
+Run), which keeps the closed design's pins, outline, macros and clock trees'
+structure; sections 3 and 9 give its own figures.
 
 2 Pins
 ======
 
-The final database of run rel7 holds 1,135 signal pins and the two supply nets.
+The final database of run r11 holds 1,135 signal pins and the two supply nets.
 Each signal pin is a bar 0.024 um wide and 0.5 um long that reaches in from
 the die edge on a routing track. The north and south pins are on M5, and the
 west and east pins on M4. The groups are listed below by edge, with their
@@ -91,17 +93,18 @@ The insertion delays of the three trees are listed below. They run from the
 clock pin to the clock pins of the flops, and for ``core_clk`` also to those
 of the 19 SRAM macros. The mean is taken midway between the early and the
 late arrival at each sink, as the port budgets of section 4 take it. The
-figures were measured on run rel7's final database by ``make clock_report``,
-one OpenROAD session per corner, with the flow's extracted parasitics and the
-``func`` constraints without their on-chip variation derates.
+figures were measured on run r12's ECO database, whose views are handed
+over, by ``make clock_report CLOCK_SOURCE=build/eco/6_final``, one OpenROAD
+session per corner, with the flow's extracted parasitics and the ``func``
+constraints without their on-chip variation derates.
 
 ============  ======  ======  =====================  =====================  =====================
 Clock         Sinks   Count   SS min / mean / max    TT min / mean / max    FF min / mean / max
 ============  ======  ======  =====================  =====================  =====================
-``core_clk``  flops   10,038  439.6 / 492.2 / 544.9  317.2 / 353.5 / 402.3  243.3 / 276.8 / 323.3
-``core_clk``  SRAMs   19      411.5 / 444.1 / 465.6  297.9 / 318.3 / 331.6  231.3 / 248.4 / 259.6
-``fab_clk``   flops   282     241.2 / 249.9 / 275.7  173.2 / 179.9 / 201.8  137.2 / 142.8 / 161.7
-``ring_clk``  flops   361     117.2 / 121.0 / 123.3  84.3 / 86.9 / 89.3     65.9 / 68.0 / 70.5
+``core_clk``  flops   10,380  445.0 / 485.2 / 564.8  323.6 / 353.4 / 420.0  255.4 / 279.9 / 338.3
+``core_clk``  SRAMs   19      400.4 / 454.8 / 535.0  290.7 / 330.4 / 387.6  229.1 / 261.1 / 305.8
+``fab_clk``   flops   282     260.7 / 265.8 / 289.0  188.1 / 191.4 / 211.4  149.8 / 152.4 / 169.6
+``ring_clk``  flops   363     124.1 / 127.1 / 129.4  88.6 / 91.4 / 93.8     68.7 / 71.5 / 74.0
 ============  ======  ======  =====================  =====================  =====================
 
 The delays are in ps. The port budgets count from the mean over the flops,
@@ -184,10 +187,11 @@ Every stream, output and fabric port is registered at the boundary. The
 synchronized at the interrupt controller. The Liberty models of the slice give
 the timing arcs at its pins.
 
-In run rel7b every budget is met at every corner in both modes, and every
-one of the 928 port registers of ``core_clk`` lies within 48.7 ps of the
-clock's mean arrival at SS (45.1 ps at TT, 43.6 ps at FF), where 58.8 ps is
-allowed.
+In run r11 every budget is met at every corner in both modes, and every
+one of the 926 port registers of ``core_clk`` lies within 45.9 ps of the
+clock's mean arrival at SS (36.8 ps at TT, 31.4 ps at FF), where 58.8 ps is
+allowed. On the ECO's database (run r12) the figures are 49.0, 36.9 and
+30.6 ps.
 
 5 Power and IR drop
 ===================
@@ -213,8 +217,9 @@ The SoC's bump map must give the slice at least this density over its
 outline. The static drop within the slice is held to 2.5% of the supply on
 each rail, measured from the bumps. This is the slice's share of the SoC's
 budget, and the drop in the top's grid, the bumps and the package adds to it.
-In run rel7b the drop at SS (0.63 V) on the workload's activity, with 78.6 mW
-in all, is 10.2 mV (1.62%) on VDD and 10.5 mV (1.67%) on VSS. The SRAM power in
+In run r11 the drop at SS (0.63 V) on the workload's activity, with 79.14 mW
+in all, is 10.8 mV (1.71%) on VDD and 10.6 mV (1.68%) on VSS; on the ECO's
+database (run r12), with 80.18 mW, 11.2 mV (1.78%) and 10.8 mV (1.71%). The SRAM power in
 these figures is the specification's assumption of 3 mW for each of the
 sixteen history banks and 1.5 mW for each of the three buffer macros, not a
 model's, so both figures are estimates.
@@ -253,13 +258,14 @@ The stage has no handshake. ``fab_rst_n`` clears it, so the outputs read zero
 from the first ``fab_clk`` edge after assertion. Its registers form scan
 chain 8.
 
-The bus crosses both wings of history banks on M6. In run rel7 the registers
+The bus crosses both wings of history banks on M6. The registers
 sit in a fence of 203.31 to 221.94 um by 99.09 to 109.89 um, 45 um east of the
 centre at mid-height (commit 4de9a79), because in run f4, with the fence at
 the centre, the outputs missed their budget by 5.7 ps while the inputs kept
-103.6 ps. The budgets are 500 ps in and out (section 4). On run rel7's final
-database the worst input keeps 77.5 ps and the worst output 81.2 ps of setup
-at SS in the flow's timing, and sign-off meets both.
+103.6 ps. The budgets are 500 ps in and out (section 4). On the final
+database of runs r11 and r12 (``make fabric_report``) the worst input keeps
+83.1 ps and the worst output 71.0 ps of setup at SS in the flow's timing, and
+sign-off meets both.
 
 7 Software sequence
 ===================
@@ -308,21 +314,21 @@ the ``func`` mode. ``test_mode`` is static. With ``test_mode`` at 1 each reset
 pin acts on its domain directly, so scan patterns control every reset.
 
 Every flop is on a chain except the reset and data synchronizers. No chain
-crosses a clock domain. The chains of run rel7, stitched in placement order
+crosses a clock domain. The chains of runs r10 to r13, stitched in placement order
 after global placement, are listed below. ``scan_in[k]`` and ``scan_out[k]``
 belong to chain k.
 
 =======  ============  ==============  ==========================================
 Chain    Clock         Flops           Contents
 =======  ============  ==============  ==========================================
-0 to 7   ``core_clk``  1,254           all core flops
+0 to 7   ``core_clk``  1,296 or 1,297  all core flops
 8        ``fab_clk``   280             the fabric stage
-9        ``ring_clk``  355             ring node and configuration registers
+9        ``ring_clk``  357             ring node and configuration registers
 =======  ============  ==============  ==========================================
 
-The chains hold 10,667 flops in all, so one load at 100 MHz takes 1,254
-cycles, about 12.5 us. In run rel7b a shift simulation of the final netlist
-passed through all ten chains.
+The chains hold 11,011 flops in all, so one load at 100 MHz takes 1,297
+cycles, about 13.0 us. In runs r11 and r12 a shift simulation of the final
+netlist (closed and ECO) passed through all ten chains.
 
 9 Hand-off views
 ================
@@ -493,29 +499,31 @@ Cell           Count  Use
 ``TIELOx1``    1      tie of the group's inputs
 =============  =====  ==========================================================
 
-Run n1 placed the 76 groups listed below by the area they cover. The groups
-over a control unit stand within 20 um of each of its registers, and every
-standard cell and signal pin of the slice is within 40 um of a group. The
-flow writes each group's name, centre, clock and unit to
+The groups stand on a grid of free sites taken after global placement, so
+their number follows the placement. The final database of runs r11 and r12
+holds the 79 groups (1,106 spares) listed below by the area they cover. The
+groups over a control unit stand within 20 um of each of its registers, and
+every standard cell and signal pin of the slice is within 40 um of a group.
+The flow writes each group's name, centre, clock and unit to
 ``spare_groups.tsv`` in its build folder.
 
 ==========================  ======  ============
 Area                        Groups  Clock
 ==========================  ======  ============
-Command decoder             14      ``core_clk``
-Chunk planner               5       ``core_clk``
+Command decoder             10      ``core_clk``
+Chunk planner               7       ``core_clk``
 Job control                 1       ``core_clk``
-Output packer               13      ``core_clk``
+Output packer               14      ``core_clk``
 Ring node                   2       ``ring_clk``
-Rest of the slice           41      ``core_clk``
-Total                       76
+Rest of the slice           45      ``core_clk``
+Total                       79
 ==========================  ======  ============
 
 The logic spares and tie cells are ``dont_touch`` and FIRM. The spare flop
 ends its group's row and is left PLACED and free of ``dont_touch``, because
 the clock tree builder and the chain's buffering must reach it, so timing
 repair may size it up. Each spare flop is stitched into its clock's chain
-(section 8), so the 76 spare flops lengthen the chains by one flop each.
+(section 8), so the 79 spare flops lengthen the chains by one flop each.
 
 10.2 Metal revision field
 -------------------------

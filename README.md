@@ -8,7 +8,7 @@ to the DMA write engine on a 128-bit AXI4-Stream. It is one flat block on ASAP7 
 
 ![Floorplan of the placed slice](doc/layout.png)
 
-The picture shows the placed slice of run r1 (commit b56f6a4, the RTL with its mends; the later runs place the same floorplan) with its 78 spare groups (white
+The picture shows the placed slice of run r1 (commit b56f6a4, the RTL with its mends; the later runs place the same floorplan) with its spare groups (white
 squares) and the metal revision ties (black) beside the ring node. The sixteen history banks stand
 in two wings (even banks west, odd banks east) with their read registers in the wings' pin channels, and the literal,
 command and offset buffer macros stand at the north edge. The standard cells are coloured by unit, and the 280
@@ -72,7 +72,7 @@ The layout flow's own stages and checks since release 1.0 stand as follows.
 
 | Item | State | Run, commit |
 |---|---|---|
-| Spare groups and check | 78 groups, 1,092 spares on a free-site grid; `make check_spares` failed on run n3's database only on the reach (two repeaters 44.8 um from a group), which the grid of 857f65c covers; it passes on the final databases of runs r11 and r12 | n3, 903b84d; r11, r12 |
+| Spare groups and check | groups of 14 spares on a grid of free sites after global placement: 79 groups, 1,106 spares in runs r10 to r13 (78 and 1,092 in CI's placement, which has no timing-driven rounds); `make check_spares` failed on run n3's database only on the reach (two repeaters 44.8 um from a group), which the grid of 857f65c covers; it passes on the final databases of runs r11 and r12 | n3, 903b84d; r11, r12 |
 | Outline | held at release 1.0's 335.178 x 209.250 um | n1, 1565959 |
 | Port registers on the clock tree | a late port register's leaf buffer takes its input one level up the tree; worst +45.3 ps at SS and +35.9 ps at FF after the tree (estimate), from +73.8 ps | n5, 8fa2ccc |
 | M1 markers after routing | the routing stage runs the router's checker, mirrors the cell at each M1 marker in its site and routes its nets again: 5 markers to 0 in run r10, 7 markers to 0 with 5 mirrored cells in run r12's ECO route | r10; r12; d0fc8d4 |
