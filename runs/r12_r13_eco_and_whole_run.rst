@@ -142,6 +142,13 @@ The GDS (335.178 x 209.250 um, as the abstract), the abstract (1,135
 signal and 2 supply pins), both netlists and the TT and FF SPEF read back
 as well.
 
+In the same folder ``make clock_report CLOCK_SOURCE=build/eco/6_final``
+measured the insertion delays on the ECO's database (``core_clk`` over
+10,380 flops: mean 485.2 ps at SS, 353.4 ps at TT, 279.9 ps at FF) and
+``make fabric_report`` the fabric stage on the closed final database (worst
+setup at SS: input +83.1 ps, output +71.0 ps); the integration notes give
+both.
+
 7 Run r13
 =========
 
