@@ -173,5 +173,13 @@ swaps. The closed final database stood 2 h 38 min after the start (23:43),
 with a final netlist and DEF byte for byte those of runs r11 and r12; the
 SPEF differs only in its date line, and the GDS in 1,304 bytes, which were
 not traced. make then ran the closed sign-off and the kit update ECO beside
-each other. Both were still running when this record was written; the run
-is to be taken on from its build folder, and its verdict is not known.
+each other. The closed sign-off ended SIGNOFF PASS cuero_lzd, 28 passed,
+6 not applicable, with every figure of its report equal to run r11's (only
+the RTL simulation's run time differs), and the project's own checks passed
+(check_floorplan, check_targets, the scan shift over 10 chains and 11,011
+flops, the reset run, banned_cells, the reserve report with 0 inputs under
+65 ps, check_spares), 4 h 12 min after the start. The kit update ECO had
+reached its detailed route, with the same figures as run r12 so far (-177.1
+ps after the swap on global routes), when this record was written; the run
+is to be taken on from its build folder, and the whole command's verdict is
+not known.

@@ -525,14 +525,14 @@ rel7b the closed design's, which run rel8 repeats exactly.
      - make gds from a clean clone with an empty build folder (earlier builds gone): repair on global routes -43.2 ps, router 0, 0 M1 markers, extracted -48.0 ps (cmd_tvalid load enable); clock pin stage found 37 of 11,025 pins over 60 ps at SS (leaf 50 of the register tree 215.1 ps, 183.8 um of wire for 20 loads within 37.4 um), planned 33 moves and stopped on a copy-engine pin that no leaf within 30 um could take; rc 2, no GDS, not signed off
    * - r13
      - 2aafd41
-     - final, sign-off running
+     - final, sign-off; ECO running
      - +7.5
      - 0
      - +3.2
      - 0
      - 0
      - 37,639
-     - make signoff SIGNOFF_ARGS=--record from a clean clone with an empty build folder, beside r12: every closed stage as r10 and r11 (placed -148.0 ps, repaired on global routes -41.1 ps, 0 overflow, router 0 violations, extracted -32.6 ps, the same pin buffer and 284 + 6 threshold swaps); final netlist and DEF byte for byte r11's and r12's, 2 h 38 min after the start; closed sign-off and kit update ECO running, no verdict yet
+     - make signoff SIGNOFF_ARGS=--record from a clean clone with an empty build folder, beside r12: every closed stage as r10 and r11 (placed -148.0 ps, repaired on global routes -41.1 ps, 0 overflow, router 0 violations, extracted -32.6 ps, the same pin buffer and 284 + 6 threshold swaps); final netlist and DEF byte for byte r11's and r12's, 2 h 38 min after the start; SIGNOFF PASS cuero_lzd (28 passed, 6 not applicable, figures equal to r11's) and own checks pass, 4 h 12 min after the start; kit update ECO in its detailed route at landing, no verdict for the whole command
    * - r12b
      - 21562c5
      - own check

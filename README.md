@@ -36,8 +36,10 @@ comments, so make rebuilt the closed flow from the clock pin stage on, and the r
 for byte those of run r11: run r11's sign-off is that of this code's closed database. Run r12 then ran the kit update
 ECO on it and signed off `cuero_lzd_eco`. Run r13, one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
 2aafd41 with an empty build folder, reached the closed final database 2 h 38 min after its start with a final netlist and
-DEF byte for byte those of runs r11 and r12 (the SPEF differs only in its date line); its closed sign-off and the
-kit update ECO were running beside each other when this state was written, so the whole command has no verdict yet.
+DEF byte for byte those of runs r11 and r12 (the SPEF differs only in its date line). Its closed half ended SIGNOFF
+PASS cuero_lzd (28 passed, 6 not applicable, every figure equal to run r11's) with the project's own checks passing,
+4 h 12 min after the start; its kit update ECO was in its detailed route when this state was written, so the whole
+command has no verdict yet.
 
 Release 1.0 is the code of commit 6f59227, whose records were added at commit 1d03193: run rel8 signed off both
 configurations there with the release bars, and run k6 wrote its ECO's figures (records `runs/rel8_release_run.rst`
@@ -87,7 +89,7 @@ The layout flow's own stages and checks since release 1.0 stand as follows.
 
 Open:
 
-- One `make signoff` from a clean checkout and an empty build folder that passes both halves (run r13 has reached the closed final database, and the rest of the command has not ended).
+- One `make signoff` from a clean checkout and an empty build folder that passes both halves (run r13's closed half passed, with its own checks; its ECO half had not ended).
 - The metal-only flow's production digest of a signed-off ECO database is not committed, so `make signoff_metal`
   has not run on this layout.
 - The longest path of runs r1 to r3, the load enable from `lit_tvalid` to the literal stream input's beat registers
